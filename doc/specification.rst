@@ -1,0 +1,257 @@
+Modra-DBF specification
+=======================
+
+Modra-DBF is the in-loop deblocking filter and reference-frame compressor of the
+HEVC Main10 decoder. It takes reconstructed 4x4 blocks from the reconstruction
+stage, applies the H.265 deblocking filter at 10 bits, compresses every finished
+64-sample tile without loss and writes tiles and tile headers to memory over a
+256-bit write stream. It is one flat partition (``modra_dbf``) closed at 1.0 GHz
+on ASAP7.
+
+The filter follows "Five-Stage Pipeline Hardware Architecture Design for
+Deblocking Filter in HEVC" (sections 2 and 3) and H.265 section 8.7.2, carried to
+a bit depth of 10. The ports and registers are specified in the interface
+manual. This manual gives the behaviour that the reference model, the RTL and
+the testbench share, then the structure that meets the throughput and latency
+targets.
+
+Picture geometry
+----------------
+
+A picture is ``width`` luma samples wide and ``height`` luma rows high, in 4:2:0
+at 10 bits. The width is a multiple of 64 from 64 to 7,680. The height is a
+multiple of 8 from 8 to 4,320. The picture is divided into 64x64 coding tree
+units (CTUs), ``ctu_columns = width / 64`` across and
+``ctu_rows = ceil(height / 64)`` down. CTUs are numbered in raster order,
+``n = r * ctu_columns + c``. A CTU of the bottom row holds
+``rows8 = (height - 64 * r) / 8`` rows of 8 luma samples (1 to 8). Every other
+CTU holds 8.
+
+Input stream
+------------
+
+Order
+~~~~~
+
+Each beat of the input stream carries one 4x4 block of one component, its 16
+samples and its side data. The blocks of a picture arrive CTU by CTU in raster
+order. Inside a CTU the luma blocks come first, then the Cb blocks, then the Cr
+blocks. Each component is sent in units of 16x8 samples (4x2 blocks), in
+raster order of the units inside the CTU:
+
+========== ================ ================ =========================
+component  units across     unit rows        blocks a unit
+========== ================ ================ =========================
+luma       4                ``rows8``        8
+Cb         2                ``ceil(rows8/2)`` 8, or 4 in a cut unit row
+Cr         2                ``ceil(rows8/2)`` 8, or 4 in a cut unit row
+========== ================ ================ =========================
+
+The eight blocks of a unit arrive column by column. Block ``k`` (0 to 7) of a
+unit lies in block column ``k >> 1`` and block row ``k & 1`` of the unit, so the
+order is (0,0), (0,1), (1,0), (1,1), (2,0), (2,1), (3,0), (3,1). This order
+delivers the six blocks that the unit's four vertical edge segments read after
+six beats.
+
+Where ``rows8`` is odd, the last chroma unit row of the CTU is cut by the picture
+bottom after four chroma rows. Each unit of that row carries only its four real
+blocks, which are its top row, in the order (0,0), (1,0), (2,0), (3,0).
+
+A full CTU takes 384 beats (256 luma, 64 Cb, 64 Cr). A CTU with ``rows8`` rows
+of 8 takes ``32 * rows8`` luma beats and ``16 * rows8`` beats of each chroma
+component.
+
+Beat contents
+~~~~~~~~~~~~~
+
+================== ====== ====================================================
+field              bits   meaning
+================== ====== ====================================================
+``in_data``        160    sample ``i`` of the block at bits ``10*i+9 : 10*i``,
+                          with ``i = 4 * row + column`` inside the block
+``in_bs_v``        2      boundary strength of the block's left edge (0, 1, 2)
+``in_bs_h``        2      boundary strength of the block's top edge (0, 1, 2)
+``in_qp``          7      QpY of the block, two's complement (-12 to 51)
+``in_beta_offset`` 4      slice_beta_offset_div2 of the block's slice (-6 to 6)
+``in_tc_offset``   4      slice_tc_offset_div2 of the block's slice (-6 to 6)
+================== ====== ====================================================
+
+A strength of 3 is treated as 2. The strength of a left edge is used only where
+the edge lies on the 8x8 grid of its component (luma column a multiple of 8,
+chroma column a multiple of 8) and is not the picture's left edge; the top
+edge likewise. Elsewhere it is ignored. A chroma block carries the strength of
+the luma edge at the co-located position, the QpY of the co-located luma 8x8,
+and the offsets of its slice. The four luma blocks of an 8x8 and its two
+co-located chroma blocks carry the same ``in_qp``. The reconstruction stage
+sets the strength to 0 on edges that are not to be filtered (slice or tile
+boundaries with filtering across them disabled, or slices with deblocking
+disabled).
+
+Deblocking filter
+-----------------
+
+Edges and segments
+~~~~~~~~~~~~~~~~~~
+
+The filter is the one of H.265 section 8.7.2 with ``BitDepthY = BitDepthC = 10``
+and ``ChromaArrayType = 1``. All vertical edges of the picture are filtered
+first, from the reconstructed samples; the horizontal edges are then filtered
+from the result. Since no two vertical edges read a sample that the other
+writes, and likewise for horizontal edges, the order among edges of one
+direction does not change the result.
+
+A segment is four samples of one edge: four rows of a vertical edge or four
+columns of a horizontal one. The filter works on segments.
+
+============== ============== ============== ======================
+component      edge grid      reads a side   writes a side (at most)
+============== ============== ============== ======================
+luma           8 samples      4              3
+chroma         8 samples      2              1
+============== ============== ============== ======================
+
+The picture's left and top edges are not filtered. A chroma segment is
+filtered only at strength 2; a luma segment at strength 1 or 2.
+
+Parameters
+~~~~~~~~~~
+
+For a segment with P block ``P`` (left or above) and Q block ``Q``:
+
+* ``qPL = (QpQ + QpP + 1) >> 1`` from the two blocks' ``in_qp``.
+* Luma: ``Q = Clip3(0, 51, qPL + 2 * beta_offset)`` gives beta' from H.265
+  table 8-12, and ``beta = beta' * 4``. ``Q = Clip3(0, 53, qPL + 2 * (bS - 1)
+  + 2 * tc_offset)`` gives tC', and ``tC = tC' * 4``.
+* Chroma: ``qPi = qPL + cQpPicOffset``, where ``cQpPicOffset`` is the picture's
+  Cb or Cr QP offset register field. ``QpC`` follows H.265 table 8-10
+  (``qPi`` below 30 is kept, 30 to 43 map through the table, above 43 it is
+  ``qPi - 6``). ``Q = Clip3(0, 53, QpC + 2 + 2 * tc_offset)`` gives tC', and
+  ``tC = tC' * 4``.
+* ``beta_offset`` and ``tc_offset`` are those carried by the Q block.
+
+Luma decisions and filters follow H.265 sections 8.7.2.5.3, 8.7.2.5.6 and
+8.7.2.5.7 with these beta and tC, and with Clip1 to 0 to 1,023. Chroma follows
+section 8.7.2.5.5.
+
+Tiles
+-----
+
+The filtered picture is cut into tiles of 64 samples:
+
+========== ============= ==================== ====================
+component  tile size     tiles a CTU          tile index ``t``
+========== ============= ==================== ====================
+luma       16 x 4        64 (4 across, 16 down)  ``4 * k + i`` (row ``k``, column ``i``)
+Cb         32 x 2        16 (1 across, 16 down)  ``64 + k``
+Cr         32 x 2        16 (1 across, 16 down)  ``80 + k``
+========== ============= ==================== ====================
+
+A tile belongs to the CTU that contains it. Only tiles inside the picture are
+written. Samples of a tile are numbered in raster order inside the tile:
+sample ``s`` of a luma tile is at column ``s % 16``, row ``s / 16``; of a
+chroma tile at column ``s % 32``, row ``s / 32``.
+
+Compression format
+------------------
+
+Prediction and mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample ``x`` at column ``i`` and row ``j`` of the tile is predicted from its
+neighbours inside the tile, ``a`` to the left, ``b`` above and ``c`` above left:
+
+============================ =============================================
+position                     prediction
+============================ =============================================
+``i = 0``, ``j = 0``         512
+``j = 0``, ``i > 0``         ``a``
+``i = 0``, ``j > 0``         ``b``
+elsewhere                    median edge detector: ``min(a, b)`` if
+                             ``c >= max(a, b)``, ``max(a, b)`` if
+                             ``c <= min(a, b)``, otherwise ``a + b - c``
+============================ =============================================
+
+The residual ``d = x - prediction`` (-1,023 to 1,023) is mapped to
+``z = 2 * d`` for ``d >= 0`` and ``z = -2 * d - 1`` otherwise, an 11-bit value
+from 0 to 2,046.
+
+Groups
+~~~~~~
+
+The 64 mapped residuals form 16 groups of four, group ``g`` holding samples
+``4g`` to ``4g + 3``. A group's width ``w`` is the number of bits of its largest
+``z`` (0 when all four are 0, up to 11). The group is coded as ``w`` in 4 bits
+followed by the four values in ``w`` bits each, sample ``4g`` first. A group
+takes ``4 + 4w`` bits, so a tile takes 64 to 768 bits.
+
+Bits are packed from the least significant end: the tile's first bit (bit 0 of
+group 0's width) is bit 0 of the tile's first sector, and bit ``b`` of the
+tile's code lies at bit ``b % 256`` of sector ``b / 256``. A field's least
+significant bit comes first. Bits after the code are 0.
+
+Forms
+~~~~~
+
+A tile whose code takes at most 256 bits is written as one sector, one of at
+most 512 bits as two. A longer tile is written raw: sample ``s`` at bits
+``10*s + 9 : 10*s`` of a 640-bit code, padded with zeros to three sectors.
+
+Tile headers
+~~~~~~~~~~~~
+
+Every tile has a 4-bit header:
+
+====== ====================================================
+code   tile
+====== ====================================================
+0      outside the picture, nothing written
+1      compressed, one sector
+2      compressed, two sectors
+3      raw, three sectors
+4-15   not used
+====== ====================================================
+
+A CTU's 96 headers are written as two sectors. Sector 0 holds the luma headers,
+header ``t`` at bits ``4*t+3 : 4*t``. Sector 1 holds the chroma headers, header
+``t`` at bits ``4*(t-64)+3 : 4*(t-64)``, and bits 255 to 128 are 0.
+
+Addresses
+~~~~~~~~~
+
+The write address counts 32-byte sectors. Every tile owns a slot of three
+sectors, and every CTU two header sectors:
+
+=================== ==============================================
+sector              ``wr_addr``
+=================== ==============================================
+tile ``t`` of CTU ``n``, sector ``s`` ``TILE_BASE + 3 * (96 * n + t) + s``
+header sector ``h`` of CTU ``n``  ``HEADER_BASE + 2 * n + h``
+=================== ==============================================
+
+Sums wrap at 2^32. Each sector of a picture is written exactly once. The
+order of writes is not specified, except that the sectors of one tile are
+written in ascending order.
+
+Picture completion
+~~~~~~~~~~~~~~~~~~
+
+A picture is done when its last input beat has been accepted and its last
+write beat (the last header sector) has been accepted by the fabric. The done
+event then sets the interrupt status.
+
+Tile latency
+------------
+
+A tile's dependencies are complete at the input beat after which every sample
+that its final values depend on has arrived, with its side data. Its latency is
+the number of core_clk cycles from the cycle in which that beat is accepted to
+the cycle in which the tile's first sector is accepted, with ``in_valid`` and
+``wr_ready`` held high. It must not exceed 28 cycles for any tile.
+
+The completing beat is defined by the dependencies of the filter alone, as the
+reference model computes it. Each sample starts with the index of the beat that
+carries it. Every segment, whatever its strength, gives each sample that it may
+write (three a side for luma, one for chroma) the largest index over the
+samples that it reads (four a side for luma, two for chroma, on all four
+lines). Vertical segments are applied first, then horizontal ones. A tile's
+completing beat is the largest index over its samples.
