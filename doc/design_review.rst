@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers with no part in it,
+who worked concrete cases through it and kept only the faults that a case
+could show. Entries DR1 to DR11 come from the first reading. Entries R2-1 to
+R2-5 come from a second reading, checked against the specification as it then
+stood. Each fix has been taken into the plan.
+
+The covering runs are described in the test plan. None of them has been run
+yet, so every entry is marked as planned. An entry is marked as passed only
+when its run has passed on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 16 6
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR1
+     - Tiles finish in groups. Both luma tiles at rows 8j-4 to 8j+3 of a
+       16-column strip wait for one horizontal segment, and block (0,0) of
+       the next CTU's first Cb unit in a unit row finishes three held Cb
+       tiles. At eight lanes the second tile of a pair writes after 30
+       cycles and the third chroma tile after 38. The plan's table counted
+       one filter pass only.
+     - serious
+     - 16 lanes. A unit's blocks are admitted back to back, tiles go to the
+       compressor oldest first, and the latency table covers every tile
+       class through both filter passes.
+     - workload run, tile_latency figure
+     - planned
+   * - DR2
+     - The last CTU of a row finishes 144 tiles (90 of its own, 48 held from
+       its left neighbour, 6 from the row above). At eight lanes that is
+       1,152 compressor cycles in a 1,000-cycle slot.
+     - serious
+     - 16 lanes, which gives 576 cycles.
+     - wide run, wide_ctu_cycles figure
+     - planned
+   * - DR3
+     - At 7,680 wide, CTU (c,r) keeps tiles open until CTU (c+1,r+1) runs,
+       and that CTU already merges its own headers, so 122 CTUs are live. A
+       ring of 121 slots puts (c+1,r+1) on the slot of (c,r) before the
+       latter is written out.
+     - serious
+     - 122 slots of two words (244 of 256 words).
+     - wide run, header sectors of two full-width CTU rows
+     - planned
+   * - DR4
+     - A header merge reads the word first because the SRAM has no write
+       mask. After power-on, 84 of the 96 fields of a 64x8 picture's slot
+       were never written, and the cut bottom CTUs of a 1,080-line picture
+       keep fields from an earlier CTU.
+     - serious
+     - A slot is cleared on its first merge of a picture, tracked by one
+       flag a slot, and a tile outside the picture has header 0.
+     - partial run (full, partial and small back to back), four-state
+       simulation
+     - planned
+   * - DR5
+     - Ready flops with a synchronous reset keep awready and wready high
+       until the first axi_clk edge after axi_rst_n falls, so a write
+       completes into a resetting slave and its response never comes.
+       in_ready loses a beat the same way. A unit whose coarse gate is off
+       sees no clock edge in reset, so a wr_valid flop that powered up at 1
+       stays at 1.
+     - serious
+     - Every ready and valid output is gated by its domain's reset, every
+       clock gate is enabled while its domain is in reset, and an AXI
+       transaction in progress at an AXI reset is dropped. R2-3 changed how
+       that reset is asserted.
+     - core_reset and axi_reset runs, stream assertions, four-state
+       simulation
+     - planned
+   * - DR6
+     - In the chroma phase the right-edge tile store must read the previous
+       CTU's 32 held chroma tiles and write the current CTU's 32. That is
+       320 port cycles against 128 chroma beats, which the compressor alone
+       would admit in about 128 cycles, so a held Cr tile waits about 170
+       cycles.
+     - serious
+     - Admission also counts the store's backlog, the store reads up to
+       three tiles ahead, and the latency table has a row for tiles read
+       back.
+     - workload run, tile_latency and ctu_cycles figures
+     - planned
+   * - DR7
+     - The first horizontal segment of a unit reads columns 12 to 15 in the
+       cycle in which the vertical segment at x = 16 writes columns 13 to
+       15.
+     - serious
+     - A bypass from the later pipeline stages to RD.
+     - strength run (strength 2 on every 8x8 edge), stalls runs
+     - planned
+   * - DR8
+     - The CTU-top edge needs the QpY of each 8x8 above, sent a CTU row
+       earlier (6,720 bits at 7,680 wide). The deferred segments on the
+       previous CTU's columns 60 to 63 need that CTU's strengths, QP and
+       slice offsets, because H.265 takes the offsets from the slice that
+       contains q0,0. With beta_offset_div2 at +3 and then -2 across a CTU
+       column boundary, those segments would use the wrong beta.
+     - serious
+     - QpY in 7 of the 16 spare bits of each line-buffer word. The side
+       data of the 16 deferred segments of a CTU is kept in flops.
+     - strength run (slice boundaries between CTU columns and between CTU
+       rows)
+     - planned
+   * - DR9
+     - The plan's own flop list holds 11,000 to 16,000 bits, not 7,000,
+       which put the planned 366 x 183 um core at 55 to 58% utilization.
+     - minor
+     - About 14,000 bits and 11,000 um2 of cells, a core of about
+       376 x 188 um, and the outline set from the first synthesis.
+     - utilization script at the first floorplan
+     - planned
+   * - DR10
+     - The axi_clk domain has 200 to 700 flops against about 750 in a core
+       chain, so sixteen near-equal chains cannot include one on axi_clk.
+     - minor
+     - 15 near-equal core_clk chains and one shorter axi_clk chain.
+     - scan shift simulation, scan check in CI
+     - planned
+   * - DR11
+     - The header store's pins face west, away from the writer that is
+       placed below it.
+     - minor
+     - The writer's header read and merge logic is placed at the macro's
+       south-west corner.
+     - floorplan check (macro orientation), layout picture
+     - planned
+   * - R2-1
+     - With 122 slots, CTU n reuses the slot of CTU n-122 of the same
+       picture, whose flag is already set, so the reuse skips the clear.
+       Where the bottom CTU row is cut, the tiles below the picture then
+       keep the old CTU's headers instead of header 0. This affects half of
+       every bottom CTU at 7,680 x 4,320 (32 rows) and rows 56 to 63 of
+       every bottom CTU at 1,920 x 1,080.
+     - serious
+     - A slot's flag is also cleared when the slot's two header sectors are
+       written out. CTU n closes no later than in CTU n + ctu_columns + 1,
+       so its write-out comes at least one CTU before the first merge of
+       CTU n + 122.
+     - wide run (its cut second row reuses slots 0 to 117)
+     - planned
+   * - R2-2
+     - Heights are multiples of 8, so the bottom CTU row of a 1,080-line
+       picture has 56 luma and 28 chroma rows: three chroma unit rows and
+       four rows over. The plan gave no block count or order for a chroma
+       unit cut after four rows, so the source and the block could disagree
+       on where the next unit starts.
+     - serious
+     - A chroma unit cut by the picture bottom carries only its four real
+       blocks, its top row in the order (0,0), (1,0), (2,0), (3,0). The
+       input order of the specification states this.
+     - partial run (192 x 72 and 64 x 8, one row of 8 in each bottom CTU)
+     - planned
+   * - R2-3
+     - The plan asserted the gating reset asynchronously and used it to
+       force ready and valid outputs low and clock gates on. Its fall then
+       reaches ports, clock-gate latches and synchronous logic anywhere in
+       the cycle. A partner can sample a ready that changes inside its setup
+       window, a gate's latch can miss its setup and clip a clock pulse, and
+       during an AXI reset alone the AXI-domain flops that the running core
+       samples without a synchronizer can go metastable.
+     - serious
+     - Assertion and release both pass the two-stage synchronizer of the
+       domain. The ready and valid gating, the synchronous resets and the
+       clock-gate overrides all come from that one clocked reset, so a port
+       and the logic behind it enter and leave reset on the same edge.
+     - core_reset and axi_reset runs (no handshake in reset, an access in
+       the first cycle after release), four-state simulation, reset
+       crossing check of sign-off
+     - planned
+   * - R2-4
+     - The picture's last unit row has no edge below, so at a CTU's chroma
+       left edge five held tiles finish in one unit, three with block (0,0)
+       and two with block (0,1). Their width passes take 20 cycles, and with
+       the blocks back to back the last tile writes about 31 cycles after
+       its completing beat. The bottom-right luma unit at a row end is
+       similar, with six tiles and about 30 cycles.
+     - serious
+     - In the picture's last unit row in_ready pauses between a unit's
+       blocks, so that the later completing beat is accepted later. The
+       pause must not hold back the unit's deferred horizontal segment. The
+       latency table has rows for the bottom-row and bottom-right groups.
+     - workload run, tile_latency over the natural picture, whose second
+       CTU row is the picture bottom
+     - planned
+   * - R2-5
+     - In the plan an AXI reset alone cleared STATUS.BUSY while the core
+       finished the old picture. The driver could then start a new picture
+       and take the old picture's done interrupt for the new one.
+     - serious
+     - STATUS.BUSY is kept in the core and survives an AXI reset. A START
+       while BUSY is 1 returns SLVERR and is ignored.
+     - axi run (START while BUSY), axi_reset run (BUSY read back after the
+       reset, irq afterwards)
+     - planned
+
+Checked without a fault
+-----------------------
+
+The first reading also recomputed the following, and each closes with the
+planned figures: area against the outline, pin counts on every edge (181
+west pins in the band, 290 east), vertical track capacity in the channels,
+SRAM read and write timing with an early clock tap, tile-store capacity,
+throughput at 16 lanes, the idle and 4K120 power ratios
+(0.15 + 0.85 / 4 = 36% of full load against 40%) and the IR drop with M8
+feeds every 20 um.
