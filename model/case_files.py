@@ -81,7 +81,6 @@ def read_case(folder):
 
 
 def picture_from_beats(width, height, lines):
-    """Place every beat by the stream order and rebuild planes and side data."""
     order = dbf.stream_order(width, height)
     if len(order) != len(lines):
         raise ValueError(f"{len(lines)} beats, the stream needs {len(order)}")

@@ -86,7 +86,6 @@ def check_geometry(width, height):
 
 
 def chroma_side(luma):
-    """Side data of the chroma blocks, taken from the co-located luma blocks."""
     bs_v = luma.bs_v[::2, ::2].copy()
     bs_h = luma.bs_h[::2, ::2].copy()
     bs_v[:, 1::2] = 0
@@ -112,14 +111,12 @@ def make_picture(luma, cb, cr, bs_v, bs_h, qp8, beta_offset, tc_offset, **config
                     np.array(tc_offset, dtype=np.int64))
     clear_unused_strengths(side)
     planes = [np.array(plane, dtype=np.int64) for plane in (luma, cb, cr)]
-    chroma = chroma_side(side)
-    return Picture(width, height, planes, [side, chroma, chroma], **config)
+    return Picture(width, height, planes, [side, chroma_side(side), chroma_side(side)], **config)
 
 
 # edge parameters
 
 def edge_pairs(side, direction):
-    """Q-block strengths and side data for every edge of one direction, edges as columns."""
     if direction == "v":
         bs, qp = side.bs_v, side.qp
         beta, tc = side.beta_offset, side.tc_offset
@@ -209,7 +206,6 @@ def filter_luma_segments(segments, bs, beta, tc):
 
 
 def filter_chroma_segments(segments, bs, tc):
-    """Filter chroma segments (n, 4 lines, p1 p0 q0 q1) at strength 2 only."""
     p1, p0, q0, q1 = (segments[:, :, i] for i in range(4))
     line_tc = tc[:, None]
     delta = np.clip((((q0 - p0) << 2) + p1 - q1 + 4) >> 3, -line_tc, line_tc)
@@ -220,7 +216,7 @@ def filter_chroma_segments(segments, bs, tc):
     return out, np.where(bs == 2, 1, 0)
 
 
-# gather and scatter of segments; edges are columns 8, 16, ... of the plane
+# segment gather and scatter, edges at columns 8, 16, ...
 
 def segment_columns(width, reach):
     edges = np.arange(8, width, 8)
@@ -281,7 +277,6 @@ def deblock(picture):
 # input stream
 
 def unit_blocks(rows8, component):
-    """Blocks of one CTU in stream order, as (column, row) in the component's 4x4 blocks."""
     blocks = []
     if component == 0:
         for unit_row in range(rows8):
@@ -330,7 +325,6 @@ def block_samples(plane):
 
 
 def beat_fields(picture, order):
-    """Beat contents in stream order: samples (n, 16) and side data fields."""
     count = len(order)
     fields = {name: np.zeros(count, dtype=np.int64)
               for name in ("bs_v", "bs_h", "qp", "beta_offset", "tc_offset")}
@@ -360,7 +354,6 @@ def spread_direction(index_plane, direction, reach, write):
 
 
 def sample_beats(picture, order):
-    """Index of the beat that carries each sample, per component."""
     planes = []
     for component in range(3):
         rows, columns = picture.planes[component].shape
@@ -408,7 +401,6 @@ def split_tiles(planes, width, height):
 # compression
 
 def predict(samples, shape):
-    """Median edge prediction of tiles (n, 64) in raster order."""
     rows, columns = shape
     x = samples.reshape(-1, rows, columns)
     prediction = np.empty_like(x)
@@ -437,7 +429,6 @@ def bit_widths(values):
 
 
 def group_codes(z):
-    """Width and packed group value (width, then four fields) of the 16 groups of each tile."""
     groups = z.reshape(-1, 16, 4)
     widths = bit_widths(groups.max(axis=2))
     value = widths.copy()

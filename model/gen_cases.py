@@ -17,7 +17,6 @@ CASE_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 # content
 
 def smooth_field(rng, height, width, waves, longest, shortest, scale=1.0):
-    """Sum of slow plane waves on a grid of luma positions times scale, roughly -1 to 1."""
     y, x = np.mgrid[0:height, 0:width] * scale
     field = np.zeros((height, width))
     for _ in range(waves):
@@ -50,7 +49,6 @@ def random_shapes(rng, height, width, count):
 
 
 def shape_masks(shapes, height, width, scale):
-    """Coverage of each shape on a grid whose step is scale luma samples, with soft borders."""
     y, x = np.mgrid[0:height, 0:width] * scale + (scale - 1) / 2
     masks = []
     for shape in shapes:
@@ -65,7 +63,6 @@ def shape_masks(shapes, height, width, scale):
 
 
 def natural_content(rng, height, width, shapes=12, texture=6.0, noise=1.0):
-    """Luma and chroma planes of a synthetic scene: gradients, shapes, texture and noise."""
     objects = random_shapes(rng, height, width, shapes)
 
     luma = 480 + 170 * smooth_field(rng, height, width, 5, 900, 150)
@@ -104,7 +101,6 @@ def to_samples(plane):
 # coding structure
 
 def partition(rng, luma, split_activity, split_chance):
-    """Quadtree coding units of every CTU; returns a unit number for every 8x8."""
     height, width = luma.shape
     cu_map = np.full((height // 8, width // 8), -1, dtype=np.int64)
     units = []
@@ -130,7 +126,6 @@ def partition(rng, luma, split_activity, split_chance):
 
 
 def edge_strengths(rng, cu_map, cu_intra, units, inter_edge, inter_tu):
-    """Strength of every 4x4 block's left and top edge from the coding units."""
     sizes = units[:, 0]
     tu_split = (sizes >= 16) & (rng.random(len(sizes)) < 0.3)
     blocks = np.repeat(np.repeat(cu_map, 2, axis=0), 2, axis=1)
@@ -153,7 +148,6 @@ def edge_strengths(rng, cu_map, cu_intra, units, inter_edge, inter_tu):
 
 
 def slice_maps(height, width, slices):
-    """Offsets of every 4x4 block from slices given as (first CTU, beta, tc)."""
     ctu_columns = width // 64
     ctu_rows = -(-height // 64)
     beta = np.zeros(ctu_rows * ctu_columns, dtype=np.int64)

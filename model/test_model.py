@@ -40,7 +40,6 @@ def clip3(low, high, value):
 
 
 def scalar_luma_segment(lines, bs, beta, tc):
-    """lines: four lists p3..p0 q0..q3; returns the filtered lines."""
     p = [[line[3 - i] for i in range(4)] for line in lines]
     q = [[line[4 + i] for i in range(4)] for line in lines]
     dp = [abs(p[k][2] - 2 * p[k][1] + p[k][0]) for k in (0, 3)]
@@ -129,7 +128,6 @@ def scalar_deblock(picture):
 
 
 def scalar_stream(width, height):
-    """Beats as (component, block column, block row), enumerated directly."""
     beats = []
     for ctu_row in range(-(-height // 64)):
         rows8 = min(8, height // 8 - 8 * ctu_row)
@@ -151,7 +149,6 @@ def scalar_stream(width, height):
 
 
 def scalar_completion(picture, order):
-    """Completion beat of every sample, segment by segment."""
     planes = []
     for component in range(3):
         rows, columns = picture.planes[component].shape
