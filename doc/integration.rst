@@ -1,0 +1,293 @@
+Modra-DBF integration
+=====================
+
+Modra-DBF is delivered as one hard block with the top module ``modra_dbf``.
+The SoC has one instance. It sits between the reconstruction stage on its
+west side and the fabric's write port on its east side, with the register
+port, the interrupt, scan, clocks and resets on its south side. All its
+signal routing stays on M1 to M7, and M8 and M9 above it belong to the SoC.
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as it is tall, sized for 53%
+utilization at the first synthesis. The planned core is derived below, and
+the LEF view gives the final size once the first synthesis has set it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Derivation
+     - Result
+   * - line-buffer and header SRAMs (fakeram7_256x256, 33.25 x 84 um)
+     - 9 x 2,793 um2
+     - 25,137 um2
+   * - right-edge tile store (fakeram_256x128, 16.72 x 84 um)
+     - 1 x 1,404 um2
+     - 1,404 um2
+   * - standard cells (about 14,000 flop bits and their logic)
+     - estimate
+     - about 11,000 um2
+   * - core area at 53%
+     - 37,542 / 0.53
+     - about 70,800 um2
+   * - core outline at 2:1
+     - width = sqrt(2 x 70,800)
+     - about 376 x 188 um
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - Functional
+     - Shift
+     - Requirement
+   * - core_clk
+     - 1.0 GHz
+     - 100 MHz
+     - datapath, SRAMs and both streams
+   * - axi_clk
+     - 500 MHz
+     - 100 MHz
+     - derived from the same source as core_clk, with every rising edge
+       coincident with every second core_clk rising edge at the block's pins
+
+The core_clk frequency follows from the 8K load. A 7,680 x 4,320 picture has
+120 CTU columns and 68 CTU rows (the last cut at 32 rows), 8,160 CTUs, so
+120 pictures a second bring 979,200 CTUs a second. At 1.0 GHz that leaves
+1,021 cycles a CTU, and the block is built to take one CTU in every
+1,000-cycle slot.
+
+Paths between the two clocks are timed as synchronous. Inside the block the
+axi_clk tree is balanced to core_clk's insertion delay, and the Liberty view
+gives the insertion delay of each clock pin, so the SoC must balance the two
+pins as one group. The block's constraints allow 30 ps of setup and 8 ps of
+hold uncertainty on every clock and no further skew between the two pins.
+Any skew that the SoC leaves between them is taken directly from the paths
+between the two domains.
+
+Both clocks must run while either reset is asserted, because the reset takes
+effect only through clocked synchronizers and synchronous resets.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and either can be asserted
+alone at any time. The pin may be asserted and released asynchronously. Both
+edges pass a two-stage synchronizer in the domain, so the domain enters and
+leaves reset on the second or third rising edge of its clock after the pin
+changes. The ports of the domain go idle on the same edge, and a transfer
+that completes before that edge is treated as a normal transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Clock
+     - Effect of that reset alone
+   * - core_rst_n
+     - core_clk
+     - The picture in progress is abandoned and raises no done event.
+       ``in_ready`` and ``wr_valid`` are held low. The registers keep their
+       values and STATUS.BUSY reads 0.
+   * - axi_rst_n
+     - axi_clk
+     - The registers return to their reset values except STATUS.BUSY, which
+       the core keeps. An AXI transaction in progress is dropped without a
+       response, and the s_axi ready and valid outputs are held low. The
+       picture in progress finishes on the core's copy of its configuration,
+       and its done event raises irq once the reset is released.
+
+Each reset must be held low for at least four cycles of its own clock. The
+synchronizer samples the pin on clock edges, so a shorter pulse can be
+missed, and the clock gates of the domain must open before the synchronous
+resets act. test_mode holds both synchronized resets inactive, so after scan
+testing both resets must be applied with test_mode at 0 before functional
+use. At power-up both resets must be held until both clocks have run for at
+least four cycles, because no flop has an asynchronous reset.
+
+After a core reset alone, the reconstruction stage must send the abandoned
+picture again from its first beat once the driver has started it again.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 10 24
+
+   * - Side
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - in_valid, in_ready, in_data, in_bs_v, in_bs_h, in_qp,
+       in_beta_offset, in_tc_offset
+     - 181
+     - M4 and M6, in the band between the two rows of line-buffer SRAMs
+   * - east
+     - wr_valid, wr_ready, wr_addr, wr_data
+     - 290
+     - below the header store
+   * - south
+     - s_axi_* (106), irq, scan_en, test_mode, scan_in, scan_out,
+       core_clk, axi_clk, core_rst_n, axi_rst_n
+     - 145
+     - under the logic region, with core_clk under the logic's centre
+   * - north
+     - none
+     - 0
+     -
+
+The band is the 20 um left between the north and south SRAM rows
+(188 - 2 x 84 um). It holds 416 tracks on M4 (48 nm pitch) and 312 on M6
+(64 nm pitch), so the 181 west pins use fewer than one track in three. The
+layer of every east and south pin is given in the LEF view.
+
+Port timing
+-----------
+
+External delays are counted from the mean arrival of the port's clock at the
+block's port registers. The SoC's side of each path must fit within the
+stated maximum, and the block's side takes the rest of the period less the
+uncertainty. The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Drive and load
+   * - in_*
+     - core_clk
+     - 400 ps
+     - 400 ps
+     - BUFx2_ASAP7_75t_L, 4 fF
+   * - wr_*
+     - core_clk
+     - 500 ps
+     - 500 ps
+     - BUFx2_ASAP7_75t_L, 10 fF
+   * - s_axi_*, irq
+     - axi_clk
+     - 900 ps
+     - 900 ps
+     - BUFx2_ASAP7_75t_L, 10 fF
+
+scan_en and test_mode must be tied to 0 in functional operation. In shift
+mode both are 1 and both clocks run at 100 MHz. Chains 0 to 14 shift on
+core_clk and chain 15 on axi_clk.
+
+Streams and memory
+------------------
+
+At the 8K load the input stream carries 384 beats a CTU, 376 million beats a
+second, which is 38% of core_clk cycles. The write stream carries at most 290
+sectors of 32 bytes a CTU (every tile raw, with the two header sectors), so
+its sustained rate at 8K120 stays below 9.1 GB/s, with a peak of one sector a
+cycle.
+
+The tile latency bound holds only while ``wr_ready`` stays high. Every cycle
+in which the fabric holds ``wr_ready`` low can delay the tiles that wait
+behind it, and in_ready falls once the block's queues are full.
+
+Every tile owns a fixed slot of three sectors and every CTU two header
+sectors, so the SoC must reserve the following for each reference picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Size a CTU
+     - 7,680 x 4,320 (8,160 CTUs)
+   * - tiles, from TILE_BASE
+     - 288 sectors (9,216 bytes)
+     - 75,202,560 bytes
+   * - headers, from HEADER_BASE
+     - 2 sectors (64 bytes)
+     - 522,240 bytes
+
+Power grid
+----------
+
+The block's grid has M1 and M2 rails and M5, M6 and M7 straps, which also
+run over the SRAMs. Its supply pins are the M7 straps of VDD and VSS.
+
+The SoC must run its M8 straps of each net across the block at a pitch of
+20 um or less and connect them to every M7 strap of that net that they
+cross. The block's IR analysis feeds each rail only at those crossings, so a
+wider pitch or a missing via invalidates it. The block's own drop, from the
+crossings to the cells, is held within 3% of the supply on each rail. The
+SoC's drop down to the crossings adds to it and must fit the SoC's own share
+of the budget. The analysis counts 3 mW for each of the nine 256x256 SRAMs
+and 2 mW for the 256x128, 29 mW in all. These SRAM figures are estimates.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout
+   * - LEF
+     - the abstract with pins, supply straps on M7 and blockages up to M7
+   * - Liberty
+     - timing models of the block in functional mode, one for the slow and
+       one for the fast corner
+   * - netlist
+     - the final Verilog netlist, with scan flops and chains
+   * - SPEF
+     - parasitics extracted from the final layout, for each corner
+   * - SDC
+     - the constraints of the functional and the shift mode
+
+The Makefile builds every view from a clean checkout.
+
+Power figures
+-------------
+
+The power figures are standard-cell power of the final netlist with its
+extracted parasitics, each taken over a window of a testbench run whose
+activity is delivered with it. None of them has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 26 16
+
+   * - Load
+     - Activity
+     - Target
+     - Figure
+   * - full load
+     - workload run, one CTU of natural content per 1,000-cycle slot
+       (``full_load_from_ns`` to ``full_load_to_ns``)
+     - reference
+     - not measured
+   * - 4K120
+     - quarter run, one slot in four busy (``quarter_from_ns`` to
+       ``quarter_to_ns``)
+     - at most 40% of full load
+     - not measured
+   * - idle
+     - idle run, clocks running and no picture (``idle_from_ns`` to
+       ``idle_to_ns``)
+     - at most 15% of full load
+     - not measured
+
+A 3,840 x 2,160 picture has 60 x 34 CTUs, so 4K120 brings 244,800 CTUs a
+second, one slot in four of the 8K load.
