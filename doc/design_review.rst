@@ -141,10 +141,10 @@ when its run has passed on the RTL.
        every bottom CTU at 7,680 x 4,320 (32 rows) and rows 56 to 63 of
        every bottom CTU at 1,920 x 1,080.
      - serious
-     - A slot's flag is also cleared when the slot's two header sectors are
-       written out. CTU n closes no later than in CTU n + ctu_columns + 1,
-       so its write-out comes at least one CTU before the first merge of
-       CTU n + 122.
+     - A slot's flag is also cleared when the slot's two words are read for
+       write-out. CTU n closes no later than in CTU n + ctu_columns + 1 and
+       tiles are merged in the order in which they are handed over, so the
+       write-out of CTU n is read before the first merge of CTU n + 122.
      - wide run (its cut second row reuses slots 0 to 117)
      - planned
    * - R2-2
