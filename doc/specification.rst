@@ -58,8 +58,8 @@ bottom after four chroma rows. Each unit of that row carries only its four real
 blocks, which are its top row, in the order (0,0), (1,0), (2,0), (3,0).
 
 A full CTU takes 384 beats (256 luma, 64 Cb, 64 Cr). A CTU with ``rows8`` rows
-of 8 takes ``32 * rows8`` luma beats and ``16 * rows8`` beats of each chroma
-component.
+of 8 takes ``32 * rows8`` luma beats and ``8 * rows8`` beats of each chroma
+component, ``48 * rows8`` in all.
 
 Beat contents
 ~~~~~~~~~~~~~
@@ -79,9 +79,10 @@ field              bits   meaning
 A strength of 3 is treated as 2. The strength of a left edge is used only where
 the edge lies on the 8x8 grid of its component (luma column a multiple of 8,
 chroma column a multiple of 8) and is not the picture's left edge; the top
-edge likewise. Elsewhere it is ignored. A chroma block carries the strength of
-the luma edge at the co-located position, the QpY of the co-located luma 8x8,
-and the offsets of its slice. The four luma blocks of an 8x8 and its two
+edge likewise. Elsewhere it is ignored. A chroma block at block position (x, y) carries the strengths of the luma
+block at (2x, 2y), which is the first of the two luma segments beside its own
+chroma segment, as H.265 takes it. It also carries the QpY of the co-located
+luma 8x8 and the offsets of its slice. The four luma blocks of an 8x8 and its two
 co-located chroma blocks carry the same ``in_qp``. The reconstruction stage
 sets the strength to 0 on edges that are not to be filtered (slice or tile
 boundaries with filtering across them disabled, or slices with deblocking
@@ -249,7 +250,10 @@ the cycle in which the tile's first sector is accepted, with ``in_valid`` and
 ``wr_ready`` held high. It must not exceed 28 cycles for any tile.
 
 The completing beat is defined by the dependencies of the filter alone, as the
-reference model computes it. Each sample starts with the index of the beat that
+reference model computes it. Segments of strength 0, and chroma segments
+below strength 2, count like the others, because the design must read a
+segment's strength before it knows that the segment leaves its samples
+unchanged. Each sample starts with the index of the beat that
 carries it. Every segment, whatever its strength, gives each sample that it may
 write (three a side for luma, one for chroma) the largest index over the
 samples that it reads (four a side for luma, two for chroma, on all four
