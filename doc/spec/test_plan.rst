@@ -156,7 +156,7 @@ Other checks
      - every tile of every case decodes back to its samples, hand-worked
        filter segments match, and a sector with one bit flipped is caught
      - none
-     - planned
+     - passed (17 tests)
    * - four-state simulation (Icarus)
      - no control output is unknown after reset from an unknown power-on
        state, including ``wr_valid`` behind a closed clock gate and the
