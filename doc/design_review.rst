@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it,
-who worked concrete cases through it and kept only the faults that a case
-could show. Entries DR1 to DR11 come from the first reading. Entries R2-1 to
-R2-5 come from a second reading, checked against the specification as it then
-stood. Each fix has been taken into the plan.
+The plan was reviewed by reading alone, against the requirements, and a
+fault was kept only where a worked case shows it. Entries DR1 to DR11 come
+from the first reading. Entries R2-1 to R2-5 come from a second reading and
+were checked against the specification as it then stood. Each fix has been
+taken into the plan.
 
 The covering runs are described in the test plan. None of them has been run
 yet, so every entry is marked as planned. An entry is marked as passed only
