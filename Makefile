@@ -1,0 +1,32 @@
+SIGNOFF_CONFIG := signoff/modra_dbf.toml
+PYTHON ?= python3
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile
+PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
+
+.PHONY: ci bench flow-ci early floorplan-check cases model-test signoff clean
+
+# continuous integration
+ci: bench flow-ci early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+flow-ci:
+	$(FLOW) ci
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# reference model and bench cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# whole sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff
