@@ -47,4 +47,122 @@ module modra_dbf (
   output logic [15:0]  scan_out
 );
 
+  logic core_reset_n;
+  logic axi_reset_n;
+
+  logic [6:0]  register_width_ctus_minus1;
+  logic [9:0]  register_height_rows8_minus1;
+  logic [4:0]  register_cb_qp_offset;
+  logic [4:0]  register_cr_qp_offset;
+  logic [31:0] register_tile_base;
+  logic [31:0] register_header_base;
+
+  logic start_request;
+  logic start_acknowledge;
+  logic core_busy;
+  logic done_request;
+  logic done_acknowledge;
+
+  logic        picture_start;
+  logic        picture_active;
+  logic [6:0]  width_ctus_minus1;
+  logic [9:0]  height_rows8_minus1;
+  logic [4:0]  cb_qp_offset;
+  logic [4:0]  cr_qp_offset;
+  logic [31:0] tile_base;
+  logic [31:0] header_base;
+
+  logic front_done;
+  logic back_idle;
+
+  // resets
+  dbf_reset_sync u_core_reset_sync (
+    .clk      (core_clk),
+    .raw_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (core_reset_n)
+  );
+
+  dbf_reset_sync u_axi_reset_sync (
+    .clk      (axi_clk),
+    .raw_rst_n(axi_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (axi_reset_n)
+  );
+
+  // registers
+  dbf_regs u_regs (
+    .clk                (axi_clk),
+    .rst_n              (axi_reset_n),
+    .test_mode          (test_mode),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .irq                (irq),
+    .width_ctus_minus1  (register_width_ctus_minus1),
+    .height_rows8_minus1(register_height_rows8_minus1),
+    .cb_qp_offset       (register_cb_qp_offset),
+    .cr_qp_offset       (register_cr_qp_offset),
+    .tile_base          (register_tile_base),
+    .header_base        (register_header_base),
+    .start_request      (start_request),
+    .start_acknowledge  (start_acknowledge),
+    .core_busy          (core_busy),
+    .done_request       (done_request),
+    .done_acknowledge   (done_acknowledge)
+  );
+
+  // picture configuration
+  dbf_config u_config (
+    .clk                         (core_clk),
+    .rst_n                       (core_reset_n),
+    .test_mode                   (test_mode),
+    .register_width_ctus_minus1  (register_width_ctus_minus1),
+    .register_height_rows8_minus1(register_height_rows8_minus1),
+    .register_cb_qp_offset       (register_cb_qp_offset),
+    .register_cr_qp_offset       (register_cr_qp_offset),
+    .register_tile_base          (register_tile_base),
+    .register_header_base        (register_header_base),
+    .start_request               (start_request),
+    .start_acknowledge           (start_acknowledge),
+    .busy                        (core_busy),
+    .done_request                (done_request),
+    .done_acknowledge            (done_acknowledge),
+    .front_done                  (front_done),
+    .back_idle                   (back_idle),
+    .picture_start               (picture_start),
+    .picture_active              (picture_active),
+    .width_ctus_minus1           (width_ctus_minus1),
+    .height_rows8_minus1         (height_rows8_minus1),
+    .cb_qp_offset                (cb_qp_offset),
+    .cr_qp_offset                (cr_qp_offset),
+    .tile_base                   (tile_base),
+    .header_base                 (header_base)
+  );
+
+  // front and back end not yet integrated
+  assign in_ready = 1'b0;
+  assign front_done = 1'b1;
+  assign back_idle = 1'b1;
+  assign wr_valid = 1'b0;
+  assign wr_addr = 32'd0;
+  assign wr_data = 256'd0;
+
+  // scan chains are stitched after placement
+  assign scan_out = 16'd0;
+
 endmodule
