@@ -119,18 +119,18 @@ module dbf_regs (
   logic [31:0] read_value;
 
   // coarse clock gate
+  // done_acknowledge needs no term of its own. It falls at the next clocked
+  // edge, and the write of START that precedes every done event is one.
   assign clock_enable = !rst_n
                       | s_axi_awvalid
                       | s_axi_wvalid
                       | s_axi_arvalid
-                      | write_address_held
-                      | write_data_held
+                      | write_commit
                       | write_response_valid
                       | read_address_held
                       | read_data_valid
                       | start_request
-                      | done_request
-                      | done_acknowledge;
+                      | done_request;
 
   dbf_clock_gate u_clock_gate (
     .clk        (clk),

@@ -212,13 +212,16 @@ so both phases occur. Edges are counted from the edge at which
      - 3
      - 2
    * - ``done_acknowledge`` falls
-     - 4
-     - 3
+     - 4 or later
+     - 3 or later
 
-A new done event cannot follow before ``done_acknowledge`` has fallen,
-because it needs a new START, and START is refused until ``busy`` has fallen.
-The same holds for the start handshake, whose next request needs ``busy`` to
-fall first.
+``done_acknowledge`` falls at the first edge at which the clock gate of
+``dbf_regs`` is open after ``done_request`` has fallen, which can be much
+later than the table shows. A new done event cannot come first, because it
+needs a new START. START is refused until ``busy`` has fallen with
+``done_request``, and the edge at which START commits clears
+``done_acknowledge``. The start handshake is protected in the same way, since
+its next request also needs ``busy`` to fall first.
 
 Either domain can be reset while the other runs. The synchronous resets keep
 both handshakes consistent.
@@ -264,9 +267,9 @@ on the register enables below it.
    * - Module
      - Gate enable
    * - ``dbf_regs``
-     - reset, any of the three AXI valid inputs, a held address or data, a
-       pending response, ``start_request``, ``done_request`` or
-       ``done_acknowledge``
+     - reset, any of the three AXI valid inputs, a write ready to commit, a
+       held read address, a pending response, ``start_request`` or
+       ``done_request``
    * - ``dbf_config``
      - reset, ``start_request``, ``start_acknowledge`` or ``busy``
 
