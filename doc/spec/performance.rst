@@ -159,18 +159,18 @@ Step costs
    * - write register
      - 1
 
-With the blocks back to back, a unit's segments issue one a cycle from three
-cycles after its block (0,0) is accepted, since the previous unit's
-horizontal segments still occupy RD before that. The four vertical segments
-V1 to V4 (x = 0 rows 0 to 3, x = 0 rows 4 to 7, x = 8 rows 0 to 3, x = 8
-rows 4 to 7) issue at cycles 3 to 6, and V4 waits for block (2,1) there.
-The deferred horizontal segment H1 follows at cycle 7. Counted from the
-acceptance of block (0,0), a tile is handed over at cycle 8 when V1 closes
-it, at cycle 9 when V2 closes it and at cycle 12 when H1 closes it. At a row
-end the unit's flushed segment H5 (columns 12 to 15) issues at cycle 11 and
-its tiles are handed over at cycle 16. The back end then writes a tile's
-first sector 8 cycles after it takes the tile, and it takes a tile every 4
-cycles.
+A unit issues its segments in the slot order of the front end: the vertical
+segments V0 to V3 (x = 0 rows 0 to 3, x = 0 rows 4 to 7, x = 8 rows 0 to 3,
+x = 8 rows 4 to 7), then the deferred segment H(-4) and the horizontal
+segments H0, H4 and H8. With the blocks back to back, V0 to V3 reach RD at
+cycles 3 to 6 after block (0,0) is accepted, since the previous unit's
+horizontal segments hold RD before that, and V3 waits for block (2,1)
+there. H(-4) follows at cycle 7. Counted from the acceptance of block (0,0),
+a tile is handed over at cycle 8 when V0 closes it, at cycle 9 when V1
+closes it and at cycle 12 when H(-4) closes it. In the last CTU of a row the
+flushed segment H12 (columns 12 to 15) reaches RD at cycle 11 and its tiles
+are handed over at cycle 16. The back end then writes a tile's first sector
+8 cycles after it takes the tile, and it takes a tile every 4 cycles.
 
 Both filter passes are counted. A tile closed by a horizontal segment also
 depends on a vertical segment of the same unit, and the bypass to RD gives
@@ -205,7 +205,7 @@ accepted.
      - 20
      - back to back
    * - luma pair
-     - rows 8j-4 to 8j+3 of a strip, by H1 of the next unit after its block
+     - rows 8j-4 to 8j+3 of a strip, by H(-4) of the next unit after its block
        (0,0)
      - 24
      - 24
@@ -217,27 +217,27 @@ accepted.
      - 24
      - back to back, with the stored tile read ahead
    * - chroma group at a CTU's left edge
-     - four held tiles: three after block (0,0) (two by H1, one by V1) and
-       one after block (0,1) by V2
+     - four held tiles: three after block (0,0) (two by H(-4), one by V0)
+       and one after block (0,1) by V1
      - 27
      - 27
      - back to back, with three tiles read ahead and the fourth read within
        the unit
    * - row-end luma
      - four tiles in the last unit of a row: the left unit's pair after
-       block (0,0) and the unit's own pair after block (3,0) by H5
+       block (0,0) and the unit's own pair after block (3,0) by H12
      - 26
      - 26
      - back to back, after which the next unit waits for the compressor
    * - row-end chroma
      - four tiles in the last chroma unit of a row: three after block (3,0)
-       (two by H5) and one after block (3,1)
+       (two by H12) and one after block (3,1)
      - 24
      - 28
      - backlog at most 15 cycles (the chroma group before it leaves 16)
    * - bottom-row luma
      - three tiles in the picture's last unit row: the pair after block
-       (0,0) and the lower tile after block (0,1) by V2
+       (0,0) and the lower tile after block (0,1) by V1
      - 25
      - 28
      - backlog at most 13 cycles, which spaces the units 12 cycles apart
@@ -248,7 +248,7 @@ accepted.
      - 31
      - 28
      - a pause of at least three cycles before block (0,1) that does not
-       delay H1
+       delay H(-4)
    * - bottom-right luma
      - six tiles in the last unit of the picture's last unit row: the left
        unit's pair and lower tile, and the unit's own pair and lower tile
@@ -265,14 +265,21 @@ accepted.
      - backlog at most 11 cycles (the chroma group before it leaves about
        17)
 
+The front end chooses each slot in a stage IS ahead of RD, so its segments
+reach RD one cycle later than the step costs above assume. Every figure in
+the column "alone" then grows by one cycle. The luma pair reaches 25 and the
+chroma group at a CTU's left edge reaches 28, and the pause before block
+(0,1) in the bottom row must be at least four cycles. The backlog limits do
+not change, and every planned figure stays at 28 or less.
+
 In the picture's last unit row no edge lies below, so the lower tiles finish
 inside the unit instead of waiting for the next unit row. That raises the
 compressor's work there to 12 cycles for every 8 beats in luma, and to five
 tiles in one unit at a chroma left edge. The pauses are placed between the
 blocks of a unit and never hold the input for more than a few cycles a unit.
-A pause must not delay the unit's deferred segment H1, because that segment
-closes the older tiles of the group and reads only V1's result and the row
-above.
+A pause must not delay the unit's deferred segment H(-4), because that
+segment closes the older tiles of the group and reads only V0's result and
+the row above.
 
 A held tile is read from the tile store as five 128-bit words. The store
 reads up to three tiles ahead of the compressor. A group of four or five held
