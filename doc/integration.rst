@@ -78,43 +78,30 @@ effect only through clocked synchronizers and synchronous resets.
 Resets
 ------
 
-Each clock domain has its own active-low reset, and either can be asserted
-alone at any time. The pin may be asserted and released asynchronously. Both
-edges pass a two-stage synchronizer in the domain, so the domain enters and
-leaves reset on the second or third rising edge of its clock after the pin
-changes. The ports of the domain go idle on the same edge, and a transfer
-that completes before that edge is treated as a normal transfer.
+Each clock domain has its own active-low reset, core_rst_n on core_clk and
+axi_rst_n on axi_clk, and either can be asserted alone at any time. The pin
+may be asserted and released asynchronously. Both edges pass a two-stage
+synchronizer in the domain, so the domain and its ports enter reset at the
+second rising edge of its clock after the pin falls and leave it at the
+second edge after the pin rises. A pin change close to a clock edge can add
+one edge. A transfer completed before the domain enters reset is an ordinary
+transfer. The interface manual (Resets) specifies what every port does
+during and after a reset of each domain.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 74
-
-   * - Reset
-     - Clock
-     - Effect of that reset alone
-   * - core_rst_n
-     - core_clk
-     - The picture in progress is abandoned and raises no done event.
-       ``in_ready`` and ``wr_valid`` are held low. The registers keep their
-       values and STATUS.BUSY reads 0.
-   * - axi_rst_n
-     - axi_clk
-     - The registers return to their reset values except STATUS.BUSY, which
-       the core keeps. An AXI transaction in progress is dropped without a
-       response, and the s_axi ready and valid outputs are held low. The
-       picture in progress finishes on the core's copy of its configuration,
-       and its done event raises irq once the reset is released.
-
-Each reset must be held low for at least four cycles of its own clock. The
-synchronizer samples the pin on clock edges, so a shorter pulse can be
-missed, and the clock gates of the domain must open before the synchronous
-resets act. test_mode holds both synchronized resets inactive, so after scan
+Each reset must be held low for at least four cycles of its own clock, with
+that clock running. The synchronizer samples the pin on clock edges, so a
+shorter pulse can be missed, and the clock gates of the domain must open
+before the synchronous resets act. No flop has an asynchronous reset, so at
+power-up both resets must be held until both clocks have run for four
+cycles. test_mode holds both synchronized resets inactive, and after scan
 testing both resets must be applied with test_mode at 0 before functional
-use. At power-up both resets must be held until both clocks have run for at
-least four cycles, because no flop has an asynchronous reset.
+use.
 
-After a core reset alone, the reconstruction stage must send the abandoned
-picture again from its first beat once the driver has started it again.
+A core reset alone abandons the picture in progress without a done event.
+The driver must start the picture again, and the reconstruction stage must
+then send it again from its first beat. An AXI reset alone leaves a running
+picture to finish, and its done event raises irq after the reset, because
+DONE_ENABLE resets to 1.
 
 Pins
 ----
