@@ -72,9 +72,6 @@ hold uncertainty on every clock and no further skew between the two pins.
 Any skew that the SoC leaves between them is taken directly from the paths
 between the two domains.
 
-Both clocks must run while either reset is asserted, because the reset takes
-effect only through clocked synchronizers and synchronous resets.
-
 Resets
 ------
 
