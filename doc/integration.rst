@@ -47,7 +47,7 @@ Clocks
    * - Clock
      - Functional
      - Shift
-     - Requirement
+     - Notes
    * - core_clk
      - 1.0 GHz
      - 100 MHz
@@ -64,13 +64,13 @@ The core_clk frequency follows from the 8K load. A 7,680 x 4,320 picture has
 1,021 cycles a CTU, and the block is built to take one CTU in every
 1,000-cycle slot.
 
-Paths between the two clocks are timed as synchronous. Inside the block the
-axi_clk tree is balanced to core_clk's insertion delay, and the Liberty view
-gives the insertion delay of each clock pin, so the SoC must balance the two
-pins as one group. The block's constraints allow 30 ps of setup and 8 ps of
-hold uncertainty on every clock and no further skew between the two pins.
-Any skew that the SoC leaves between them is taken directly from the paths
-between the two domains.
+Paths between the two clocks are timed as synchronous, at 1.0 ns in both
+directions. Inside the block the axi_clk tree is balanced to core_clk's
+insertion delay, so the SoC must deliver the two clocks to the block's pins
+with their rising edges aligned. The block's constraints allow 30 ps of
+setup and 8 ps of hold uncertainty on every clock and no further skew
+between the two pins. Any skew that the SoC leaves between them is taken
+directly from the paths between the two domains.
 
 Resets
 ------
