@@ -1,0 +1,731 @@
+module dbf_edge_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         picture_start,
+  input  logic         front_busy,
+  input  logic [6:0]   width_ctus_minus1,
+  input  logic [9:0]   height_rows8_minus1,
+
+  // flush records from S3
+  input  logic         luma_record_valid,
+  input  logic [34:0]  luma_record,
+  input  logic         chroma_record_valid,
+  input  logic [34:0]  chroma_record,
+
+  // tile read port of the context, through the hand-off queue
+  output logic         flush_port_request,
+  output logic [4:0]   flush_port_select,
+  input  logic         flush_port_grant,
+  input  logic [639:0] tile_data,
+
+  // read-ahead buffers
+  input  logic [1:0]   staging_select,
+  output logic [639:0] staging_data,
+  output logic [3:0]   staging_valid,
+  input  logic [3:0]   staging_release,
+  input  logic         luma_edges_release,
+  input  logic         chroma_edges_release,
+
+  // edges and copies into the context
+  output logic         edge_load_valid,
+  output logic [2:0]   edge_load_target,
+  output logic [159:0] edge_load_data,
+  output logic [6:0]   flush_copy,
+
+  output logic         held_program_done,
+  output logic         flush_column_release,
+  output logic         flush_rows_release,
+  output logic         flush_idle
+);
+
+  localparam logic [3:0] KIND_LUMA_FLUSH = 4'd9;
+  localparam logic [3:0] KIND_CHROMA_FLUSH = 4'd10;
+
+  localparam logic [3:0] COPY_LOWER = 4'd1;
+  localparam logic [3:0] COPY_ROWS = 4'd4;
+  localparam logic [3:0] CAPTURE_CORNER_LUMA = 4'd5;
+  localparam logic [3:0] CAPTURE_CORNER_CHROMA = 4'd6;
+  localparam logic [3:0] LOAD_CORNER_LUMA = 4'd7;
+  localparam logic [3:0] LOAD_CORNER_CHROMA = 4'd8;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [1:0]  comp;
+    logic [1:0]  column;
+    logic [2:0]  row;
+    logic        above;
+    logic        bottom;
+    logic        cut;
+    logic        ctu_last_row;
+    logic [12:0] ctu;
+    logic [6:0]  slot;
+  } record_t;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= picture_start | front_busy;
+    end
+  end
+
+  dbf_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (gate_enable | picture_start | !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // tile store port
+  logic         sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [127:0] sram_write_data;
+  logic [127:0] sram_read_data;
+
+  dbf_sram_256x128 u_store (
+    .clk         (clk),
+    .test_enable (test_mode),
+    .chip_enable (sram_enable),
+    .write_enable(sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data),
+    .read_data   (sram_read_data)
+  );
+
+  // read programs, one per unit row of a CTU with a left neighbour
+  logic [6:0]  program_column;
+  logic [6:0]  program_row;
+  logic [12:0] program_ctu;
+  logic [1:0]  program_comp;
+  logic [2:0]  program_unit_row;
+  logic [2:0]  program_step;
+  logic [9:0]  program_rows8_left;
+  logic        program_finished;
+  logic [3:0]  program_rows8;
+  logic        program_last_row;
+  logic [2:0]  program_unit_rows_minus1;
+  logic        program_bottom;
+  logic        program_cut;
+  logic        program_above;
+  logic        program_ctu_last_row;
+  logic        program_ready;
+
+  assign program_last_row = program_rows8_left <= 10'd8;
+  assign program_rows8 = program_last_row ? program_rows8_left[3:0] : 4'd8;
+  assign program_unit_rows_minus1 = (program_comp == 2'd0) ? 3'(program_rows8 - 4'd1) : 3'((program_rows8 - 4'd1) >> 1);
+  assign program_ctu_last_row = program_unit_row == program_unit_rows_minus1;
+  assign program_bottom = program_last_row & program_ctu_last_row;
+  assign program_cut = (program_comp != 2'd0) & program_rows8[0] & program_ctu_last_row;
+  assign program_above = (program_unit_row != 3'd0) | (program_row != 7'd0);
+
+  logic [3:0] staging_busy;
+  logic       luma_edges_busy;
+  logic       chroma_edges_busy;
+  logic       edges_owned;
+
+  // a step reads a tile into a buffer, reads a tile's edge only, loads the
+  // corner edge kept from the previous CTU, or counts the program as done
+  logic       step_applies;
+  logic       step_tile;
+  logic       step_edge_only;
+  logic       step_corner;
+  logic       step_count;
+  logic       step_last;
+  logic [1:0] step_staging;
+  logic       step_has_edge;
+  logic [2:0] step_edge_target;
+  logic [3:0] step_tile_row;
+
+  always_comb begin
+    logic [3:0] j2;
+    logic [3:0] j4;
+    j2 = {program_unit_row, 1'b0};
+    j4 = {program_unit_row[1:0], 2'b00};
+    step_applies = 1'b0;
+    step_tile = 1'b0;
+    step_edge_only = 1'b0;
+    step_corner = 1'b0;
+    step_count = 1'b0;
+    step_last = 1'b0;
+    step_staging = 2'd0;
+    step_has_edge = 1'b0;
+    step_edge_target = 3'd0;
+    step_tile_row = 4'd0;
+    if (program_comp == 2'd0) begin
+      case (program_step)
+        3'd0: begin
+          step_applies = program_above;
+          step_tile = 1'b1;
+          step_staging = 2'd0;
+          step_tile_row = j2 - 4'd1;
+        end
+        3'd1: begin
+          step_applies = 1'b1;
+          step_tile = 1'b1;
+          step_staging = 2'd1;
+          step_has_edge = 1'b1;
+          step_edge_target = 3'd0;
+          step_tile_row = j2;
+        end
+        3'd2: begin
+          step_applies = 1'b1;
+          step_tile_row = j2 + 4'd1;
+          step_has_edge = 1'b1;
+          step_edge_target = 3'd1;
+          if (program_bottom) begin
+            step_tile = 1'b1;
+            step_staging = 2'd2;
+          end else if (program_ctu_last_row) begin
+            step_corner = 1'b1;
+          end else begin
+            step_edge_only = 1'b1;
+          end
+        end
+        default: begin
+          step_applies = 1'b1;
+          step_count = 1'b1;
+          step_last = 1'b1;
+        end
+      endcase
+    end else begin
+      case (program_step)
+        3'd0: begin
+          step_applies = program_above;
+          step_tile = 1'b1;
+          step_staging = 2'd0;
+          step_tile_row = j4 - 4'd1;
+        end
+        3'd1, 3'd2: begin
+          step_applies = 1'b1;
+          step_tile = 1'b1;
+          step_staging = 2'(program_step);
+          step_has_edge = 1'b1;
+          step_edge_target = 3'(program_step + 3'd1);
+          step_tile_row = j4 + 4'(program_step - 3'd1);
+        end
+        3'd3: begin
+          step_applies = !program_cut;
+          step_tile = 1'b1;
+          step_staging = 2'd3;
+          step_has_edge = 1'b1;
+          step_edge_target = 3'd4;
+          step_tile_row = j4 + 4'd2;
+        end
+        3'd4: begin
+          step_applies = !program_cut;
+          step_has_edge = 1'b1;
+          step_edge_target = 3'd5;
+          step_tile_row = j4 + 4'd3;
+          if (program_ctu_last_row & !program_bottom) begin
+            step_corner = 1'b1;
+          end else begin
+            step_edge_only = 1'b1;
+          end
+        end
+        3'd5: begin
+          step_applies = 1'b1;
+          step_count = 1'b1;
+        end
+        default: begin
+          // the fifth held tile of a bottom row waits for buffer 2 to empty
+          step_applies = program_bottom & !program_cut;
+          step_tile = 1'b1;
+          step_staging = 2'd2;
+          step_tile_row = j4 + 4'd3;
+          step_last = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  logic [7:0] step_base;
+  assign step_base = ((program_comp == 2'd0) ? 8'd0 : ((program_comp == 2'd1) ? 8'd80 : 8'd160))
+                   + 8'({step_tile_row, 2'b00}) + 8'(step_tile_row);
+
+  // the previous CTU must have flushed every tile that the program reads
+  logic        flushed_valid;
+  logic [12:0] flushed_ctu;
+  logic        reading;
+  logic [2:0]  read_word;
+  logic        read_finish;
+  logic        edges_busy;
+  logic        step_can_start;
+  logic        step_move;
+  logic        program_advance;
+
+  assign program_ready = !program_finished & (program_column != 7'd0) & flushed_valid
+                       & (flushed_ctu == program_ctu - 13'd1);
+  assign edges_busy = (program_comp == 2'd0) ? luma_edges_busy : chroma_edges_busy;
+  assign step_can_start = program_ready & step_applies & !reading
+                        & !(step_tile & staging_busy[step_staging])
+                        & !(step_has_edge & edges_busy & !edges_owned);
+
+  always_comb begin
+    step_move = 1'b0;
+    if (program_ready & !reading) begin
+      if (!step_applies | step_count) begin
+        step_move = 1'b1;
+      end else if (step_corner & step_can_start) begin
+        step_move = 1'b1;
+      end
+    end
+    if (read_finish) begin
+      step_move = 1'b1;
+    end
+  end
+
+  assign program_advance = !program_finished & ((program_column == 7'd0) | (step_move & step_last));
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      program_column <= 7'd0;
+      program_row <= 7'd0;
+      program_ctu <= 13'd0;
+      program_comp <= 2'd0;
+      program_unit_row <= 3'd0;
+      program_step <= 3'd0;
+      program_finished <= 1'b0;
+      held_program_done <= 1'b0;
+      edges_owned <= 1'b0;
+    end else begin
+      held_program_done <= program_ready & !reading & step_applies & step_count;
+      if (step_can_start & step_has_edge) begin
+        edges_owned <= 1'b1;
+      end
+      if (program_advance) begin
+        edges_owned <= 1'b0;
+        program_step <= 3'd0;
+        program_unit_row <= program_unit_row + 3'd1;
+        if (program_ctu_last_row) begin
+          program_unit_row <= 3'd0;
+          program_comp <= program_comp + 2'd1;
+          if (program_comp == 2'd2) begin
+            program_comp <= 2'd0;
+            program_ctu <= program_ctu + 13'd1;
+            program_column <= program_column + 7'd1;
+            if (program_column == width_ctus_minus1) begin
+              program_column <= 7'd0;
+              program_row <= program_row + 7'd1;
+              if (program_last_row) begin
+                program_finished <= 1'b1;
+              end
+            end
+          end
+        end
+      end else if (step_move) begin
+        program_step <= program_step + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (picture_start) begin
+      program_rows8_left <= height_rows8_minus1 + 10'd1;
+    end else if (program_advance & program_ctu_last_row & (program_comp == 2'd2)
+                 & (program_column == width_ctus_minus1)) begin
+      program_rows8_left <= program_rows8_left - 10'd8;
+    end
+  end
+
+  // flush records
+  record_t    flush_queue [2][4];
+  logic [1:0] flush_read [2];
+  logic [2:0] flush_count [2];
+  logic       flush_push [2];
+  record_t    flush_head;
+  logic       flush_head_valid;
+  logic       flush_head_lane;
+  logic       flush_pop;
+
+  assign flush_push[0] = luma_record_valid & ((luma_record[34:31] == KIND_LUMA_FLUSH) | (luma_record[34:31] == KIND_CHROMA_FLUSH));
+  assign flush_push[1] = chroma_record_valid & ((chroma_record[34:31] == KIND_LUMA_FLUSH) | (chroma_record[34:31] == KIND_CHROMA_FLUSH));
+  assign flush_head_lane = flush_count[0] == 3'd0;
+  assign flush_head_valid = (flush_count[0] != 3'd0) | (flush_count[1] != 3'd0);
+  assign flush_head = flush_queue[flush_head_lane][flush_read[flush_head_lane]];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        flush_read[lane] <= 2'd0;
+        flush_count[lane] <= 3'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic leave;
+        leave = flush_pop & (flush_head_lane == 1'(lane));
+        if (leave) begin
+          flush_read[lane] <= flush_read[lane] + 2'd1;
+        end
+        flush_count[lane] <= flush_count[lane] + (flush_push[lane] ? 3'd1 : 3'd0) - (leave ? 3'd1 : 3'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (flush_push[0]) begin
+      flush_queue[0][2'(flush_read[0] + flush_count[0][1:0])] <= luma_record;
+    end
+    if (flush_push[1]) begin
+      flush_queue[1][2'(flush_read[1] + flush_count[1][1:0])] <= chroma_record;
+    end
+  end
+
+  // flush actions: move a tile into the flush buffer, then copy and release
+  typedef struct packed {
+    logic       applies;
+    logic       tile;
+    logic [4:0] source;
+    logic [7:0] base;
+    logic       chroma;
+    logic [6:0] copy;
+    logic       column;
+    logic       rows;
+  } flush_action_t;
+
+  function automatic flush_action_t flush_action_of(input record_t r, input int step);
+    flush_action_t a;
+    logic [3:0]    j2;
+    logic [3:0]    j4;
+    logic          cr;
+    logic [7:0]    chroma_base;
+    a = '0;
+    j2 = {r.row, 1'b0};
+    j4 = {r.row[1:0], 2'b00};
+    cr = r.comp[1];
+    chroma_base = cr ? 8'd160 : 8'd80;
+    if (r.kind == KIND_LUMA_FLUSH) begin
+      case (step)
+        0: begin
+          a.applies = r.above;
+          a.tile = 1'b1;
+          a.source = 5'd3;
+          a.base = 8'(5 * int'(j2 - 4'd1));
+        end
+        1: begin
+          a.applies = 1'b1;
+          a.tile = 1'b1;
+          a.source = 5'd7;
+          a.base = 8'(5 * int'(j2));
+        end
+        2: begin
+          a.applies = r.bottom;
+          a.tile = 1'b1;
+          a.source = 5'd11;
+          a.base = 8'(5 * int'(j2 + 4'd1));
+        end
+        3: begin
+          a.applies = r.ctu_last_row & !r.bottom;
+          a.copy = {1'b1, CAPTURE_CORNER_LUMA, 2'd0};
+        end
+        4: begin
+          a.applies = 1'b1;
+          a.copy = {1'b1, COPY_LOWER, 2'd3};
+          a.column = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end else begin
+      a.chroma = 1'b1;
+      case (step)
+        0: begin
+          a.applies = r.above;
+          a.tile = 1'b1;
+          a.source = cr ? 5'd13 : 5'd12;
+          a.base = chroma_base + 8'(5 * int'(j4 - 4'd1));
+        end
+        1, 2: begin
+          a.applies = 1'b1;
+          a.tile = 1'b1;
+          a.source = 5'(13 + step);
+          a.base = chroma_base + 8'(5 * (int'(j4) + step - 1));
+        end
+        3: begin
+          a.applies = !r.cut;
+          a.tile = 1'b1;
+          a.source = 5'd16;
+          a.base = chroma_base + 8'(5 * int'(j4 + 4'd2));
+        end
+        4: begin
+          a.applies = r.bottom & !r.cut;
+          a.tile = 1'b1;
+          a.source = 5'd17;
+          a.base = chroma_base + 8'(5 * int'(j4 + 4'd3));
+        end
+        5: begin
+          a.applies = r.ctu_last_row & !r.bottom;
+          a.copy = {1'b1, CAPTURE_CORNER_CHROMA, 1'b0, cr};
+        end
+        6: begin
+          a.applies = 1'b1;
+          if (!r.bottom) begin
+            a.copy = {1'b1, COPY_ROWS, 1'b0, cr};
+          end
+          a.rows = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+    return a;
+  endfunction
+
+  logic [2:0]    flush_step;
+  flush_action_t flush_current;
+  logic [2:0]    flush_current_step;
+  logic          flush_current_valid;
+  logic          flush_last_action;
+
+  always_comb begin
+    flush_action_t candidate;
+    flush_current = '0;
+    flush_current_step = 3'd0;
+    flush_current_valid = 1'b0;
+    flush_last_action = 1'b1;
+    for (int s = 6; s >= 0; s--) begin
+      candidate = flush_action_of(flush_head, s);
+      if (flush_head_valid && candidate.applies && 3'(s) >= flush_step) begin
+        if (flush_current_valid) begin
+          flush_last_action = 1'b0;
+        end
+        flush_current = candidate;
+        flush_current_step = 3'(s);
+        flush_current_valid = 1'b1;
+      end
+    end
+  end
+
+  logic corner_load;
+  assign corner_load = step_corner & step_can_start;
+
+  // flush buffer, tile bits in stored order
+  logic [639:0] flush_buffer;
+  logic [7:0]   flush_base;
+  logic [2:0]   flush_words;
+  logic         flush_take;
+  logic         flush_advance;
+  logic         flush_write;
+
+  assign flush_port_request = flush_current_valid & flush_current.tile & (flush_words == 3'd0);
+  assign flush_port_select = flush_current.source;
+  assign flush_take = flush_port_request & flush_port_grant;
+  assign flush_advance = flush_current_valid & (flush_current.tile ? flush_take : !corner_load);
+  assign flush_pop = flush_head_valid & (!flush_current_valid | (flush_advance & flush_last_action));
+
+  function automatic logic [639:0] stored_order(input logic [639:0] raster, input logic chroma);
+    logic [639:0] stored;
+    for (int s = 0; s < 64; s++) begin
+      int r;
+      int c;
+      int p;
+      if (chroma) begin
+        r = s / 32;
+        c = s % 32;
+        p = (c < 28) ? 28 * r + c : 56 + 4 * r + c - 28;
+      end else begin
+        r = s / 16;
+        c = s % 16;
+        p = (c < 12) ? 12 * r + c : 48 + 4 * r + c - 12;
+      end
+      stored[10 * p +: 10] = raster[10 * s +: 10];
+    end
+    return stored;
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      flush_step <= 3'd0;
+      flush_words <= 3'd0;
+    end else begin
+      if (flush_pop) begin
+        flush_step <= 3'd0;
+      end else if (flush_advance) begin
+        flush_step <= flush_current_step + 3'd1;
+      end
+      if (flush_take) begin
+        flush_words <= 3'd5;
+      end else if (flush_write) begin
+        flush_words <= flush_words - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (flush_take) begin
+      flush_buffer <= stored_order(tile_data, flush_current.chroma);
+      flush_base <= flush_current.base;
+    end else if (flush_write) begin
+      flush_buffer <= {128'd0, flush_buffer[639:128]};
+      flush_base <= flush_base + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      flushed_valid <= 1'b0;
+    end else if (flush_pop & (flush_head.kind == KIND_CHROMA_FLUSH) & (flush_head.comp == 2'd2) & flush_head.ctu_last_row) begin
+      flushed_valid <= 1'b1;
+      flushed_ctu <= flush_head.ctu;
+    end
+  end
+
+  logic flush_act;
+  assign flush_act = flush_advance & !flush_current.tile;
+  assign flush_copy = corner_load ? ((program_comp == 2'd0) ? {1'b1, LOAD_CORNER_LUMA, 2'd0}
+                                                            : {1'b1, LOAD_CORNER_CHROMA, 1'b0, program_comp[1]})
+                                  : (flush_act ? flush_current.copy : 7'd0);
+  assign flush_column_release = flush_act & flush_current.column;
+  assign flush_rows_release = flush_act & flush_current.rows;
+
+  // port: reads of the programs first, then flush writes
+  logic       read_start;
+  logic [7:0] read_base;
+  logic [1:0] read_staging;
+  logic       read_to_staging;
+  logic       read_has_edge;
+  logic [2:0] read_edge_target;
+  logic       read_chroma;
+
+  assign read_start = step_can_start & (step_tile | step_edge_only);
+  assign flush_write = !reading & !read_start & (flush_words != 3'd0);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      reading <= 1'b0;
+      read_word <= 3'd0;
+    end else if (read_start) begin
+      reading <= 1'b1;
+      read_word <= step_tile ? 3'd0 : ((program_comp == 2'd0) ? 3'd3 : 3'd4);
+    end else if (reading) begin
+      read_word <= read_word + 3'd1;
+      if (read_word == 3'd4) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_start) begin
+      read_base <= step_base;
+      read_staging <= step_staging;
+      read_to_staging <= step_tile;
+      read_has_edge <= step_has_edge;
+      read_edge_target <= step_edge_target;
+      read_chroma <= program_comp != 2'd0;
+    end
+  end
+
+  assign read_finish = reading & (read_word == 3'd4);
+
+  assign sram_enable = reading | flush_write;
+  assign sram_write = !reading & flush_write;
+  assign sram_address = reading ? read_base + 8'(read_word) : flush_base;
+  assign sram_write_data = flush_buffer[127:0];
+
+  // read data: registered, then written into the buffer or the edge
+  logic       read_valid_1;
+  logic       read_valid_2;
+  logic [2:0] read_word_1;
+  logic [2:0] read_word_2;
+  logic [127:0] read_register;
+  logic [1:0] read_staging_2;
+  logic       read_to_staging_2;
+  logic       read_has_edge_2;
+  logic [2:0] read_edge_target_2;
+  logic       read_chroma_2;
+  logic [1:0] read_staging_1;
+  logic       read_to_staging_1;
+  logic       read_has_edge_1;
+  logic [2:0] read_edge_target_1;
+  logic       read_chroma_1;
+  logic [31:0] edge_low;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      read_valid_1 <= 1'b0;
+      read_valid_2 <= 1'b0;
+    end else begin
+      read_valid_1 <= reading;
+      read_valid_2 <= read_valid_1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reading) begin
+      read_word_1 <= read_word;
+      read_staging_1 <= read_staging;
+      read_to_staging_1 <= read_to_staging;
+      read_has_edge_1 <= read_has_edge;
+      read_edge_target_1 <= read_edge_target;
+      read_chroma_1 <= read_chroma;
+    end
+    if (read_valid_1) begin
+      read_register <= sram_read_data;
+      read_word_2 <= read_word_1;
+      read_staging_2 <= read_staging_1;
+      read_to_staging_2 <= read_to_staging_1;
+      read_has_edge_2 <= read_has_edge_1;
+      read_edge_target_2 <= read_edge_target_1;
+      read_chroma_2 <= read_chroma_1;
+    end
+    if (read_valid_2 & (read_word_2 == 3'd3)) begin
+      edge_low <= read_register[127:96];
+    end
+  end
+
+  logic [639:0] staging [4];
+
+  always_ff @(posedge gated_clk) begin
+    if (read_valid_2 & read_to_staging_2) begin
+      staging[read_staging_2][128 * read_word_2 +: 128] <= read_register;
+    end
+  end
+
+  assign edge_load_valid = read_valid_2 & read_has_edge_2 & (read_word_2 == 3'd4);
+  assign edge_load_target = read_edge_target_2;
+  assign edge_load_data = read_chroma_2 ? {80'd0, read_register[127:48]} : {read_register, edge_low};
+
+  assign staging_data = staging[staging_select];
+
+  // buffer and edge ownership
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      staging_busy <= 4'd0;
+      staging_valid <= 4'd0;
+      luma_edges_busy <= 1'b0;
+      chroma_edges_busy <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (read_start & step_tile & (step_staging == 2'(s))) begin
+          staging_busy[s] <= 1'b1;
+          staging_valid[s] <= 1'b0;
+        end else if (staging_release[s]) begin
+          staging_busy[s] <= 1'b0;
+          staging_valid[s] <= 1'b0;
+        end
+        if (read_valid_2 & read_to_staging_2 & (read_staging_2 == 2'(s)) & (read_word_2 == 3'd4)) begin
+          staging_valid[s] <= 1'b1;
+        end
+      end
+      if (step_has_edge & step_can_start & (program_comp == 2'd0)) begin
+        luma_edges_busy <= 1'b1;
+      end else if (luma_edges_release) begin
+        luma_edges_busy <= 1'b0;
+      end
+      if (step_has_edge & step_can_start & (program_comp != 2'd0)) begin
+        chroma_edges_busy <= 1'b1;
+      end else if (chroma_edges_release) begin
+        chroma_edges_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign flush_idle = (flush_count[0] == 3'd0) & (flush_count[1] == 3'd0) & (flush_words == 3'd0);
+
+endmodule

@@ -1,0 +1,690 @@
+module dbf_schedule (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         picture_start,
+  input  logic         front_busy,
+  input  logic [4:0]   cb_qp_offset,
+  input  logic [4:0]   cr_qp_offset,
+
+  // registered beat
+  input  logic         beat_valid,
+  input  logic [1:0]   beat_bs_v,
+  input  logic [1:0]   beat_bs_h,
+  input  logic [6:0]   beat_qp,
+  input  logic [7:0]   beat_offsets,
+  input  logic [1:0]   beat_comp,
+  input  logic [1:0]   beat_column,
+  input  logic [2:0]   beat_row,
+  input  logic [2:0]   beat_block,
+  input  logic         beat_unit_start,
+  input  logic         beat_first_column,
+  input  logic         beat_last_column,
+  input  logic         beat_first_row,
+  input  logic         beat_bottom,
+  input  logic         beat_cut,
+  input  logic         beat_ctu_last_row,
+  input  logic [12:0]  beat_ctu,
+  input  logic [6:0]   beat_slot,
+
+  // QpY to and from the line buffer
+  input  logic         lb_qp_load,
+  input  logic         lb_qp_left,
+  input  logic [3:0]   lb_qp_word,
+  input  logic [6:0]   lb_qp_value,
+  input  logic         lb_qp_store_left,
+  input  logic [3:0]   lb_qp_store_word,
+  output logic [6:0]   lb_qp_store_value,
+
+  // luma slot in RD
+  output logic         rd_luma_valid,
+  output logic         rd_luma_active,
+  output logic [3:0]   rd_luma_slot,
+  output logic [1:0]   rd_luma_column,
+  output logic [8:0]   rd_luma_beta,
+  output logic [6:0]   rd_luma_tc,
+  output logic         rd_luma_filter_on,
+
+  // chroma slot in RD
+  output logic         rd_chroma_valid,
+  output logic         rd_chroma_active,
+  output logic [3:0]   rd_chroma_slot,
+  output logic [1:0]   rd_chroma_column,
+  output logic         rd_chroma_cr,
+  output logic [6:0]   rd_chroma_tc,
+  output logic         rd_chroma_filter_on,
+
+  // tile records in S3
+  output logic         luma_record_valid,
+  output logic [34:0]  luma_record,
+  output logic         chroma_record_valid,
+  output logic [34:0]  chroma_record,
+
+  output logic         luma_lane_space,
+  output logic         chroma_lane_space,
+  output logic         schedule_idle
+);
+
+  localparam logic [3:0] KIND_NONE = 4'd0;
+  localparam logic [3:0] KIND_LUMA_LOWER = 4'd1;
+  localparam logic [3:0] KIND_LUMA_PAIR = 4'd2;
+  localparam logic [3:0] KIND_LUMA_ROW_END = 4'd3;
+  localparam logic [3:0] KIND_CHROMA_HELD_1 = 4'd4;
+  localparam logic [3:0] KIND_CHROMA_HELD_2 = 4'd5;
+  localparam logic [3:0] KIND_CHROMA_HELD_PAIR = 4'd6;
+  localparam logic [3:0] KIND_CHROMA_ROW_END_1 = 4'd7;
+  localparam logic [3:0] KIND_CHROMA_ROW_END = 4'd8;
+  localparam logic [3:0] KIND_LUMA_FLUSH = 4'd9;
+  localparam logic [3:0] KIND_CHROMA_FLUSH = 4'd10;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= picture_start | front_busy;
+    end
+  end
+
+  dbf_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (gate_enable | picture_start | !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // unit queues, lane 0 luma and lane 1 chroma
+  typedef struct packed {
+    logic [1:0]  comp;
+    logic [1:0]  column;
+    logic [2:0]  row;
+    logic        first_column;
+    logic        last_column;
+    logic        first_row;
+    logic        bottom;
+    logic        cut;
+    logic        ctu_last_row;
+    logic [12:0] ctu;
+    logic [6:0]  slot;
+  } unit_t;
+
+  unit_t      units [2][2];
+  logic [7:0] arrived [2][2];
+  logic [1:0] unit_count [2];
+  logic       head_index [2];
+  logic [3:0] slot_pointer [2];
+
+  logic       beat_lane;
+  logic       beat_push [2];
+  logic       beat_mark [2];
+  logic       tail_index [2];
+
+  assign beat_lane = beat_comp != 2'd0;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_input
+    assign beat_push[lane] = beat_valid & beat_unit_start & (beat_lane == 1'(lane));
+    assign beat_mark[lane] = beat_valid & (beat_lane == 1'(lane));
+    assign tail_index[lane] = head_index[lane] ^ (unit_count[lane] == 2'd2);
+  end
+
+  assign luma_lane_space = (unit_count[0] + ((beat_push[0]) ? 2'd1 : 2'd0)) < 2'd2;
+  assign chroma_lane_space = (unit_count[1] + ((beat_push[1]) ? 2'd1 : 2'd0)) < 2'd2;
+
+  // slot readiness of each lane's head unit
+  unit_t      head [2];
+  logic [7:0] head_arrived [2];
+  logic       head_valid [2];
+  logic       slot_ready [2];
+  logic       slot_last [2];
+  logic       issue [2];
+  logic       head_row_end [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_ready
+    logic [7:0] present;
+    logic [7:0] beat_bit;
+    logic       beat_in_head;
+
+    assign head[lane] = units[lane][head_index[lane]];
+    assign head_valid[lane] = unit_count[lane] != 2'd0;
+    assign beat_in_head = beat_mark[lane] & !beat_push[lane] & (unit_count[lane] == 2'd1);
+    assign beat_bit = 8'd1 << beat_block;
+    assign head_arrived[lane] = arrived[lane][head_index[lane]];
+    assign present = head_arrived[lane] | (beat_in_head ? beat_bit : 8'd0);
+    assign head_row_end[lane] = head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
+
+    always_comb begin
+      case (slot_pointer[lane])
+        4'd0: slot_ready[lane] = present[0];
+        4'd1: slot_ready[lane] = head[lane].cut | present[1];
+        4'd2: slot_ready[lane] = head[lane].cut
+                                 ? (present[2] & present[4] & (!(lane == 1 && head_row_end[lane]) | present[6]))
+                                 : (present[2] & present[4]);
+        4'd3: slot_ready[lane] = head[lane].cut
+                                 | (present[3] & present[5] & (!(lane == 1 && head_row_end[lane]) | present[6]));
+        4'd4: slot_ready[lane] = 1'b1;
+        4'd5: slot_ready[lane] = present[0];
+        4'd6: slot_ready[lane] = present[2];
+        4'd7: slot_ready[lane] = present[4];
+        default: slot_ready[lane] = present[6] & (head[lane].cut | present[7]);
+      endcase
+    end
+
+    assign slot_last[lane] = head_row_end[lane] ? (slot_pointer[lane] == 4'd8) : (slot_pointer[lane] == 4'd7);
+    assign issue[lane] = head_valid[lane] & slot_ready[lane];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        unit_count[lane] <= 2'd0;
+        head_index[lane] <= 1'b0;
+        slot_pointer[lane] <= 4'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic pop;
+        pop = issue[lane] & slot_last[lane];
+        if (issue[lane]) begin
+          slot_pointer[lane] <= pop ? 4'd0 : slot_pointer[lane] + 4'd1;
+        end
+        if (pop) begin
+          head_index[lane] <= !head_index[lane];
+        end
+        unit_count[lane] <= unit_count[lane] + (beat_push[lane] ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
+      end
+    end
+  end
+
+  // unit descriptors and arrival masks
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (beat_push[lane]) begin
+        logic slot_index;
+        slot_index = (unit_count[lane] == 2'd0) ? head_index[lane] : !head_index[lane];
+        units[lane][slot_index].comp <= beat_comp;
+        units[lane][slot_index].column <= beat_column;
+        units[lane][slot_index].row <= beat_row;
+        units[lane][slot_index].first_column <= beat_first_column;
+        units[lane][slot_index].last_column <= beat_last_column;
+        units[lane][slot_index].first_row <= beat_first_row;
+        units[lane][slot_index].bottom <= beat_bottom;
+        units[lane][slot_index].cut <= beat_cut;
+        units[lane][slot_index].ctu_last_row <= beat_ctu_last_row;
+        units[lane][slot_index].ctu <= beat_ctu;
+        units[lane][slot_index].slot <= beat_slot;
+        arrived[lane][slot_index] <= 8'd1 << beat_block;
+      end else if (beat_mark[lane]) begin
+        arrived[lane][tail_index[lane]] <= arrived[lane][tail_index[lane]] | (8'd1 << beat_block);
+      end
+    end
+  end
+
+  // side data of the unit row, indexed by column and block (2*column + row)
+  logic [1:0] luma_bs_v [4][8];
+  logic [1:0] luma_bs_h [4][8];
+  logic [6:0] luma_qp [4][8];
+  logic [7:0] luma_offsets [4][8];
+  logic [6:0] luma_qp_above [4][4];
+  logic [1:0] chroma_bs_v [2][8];
+  logic [1:0] chroma_bs_h [2][8];
+  logic [6:0] chroma_qp [2][8];
+  logic [7:0] chroma_offsets [2][8];
+  logic [6:0] chroma_qp_above [2][4];
+
+  // side data as seen by a slot in IS, with the beat in the input register
+  // already in place, because a slot may issue in the cycle its last block
+  // is written
+  function automatic logic beat_at(input logic lane, input logic [1:0] g, input logic [2:0] b);
+    return beat_valid & (beat_lane == lane) & (beat_column == g) & (beat_block == b);
+  endfunction
+
+  function automatic logic [1:0] luma_bs_v_at(input logic [1:0] g, input logic [2:0] b);
+    return beat_at(1'b0, g, b) ? beat_bs_v : luma_bs_v[g][b];
+  endfunction
+
+  function automatic logic [1:0] luma_bs_h_at(input logic [1:0] g, input logic [2:0] b);
+    return beat_at(1'b0, g, b) ? beat_bs_h : luma_bs_h[g][b];
+  endfunction
+
+  function automatic logic [6:0] luma_qp_at(input logic [1:0] g, input logic [2:0] b);
+    return beat_at(1'b0, g, b) ? beat_qp : luma_qp[g][b];
+  endfunction
+
+  function automatic logic [7:0] luma_offsets_at(input logic [1:0] g, input logic [2:0] b);
+    return beat_at(1'b0, g, b) ? beat_offsets : luma_offsets[g][b];
+  endfunction
+
+  function automatic logic [1:0] chroma_bs_v_at(input logic g, input logic [2:0] b);
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_v : chroma_bs_v[g][b];
+  endfunction
+
+  function automatic logic [1:0] chroma_bs_h_at(input logic g, input logic [2:0] b);
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_h : chroma_bs_h[g][b];
+  endfunction
+
+  function automatic logic [6:0] chroma_qp_at(input logic g, input logic [2:0] b);
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_qp : chroma_qp[g][b];
+  endfunction
+
+  function automatic logic [7:0] chroma_offsets_at(input logic g, input logic [2:0] b);
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_offsets : chroma_offsets[g][b];
+  endfunction
+
+  // rows 56 to 63 of the CTU above, and the above-left 8x8
+  logic [6:0] top_qp [8];
+  logic [6:0] above_left_qp;
+  logic [6:0] corner_qp;
+
+  // deferred segments of the previous CTU, one entry per unit row
+  typedef struct packed {
+    logic [6:0] qp_upper;
+    logic [6:0] qp_lower;
+    logic [1:0] bs_h;
+    logic [7:0] offsets;
+  } deferred_t;
+
+  deferred_t  luma_deferred [8];
+  deferred_t  chroma_deferred [2][4];
+  logic [6:0] deferred_above_use [2];
+  logic [6:0] deferred_above_next [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid & !beat_lane) begin
+      luma_bs_v[beat_column][beat_block] <= beat_bs_v;
+      luma_bs_h[beat_column][beat_block] <= beat_bs_h;
+      luma_qp[beat_column][beat_block] <= beat_qp;
+      luma_offsets[beat_column][beat_block] <= beat_offsets;
+    end
+    if (beat_valid & beat_lane) begin
+      chroma_bs_v[beat_column[0]][beat_block] <= beat_bs_v;
+      chroma_bs_h[beat_column[0]][beat_block] <= beat_bs_h;
+      chroma_qp[beat_column[0]][beat_block] <= beat_qp;
+      chroma_offsets[beat_column[0]][beat_block] <= beat_offsets;
+    end
+
+    // QpY above, taken when the unit starts and before its own blocks replace it
+    if (beat_push[0]) begin
+      for (int b = 0; b < 4; b++) begin
+        luma_qp_above[beat_column][b] <= (beat_row == 3'd0) ? top_qp[2 * beat_column + b / 2]
+                                                              : luma_qp[beat_column][2 * b + 1];
+      end
+    end
+    if (beat_push[1]) begin
+      for (int b = 0; b < 4; b++) begin
+        chroma_qp_above[beat_column[0]][b] <= (beat_row == 3'd0) ? top_qp[4 * beat_column[0] + b]
+                                                                   : chroma_qp[beat_column[0]][2 * b + 1];
+      end
+    end
+
+    // deferred side data from the last unit of each unit row
+    if (beat_valid & !beat_lane & (beat_column == 2'd3)) begin
+      if (beat_block == 3'd6) begin
+        luma_deferred[beat_row].qp_upper <= beat_qp;
+        luma_deferred[beat_row].bs_h <= beat_bs_h;
+        luma_deferred[beat_row].offsets <= beat_offsets;
+        if (beat_row == 3'd7) begin
+          corner_qp <= luma_deferred[7].qp_upper;
+        end
+      end
+      if (beat_block == 3'd7) begin
+        luma_deferred[beat_row].qp_lower <= beat_qp;
+      end
+    end
+    if (beat_valid & beat_lane & (beat_column == 2'd1)) begin
+      if (beat_block == 3'd6) begin
+        chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_upper <= beat_qp;
+        chroma_deferred[beat_comp[1]][beat_row[1:0]].bs_h <= beat_bs_h;
+        chroma_deferred[beat_comp[1]][beat_row[1:0]].offsets <= beat_offsets;
+      end
+      if (beat_block == 3'd7) begin
+        chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_lower <= beat_qp;
+      end
+    end
+
+    // QpY above the deferred segment, kept before the entry is replaced
+    if (beat_push[0] & (beat_column == 2'd0)) begin
+      deferred_above_use[0] <= (beat_row == 3'd0) ? above_left_qp : deferred_above_next[0];
+      deferred_above_next[0] <= luma_deferred[beat_row].qp_lower;
+    end
+    if (beat_push[1] & (beat_column == 2'd0)) begin
+      deferred_above_use[1] <= (beat_row == 3'd0) ? above_left_qp : deferred_above_next[1];
+      deferred_above_next[1] <= chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_lower;
+    end
+
+    // line buffer loads
+    if (lb_qp_load) begin
+      if (lb_qp_left) begin
+        above_left_qp <= lb_qp_value;
+      end else begin
+        top_qp[lb_qp_word[3:1]] <= lb_qp_value;
+      end
+    end
+  end
+
+  // QpY for a line-buffer word of the previous CTU
+  always_comb begin
+    if (lb_qp_store_left) begin
+      lb_qp_store_value = corner_qp;
+    end else begin
+      lb_qp_store_value = luma_qp[lb_qp_store_word[3:2]][lb_qp_store_word[1] ? 5 : 1];
+    end
+  end
+
+  // side data of the slot to issue
+  logic [1:0] issue_bs [2];
+  logic [6:0] issue_qp_p [2];
+  logic [6:0] issue_qp_q [2];
+  logic [7:0] issue_offsets [2];
+  logic       issue_exists [2];
+  logic       issue_active [2];
+  logic [3:0] issue_kind [2];
+
+  always_comb begin
+    unit_t      unit;
+    logic [1:0] g;
+    logic [1:0] left;
+    logic       left_edge;
+    logic       top_edge;
+    unit = head[0];
+    g = unit.column;
+    left = g - 2'd1;
+    left_edge = (g == 2'd0) & unit.first_column;
+    top_edge = (unit.row == 3'd0) & unit.first_row;
+    issue_bs[0] = 2'd0;
+    issue_qp_p[0] = 7'd0;
+    issue_qp_q[0] = 7'd0;
+    issue_offsets[0] = 8'd0;
+    issue_exists[0] = 1'b1;
+    issue_kind[0] = KIND_NONE;
+    case (slot_pointer[0])
+      4'd0, 4'd1: begin
+        logic [2:0] q;
+        q = (slot_pointer[0] == 4'd0) ? 3'd0 : 3'd1;
+        issue_bs[0] = luma_bs_v_at(g, q);
+        issue_qp_q[0] = luma_qp_at(g, q);
+        issue_offsets[0] = luma_offsets_at(g, q);
+        if (g == 2'd0) begin
+          issue_qp_p[0] = (slot_pointer[0] == 4'd0) ? luma_deferred[unit.row].qp_upper : luma_deferred[unit.row].qp_lower;
+        end else begin
+          issue_qp_p[0] = luma_qp_at(left, q + 3'd6);
+        end
+        issue_exists[0] = !left_edge;
+        if (slot_pointer[0] == 4'd1 && unit.bottom && !left_edge) begin
+          issue_kind[0] = KIND_LUMA_LOWER;
+        end
+      end
+      4'd2, 4'd3: begin
+        logic [2:0] q;
+        q = (slot_pointer[0] == 4'd2) ? 3'd4 : 3'd5;
+        issue_bs[0] = luma_bs_v_at(g, q);
+        issue_qp_q[0] = luma_qp_at(g, q);
+        issue_qp_p[0] = luma_qp_at(g, q - 3'd2);
+        issue_offsets[0] = luma_offsets_at(g, q);
+      end
+      4'd4: begin
+        if (g == 2'd0) begin
+          issue_bs[0] = luma_deferred[unit.row].bs_h;
+          issue_qp_q[0] = luma_deferred[unit.row].qp_upper;
+          issue_qp_p[0] = deferred_above_use[0];
+          issue_offsets[0] = luma_deferred[unit.row].offsets;
+        end else begin
+          issue_bs[0] = luma_bs_h_at(left, 6);
+          issue_qp_q[0] = luma_qp_at(left, 6);
+          issue_qp_p[0] = luma_qp_above[left][3];
+          issue_offsets[0] = luma_offsets_at(left, 6);
+        end
+        issue_exists[0] = !left_edge & !top_edge;
+        if (!left_edge) begin
+          issue_kind[0] = KIND_LUMA_PAIR;
+        end
+      end
+      default: begin
+        logic [1:0] m;
+        m = 2'(slot_pointer[0] - 4'd5);
+        issue_bs[0] = luma_bs_h_at(g, {m, 1'b0});
+        issue_qp_q[0] = luma_qp_at(g, {m, 1'b0});
+        issue_qp_p[0] = luma_qp_above[g][m];
+        issue_offsets[0] = luma_offsets_at(g, {m, 1'b0});
+        issue_exists[0] = !top_edge;
+        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !unit.last_column) begin
+          issue_kind[0] = KIND_LUMA_FLUSH;
+        end
+        if (slot_pointer[0] == 4'd8) begin
+          issue_kind[0] = KIND_LUMA_ROW_END;
+        end
+      end
+    endcase
+    issue_active[0] = issue_exists[0] & (issue_bs[0] != 2'd0);
+  end
+
+  always_comb begin
+    unit_t      unit;
+    logic       g;
+    logic       left_edge;
+    logic       top_edge;
+    logic [2:0] upper_right;
+    logic [2:0] lower_right;
+    unit = head[1];
+    g = unit.column[0];
+    left_edge = !g & unit.first_column;
+    top_edge = (unit.row == 3'd0) & unit.first_row;
+    upper_right = 3'd6;
+    lower_right = 3'd7;
+    issue_bs[1] = 2'd0;
+    issue_qp_p[1] = 7'd0;
+    issue_qp_q[1] = 7'd0;
+    issue_offsets[1] = 8'd0;
+    issue_exists[1] = 1'b1;
+    issue_kind[1] = KIND_NONE;
+    case (slot_pointer[1])
+      4'd0, 4'd1: begin
+        logic [2:0] q;
+        q = (slot_pointer[1] == 4'd0) ? 3'd0 : 3'd1;
+        issue_bs[1] = chroma_bs_v_at(g, q);
+        issue_qp_q[1] = chroma_qp_at(g, q);
+        issue_offsets[1] = chroma_offsets_at(g, q);
+        if (!g) begin
+          issue_qp_p[1] = (slot_pointer[1] == 4'd0) ? chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_upper
+                                                     : chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_lower;
+        end else begin
+          issue_qp_p[1] = (slot_pointer[1] == 4'd0) ? chroma_qp_at(0, upper_right) : chroma_qp_at(0, lower_right);
+        end
+        issue_exists[1] = !left_edge & !(slot_pointer[1] == 4'd1 && unit.cut);
+        if (!g && !unit.first_column && slot_pointer[1] == 4'd0) begin
+          issue_kind[1] = KIND_CHROMA_HELD_1;
+        end
+        if (!g && !unit.first_column && slot_pointer[1] == 4'd1 && !unit.cut) begin
+          issue_kind[1] = KIND_CHROMA_HELD_2;
+        end
+      end
+      4'd2, 4'd3: begin
+        logic [2:0] q;
+        q = (slot_pointer[1] == 4'd2) ? 3'd4 : 3'd5;
+        issue_bs[1] = chroma_bs_v_at(g, q);
+        issue_qp_q[1] = chroma_qp_at(g, q);
+        issue_qp_p[1] = chroma_qp_at(g, q - 3'd2);
+        issue_offsets[1] = chroma_offsets_at(g, q);
+        issue_exists[1] = !(slot_pointer[1] == 4'd3 && unit.cut);
+        if (g && unit.last_column && (slot_pointer[1] == (unit.cut ? 4'd2 : 4'd3))) begin
+          issue_kind[1] = KIND_CHROMA_ROW_END_1;
+        end
+      end
+      4'd4: begin
+        if (!g) begin
+          issue_bs[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].bs_h;
+          issue_qp_q[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_upper;
+          issue_qp_p[1] = deferred_above_use[1];
+          issue_offsets[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].offsets;
+        end else begin
+          issue_bs[1] = chroma_bs_h_at(0, 6);
+          issue_qp_q[1] = chroma_qp_at(0, 6);
+          issue_qp_p[1] = chroma_qp_above[0][3];
+          issue_offsets[1] = chroma_offsets_at(0, 6);
+        end
+        issue_exists[1] = !left_edge & !top_edge;
+        if (!left_edge && !g) begin
+          issue_kind[1] = KIND_CHROMA_HELD_PAIR;
+        end
+      end
+      default: begin
+        logic [1:0] m;
+        m = 2'(slot_pointer[1] - 4'd5);
+        issue_bs[1] = chroma_bs_h_at(g, {m, 1'b0});
+        issue_qp_q[1] = chroma_qp_at(g, {m, 1'b0});
+        issue_qp_p[1] = chroma_qp_above[g][m];
+        issue_offsets[1] = chroma_offsets_at(g, {m, 1'b0});
+        issue_exists[1] = !top_edge;
+        if (slot_pointer[1] == 4'd7 && g && !unit.last_column) begin
+          issue_kind[1] = KIND_CHROMA_FLUSH;
+        end
+        if (slot_pointer[1] == 4'd8) begin
+          issue_kind[1] = KIND_CHROMA_ROW_END;
+        end
+      end
+    endcase
+    issue_active[1] = issue_exists[1] & issue_bs[1][1];
+  end
+
+  // edge parameters, registered into RD
+  dbf_edge_params u_luma_params (
+    .clk             (gated_clk),
+    .enable          (issue[0] & issue_active[0]),
+    .bs              (issue_bs[0]),
+    .qp_p            (issue_qp_p[0]),
+    .qp_q            (issue_qp_q[0]),
+    .beta_offset     (issue_offsets[0][7:4]),
+    .tc_offset       (issue_offsets[0][3:0]),
+    .chroma          (1'b0),
+    .chroma_qp_offset(5'd0),
+    .beta            (rd_luma_beta),
+    .tc              (rd_luma_tc),
+    .filter_on       (rd_luma_filter_on)
+  );
+
+  dbf_edge_params u_chroma_params (
+    .clk             (gated_clk),
+    .enable          (issue[1] & issue_active[1]),
+    .bs              (issue_bs[1]),
+    .qp_p            (issue_qp_p[1]),
+    .qp_q            (issue_qp_q[1]),
+    .beta_offset     (issue_offsets[1][7:4]),
+    .tc_offset       (issue_offsets[1][3:0]),
+    .chroma          (1'b1),
+    .chroma_qp_offset(head[1].comp[1] ? cr_qp_offset : cb_qp_offset),
+    .beta            (),
+    .tc              (rd_chroma_tc),
+    .filter_on       (rd_chroma_filter_on)
+  );
+
+  // slot pipeline from IS to S3
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [1:0]  comp;
+    logic [1:0]  column;
+    logic [2:0]  row;
+    logic        above;
+    logic        bottom;
+    logic        cut;
+    logic        ctu_last_row;
+    logic [12:0] ctu;
+    logic [6:0]  slot;
+  } record_t;
+
+  record_t    issue_record [2];
+  logic       stage_valid [2][4];
+  record_t    stage_record [2][4];
+  logic [3:0] rd_slot [2];
+  logic [1:0] rd_column [2];
+  logic       rd_active [2];
+  logic       rd_cr;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_record
+    assign issue_record[lane].kind = issue_kind[lane];
+    assign issue_record[lane].comp = head[lane].comp;
+    assign issue_record[lane].column = head[lane].column;
+    assign issue_record[lane].row = head[lane].row;
+    assign issue_record[lane].above = (head[lane].row != 3'd0) | !head[lane].first_row;
+    assign issue_record[lane].bottom = head[lane].bottom;
+    assign issue_record[lane].cut = head[lane].cut;
+    assign issue_record[lane].ctu_last_row = head[lane].ctu_last_row;
+    assign issue_record[lane].ctu = head[lane].ctu;
+    assign issue_record[lane].slot = head[lane].slot;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int s = 0; s < 4; s++) begin
+          stage_valid[lane][s] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        stage_valid[lane][0] <= issue[lane];
+        for (int s = 1; s < 4; s++) begin
+          stage_valid[lane][s] <= stage_valid[lane][s-1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (issue[lane]) begin
+        stage_record[lane][0] <= issue_record[lane];
+        rd_slot[lane] <= slot_pointer[lane];
+        rd_column[lane] <= head[lane].column;
+        rd_active[lane] <= issue_active[lane];
+      end
+      for (int s = 1; s < 4; s++) begin
+        if (stage_valid[lane][s-1]) begin
+          stage_record[lane][s] <= stage_record[lane][s-1];
+        end
+      end
+    end
+    if (issue[1]) begin
+      rd_cr <= head[1].comp[1];
+    end
+  end
+
+  assign rd_luma_valid = stage_valid[0][0];
+  assign rd_luma_active = stage_valid[0][0] & rd_active[0];
+  assign rd_luma_slot = rd_slot[0];
+  assign rd_luma_column = rd_column[0];
+  assign rd_chroma_valid = stage_valid[1][0];
+  assign rd_chroma_active = stage_valid[1][0] & rd_active[1];
+  assign rd_chroma_slot = rd_slot[1];
+  assign rd_chroma_column = rd_column[1];
+  assign rd_chroma_cr = rd_cr;
+
+  assign luma_record_valid = stage_valid[0][3] & (stage_record[0][3].kind != KIND_NONE);
+  assign luma_record = stage_record[0][3];
+  assign chroma_record_valid = stage_valid[1][3] & (stage_record[1][3].kind != KIND_NONE);
+  assign chroma_record = stage_record[1][3];
+
+  logic pipeline_busy;
+  always_comb begin
+    pipeline_busy = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int s = 0; s < 4; s++) begin
+        pipeline_busy = pipeline_busy | stage_valid[lane][s];
+      end
+    end
+  end
+
+  // the write-back of the last slot happens two cycles after S3
+  logic [1:0] drain;
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      drain <= 2'd0;
+    end else begin
+      drain <= {drain[0], pipeline_busy};
+    end
+  end
+
+  assign schedule_idle = (unit_count[0] == 2'd0) & (unit_count[1] == 2'd0) & !pipeline_busy & (drain == 2'd0);
+
+endmodule

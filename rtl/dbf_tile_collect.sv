@@ -1,0 +1,519 @@
+module dbf_tile_collect (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         picture_start,
+  input  logic         front_busy,
+  input  logic [6:0]   width_ctus_minus1,
+
+  // tile records from S3
+  input  logic         luma_record_valid,
+  input  logic [34:0]  luma_record,
+  input  logic         chroma_record_valid,
+  input  logic [34:0]  chroma_record,
+
+  // context read ports
+  output logic [4:0]   tile_select,
+  input  logic [639:0] tile_data,
+  output logic [3:0]   edge_select,
+  input  logic [159:0] edge_data,
+
+  // flush access to the tile read port
+  input  logic         flush_port_request,
+  input  logic [4:0]   flush_port_select,
+  output logic         flush_port_grant,
+
+  // read-ahead buffers of held tiles
+  output logic [1:0]   staging_select,
+  input  logic [639:0] staging_data,
+  input  logic [3:0]   staging_valid,
+
+  // copies and releases
+  output logic [6:0]   collect_copy,
+  output logic [3:0]   column_release,
+  output logic         rows_release,
+  output logic [3:0]   staging_release,
+  output logic         luma_edges_release,
+  output logic         chroma_edges_release,
+
+  // tile bus
+  output logic         tile_valid,
+  input  logic         tile_ready,
+  output logic [639:0] tile_samples,
+  output logic [6:0]   tile_index,
+  output logic [12:0]  tile_ctu,
+  output logic [6:0]   tile_slot,
+  output logic         tile_closes_ctu,
+
+  output logic         tile_taken,
+  output logic         collect_idle
+);
+
+  localparam logic [3:0] KIND_LUMA_LOWER = 4'd1;
+  localparam logic [3:0] KIND_LUMA_PAIR = 4'd2;
+  localparam logic [3:0] KIND_LUMA_ROW_END = 4'd3;
+  localparam logic [3:0] KIND_CHROMA_HELD_1 = 4'd4;
+  localparam logic [3:0] KIND_CHROMA_HELD_2 = 4'd5;
+  localparam logic [3:0] KIND_CHROMA_HELD_PAIR = 4'd6;
+  localparam logic [3:0] KIND_CHROMA_ROW_END_1 = 4'd7;
+  localparam logic [3:0] KIND_CHROMA_ROW_END = 4'd8;
+
+  localparam logic [3:0] COPY_LOWER = 4'd1;
+  localparam logic [3:0] COPY_EDGE_LUMA = 4'd2;
+  localparam logic [3:0] COPY_EDGE_CHROMA = 4'd3;
+  localparam logic [3:0] COPY_ROWS = 4'd4;
+
+  localparam logic [1:0] OWNER_CURRENT = 2'd0;
+  localparam logic [1:0] OWNER_LEFT = 2'd1;
+  localparam logic [1:0] OWNER_ABOVE = 2'd2;
+  localparam logic [1:0] OWNER_ABOVE_LEFT = 2'd3;
+
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [1:0]  comp;
+    logic [1:0]  column;
+    logic [2:0]  row;
+    logic        above;
+    logic        bottom;
+    logic        cut;
+    logic        ctu_last_row;
+    logic [12:0] ctu;
+    logic [6:0]  slot;
+  } record_t;
+
+  logic gated_clk;
+  logic gate_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= picture_start | front_busy;
+    end
+  end
+
+  dbf_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (gate_enable | picture_start | !rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // record queues, one per lane; luma records are older at a phase change
+  logic       push [2];
+  record_t    incoming [2];
+  record_t    queue [2][4];
+  logic [1:0] queue_read [2];
+  logic [2:0] queue_count [2];
+
+  assign push[0] = luma_record_valid & (luma_record[34:31] >= KIND_LUMA_LOWER) & (luma_record[34:31] <= KIND_CHROMA_ROW_END);
+  assign push[1] = chroma_record_valid & (chroma_record[34:31] >= KIND_LUMA_LOWER) & (chroma_record[34:31] <= KIND_CHROMA_ROW_END);
+  assign incoming[0] = luma_record;
+  assign incoming[1] = chroma_record;
+
+  logic    head_valid;
+  logic    head_lane;
+  record_t head;
+  logic    pop;
+
+  assign head_lane = queue_count[0] == 3'd0;
+  assign head_valid = (queue_count[0] != 3'd0) | (queue_count[1] != 3'd0);
+  assign head = queue[head_lane][queue_read[head_lane]];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        queue_read[lane] <= 2'd0;
+        queue_count[lane] <= 3'd0;
+      end
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        logic leave;
+        leave = pop & (head_lane == 1'(lane));
+        if (leave) begin
+          queue_read[lane] <= queue_read[lane] + 2'd1;
+        end
+        queue_count[lane] <= queue_count[lane] + (push[lane] ? 3'd1 : 3'd0) - (leave ? 3'd1 : 3'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (push[lane]) begin
+        queue[lane][2'(queue_read[lane] + queue_count[lane][1:0])] <= incoming[lane];
+      end
+    end
+  end
+
+  // actions of a record: emit a tile, or copy and release
+  typedef struct packed {
+    logic       applies;
+    logic       emit;
+    logic       held;
+    logic [4:0] source;
+    logic [1:0] staging;
+    logic [3:0] edge_source;
+    logic [6:0] index;
+    logic [1:0] owner;
+    logic       closes;
+    logic [6:0] copy;
+    logic [3:0] columns;
+    logic       rows;
+    logic [3:0] stagings;
+    logic       luma_edges;
+    logic       chroma_edges;
+  } action_t;
+
+  function automatic action_t action_of(input record_t r, input int step);
+    action_t    a;
+    logic [1:0] g;
+    logic [1:0] left;
+    logic [3:0] j;
+    logic       cr;
+    logic [6:0] base;
+    a = '0;
+    g = r.column;
+    left = g - 2'd1;
+    j = {1'b0, r.row};
+    cr = r.comp[1];
+    base = cr ? 7'd80 : 7'd64;
+    case (r.kind)
+      KIND_LUMA_LOWER: begin
+        if (step == 0) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = 7'({2'b00, j, 1'b1} * 4 + ((g == 2'd0) ? 3 : int'(left)));
+          if (g == 2'd0) begin
+            a.held = 1'b1;
+            a.staging = 2'd2;
+            a.edge_source = 4'd2;
+            a.owner = OWNER_LEFT;
+            a.stagings = 4'b0100;
+          end else begin
+            a.source = 5'(8 + left);
+            a.owner = OWNER_CURRENT;
+          end
+        end
+      end
+      KIND_LUMA_PAIR: begin
+        if (step == 0 && r.above) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = (j == 4'd0) ? 7'(60 + ((g == 2'd0) ? 3 : int'(left)))
+                                : 7'((2 * int'(j) - 1) * 4 + ((g == 2'd0) ? 3 : int'(left)));
+          if (g == 2'd0) begin
+            a.held = 1'b1;
+            a.staging = 2'd0;
+            a.edge_source = 4'd0;
+            a.owner = (j == 4'd0) ? OWNER_ABOVE_LEFT : OWNER_LEFT;
+          end else begin
+            a.source = 5'(left);
+            a.owner = (j == 4'd0) ? OWNER_ABOVE : OWNER_CURRENT;
+          end
+        end
+        if (step == 1) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = 7'(8 * int'(j) + ((g == 2'd0) ? 3 : int'(left)));
+          if (g == 2'd0) begin
+            a.held = 1'b1;
+            a.staging = 2'd1;
+            a.edge_source = 4'd1;
+            a.owner = OWNER_LEFT;
+          end else begin
+            a.source = 5'(4 + left);
+            a.owner = OWNER_CURRENT;
+          end
+        end
+        if (step == 2) begin
+          a.applies = 1'b1;
+          if (g == 2'd0) begin
+            a.copy = {1'b1, COPY_EDGE_LUMA, 2'd0};
+            a.stagings = 4'b0011;
+            a.luma_edges = 1'b1;
+          end else begin
+            a.copy = {1'b1, COPY_LOWER, left};
+            a.columns = 4'b0001 << left;
+          end
+        end
+      end
+      KIND_LUMA_ROW_END: begin
+        if (step == 0 && r.above) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = (j == 4'd0) ? 7'd63 : 7'((2 * int'(j) - 1) * 4 + 3);
+          a.source = 5'd3;
+          a.owner = (j == 4'd0) ? OWNER_ABOVE : OWNER_CURRENT;
+        end
+        if (step == 1) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = 7'(8 * int'(j) + 3);
+          a.source = 5'd7;
+          a.owner = OWNER_CURRENT;
+        end
+        if (step == 2 && r.bottom) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.index = 7'(8 * int'(j) + 7);
+          a.source = 5'd11;
+          a.owner = OWNER_CURRENT;
+        end
+        if (step == 3) begin
+          a.applies = 1'b1;
+          a.copy = {1'b1, COPY_LOWER, 2'd3};
+          a.columns = 4'b1000;
+        end
+      end
+      KIND_CHROMA_HELD_1: begin
+        if (step == 0) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.held = 1'b1;
+          a.staging = 2'd2;
+          a.edge_source = 4'd6;
+          a.index = base + 7'(4 * int'(j) + 1);
+          a.owner = OWNER_LEFT;
+          a.stagings = 4'b0100;
+        end
+      end
+      KIND_CHROMA_HELD_2: begin
+        if (step == 0) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.held = 1'b1;
+          a.staging = 2'd3;
+          a.edge_source = 4'd7;
+          a.index = base + 7'(4 * int'(j) + 2);
+          a.owner = OWNER_LEFT;
+          a.stagings = 4'b1000;
+        end
+      end
+      KIND_CHROMA_HELD_PAIR: begin
+        if (step == 0 && r.above) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.held = 1'b1;
+          a.staging = 2'd0;
+          a.edge_source = cr ? 4'd4 : 4'd3;
+          a.index = base + ((j == 4'd0) ? 7'd15 : 7'(4 * int'(j) - 1));
+          a.owner = (j == 4'd0) ? OWNER_ABOVE_LEFT : OWNER_LEFT;
+          a.closes = cr & (j == 4'd0);
+        end
+        if (step == 1) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.held = 1'b1;
+          a.staging = 2'd1;
+          a.edge_source = 4'd5;
+          a.index = base + 7'(4 * int'(j));
+          a.owner = OWNER_LEFT;
+          a.closes = cr & r.bottom & r.cut;
+        end
+        if (step == 2 && r.bottom && !r.cut) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.held = 1'b1;
+          a.staging = 2'd2;
+          a.edge_source = 4'd8;
+          a.index = base + 7'(4 * int'(j) + 3);
+          a.owner = OWNER_LEFT;
+          a.closes = cr;
+        end
+        if (step == 3) begin
+          a.applies = 1'b1;
+          if (!r.bottom) begin
+            a.copy = {1'b1, COPY_EDGE_CHROMA, 1'b0, cr};
+          end
+          a.stagings = (r.bottom & !r.cut) ? 4'b0111 : 4'b0011;
+          a.chroma_edges = 1'b1;
+        end
+      end
+      KIND_CHROMA_ROW_END_1: begin
+        if (step == 0) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.source = 5'd15;
+          a.index = base + 7'(4 * int'(j) + 1);
+          a.owner = OWNER_CURRENT;
+        end
+      end
+      KIND_CHROMA_ROW_END: begin
+        if (step == 0 && r.above) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.source = cr ? 5'd13 : 5'd12;
+          a.index = base + ((j == 4'd0) ? 7'd15 : 7'(4 * int'(j) - 1));
+          a.owner = (j == 4'd0) ? OWNER_ABOVE : OWNER_CURRENT;
+          a.closes = cr & (j == 4'd0);
+        end
+        if (step == 1) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.source = 5'd14;
+          a.index = base + 7'(4 * int'(j));
+          a.owner = OWNER_CURRENT;
+          a.closes = cr & r.bottom & r.cut;
+        end
+        if (step == 2 && !r.cut) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.source = 5'd16;
+          a.index = base + 7'(4 * int'(j) + 2);
+          a.owner = OWNER_CURRENT;
+        end
+        if (step == 3 && r.bottom && !r.cut) begin
+          a.applies = 1'b1;
+          a.emit = 1'b1;
+          a.source = 5'd17;
+          a.index = base + 7'(4 * int'(j) + 3);
+          a.owner = OWNER_CURRENT;
+          a.closes = cr;
+        end
+        if (step == 4) begin
+          a.applies = 1'b1;
+          if (!r.bottom) begin
+            a.copy = {1'b1, COPY_ROWS, 1'b0, cr};
+          end
+          a.rows = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+    return a;
+  endfunction
+
+  // first action of the head record at or after the current step
+  logic [2:0] step;
+  action_t    current;
+  logic [2:0] current_step;
+  logic       current_valid;
+  logic       last_action;
+
+  always_comb begin
+    action_t candidate;
+    current = '0;
+    current_step = 3'd0;
+    current_valid = 1'b0;
+    last_action = 1'b1;
+    for (int s = 4; s >= 0; s--) begin
+      candidate = action_of(head, s);
+      if (head_valid && candidate.applies && 3'(s) >= step) begin
+        if (current_valid) begin
+          last_action = 1'b0;
+        end
+        current = candidate;
+        current_step = 3'(s);
+        current_valid = 1'b1;
+      end
+    end
+  end
+
+  // output register
+  logic output_free;
+  logic source_ready;
+  logic load;
+  logic advance;
+
+  assign output_free = !tile_valid | tile_ready;
+  assign source_ready = !current.held | staging_valid[current.staging];
+  assign load = current_valid & current.emit & output_free & source_ready;
+  assign advance = current_valid & (!current.emit | (output_free & source_ready));
+  assign pop = head_valid & (!current_valid | (advance & last_action));
+
+  assign tile_select = (current_valid & current.emit & !current.held) ? current.source : flush_port_select;
+  assign flush_port_grant = flush_port_request & !(current_valid & current.emit & !current.held);
+  assign edge_select = current.edge_source;
+  assign staging_select = current.staging;
+
+  // held tiles: body from the read-ahead buffer, last four columns from the
+  // context's edge registers
+  logic [639:0] held_tile;
+
+  always_comb begin
+    logic chroma;
+    chroma = current.index[6];
+    for (int s = 0; s < 64; s++) begin
+      int r;
+      int c;
+      if (chroma) begin
+        r = s / 32;
+        c = s % 32;
+        held_tile[10 * s +: 10] = (c < 28) ? staging_data[10 * (28 * r + c) +: 10] : edge_data[10 * (4 * r + c - 28) +: 10];
+      end else begin
+        r = s / 16;
+        c = s % 16;
+        held_tile[10 * s +: 10] = (c < 12) ? staging_data[10 * (12 * r + c) +: 10] : edge_data[10 * (4 * r + c - 12) +: 10];
+      end
+    end
+  end
+
+  // owner CTU and header slot
+  logic [6:0]  width;
+  logic [12:0] owner_ctu;
+  logic [6:0]  owner_slot;
+
+  assign width = width_ctus_minus1 + 7'd1;
+
+  always_comb begin
+    logic [7:0] back;
+    logic [7:0] wrapped;
+    case (current.owner)
+      OWNER_CURRENT: back = 8'd0;
+      OWNER_LEFT: back = 8'd1;
+      OWNER_ABOVE: back = {1'b0, width};
+      default: back = {1'b0, width} + 8'd1;
+    endcase
+    owner_ctu = head.ctu - 13'(back);
+    wrapped = {1'b0, head.slot} - back;
+    owner_slot = ({1'b0, head.slot} >= back) ? wrapped[6:0] : 7'(wrapped + 8'd122);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      tile_valid <= 1'b0;
+    end else if (load) begin
+      tile_valid <= 1'b1;
+    end else if (tile_ready) begin
+      tile_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      tile_samples <= current.held ? held_tile : tile_data;
+      tile_index <= current.index;
+      tile_ctu <= owner_ctu;
+      tile_slot <= owner_slot;
+      tile_closes_ctu <= current.closes;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      step <= 3'd0;
+    end else if (pop) begin
+      step <= 3'd0;
+    end else if (advance) begin
+      step <= current_step + 3'd1;
+    end
+  end
+
+  // copies and releases go out in the cycle the action is taken
+  logic take;
+  assign take = advance & !current.emit;
+
+  assign collect_copy = take ? current.copy : 7'd0;
+  assign column_release = (take | load) ? current.columns : 4'd0;
+  assign rows_release = (take | load) & current.rows;
+  assign staging_release = (take | load) ? current.stagings : 4'd0;
+  assign luma_edges_release = (take | load) & current.luma_edges;
+  assign chroma_edges_release = (take | load) & current.chroma_edges;
+
+  assign tile_taken = tile_valid & tile_ready;
+  assign collect_idle = (queue_count[0] == 3'd0) & (queue_count[1] == 3'd0) & !tile_valid;
+
+endmodule
