@@ -231,7 +231,7 @@ module dbf_tile_collect (
           a.applies = 1'b1;
           if (g == 2'd0) begin
             a.copy = {1'b1, COPY_EDGE_LUMA, 2'd0};
-            a.stagings = 4'b0011;
+            a.stagings = {3'b001, r.above};
             a.luma_edges = 1'b1;
           end else begin
             a.copy = {1'b1, COPY_LOWER, left};
@@ -327,7 +327,7 @@ module dbf_tile_collect (
           if (!r.bottom) begin
             a.copy = {1'b1, COPY_EDGE_CHROMA, 1'b0, cr};
           end
-          a.stagings = (r.bottom & !r.cut) ? 4'b0111 : 4'b0011;
+          a.stagings = {1'b0, r.bottom & !r.cut, 1'b1, r.above};
           a.chroma_edges = 1'b1;
         end
       end
