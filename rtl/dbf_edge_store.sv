@@ -244,9 +244,15 @@ module dbf_edge_store (
     end
   end
 
+  // tile k of a component starts at word 5k of its 80-word area; the tile
+  // of the CTU above (rows 60 to 63, or chroma rows 30 and 31) has its own
+  // five words at 240, 245 and 250, because the CTU that holds it also holds
+  // its own tile 15 for the next CTU when it is in the picture's last row
   logic [7:0] step_base;
-  assign step_base = ((program_comp == 2'd0) ? 8'd0 : ((program_comp == 2'd1) ? 8'd80 : 8'd160))
-                   + 8'({step_tile_row, 2'b00}) + 8'(step_tile_row);
+  assign step_base = (program_step == 3'd0 && program_unit_row == 3'd0)
+                   ? 8'd240 + {program_comp, 2'b00} + {6'd0, program_comp}
+                   : ((program_comp == 2'd0) ? 8'd0 : ((program_comp == 2'd1) ? 8'd80 : 8'd160))
+                     + 8'({step_tile_row, 2'b00}) + 8'(step_tile_row);
 
   // the previous CTU must have flushed every tile that the program reads
   logic        flushed_valid;
@@ -405,7 +411,7 @@ module dbf_edge_store (
           a.applies = r.above;
           a.tile = 1'b1;
           a.source = 5'd3;
-          a.base = 8'(5 * int'(j2 - 4'd1));
+          a.base = (r.row == 3'd0) ? 8'd240 : 8'(5 * int'(j2 - 4'd1));
         end
         1: begin
           a.applies = 1'b1;
@@ -438,7 +444,7 @@ module dbf_edge_store (
           a.applies = r.above;
           a.tile = 1'b1;
           a.source = cr ? 5'd13 : 5'd12;
-          a.base = chroma_base + 8'(5 * int'(j4 - 4'd1));
+          a.base = (r.row == 3'd0) ? (cr ? 8'd250 : 8'd245) : chroma_base + 8'(5 * int'(j4 - 4'd1));
         end
         1, 2: begin
           a.applies = 1'b1;
