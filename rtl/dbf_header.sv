@@ -1,0 +1,300 @@
+module dbf_header (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         picture_start,
+  input  logic [31:0]  header_base,
+
+  input  logic         merge_valid,
+  output logic         merge_ready,
+  input  logic         merge_pending,
+  input  logic [6:0]   merge_index,
+  input  logic [12:0]  merge_ctu,
+  input  logic [6:0]   merge_slot,
+  input  logic         merge_closes_ctu,
+  input  logic [1:0]   merge_header,
+
+  output logic         header_sector_valid,
+  input  logic         header_sector_take,
+  output logic [255:0] header_sector_data,
+  output logic [31:0]  header_sector_address,
+
+  output logic         header_idle
+);
+
+  localparam int SLOTS = 122;
+  localparam int DEPTH = 4;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    MERGE_WAIT,
+    MERGE_WRITE,
+    CLEAR_OTHER,
+    DUMP_READ0,
+    DUMP_WAIT0,
+    DUMP_SEND0,
+    DUMP_WAIT1,
+    DUMP_SEND1
+  } state_t;
+
+  logic         gated_clk;
+
+  state_t       state;
+  logic [2:0]   count;
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [6:0]   queue_index [DEPTH];
+  logic [12:0]  queue_ctu [DEPTH];
+  logic [6:0]   queue_slot [DEPTH];
+  logic         queue_closes_ctu [DEPTH];
+  logic [1:0]   queue_header [DEPTH];
+
+  logic [SLOTS-1:0] slot_written;
+  logic         fresh;
+  logic [255:0] read_word;
+  logic [31:0]  sector_address;
+
+  logic         memory_enable;
+  logic         memory_write;
+  logic [7:0]   memory_address;
+  logic [255:0] memory_write_data;
+  logic [255:0] memory_read_data;
+
+  // clock gate
+  logic busy;
+
+  assign busy = (count != 3'd0) | (state != IDLE);
+
+  dbf_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n | picture_start | merge_pending | busy),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // merge queue
+  logic       pop;
+  logic [6:0] head_index;
+  logic [12:0] head_ctu;
+  logic [6:0] head_slot;
+  logic       head_closes_ctu;
+  logic [1:0] head_header;
+
+  assign merge_ready = !count[2];
+  assign head_index = queue_index[read_pointer];
+  assign head_ctu = queue_ctu[read_pointer];
+  assign head_slot = queue_slot[read_pointer];
+  assign head_closes_ctu = queue_closes_ctu[read_pointer];
+  assign head_header = queue_header[read_pointer];
+
+  always_ff @(posedge gated_clk) begin
+    if (merge_valid) begin
+      queue_index[write_pointer] <= merge_index;
+      queue_ctu[write_pointer] <= merge_ctu;
+      queue_slot[write_pointer] <= merge_slot;
+      queue_closes_ctu[write_pointer] <= merge_closes_ctu;
+      queue_header[write_pointer] <= merge_header;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      count <= count + 3'(merge_valid) - 3'(pop);
+      if (merge_valid) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // sequencer
+  state_t next_state;
+
+  always_comb begin
+    next_state = state;
+    pop = 1'b0;
+    case (state)
+      IDLE: begin
+        if (count != 3'd0) begin
+          next_state = MERGE_WAIT;
+        end
+      end
+      MERGE_WAIT: begin
+        next_state = MERGE_WRITE;
+      end
+      MERGE_WRITE: begin
+        if (fresh) begin
+          next_state = CLEAR_OTHER;
+        end else if (head_closes_ctu) begin
+          next_state = DUMP_READ0;
+        end else begin
+          next_state = IDLE;
+          pop = 1'b1;
+        end
+      end
+      CLEAR_OTHER: begin
+        if (head_closes_ctu) begin
+          next_state = DUMP_READ0;
+        end else begin
+          next_state = IDLE;
+          pop = 1'b1;
+        end
+      end
+      DUMP_READ0: begin
+        next_state = DUMP_WAIT0;
+      end
+      DUMP_WAIT0: begin
+        next_state = DUMP_SEND0;
+      end
+      DUMP_SEND0: begin
+        if (header_sector_take) begin
+          next_state = DUMP_WAIT1;
+        end
+      end
+      DUMP_WAIT1: begin
+        next_state = DUMP_SEND1;
+      end
+      DUMP_SEND1: begin
+        if (header_sector_take) begin
+          next_state = IDLE;
+          pop = 1'b1;
+        end
+      end
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // header word update
+  // Every merge reads the word first, because the first merge of a slot is
+  // only known once the flag has been looked up, off the memory's input path.
+  logic [255:0] merged_word;
+
+  always_comb begin
+    for (int nibble = 0; nibble < 64; nibble++) begin
+      if (head_index[5:0] == 6'(nibble)) begin
+        merged_word[4 * nibble +: 4] = {2'd0, head_header};
+      end else if (fresh) begin
+        merged_word[4 * nibble +: 4] = 4'd0;
+      end else begin
+        merged_word[4 * nibble +: 4] = read_word[4 * nibble +: 4];
+      end
+    end
+  end
+
+  always_comb begin
+    memory_enable = 1'b0;
+    memory_write = 1'b0;
+    memory_address = {head_slot, head_index[6]};
+    memory_write_data = merged_word;
+    case (state)
+      IDLE: begin
+        memory_enable = count != 3'd0;
+      end
+      MERGE_WRITE: begin
+        memory_enable = 1'b1;
+        memory_write = 1'b1;
+      end
+      CLEAR_OTHER: begin
+        memory_enable = 1'b1;
+        memory_write = 1'b1;
+        memory_address = {head_slot, !head_index[6]};
+        memory_write_data = 256'd0;
+      end
+      DUMP_READ0: begin
+        memory_enable = 1'b1;
+        memory_address = {head_slot, 1'b0};
+      end
+      DUMP_SEND0: begin
+        memory_enable = header_sector_take;
+        memory_address = {head_slot, 1'b1};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  dbf_sram_256x256 u_memory (
+    .clk         (clk),
+    .test_enable (test_mode),
+    .chip_enable (memory_enable),
+    .write_enable(memory_write),
+    .address     (memory_address),
+    .write_data  (memory_write_data),
+    .read_data   (memory_read_data)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if ((state == MERGE_WAIT) | (state == DUMP_WAIT0) | (state == DUMP_WAIT1)) begin
+      read_word <= memory_read_data;
+    end
+  end
+
+  // slot flags
+  logic head_written;
+
+  always_comb begin
+    head_written = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_slot == 7'(slot)) begin
+        head_written = slot_written[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (state == MERGE_WAIT) begin
+      fresh <= !head_written;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      slot_written <= '0;
+    end else if (picture_start) begin
+      slot_written <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (head_slot == 7'(slot)) begin
+          if ((state == MERGE_WRITE) & fresh) begin
+            slot_written[slot] <= 1'b1;
+          end else if ((state == DUMP_SEND1) & header_sector_take) begin
+            slot_written[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // header sectors
+  always_ff @(posedge gated_clk) begin
+    if (state == DUMP_READ0) begin
+      sector_address <= header_base + {18'd0, head_ctu, 1'b0};
+    end else if ((state == DUMP_SEND0) & header_sector_take) begin
+      sector_address <= sector_address + 32'd1;
+    end
+  end
+
+  assign header_sector_valid = (state == DUMP_SEND0) | (state == DUMP_SEND1);
+  assign header_sector_data = (state == DUMP_SEND1) ? {128'd0, read_word[127:0]} : read_word;
+  assign header_sector_address = sector_address;
+
+  assign header_idle = !busy;
+
+endmodule

@@ -1,0 +1,184 @@
+module dbf_pack (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  input  logic         chunk_valid,
+  input  logic [1:0]   chunk_number,
+  input  logic [191:0] chunk_codes,
+  input  logic [31:0]  chunk_offsets,
+  input  logic [7:0]   chunk_end,
+  input  logic [159:0] chunk_samples,
+  input  logic [31:0]  chunk_address,
+  input  logic [6:0]   chunk_index,
+  input  logic [12:0]  chunk_ctu,
+  input  logic [6:0]   chunk_slot,
+  input  logic         chunk_closes_ctu,
+  output logic         advance,
+
+  output logic         tile_sector_valid,
+  input  logic         tile_sector_ready,
+  output logic [255:0] tile_sector_data,
+  output logic [31:0]  tile_sector_address,
+
+  output logic         merge_valid,
+  input  logic         merge_ready,
+  output logic         merge_pending,
+  output logic [6:0]   merge_index,
+  output logic [12:0]  merge_ctu,
+  output logic [6:0]   merge_slot,
+  output logic         merge_closes_ctu,
+  output logic [1:0]   merge_header,
+
+  output logic         pack_idle
+);
+
+  logic         gated_clk;
+
+  logic [511:0] packed_code;
+  logic [639:0] raw_code;
+  logic         finished_valid;
+  logic [1:0]   finished_sectors;
+  logic [1:0]   finished_sector;
+  logic [31:0]  finished_address;
+
+  // clock gate
+  dbf_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n | chunk_valid | finished_valid),
+    .test_enable(test_mode),
+    .gated_clk  (gated_clk)
+  );
+
+  // hazards against the finished tile
+  // A chunk may overwrite only sectors of the finished tile that the writer has
+  // already taken or takes in this cycle. Chunk 0 stays below bit 192 and chunk
+  // 3 clears up to bit 511, which fixes the sector that each chunk waits for.
+  logic take;
+  logic final_sector;
+  logic sector0_busy;
+  logic sector1_busy;
+  logic tile_busy;
+  logic last_chunk;
+  logic blocked;
+  logic write;
+
+  assign take = finished_valid & tile_sector_ready;
+  assign final_sector = finished_sector == finished_sectors - 2'd1;
+  assign sector0_busy = finished_valid & (finished_sector == 2'd0) & !take;
+  assign sector1_busy = finished_valid & ((finished_sector == 2'd0) | ((finished_sector == 2'd1) & !take));
+  assign tile_busy = finished_valid & !(final_sector & take);
+  assign last_chunk = chunk_number == 2'd3;
+
+  always_comb begin
+    case (chunk_number)
+      2'd0:    blocked = sector0_busy;
+      2'd3:    blocked = tile_busy | !merge_ready;
+      default: blocked = sector1_busy;
+    endcase
+  end
+
+  assign advance = !(chunk_valid & blocked);
+  assign write = chunk_valid & !blocked;
+
+  // group placement
+  logic [511:0] placed;
+
+  always_comb begin
+    placed = 512'd0;
+    for (int group = 0; group < 4; group++) begin
+      placed = placed | (512'(chunk_codes[48 * group +: 48]) << {chunk_offsets[8 * group +: 8], 2'b00});
+    end
+  end
+
+  // Each chunk writes the nibbles from its first group to its end, and the last
+  // chunk also zeroes the rest of the buffer, so nothing of an earlier tile stays.
+  logic [127:0] nibble_write;
+
+  always_comb begin
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      nibble_write[nibble] = (8'(nibble) >= chunk_offsets[7:0]) & (last_chunk | (8'(nibble) < chunk_end));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int nibble = 0; nibble < 128; nibble++) begin
+      if (write & nibble_write[nibble]) begin
+        packed_code[4 * nibble +: 4] <= placed[4 * nibble +: 4];
+      end
+    end
+  end
+
+  // raw copy
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 4; part++) begin
+      if (write & (chunk_number == 2'(part))) begin
+        raw_code[160 * part +: 160] <= chunk_samples;
+      end
+    end
+  end
+
+  // finished tile
+  logic [1:0] sectors;
+
+  always_comb begin
+    if (chunk_end <= 8'd64) begin
+      sectors = 2'd1;
+    end else if (chunk_end <= 8'd128) begin
+      sectors = 2'd2;
+    end else begin
+      sectors = 2'd3;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      finished_valid <= 1'b0;
+      finished_sectors <= 2'd1;
+      finished_sector <= 2'd0;
+    end else if (write & last_chunk) begin
+      finished_valid <= 1'b1;
+      finished_sectors <= sectors;
+      finished_sector <= 2'd0;
+    end else if (take) begin
+      finished_valid <= !final_sector;
+      finished_sector <= finished_sector + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (write & last_chunk) begin
+      finished_address <= chunk_address;
+    end else if (take) begin
+      finished_address <= finished_address + 32'd1;
+    end
+  end
+
+  // sector output
+  logic raw;
+
+  assign raw = finished_sectors == 2'd3;
+
+  always_comb begin
+    case (finished_sector)
+      2'd0:    tile_sector_data = raw ? raw_code[255:0] : packed_code[255:0];
+      2'd1:    tile_sector_data = raw ? raw_code[511:256] : packed_code[511:256];
+      default: tile_sector_data = {128'd0, raw_code[639:512]};
+    endcase
+  end
+
+  assign tile_sector_valid = finished_valid;
+  assign tile_sector_address = finished_address;
+
+  // header merge request
+  assign merge_valid = write & last_chunk;
+  assign merge_pending = chunk_valid & last_chunk;
+  assign merge_index = chunk_index;
+  assign merge_ctu = chunk_ctu;
+  assign merge_slot = chunk_slot;
+  assign merge_closes_ctu = chunk_closes_ctu;
+  assign merge_header = sectors;
+
+  assign pack_idle = !finished_valid;
+
+endmodule
