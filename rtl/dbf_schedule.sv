@@ -130,8 +130,19 @@ module dbf_schedule (
     assign tail_index[lane] = head_index[lane] ^ (unit_count[lane] == 2'd2);
   end
 
-  assign luma_lane_space = (unit_count[0] + ((beat_push[0]) ? 2'd1 : 2'd0)) < 2'd2;
-  assign chroma_lane_space = (unit_count[1] + ((beat_push[1]) ? 2'd1 : 2'd0)) < 2'd2;
+  // A lane takes a new unit only when the unit ahead of it has reached H(-4),
+  // so that the new unit's slots start no later than three cycles after its
+  // block (0,0) and the hand-off times stay as the admission forecasts them.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_space
+    logic space;
+    assign space = (unit_count[lane] == 2'd0)
+                 | ((unit_count[lane] == 2'd1) & !beat_push[lane] & (slot_pointer[lane] >= 4'd4));
+    if (lane == 0) begin : g_luma
+      assign luma_lane_space = space;
+    end else begin : g_chroma
+      assign chroma_lane_space = space;
+    end
+  end
 
   // slot readiness of each lane's head unit
   unit_t      head [2];
