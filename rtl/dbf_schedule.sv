@@ -158,12 +158,27 @@ module dbf_schedule (
     logic [7:0] beat_bit;
     logic       beat_in_head;
 
-    assign head[lane] = units[lane][head_index[lane]];
-    assign head_valid[lane] = unit_count[lane] != 2'd0;
+    // an empty lane takes a unit as its head in the cycle its first block is
+    // written, so that V0 can issue one cycle after block (0,0) is accepted
+    unit_t incoming;
+    assign incoming.comp = beat_comp;
+    assign incoming.column = beat_column;
+    assign incoming.row = beat_row;
+    assign incoming.first_column = beat_first_column;
+    assign incoming.last_column = beat_last_column;
+    assign incoming.first_row = beat_first_row;
+    assign incoming.bottom = beat_bottom;
+    assign incoming.cut = beat_cut;
+    assign incoming.ctu_last_row = beat_ctu_last_row;
+    assign incoming.ctu = beat_ctu;
+    assign incoming.slot = beat_slot;
+
+    assign head[lane] = (unit_count[lane] == 2'd0) ? incoming : units[lane][head_index[lane]];
+    assign head_valid[lane] = (unit_count[lane] != 2'd0) | beat_push[lane];
     assign beat_in_head = beat_mark[lane] & !beat_push[lane] & (unit_count[lane] == 2'd1);
     assign beat_bit = 8'd1 << beat_block;
-    assign head_arrived[lane] = arrived[lane][head_index[lane]];
-    assign present = head_arrived[lane] | (beat_in_head ? beat_bit : 8'd0);
+    assign head_arrived[lane] = (unit_count[lane] == 2'd0) ? 8'd0 : arrived[lane][head_index[lane]];
+    assign present = head_arrived[lane] | ((beat_in_head | (beat_push[lane] & (unit_count[lane] == 2'd0))) ? beat_bit : 8'd0);
     assign head_row_end[lane] = head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
 
     always_comb begin
