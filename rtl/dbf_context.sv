@@ -24,7 +24,7 @@ module dbf_context (
   // chroma slot in RD
   input  logic         rd_chroma_active,
   input  logic [3:0]   rd_chroma_slot,
-  input  logic [1:0]   rd_chroma_column,
+  input  logic         rd_chroma_column,
   input  logic         rd_chroma_cr,
   input  logic [6:0]   rd_chroma_tc,
   input  logic         rd_chroma_filter_on,
@@ -51,9 +51,7 @@ module dbf_context (
   input  logic [4:0]   tile_select,
   output logic [639:0] tile_data,
   input  logic [3:0]   edge_select,
-  output logic [159:0] edge_data,
-
-  output logic         write_back_busy
+  output logic [159:0] edge_data
 );
 
   localparam logic [3:0] COPY_LOWER = 4'd1;
@@ -276,7 +274,7 @@ module dbf_context (
     logic       cr;
     logic [3:0] base;
     logic [1:0] m;
-    g = rd_chroma_column[0];
+    g = rd_chroma_column;
     cr = rd_chroma_cr;
     base = g ? 4'd8 : 4'd0;
     m = 2'(rd_chroma_slot - 4'd5);
@@ -319,7 +317,7 @@ module dbf_context (
   logic [159:0] luma_p_out;
   logic [159:0] luma_q_out;
   logic         chroma_out_valid;
-  logic [6:0]   chroma_out_tag;
+  logic [5:0]   chroma_out_tag;
   logic [79:0]  chroma_p_out;
   logic [79:0]  chroma_q_out;
 
@@ -343,13 +341,13 @@ module dbf_context (
   );
 
   dbf_chroma_filter #(
-    .TAG_WIDTH(7)
+    .TAG_WIDTH(6)
   ) u_chroma_filter (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .in_valid (rd_chroma_active),
-    .in_tag   ({rd_chroma_slot, rd_chroma_column[0], rd_chroma_cr, 1'b0}),
+    .in_tag   ({rd_chroma_slot, rd_chroma_column, rd_chroma_cr}),
     .p_in     (chroma_lines_p(chroma_p_pair, chroma_horizontal)),
     .q_in     (chroma_lines_q(chroma_q_pair, chroma_horizontal)),
     .tc       (rd_chroma_tc),
@@ -391,15 +389,13 @@ module dbf_context (
       wr_luma_q <= luma_block_q(luma_q_out, luma_out_tag[5:2] >= 4'd4);
     end
     if (chroma_out_valid) begin
-      wr_chroma_slot <= chroma_out_tag[6:3];
-      wr_chroma_column <= chroma_out_tag[2];
-      wr_chroma_cr <= chroma_out_tag[1];
-      wr_chroma_p <= chroma_pair_p(chroma_p_out, chroma_out_tag[6:3] >= 4'd4);
-      wr_chroma_q <= chroma_pair_q(chroma_q_out, chroma_out_tag[6:3] >= 4'd4);
+      wr_chroma_slot <= chroma_out_tag[5:2];
+      wr_chroma_column <= chroma_out_tag[1];
+      wr_chroma_cr <= chroma_out_tag[0];
+      wr_chroma_p <= chroma_pair_p(chroma_p_out, chroma_out_tag[5:2] >= 4'd4);
+      wr_chroma_q <= chroma_pair_q(chroma_q_out, chroma_out_tag[5:2] >= 4'd4);
     end
   end
-
-  assign write_back_busy = wr_luma_valid | wr_chroma_valid;
 
   // copy commands
   logic [3:0] copy_kind [2];
@@ -413,15 +409,15 @@ module dbf_context (
   assign copy_kind[1] = flush_copy[5:2];
   assign copy_argument[1] = flush_copy[1:0];
 
-  function automatic logic copy_is(input int port, input logic [3:0] kind);
+  function automatic logic copy_is(input logic port, input logic [3:0] kind);
     return copy_valid[port] & (copy_kind[port] == kind);
   endfunction
 
   // luma write sources: beat, write-back, line buffer, copies
-  logic [3:0] wr_m;
+  logic [1:0] wr_m;
   logic [1:0] wr_left;
 
-  assign wr_m = wr_luma_slot - 4'd5;
+  assign wr_m = 2'(wr_luma_slot - 4'd5);
   assign wr_left = wr_luma_column - 2'd1;
 
   always_comb begin
@@ -495,17 +491,17 @@ module dbf_context (
               edge_lower_next = wr_luma_p;
             end
           end else begin
-            luma_unit_load[wr_left][6 + wr_luma_slot] = 1'b1;
-            luma_unit_next[wr_left][6 + wr_luma_slot] = wr_luma_p;
+            luma_unit_load[wr_left][{2'b11, wr_luma_slot[0]}] = 1'b1;
+            luma_unit_next[wr_left][{2'b11, wr_luma_slot[0]}] = wr_luma_p;
           end
-          luma_unit_load[g][wr_luma_slot] = 1'b1;
-          luma_unit_next[g][wr_luma_slot] = wr_luma_q;
+          luma_unit_load[g][{2'b00, wr_luma_slot[0]}] = 1'b1;
+          luma_unit_next[g][{2'b00, wr_luma_slot[0]}] = wr_luma_q;
         end
         4'd2, 4'd3: begin
-          luma_unit_load[g][wr_luma_slot] = 1'b1;
-          luma_unit_next[g][wr_luma_slot] = wr_luma_p;
-          luma_unit_load[g][wr_luma_slot + 4'd2] = 1'b1;
-          luma_unit_next[g][wr_luma_slot + 4'd2] = wr_luma_q;
+          luma_unit_load[g][{2'b01, wr_luma_slot[0]}] = 1'b1;
+          luma_unit_next[g][{2'b01, wr_luma_slot[0]}] = wr_luma_p;
+          luma_unit_load[g][{2'b10, wr_luma_slot[0]}] = 1'b1;
+          luma_unit_next[g][{2'b10, wr_luma_slot[0]}] = wr_luma_q;
         end
         4'd4: begin
           if (g == 2'd0) begin
@@ -521,10 +517,10 @@ module dbf_context (
           end
         end
         default: begin
-          luma_above_load[g][wr_m[1:0]] = 1'b1;
-          luma_above_next[g][wr_m[1:0]] = wr_luma_p;
-          luma_unit_load[g][{wr_m[1:0], 1'b0}] = 1'b1;
-          luma_unit_next[g][{wr_m[1:0], 1'b0}] = wr_luma_q;
+          luma_above_load[g][wr_m] = 1'b1;
+          luma_above_next[g][wr_m] = wr_luma_p;
+          luma_unit_load[g][{wr_m, 1'b0}] = 1'b1;
+          luma_unit_next[g][{wr_m, 1'b0}] = wr_luma_q;
         end
       endcase
     end
@@ -588,20 +584,22 @@ module dbf_context (
     logic [3:0] base;
     logic [3:0] m2;
     logic       cr;
-    logic [2:0] beat_pair;
-    logic [3:0] beat_base;
+    logic       beat_row_pair;
+    logic [2:0] beat_group;
+    logic [1:0] upper;
     g = wr_chroma_column;
     cr = wr_chroma_cr;
     base = g ? 4'd8 : 4'd0;
     m2 = {wr_chroma_slot[2:0] - 3'd5, 1'b0};
-    beat_pair = beat_block;
-    beat_base = {beat_column[0], beat_block[2:1], 1'b0};
+    beat_row_pair = beat_block[0];
+    beat_group = {beat_column[0], beat_block[2:1]};
+    upper = wr_chroma_slot[0] ? 2'd2 : 2'd0;
 
     for (int t = 0; t < 4; t++) begin
       for (int q = 0; q < 16; q++) begin
         chroma_rows_load[t][q] = 1'b0;
         chroma_rows_next[t][q] = chroma_rows[t][q];
-        if (beat_valid & (beat_comp != 2'd0) & (t / 2 == int'(beat_pair[0])) & (q / 2 == int'(beat_base[3:1]))) begin
+        if (beat_valid & (beat_comp != 2'd0) & (t / 2 == int'(beat_row_pair)) & (q / 2 == int'(beat_group))) begin
           chroma_rows_load[t][q] = 1'b1;
           chroma_rows_next[t][q] = beat_quarter[2 * (t % 2) + (q % 2)];
         end
@@ -653,8 +651,6 @@ module dbf_context (
     if (wr_chroma_valid) begin
       case (wr_chroma_slot)
         4'd0, 4'd1: begin
-          logic [1:0] upper;
-          upper = (wr_chroma_slot == 4'd0) ? 2'd0 : 2'd2;
           if (g) begin
             chroma_rows_load[upper][7] = 1'b1;
             chroma_rows_next[upper][7] = wr_chroma_p[39:0];
@@ -672,8 +668,6 @@ module dbf_context (
           chroma_rows_next[upper + 2'd1][base] = wr_chroma_q[79:40];
         end
         4'd2, 4'd3: begin
-          logic [1:0] upper;
-          upper = (wr_chroma_slot == 4'd2) ? 2'd0 : 2'd2;
           chroma_rows_load[upper][base + 4'd3] = 1'b1;
           chroma_rows_next[upper][base + 4'd3] = wr_chroma_p[39:0];
           chroma_rows_load[upper + 2'd1][base + 4'd3] = 1'b1;

@@ -9,10 +9,10 @@ module dbf_edge_store (
   input  logic [9:0]   height_rows8_minus1,
 
   // flush records from S3
-  input  logic         luma_record_valid,
-  input  logic [34:0]  luma_record,
-  input  logic         chroma_record_valid,
-  input  logic [34:0]  chroma_record,
+  input  logic         luma_flush_valid,
+  input  logic [21:0]  luma_flush,
+  input  logic         chroma_flush_valid,
+  input  logic [21:0]  chroma_flush,
 
   // tile read port of the context, through the hand-off queue
   output logic         flush_port_request,
@@ -40,9 +40,6 @@ module dbf_edge_store (
   output logic         flush_idle
 );
 
-  localparam logic [3:0] KIND_LUMA_FLUSH = 4'd9;
-  localparam logic [3:0] KIND_CHROMA_FLUSH = 4'd10;
-
   localparam logic [3:0] COPY_LOWER = 4'd1;
   localparam logic [3:0] COPY_ROWS = 4'd4;
   localparam logic [3:0] CAPTURE_CORNER_LUMA = 4'd5;
@@ -51,16 +48,14 @@ module dbf_edge_store (
   localparam logic [3:0] LOAD_CORNER_CHROMA = 4'd8;
 
   typedef struct packed {
-    logic [3:0]  kind;
-    logic [1:0]  comp;
-    logic [1:0]  column;
+    logic        chroma;
+    logic        cr;
     logic [2:0]  row;
     logic        above;
     logic        bottom;
     logic        cut;
     logic        ctu_last_row;
     logic [12:0] ctu;
-    logic [6:0]  slot;
   } record_t;
 
   logic gated_clk;
@@ -250,7 +245,7 @@ module dbf_edge_store (
   // its own tile 15 for the next CTU when it is in the picture's last row
   logic [7:0] step_base;
   assign step_base = (program_step == 3'd0 && program_unit_row == 3'd0)
-                   ? 8'd240 + {program_comp, 2'b00} + {6'd0, program_comp}
+                   ? 8'd240 + 8'({program_comp, 2'b00}) + 8'(program_comp)
                    : ((program_comp == 2'd0) ? 8'd0 : ((program_comp == 2'd1) ? 8'd80 : 8'd160))
                      + 8'({step_tile_row, 2'b00}) + 8'(step_tile_row);
 
@@ -349,8 +344,8 @@ module dbf_edge_store (
   logic       flush_head_lane;
   logic       flush_pop;
 
-  assign flush_push[0] = luma_record_valid & ((luma_record[34:31] == KIND_LUMA_FLUSH) | (luma_record[34:31] == KIND_CHROMA_FLUSH));
-  assign flush_push[1] = chroma_record_valid & ((chroma_record[34:31] == KIND_LUMA_FLUSH) | (chroma_record[34:31] == KIND_CHROMA_FLUSH));
+  assign flush_push[0] = luma_flush_valid;
+  assign flush_push[1] = chroma_flush_valid;
   assign flush_head_lane = flush_count[0] == 3'd0;
   assign flush_head_valid = (flush_count[0] != 3'd0) | (flush_count[1] != 3'd0);
   assign flush_head = flush_queue[flush_head_lane][flush_read[flush_head_lane]];
@@ -375,10 +370,10 @@ module dbf_edge_store (
 
   always_ff @(posedge gated_clk) begin
     if (flush_push[0]) begin
-      flush_queue[0][2'(flush_read[0] + flush_count[0][1:0])] <= luma_record;
+      flush_queue[0][2'(flush_read[0] + flush_count[0][1:0])] <= luma_flush;
     end
     if (flush_push[1]) begin
-      flush_queue[1][2'(flush_read[1] + flush_count[1][1:0])] <= chroma_record;
+      flush_queue[1][2'(flush_read[1] + flush_count[1][1:0])] <= chroma_flush;
     end
   end
 
@@ -394,7 +389,17 @@ module dbf_edge_store (
     logic       rows;
   } flush_action_t;
 
-  function automatic flush_action_t flush_action_of(input record_t r, input int step);
+  typedef struct packed {
+    logic       chroma;
+    logic       cr;
+    logic [2:0] row;
+    logic       above;
+    logic       bottom;
+    logic       cut;
+    logic       ctu_last_row;
+  } flush_step_t;
+
+  function automatic flush_action_t flush_action_of(input flush_step_t r, input int step);
     flush_action_t a;
     logic [3:0]    j2;
     logic [3:0]    j4;
@@ -403,15 +408,15 @@ module dbf_edge_store (
     a = '0;
     j2 = {r.row, 1'b0};
     j4 = {r.row[1:0], 2'b00};
-    cr = r.comp[1];
+    cr = r.cr;
     chroma_base = cr ? 8'd160 : 8'd80;
-    if (r.kind == KIND_LUMA_FLUSH) begin
+    if (!r.chroma) begin
       case (step)
         0: begin
           a.applies = r.above;
           a.tile = 1'b1;
           a.source = 5'd3;
-          a.base = (r.row == 3'd0) ? 8'd240 : 8'(5 * int'(j2 - 4'd1));
+          a.base = (r.row == 3'd0) ? 8'd240 : 8'(5 * int'(4'(j2 - 4'd1)));
         end
         1: begin
           a.applies = 1'b1;
@@ -423,7 +428,7 @@ module dbf_edge_store (
           a.applies = r.bottom;
           a.tile = 1'b1;
           a.source = 5'd11;
-          a.base = 8'(5 * int'(j2 + 4'd1));
+          a.base = 8'(5 * int'(4'(j2 + 4'd1)));
         end
         3: begin
           a.applies = r.ctu_last_row & !r.bottom;
@@ -444,7 +449,7 @@ module dbf_edge_store (
           a.applies = r.above;
           a.tile = 1'b1;
           a.source = cr ? 5'd13 : 5'd12;
-          a.base = (r.row == 3'd0) ? (cr ? 8'd250 : 8'd245) : chroma_base + 8'(5 * int'(j4 - 4'd1));
+          a.base = (r.row == 3'd0) ? (cr ? 8'd250 : 8'd245) : chroma_base + 8'(5 * int'(4'(j4 - 4'd1)));
         end
         1, 2: begin
           a.applies = 1'b1;
@@ -456,13 +461,13 @@ module dbf_edge_store (
           a.applies = !r.cut;
           a.tile = 1'b1;
           a.source = 5'd16;
-          a.base = chroma_base + 8'(5 * int'(j4 + 4'd2));
+          a.base = chroma_base + 8'(5 * int'(4'(j4 + 4'd2)));
         end
         4: begin
           a.applies = r.bottom & !r.cut;
           a.tile = 1'b1;
           a.source = 5'd17;
-          a.base = chroma_base + 8'(5 * int'(j4 + 4'd3));
+          a.base = chroma_base + 8'(5 * int'(4'(j4 + 4'd3)));
         end
         5: begin
           a.applies = r.ctu_last_row & !r.bottom;
@@ -488,21 +493,21 @@ module dbf_edge_store (
   logic          flush_current_valid;
   logic          flush_last_action;
 
+  assign flush_current_valid = flush_current.applies;
+
   always_comb begin
     flush_action_t candidate;
     flush_current = '0;
     flush_current_step = 3'd0;
-    flush_current_valid = 1'b0;
     flush_last_action = 1'b1;
     for (int s = 6; s >= 0; s--) begin
-      candidate = flush_action_of(flush_head, s);
+      candidate = flush_action_of(flush_head[21:13], s);
       if (flush_head_valid && candidate.applies && 3'(s) >= flush_step) begin
-        if (flush_current_valid) begin
+        if (flush_current.applies) begin
           flush_last_action = 1'b0;
         end
         flush_current = candidate;
         flush_current_step = 3'(s);
-        flush_current_valid = 1'b1;
       end
     end
   end
@@ -575,7 +580,7 @@ module dbf_edge_store (
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       flushed_valid <= 1'b0;
-    end else if (flush_pop & (flush_head.kind == KIND_CHROMA_FLUSH) & (flush_head.comp == 2'd2) & flush_head.ctu_last_row) begin
+    end else if (flush_pop & flush_head.chroma & flush_head.cr & flush_head.ctu_last_row) begin
       flushed_valid <= 1'b1;
       flushed_ctu <= flush_head.ctu;
     end

@@ -31,14 +31,13 @@ module dbf_schedule (
   // QpY to and from the line buffer
   input  logic         lb_qp_load,
   input  logic         lb_qp_left,
-  input  logic [3:0]   lb_qp_word,
+  input  logic [2:0]   lb_qp_column,
   input  logic [6:0]   lb_qp_value,
   input  logic         lb_qp_store_left,
-  input  logic [3:0]   lb_qp_store_word,
+  input  logic [2:0]   lb_qp_store_column,
   output logic [6:0]   lb_qp_store_value,
 
   // luma slot in RD
-  output logic         rd_luma_valid,
   output logic         rd_luma_active,
   output logic [3:0]   rd_luma_slot,
   output logic [1:0]   rd_luma_column,
@@ -47,19 +46,22 @@ module dbf_schedule (
   output logic         rd_luma_filter_on,
 
   // chroma slot in RD
-  output logic         rd_chroma_valid,
   output logic         rd_chroma_active,
   output logic [3:0]   rd_chroma_slot,
-  output logic [1:0]   rd_chroma_column,
+  output logic         rd_chroma_column,
   output logic         rd_chroma_cr,
   output logic [6:0]   rd_chroma_tc,
   output logic         rd_chroma_filter_on,
 
-  // tile records in S3
-  output logic         luma_record_valid,
-  output logic [34:0]  luma_record,
-  output logic         chroma_record_valid,
-  output logic [34:0]  chroma_record,
+  // tile records in S3, for the hand-off queue and the flush queue
+  output logic         luma_hand_off_valid,
+  output logic [32:0]  luma_hand_off,
+  output logic         chroma_hand_off_valid,
+  output logic [32:0]  chroma_hand_off,
+  output logic         luma_flush_valid,
+  output logic [21:0]  luma_flush,
+  output logic         chroma_flush_valid,
+  output logic [21:0]  chroma_flush,
 
   output logic         luma_lane_space,
   output logic         chroma_lane_space,
@@ -385,7 +387,7 @@ module dbf_schedule (
       if (lb_qp_left) begin
         above_left_qp <= lb_qp_value;
       end else begin
-        top_qp[lb_qp_word[3:1]] <= lb_qp_value;
+        top_qp[lb_qp_column] <= lb_qp_value;
       end
     end
   end
@@ -395,7 +397,7 @@ module dbf_schedule (
     if (lb_qp_store_left) begin
       lb_qp_store_value = corner_qp;
     end else begin
-      lb_qp_store_value = luma_qp[lb_qp_store_word[3:2]][lb_qp_store_word[1] ? 5 : 1];
+      lb_qp_store_value = luma_qp[lb_qp_store_column[2:1]][lb_qp_store_column[0] ? 5 : 1];
     end
   end
 
@@ -404,174 +406,196 @@ module dbf_schedule (
   logic [6:0] issue_qp_p [2];
   logic [6:0] issue_qp_q [2];
   logic [7:0] issue_offsets [2];
-  logic       issue_exists [2];
   logic       issue_active [2];
   logic [3:0] issue_kind [2];
+  logic [1:0] luma_issue_bs;
+  logic [6:0] luma_issue_qp_p;
+  logic [6:0] luma_issue_qp_q;
+  logic [7:0] luma_issue_offsets;
+  logic       luma_issue_exists;
+  logic       luma_issue_active;
+  logic [3:0] luma_issue_kind;
+  logic [1:0] chroma_issue_bs;
+  logic [6:0] chroma_issue_qp_p;
+  logic [6:0] chroma_issue_qp_q;
+  logic [7:0] chroma_issue_offsets;
+  logic       chroma_issue_exists;
+  logic       chroma_issue_active;
+  logic [3:0] chroma_issue_kind;
+
+  assign issue_bs[0] = luma_issue_bs;
+  assign issue_qp_p[0] = luma_issue_qp_p;
+  assign issue_qp_q[0] = luma_issue_qp_q;
+  assign issue_offsets[0] = luma_issue_offsets;
+  assign issue_active[0] = luma_issue_active;
+  assign issue_kind[0] = luma_issue_kind;
+  assign issue_bs[1] = chroma_issue_bs;
+  assign issue_qp_p[1] = chroma_issue_qp_p;
+  assign issue_qp_q[1] = chroma_issue_qp_q;
+  assign issue_offsets[1] = chroma_issue_offsets;
+  assign issue_active[1] = chroma_issue_active;
+  assign issue_kind[1] = chroma_issue_kind;
 
   always_comb begin
-    unit_t      unit;
     logic [1:0] g;
     logic [1:0] left;
     logic       left_edge;
     logic       top_edge;
-    unit = head[0];
-    g = unit.column;
+    logic [2:0] q;
+    logic [1:0] m;
+    g = head[0].column;
     left = g - 2'd1;
-    left_edge = (g == 2'd0) & unit.first_column;
-    top_edge = (unit.row == 3'd0) & unit.first_row;
-    issue_bs[0] = 2'd0;
-    issue_qp_p[0] = 7'd0;
-    issue_qp_q[0] = 7'd0;
-    issue_offsets[0] = 8'd0;
-    issue_exists[0] = 1'b1;
-    issue_kind[0] = KIND_NONE;
+    left_edge = (g == 2'd0) & head[0].first_column;
+    top_edge = (head[0].row == 3'd0) & head[0].first_row;
+    luma_issue_bs = 2'd0;
+    luma_issue_qp_p = 7'd0;
+    luma_issue_qp_q = 7'd0;
+    luma_issue_offsets = 8'd0;
+    luma_issue_exists = 1'b1;
+    luma_issue_kind = KIND_NONE;
+    q = 3'd0;
+    m = 2'(slot_pointer[0] - 4'd5);
     case (slot_pointer[0])
       4'd0, 4'd1: begin
-        logic [2:0] q;
         q = (slot_pointer[0] == 4'd0) ? 3'd0 : 3'd1;
-        issue_bs[0] = luma_bs_v_at(g, q);
-        issue_qp_q[0] = luma_qp_at(g, q);
-        issue_offsets[0] = luma_offsets_at(g, q);
+        luma_issue_bs = luma_bs_v_at(g, q);
+        luma_issue_qp_q = luma_qp_at(g, q);
+        luma_issue_offsets = luma_offsets_at(g, q);
         if (g == 2'd0) begin
-          issue_qp_p[0] = (slot_pointer[0] == 4'd0) ? luma_deferred[unit.row].qp_upper : luma_deferred[unit.row].qp_lower;
+          luma_issue_qp_p = (slot_pointer[0] == 4'd0) ? luma_deferred[head[0].row].qp_upper : luma_deferred[head[0].row].qp_lower;
         end else begin
-          issue_qp_p[0] = luma_qp_at(left, q + 3'd6);
+          luma_issue_qp_p = luma_qp_at(left, q + 3'd6);
         end
-        issue_exists[0] = !left_edge;
-        if (slot_pointer[0] == 4'd1 && unit.bottom && !left_edge) begin
-          issue_kind[0] = KIND_LUMA_LOWER;
+        luma_issue_exists = !left_edge;
+        if (slot_pointer[0] == 4'd1 && head[0].bottom && !left_edge) begin
+          luma_issue_kind = KIND_LUMA_LOWER;
         end
       end
       4'd2, 4'd3: begin
-        logic [2:0] q;
         q = (slot_pointer[0] == 4'd2) ? 3'd4 : 3'd5;
-        issue_bs[0] = luma_bs_v_at(g, q);
-        issue_qp_q[0] = luma_qp_at(g, q);
-        issue_qp_p[0] = luma_qp_at(g, q - 3'd2);
-        issue_offsets[0] = luma_offsets_at(g, q);
+        luma_issue_bs = luma_bs_v_at(g, q);
+        luma_issue_qp_q = luma_qp_at(g, q);
+        luma_issue_qp_p = luma_qp_at(g, q - 3'd2);
+        luma_issue_offsets = luma_offsets_at(g, q);
       end
       4'd4: begin
         if (g == 2'd0) begin
-          issue_bs[0] = luma_deferred[unit.row].bs_h;
-          issue_qp_q[0] = luma_deferred[unit.row].qp_upper;
-          issue_qp_p[0] = deferred_above_use[0];
-          issue_offsets[0] = luma_deferred[unit.row].offsets;
+          luma_issue_bs = luma_deferred[head[0].row].bs_h;
+          luma_issue_qp_q = luma_deferred[head[0].row].qp_upper;
+          luma_issue_qp_p = deferred_above_use[0];
+          luma_issue_offsets = luma_deferred[head[0].row].offsets;
         end else begin
-          issue_bs[0] = luma_bs_h_at(left, 6);
-          issue_qp_q[0] = luma_qp_at(left, 6);
-          issue_qp_p[0] = luma_qp_above[left][3];
-          issue_offsets[0] = luma_offsets_at(left, 6);
+          luma_issue_bs = luma_bs_h_at(left, 6);
+          luma_issue_qp_q = luma_qp_at(left, 6);
+          luma_issue_qp_p = luma_qp_above[left][3];
+          luma_issue_offsets = luma_offsets_at(left, 6);
         end
-        issue_exists[0] = !left_edge & !top_edge;
+        luma_issue_exists = !left_edge & !top_edge;
         if (!left_edge) begin
-          issue_kind[0] = KIND_LUMA_PAIR;
+          luma_issue_kind = KIND_LUMA_PAIR;
         end
       end
       default: begin
-        logic [1:0] m;
-        m = 2'(slot_pointer[0] - 4'd5);
-        issue_bs[0] = luma_bs_h_at(g, {m, 1'b0});
-        issue_qp_q[0] = luma_qp_at(g, {m, 1'b0});
-        issue_qp_p[0] = luma_qp_above[g][m];
-        issue_offsets[0] = luma_offsets_at(g, {m, 1'b0});
-        issue_exists[0] = !top_edge;
-        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !unit.last_column) begin
-          issue_kind[0] = KIND_LUMA_FLUSH;
+        luma_issue_bs = luma_bs_h_at(g, {m, 1'b0});
+        luma_issue_qp_q = luma_qp_at(g, {m, 1'b0});
+        luma_issue_qp_p = luma_qp_above[g][m];
+        luma_issue_offsets = luma_offsets_at(g, {m, 1'b0});
+        luma_issue_exists = !top_edge;
+        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !head[0].last_column) begin
+          luma_issue_kind = KIND_LUMA_FLUSH;
         end
         if (slot_pointer[0] == 4'd8) begin
-          issue_kind[0] = KIND_LUMA_ROW_END;
+          luma_issue_kind = KIND_LUMA_ROW_END;
         end
       end
     endcase
-    issue_active[0] = issue_exists[0] & (issue_bs[0] != 2'd0);
+    luma_issue_active = luma_issue_exists & (luma_issue_bs != 2'd0);
   end
 
   always_comb begin
-    unit_t      unit;
     logic       g;
     logic       left_edge;
     logic       top_edge;
     logic [2:0] upper_right;
     logic [2:0] lower_right;
-    unit = head[1];
-    g = unit.column[0];
-    left_edge = !g & unit.first_column;
-    top_edge = (unit.row == 3'd0) & unit.first_row;
+    logic [2:0] q;
+    logic [1:0] m;
+    g = head[1].column[0];
+    left_edge = !g & head[1].first_column;
+    top_edge = (head[1].row == 3'd0) & head[1].first_row;
     upper_right = 3'd6;
     lower_right = 3'd7;
-    issue_bs[1] = 2'd0;
-    issue_qp_p[1] = 7'd0;
-    issue_qp_q[1] = 7'd0;
-    issue_offsets[1] = 8'd0;
-    issue_exists[1] = 1'b1;
-    issue_kind[1] = KIND_NONE;
+    chroma_issue_bs = 2'd0;
+    chroma_issue_qp_p = 7'd0;
+    chroma_issue_qp_q = 7'd0;
+    chroma_issue_offsets = 8'd0;
+    chroma_issue_exists = 1'b1;
+    chroma_issue_kind = KIND_NONE;
+    q = 3'd0;
+    m = 2'(slot_pointer[1] - 4'd5);
     case (slot_pointer[1])
       4'd0, 4'd1: begin
-        logic [2:0] q;
         q = (slot_pointer[1] == 4'd0) ? 3'd0 : 3'd1;
-        issue_bs[1] = chroma_bs_v_at(g, q);
-        issue_qp_q[1] = chroma_qp_at(g, q);
-        issue_offsets[1] = chroma_offsets_at(g, q);
+        chroma_issue_bs = chroma_bs_v_at(g, q);
+        chroma_issue_qp_q = chroma_qp_at(g, q);
+        chroma_issue_offsets = chroma_offsets_at(g, q);
         if (!g) begin
-          issue_qp_p[1] = (slot_pointer[1] == 4'd0) ? chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_upper
-                                                     : chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_lower;
+          chroma_issue_qp_p = (slot_pointer[1] == 4'd0) ? chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_upper
+                                                     : chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_lower;
         end else begin
-          issue_qp_p[1] = (slot_pointer[1] == 4'd0) ? chroma_qp_at(0, upper_right) : chroma_qp_at(0, lower_right);
+          chroma_issue_qp_p = (slot_pointer[1] == 4'd0) ? chroma_qp_at(0, upper_right) : chroma_qp_at(0, lower_right);
         end
-        issue_exists[1] = !left_edge & !(slot_pointer[1] == 4'd1 && unit.cut);
-        if (!g && !unit.first_column && slot_pointer[1] == 4'd0) begin
-          issue_kind[1] = KIND_CHROMA_HELD_1;
+        chroma_issue_exists = !left_edge & !(slot_pointer[1] == 4'd1 && head[1].cut);
+        if (!g && !head[1].first_column && slot_pointer[1] == 4'd0) begin
+          chroma_issue_kind = KIND_CHROMA_HELD_1;
         end
-        if (!g && !unit.first_column && slot_pointer[1] == 4'd1 && !unit.cut) begin
-          issue_kind[1] = KIND_CHROMA_HELD_2;
+        if (!g && !head[1].first_column && slot_pointer[1] == 4'd1 && !head[1].cut) begin
+          chroma_issue_kind = KIND_CHROMA_HELD_2;
         end
       end
       4'd2, 4'd3: begin
-        logic [2:0] q;
         q = (slot_pointer[1] == 4'd2) ? 3'd4 : 3'd5;
-        issue_bs[1] = chroma_bs_v_at(g, q);
-        issue_qp_q[1] = chroma_qp_at(g, q);
-        issue_qp_p[1] = chroma_qp_at(g, q - 3'd2);
-        issue_offsets[1] = chroma_offsets_at(g, q);
-        issue_exists[1] = !(slot_pointer[1] == 4'd3 && unit.cut);
-        if (g && unit.last_column && (slot_pointer[1] == (unit.cut ? 4'd2 : 4'd3))) begin
-          issue_kind[1] = KIND_CHROMA_ROW_END_1;
+        chroma_issue_bs = chroma_bs_v_at(g, q);
+        chroma_issue_qp_q = chroma_qp_at(g, q);
+        chroma_issue_qp_p = chroma_qp_at(g, q - 3'd2);
+        chroma_issue_offsets = chroma_offsets_at(g, q);
+        chroma_issue_exists = !(slot_pointer[1] == 4'd3 && head[1].cut);
+        if (g && head[1].last_column && (slot_pointer[1] == (head[1].cut ? 4'd2 : 4'd3))) begin
+          chroma_issue_kind = KIND_CHROMA_ROW_END_1;
         end
       end
       4'd4: begin
         if (!g) begin
-          issue_bs[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].bs_h;
-          issue_qp_q[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].qp_upper;
-          issue_qp_p[1] = deferred_above_use[1];
-          issue_offsets[1] = chroma_deferred[unit.comp[1]][unit.row[1:0]].offsets;
+          chroma_issue_bs = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].bs_h;
+          chroma_issue_qp_q = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_upper;
+          chroma_issue_qp_p = deferred_above_use[1];
+          chroma_issue_offsets = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].offsets;
         end else begin
-          issue_bs[1] = chroma_bs_h_at(0, 6);
-          issue_qp_q[1] = chroma_qp_at(0, 6);
-          issue_qp_p[1] = chroma_qp_above[0][3];
-          issue_offsets[1] = chroma_offsets_at(0, 6);
+          chroma_issue_bs = chroma_bs_h_at(0, 6);
+          chroma_issue_qp_q = chroma_qp_at(0, 6);
+          chroma_issue_qp_p = chroma_qp_above[0][3];
+          chroma_issue_offsets = chroma_offsets_at(0, 6);
         end
-        issue_exists[1] = !left_edge & !top_edge;
+        chroma_issue_exists = !left_edge & !top_edge;
         if (!left_edge && !g) begin
-          issue_kind[1] = KIND_CHROMA_HELD_PAIR;
+          chroma_issue_kind = KIND_CHROMA_HELD_PAIR;
         end
       end
       default: begin
-        logic [1:0] m;
-        m = 2'(slot_pointer[1] - 4'd5);
-        issue_bs[1] = chroma_bs_h_at(g, {m, 1'b0});
-        issue_qp_q[1] = chroma_qp_at(g, {m, 1'b0});
-        issue_qp_p[1] = chroma_qp_above[g][m];
-        issue_offsets[1] = chroma_offsets_at(g, {m, 1'b0});
-        issue_exists[1] = !top_edge;
-        if (slot_pointer[1] == 4'd7 && g && !unit.last_column) begin
-          issue_kind[1] = KIND_CHROMA_FLUSH;
+        chroma_issue_bs = chroma_bs_h_at(g, {m, 1'b0});
+        chroma_issue_qp_q = chroma_qp_at(g, {m, 1'b0});
+        chroma_issue_qp_p = chroma_qp_above[g][m];
+        chroma_issue_offsets = chroma_offsets_at(g, {m, 1'b0});
+        chroma_issue_exists = !top_edge;
+        if (slot_pointer[1] == 4'd7 && g && !head[1].last_column) begin
+          chroma_issue_kind = KIND_CHROMA_FLUSH;
         end
         if (slot_pointer[1] == 4'd8) begin
-          issue_kind[1] = KIND_CHROMA_ROW_END;
+          chroma_issue_kind = KIND_CHROMA_ROW_END;
         end
       end
     endcase
-    issue_active[1] = issue_exists[1] & issue_bs[1][1];
+    chroma_issue_active = chroma_issue_exists & chroma_issue_bs[1];
   end
 
   // edge parameters, registered into RD
@@ -590,6 +614,8 @@ module dbf_schedule (
     .filter_on       (rd_luma_filter_on)
   );
 
+  // chroma has no beta
+  /* verilator lint_off PINCONNECTEMPTY */
   dbf_edge_params u_chroma_params (
     .clk             (gated_clk),
     .enable          (issue[1] & issue_active[1]),
@@ -604,6 +630,7 @@ module dbf_schedule (
     .tc              (rd_chroma_tc),
     .filter_on       (rd_chroma_filter_on)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // slot pipeline from IS to S3
   typedef struct packed {
@@ -676,20 +703,36 @@ module dbf_schedule (
     end
   end
 
-  assign rd_luma_valid = stage_valid[0][0];
   assign rd_luma_active = stage_valid[0][0] & rd_active[0];
   assign rd_luma_slot = rd_slot[0];
   assign rd_luma_column = rd_column[0];
-  assign rd_chroma_valid = stage_valid[1][0];
   assign rd_chroma_active = stage_valid[1][0] & rd_active[1];
   assign rd_chroma_slot = rd_slot[1];
-  assign rd_chroma_column = rd_column[1];
+  assign rd_chroma_column = rd_column[1][0];
   assign rd_chroma_cr = rd_cr;
 
-  assign luma_record_valid = stage_valid[0][3] & (stage_record[0][3].kind != KIND_NONE);
-  assign luma_record = stage_record[0][3];
-  assign chroma_record_valid = stage_valid[1][3] & (stage_record[1][3].kind != KIND_NONE);
-  assign chroma_record = stage_record[1][3];
+  logic [32:0] hand_off [2];
+  logic [21:0] flush [2];
+  logic        hand_off_valid [2];
+  logic        flush_valid [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_out
+    record_t r;
+    assign r = stage_record[lane][3];
+    assign hand_off_valid[lane] = stage_valid[lane][3] & (r.kind != KIND_NONE) & (r.kind < KIND_LUMA_FLUSH);
+    assign flush_valid[lane] = stage_valid[lane][3] & (r.kind >= KIND_LUMA_FLUSH);
+    assign hand_off[lane] = {r.kind, r.comp[1], r.column, r.row, r.above, r.bottom, r.cut, r.ctu, r.slot};
+    assign flush[lane] = {r.kind == KIND_CHROMA_FLUSH, r.comp[1], r.row, r.above, r.bottom, r.cut, r.ctu_last_row, r.ctu};
+  end
+
+  assign luma_hand_off_valid = hand_off_valid[0];
+  assign luma_hand_off = hand_off[0];
+  assign chroma_hand_off_valid = hand_off_valid[1];
+  assign chroma_hand_off = hand_off[1];
+  assign luma_flush_valid = flush_valid[0];
+  assign luma_flush = flush[0];
+  assign chroma_flush_valid = flush_valid[1];
+  assign chroma_flush = flush[1];
 
   logic pipeline_busy;
   always_comb begin

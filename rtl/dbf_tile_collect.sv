@@ -8,10 +8,10 @@ module dbf_tile_collect (
   input  logic [6:0]   width_ctus_minus1,
 
   // tile records from S3
-  input  logic         luma_record_valid,
-  input  logic [34:0]  luma_record,
-  input  logic         chroma_record_valid,
-  input  logic [34:0]  chroma_record,
+  input  logic         luma_hand_off_valid,
+  input  logic [32:0]  luma_hand_off,
+  input  logic         chroma_hand_off_valid,
+  input  logic [32:0]  chroma_hand_off,
 
   // context read ports
   output logic [4:0]   tile_select,
@@ -71,13 +71,12 @@ module dbf_tile_collect (
 
   typedef struct packed {
     logic [3:0]  kind;
-    logic [1:0]  comp;
+    logic        cr;
     logic [1:0]  column;
     logic [2:0]  row;
     logic        above;
     logic        bottom;
     logic        cut;
-    logic        ctu_last_row;
     logic [12:0] ctu;
     logic [6:0]  slot;
   } record_t;
@@ -107,10 +106,10 @@ module dbf_tile_collect (
   logic [1:0] queue_read [2];
   logic [2:0] queue_count [2];
 
-  assign push[0] = luma_record_valid & (luma_record[34:31] >= KIND_LUMA_LOWER) & (luma_record[34:31] <= KIND_CHROMA_ROW_END);
-  assign push[1] = chroma_record_valid & (chroma_record[34:31] >= KIND_LUMA_LOWER) & (chroma_record[34:31] <= KIND_CHROMA_ROW_END);
-  assign incoming[0] = luma_record;
-  assign incoming[1] = chroma_record;
+  assign push[0] = luma_hand_off_valid;
+  assign push[1] = chroma_hand_off_valid;
+  assign incoming[0] = luma_hand_off;
+  assign incoming[1] = chroma_hand_off;
 
   logic    head_valid;
   logic    head_lane;
@@ -166,7 +165,17 @@ module dbf_tile_collect (
     logic       chroma_edges;
   } action_t;
 
-  function automatic action_t action_of(input record_t r, input int step);
+  typedef struct packed {
+    logic [3:0] kind;
+    logic       cr;
+    logic [1:0] column;
+    logic [2:0] row;
+    logic       above;
+    logic       bottom;
+    logic       cut;
+  } step_t;
+
+  function automatic action_t action_of(input step_t r, input int step);
     action_t    a;
     logic [1:0] g;
     logic [1:0] left;
@@ -177,7 +186,7 @@ module dbf_tile_collect (
     g = r.column;
     left = g - 2'd1;
     j = {1'b0, r.row};
-    cr = r.comp[1];
+    cr = r.cr;
     base = cr ? 7'd80 : 7'd64;
     case (r.kind)
       KIND_LUMA_LOWER: begin
@@ -393,21 +402,21 @@ module dbf_tile_collect (
   logic       current_valid;
   logic       last_action;
 
+  assign current_valid = current.applies;
+
   always_comb begin
     action_t candidate;
     current = '0;
     current_step = 3'd0;
-    current_valid = 1'b0;
     last_action = 1'b1;
     for (int s = 4; s >= 0; s--) begin
-      candidate = action_of(head, s);
+      candidate = action_of({head.kind, head.cr, head.column, head.row, head.above, head.bottom, head.cut}, s);
       if (head_valid && candidate.applies && 3'(s) >= step) begin
-        if (current_valid) begin
+        if (current.applies) begin
           last_action = 1'b0;
         end
         current = candidate;
         current_step = 3'(s);
-        current_valid = 1'b1;
       end
     end
   end
