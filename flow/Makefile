@@ -1,0 +1,71 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK := $(ROOT)/build/flow
+RESULTS := $(WORK)/results/asap7/modra_dbf/base
+LOGS := $(WORK)/logs/asap7/modra_dbf/base
+THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan global-place ci place timing checks check-floorplan \
+  check-floorplan-bad image early clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) 3_3_place_gp
+
+ci: global-place
+	$(MAKE) -f $(ROOT)/flow/Makefile checks STAGE_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
+	$(MAKE) -f $(ROOT)/flow/Makefile check-floorplan-bad
+
+place: global-place
+	$(ORFS) place
+	$(MAKE) -f $(ROOT)/flow/Makefile timing checks STAGE_ODB=$(RESULTS)/3_place.odb
+
+timing:
+	ODB_FILE=$(RESULTS)/3_place.odb $(call ORFS_RUN,flow/report_place.tcl,3_6_place_timing)
+
+STAGE_ODB ?= $(RESULTS)/3_place.odb
+CHECK_LEGAL ?= 1
+
+checks: check-floorplan
+	for mode in func shift; do \
+	  ODB_FILE=$(STAGE_ODB) CHECK_MODE=$$mode CHECK_LEGAL=$(CHECK_LEGAL) $(call ORFS_RUN,flow/check_stage.tcl,check_stage_$$mode) || exit 1; \
+	  ! awk '/^sdc .* begin/ {inside = 1} /^sdc .* end/ {inside = 0} inside && /WARNING|ERROR/' \
+	    $(LOGS)/check_stage_$$mode.log | grep . || exit 1; \
+	done
+
+check-floorplan:
+	ODB_FILE=$(STAGE_ODB) $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# The bad case must fail, and for the planted reasons.
+check-floorplan-bad:
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb EDIT_SCRIPT=$(ROOT)/tests/cases/floorplan_bad.tcl \
+	  $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan_bad) ; test $$? -ne 0
+	grep -q "MISS macro orientation" $(LOGS)/check_floorplan_bad.log
+	grep -q "MISS pin side" $(LOGS)/check_floorplan_bad.log
+	grep -q "MISS scan chain" $(LOGS)/check_floorplan_bad.log
+
+image:
+	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(WORK)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=image \
+	  OPENROAD_CMD="openroad -gui -threads $(THREADS)"
+
+early:
+	cd $(ROOT) && signoff run signoff/modra_dbf.toml --early $(STAGE_ODB) --out $(WORK)/early
+
+clean:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects

@@ -1,0 +1,51 @@
+MODRA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MODRA_FLOW := $(MODRA_ROOT)/flow
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+export DESIGN_NAME = modra_dbf
+export DESIGN_NICKNAME = modra_dbf
+export PLATFORM = asap7
+
+# sources and constraints
+export VERILOG_FILES ?= $(addprefix $(MODRA_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MODRA_ROOT)/design.json"))["files"]))'))
+export SDC_FILE = $(MODRA_ROOT)/constraints/func.sdc
+export MODRA_SCAN_FREE = 1
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_LEFS)/fakeram7_256x256.lef $(PLATFORM_LEFS)/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIBS)/fakeram7_256x256.lib $(PLATFORM_LIBS)/fakeram_256x128.lib
+
+# corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(MODRA_FLOW)/synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
+# floorplan
+export DIE_AREA = 0 0 380.16 192.24
+export CORE_AREA = 2.16 2.16 378.00 190.08
+export LINE_BUFFER_CHANNEL = 30
+export FOOTPRINT_TCL = $(MODRA_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MODRA_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL = $(MODRA_FLOW)/scan_swap.tcl
+export SCAN_EXCLUDE = *reset_sync*
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(MODRA_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(MODRA_FLOW)/scan_stitch.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
