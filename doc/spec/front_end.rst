@@ -2,8 +2,12 @@ Filter front end
 ================
 
 The front end takes the input stream, filters every edge segment in the
-16x8-unit order and hands finished tiles to the compressor. It is made of six
-modules:
+16x8-unit order of "Five-Stage Pipeline Hardware Architecture Design for
+Deblocking Filter in HEVC" (section 3.1) and hands finished tiles to the
+compressor. Luma and chroma have a filter lane each, and each lane issues at
+most one segment a cycle. Samples of the current CTU are held in flops. Rows
+of the CTU row above are held in the line buffer, and tiles that wait for the
+next CTU's left edge are held in the right-edge tile store.
 
 .. list-table::
    :header-rows: 1
@@ -12,83 +16,84 @@ modules:
    * - Module
      - Contents
    * - ``dbf_input``
-     - input register, picture position counters, CTU number and header
-       slot, admission (``in_ready``)
-   * - ``dbf_schedule``
-     - segment order, arrival of blocks, side data of the neighbours,
-       deferred segments, tile events
-   * - ``dbf_context``
-     - sample context in flops, segment read and write-back, the filter
-       datapath (``dbf_edge_params``, ``dbf_luma_filter``,
-       ``dbf_chroma_filter``)
-   * - ``dbf_line_buffer``
-     - eight line-buffer SRAMs, word map and the schedule at CTU starts
-   * - ``dbf_edge_store``
-     - right-edge tile store, read-ahead buffers, flush of held tiles
-   * - ``dbf_tile_collect``
-     - hand-off queue, tile output register, owner CTU and slot,
+     - input register, position of the next beat, CTU number and header
+       slot, admission (``in_ready``), start of the line-buffer program,
        ``front_done``
+   * - ``dbf_schedule``
+     - unit queue and slot order of each lane, side data of the unit row,
+       deferred side data of the previous CTU, ``dbf_edge_params`` for each
+       lane, tile records
+   * - ``dbf_context``
+     - sample registers, segment read and write-back, ``dbf_luma_filter``
+       and ``dbf_chroma_filter``, read ports for hand-off, flush and the line
+       buffer
+   * - ``dbf_line_buffer``
+     - eight line-buffer SRAMs and the program that runs between two CTUs
+   * - ``dbf_edge_store``
+     - right-edge tile store, four read-ahead buffers, read programs and the
+       flush queue
+   * - ``dbf_tile_collect``
+     - hand-off queue, tile output register, owner CTU and slot, closing
+       flag
 
-Units and segments
-------------------
+Units and slots
+---------------
 
-A unit is 16x8 samples (4x2 blocks) of one component. Luma has four units
-across a CTU and Cb and Cr have two. A unit issues its segments in a fixed
-order of eight slots. The vertical segments come first: x = 0 rows 0 to 3
-(V0), x = 0 rows 4 to 7 (V1), x = 8 rows 0 to 3 (V2) and x = 8 rows 4 to 7
-(V3). The horizontal segments on the unit's top edge follow, with columns
-offset by four: columns -4 to -1 (H(-4), the left unit's deferred segment),
-0 to 3 (H0), 4 to 7 (H4) and 8 to 11 (H8). Columns 12 to 15 cannot be
-filtered yet, because the next unit's V0 still writes columns 13 to 15, so
-they wait for the next unit's H(-4).
+A unit is 16x8 samples (4x2 blocks) of one component, with four units across
+a luma CTU and two across a chroma CTU. A block is named by its column and
+row in the unit, (0,0) to (3,1), and arrives in the order of the
+specification. Each unit issues eight slots in a fixed order, four vertical
+segments and then four horizontal ones on the unit's top edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 28 30
+   :widths: 10 34 26 30
 
    * - Slot
-     - Reads blocks (column, row)
-     - Waits for
-     - Side data (P, Q)
+     - Segment
+     - Waits for blocks
+     - P and Q side data
    * - V0
-     - left (3,0), own (0,0)
+     - x = 0, rows 0 to 3
      - (0,0)
      - left (3,0), (0,0)
    * - V1
-     - left (3,1), own (0,1)
+     - x = 0, rows 4 to 7
      - (0,1)
      - left (3,1), (0,1)
    * - V2
+     - x = 8, rows 0 to 3
      - (1,0), (2,0)
-     - (1,0) and (2,0)
      - (1,0), (2,0)
    * - V3
+     - x = 8, rows 4 to 7
      - (1,1), (2,1)
-     - (1,1) and (2,1)
      - (1,1), (2,1)
    * - H(-4)
-     - above-left (3,1), left (3,0)
-     - V0 issued
+     - y = 0, columns -4 to -1
+     - none
      - above-left (3,1), left (3,0)
    * - H0, H4, H8
-     - above (m,1), own (m,0)
-     - (m,0)
+     - y = 0, columns 0 to 3, 4 to 7, 8 to 11
+     - (0,0), (1,0), (2,0)
      - above (m,1), (m,0)
 
-A slot that does not exist (the picture's left and top edges, H(-4) in the
-first CTU of a row, V1 and V3 of a cut chroma unit) or whose strength does
-not filter (luma 0, chroma below 2) takes its cycle but sends nothing into
-the filter and writes nothing back. A unit whose edges all have strength 0
-therefore issues no segment and its samples go to the tiles unchanged.
+Columns 12 to 15 of the top edge are filtered by the next unit's H(-4),
+because that unit's V0 writes columns 13 to 15 first. In the last CTU of a
+row, which has no right neighbour, the last unit of each unit row issues a
+ninth slot, H12, which waits for blocks (3,0) and (3,1). In that CTU the last
+chroma unit's V3 also waits for block (3,0), because it finishes the tile of
+rows 2 and 3. A chroma unit cut by the picture bottom has no V1 or V3, and
+its cycles pass idle.
 
-The last CTU of a row has no right neighbour, so the last unit of each of its
-unit rows issues a ninth slot, H12 (columns 12 to 15), which waits for the
-unit's block (3,0) and, if the unit has a block row 1, for (3,1).
+A slot that does not exist (the picture's left and top edges, H(-4) in the
+first CTU of a row) or whose strength does not filter (luma 0, chroma below
+2) takes its cycle but sends nothing to the filter and writes nothing back.
+A unit whose edges all have strength 0 therefore issues no segment, and its
+samples reach the tiles unchanged.
 
 Pipeline
 ~~~~~~~~
-
-A slot passes six stages, each one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -97,78 +102,112 @@ A slot passes six stages, each one cycle:
    * - Stage
      - Work
    * - IS
-     - the slot is chosen from registered state; side data goes into
-       ``dbf_edge_params``
+     - the lane picks its next slot from registered state and the block in
+       the input register; the slot's side data enters ``dbf_edge_params``
    * - RD
-     - the P and Q blocks are read from the context and presented to the
-       filter together with beta and tC
+     - the P and Q blocks are read and oriented into filter lines; beta and
+       tC come from ``dbf_edge_params``
    * - S1, S2, S3
      - the filter's three stages
    * - WR
-     - the result is held in the write register and written back to the
-       context at the end of the cycle
+     - the result is held in the write register and written back at the end
+       of the cycle
 
-A block accepted in cycle t is in the input register in cycle t+1 and in the
-context from t+2, and a slot that waits for it can be chosen in t+1. With the
-blocks back to back and a busy filter, the slots of a unit whose block (0,0)
-is accepted in cycle T are chosen in cycles T+3 (V0) to T+10 (H8), and the
-next unit follows without a gap.
+A block accepted in cycle T is in the input register in T+1, so a slot that
+waits for it can be chosen in T+1 and reads it from the context in T+2. A
+lane takes a new unit only when the unit ahead of it has reached H(-4), and
+an idle lane issues V0 in the cycle after block (0,0) is accepted. With the
+blocks back to back the slots of a unit then issue at fixed cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - IS cycle, from block (0,0) accepted in T
+     - V0
+     - V1
+     - V2
+     - V3
+     - H(-4)
+   * - lane busy with the unit ahead
+     - T+3
+     - T+4
+     - T+5
+     - T+6
+     - T+7
+   * - idle lane
+     - T+1
+     - T+2
+     - T+5
+     - T+6
+     - T+7
 
 Write-to-read bypass
 ~~~~~~~~~~~~~~~~~~~~
 
-RD reads the next-state value of every context register rather than its
-output. A result in WR is therefore seen by a slot in RD in the same cycle.
-Two slots touch the same samples only at a distance of four or more: V0 and
-H(-4) (columns -3 to -1), and V2 and H4 (columns 5 to 7, chroma column 7).
-At a distance of four the producer is in WR while the consumer is in RD, and
-the bypass gives the consumer the filtered samples. At five or more the
-producer has already written back. Every slot writes back its whole P and Q
-blocks, and no two slots closer than four touch the same block, so a
-write-back never overwrites a newer value.
+RD reads the next-state value of every context register. A result in WR is
+therefore seen by a slot in RD in the same cycle. Two slots of a lane touch
+the same samples only at a distance of four slots or more: V0 and the next
+H(-4) (columns -3 to -1, chroma column -1), and V2 and H4 (columns 5 to 7,
+chroma column 7). At a distance of four the producer is in WR while the
+consumer is in RD, and the bypass gives the consumer the filtered samples.
+Every slot writes back its whole P and Q blocks. No other slot writes those
+blocks while it is in flight, so a write-back never replaces a newer value.
+The hand-off register also loads next-state values, so a tile can leave in
+the cycle after its last write-back.
 
 Context
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 24 16 60
 
    * - Registers
      - Size
      - Contents
-   * - luma above, A0 to A3
-     - 4 x 16x4
-     - rows 8j-4 to 8j-1 of unit column g after vertical filtering
    * - luma unit, U0 to U3
      - 4 x 16x8
-     - the unit of column g in the current unit row
+     - the unit of each column in the current unit row
+   * - luma above, A0 to A3
+     - 4 x 16x4
+     - rows 8j-4 to 8j-1 of each column after vertical filtering
    * - luma edge, EA, EU, EL
      - 3 x 4x4
-     - columns 60 to 63 of the previous CTU: above, rows 0 to 3 and rows 4
-       to 7 of the unit row
+     - columns 60 to 63 of the previous CTU: above, upper and lower half of
+       the unit row
+   * - luma corner
+     - 4x4
+     - rows 60 to 63, columns 60 to 63 of the CTU, kept for the next CTU
    * - chroma rows, R0 to R3
      - 4 x 32x2
-     - the four tile rows of the current chroma unit row, shared by Cb and
-       Cr
-   * - chroma above, CA (Cb, Cr)
+     - the four tile rows of the current chroma unit row, shared by Cb and Cr
+   * - chroma above, Cb and Cr
      - 2 x 32x2
-     - rows 8j-2 and 8j-1 of the component
-   * - chroma edge, CE0 to CE3, CEA (Cb, Cr)
-     - 6 x 4x2
-     - columns 28 to 31 of the previous CTU
-   * - side data
-     -
-     - strength, QpY and offsets of every block of the unit row, QpY of the
-       row above, and the deferred segments' side data for each unit row of
-       the previous CTU (strength, QpY and offsets of its blocks (3,0) and
-       (3,1)), kept because H.265 takes the offsets from the slice that
-       holds q0,0
+     - rows 8j-2 and 8j-1 of each component
+   * - chroma edge, CE0 to CE3
+     - 4 x 4x2
+     - columns 28 to 31 of the previous CTU beside R0 to R3
+   * - chroma edge above, Cb and Cr
+     - 2 x 4x2
+     - columns 28 to 31 of the previous CTU, rows 8j-2 and 8j-1
+   * - chroma corner, Cb and Cr
+     - 2 x 4x2
+     - rows 30 and 31, columns 28 to 31 of the CTU, kept for the next CTU
 
 Rows 8j-4 to 8j-1 are final input to the y = 8j edge, because the y = 8j-8
-edge writes rows 8j-11 to 8j-6 at most. When the pair of tiles of column g
-has been handed over, the lower half of the unit is copied into the above
-registers of its column.
+edge writes rows 8j-11 to 8j-6 at most. When the pair of tiles of luma column
+g has been handed over, the lower half of U(g) is copied into A(g), and in
+the same way R3 is copied into the chroma above registers of its component
+once the unit row's tiles have left. At the start of a CTU the above
+registers are loaded from the line buffer.
+
+The side data of the unit row (strength, QpY and offsets of every block) is
+kept by the schedule. The QpY of the row above is taken when a unit starts,
+before its own blocks replace it. For the first unit of each unit row the
+schedule keeps the previous CTU's side data of the last unit's blocks (3,0)
+and (3,1), one entry for each unit row and component, because H.265 takes
+the offsets of a deferred segment from the slice that contains q0,0.
 
 Line buffer
 -----------
@@ -196,27 +235,35 @@ luma columns.
      - zero
 
 Word w of CTU column c is held in SRAM ``w mod 8`` at address
-``2c + w/8``, so 240 of the 256 words of each SRAM are used. The words of
-columns 60 to 63 (w = 15) can only be written once the next CTU's x = 64 edges
-have filtered them.
+``2c + w/8``, so 240 of the 256 words of each SRAM are used. Each SRAM's
+read data passes a one-hot multiplexer into the channel register, and the
+context registers load it in the next cycle.
+
+Between two CTUs the line buffer runs one program, one word a cycle, once
+the previous CTU has no slot, record or flush left. It writes the previous
+CTU's words 0 to 14, its word 15 as well if it ends a row, and the word 15 of
+the CTU before it, whose columns 60 to 63 the previous CTU's x = 64 edges
+have just filtered. It then reads the next CTU's words 0 to 14 (15 as well at
+a row end) and words 14 and 15 of the CTU above-left. Writes are skipped in
+the last CTU row and reads in the first. The program takes 37 cycles at most
+and the next CTU's first beat waits for it.
 
 Right-edge tile store
 ---------------------
 
 The tile store holds the tiles of the previous CTU that wait for the next
-CTU's left edge: 16 luma tiles of columns 48 to 63 (rows 0 to 59 of the
-previous CTU and rows 60 to 63 of the CTU above it) and 16 Cb and 16 Cr
-tiles. Tile k of luma, Cb and Cr starts at word 5k, 80+5k and 160+5k. A tile
-is stored with its body first and the four columns that the next CTU still
-filters last, so that one or two words give those columns.
+CTU's left edge: 15 luma tiles of columns 48 to 63, 15 Cb and 15 Cr tiles,
+and the tile of rows 60 to 63 (chroma rows 30 and 31) of the CTU above it.
+A tile is stored with its body first and the four columns that the next CTU
+still filters last, so that one or two words give those columns.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
-   * - Tile bits
-     - Luma
-     - Chroma
+   * - Stored bits
+     - Luma tile
+     - Chroma tile
    * - body
      - 479:0, columns 0 to 11, row by row
      - 559:0, columns 0 to 27, row by row
@@ -224,11 +271,311 @@ filters last, so that one or two words give those columns.
      - 639:480, columns 12 to 15, row by row
      - 639:560, columns 28 to 31, row by row
 
-Word i of a tile holds tile bits 128i+127 to 128i.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Tile
+     - First word
+     - Words
+   * - luma tile row k of columns 48 to 63
+     - 5k
+     - 0 to 79
+   * - Cb tile k
+     - 80 + 5k
+     - 80 to 159
+   * - Cr tile k
+     - 160 + 5k
+     - 160 to 239
+   * - luma, Cb and Cr tile of the CTU above
+     - 240, 245, 250
+     - 240 to 254
+
+Word i of a tile holds stored bits 128i+127 to 128i. The tile of the CTU
+above has words of its own because a CTU in the picture's last row also holds
+its own tile 15 for the next CTU.
+
+Read programs and flushes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every unit row of a CTU with a left neighbour the store runs a read
+program in stream order. It loads the held tiles that the unit row hands
+over into the read-ahead buffers S0 to S3 and the raw columns 60 to 63
+(chroma 28 to 31) into the edge registers. A program starts when the
+previous CTU has flushed all its tiles, and each of its steps waits for its
+buffer and for the edge registers to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit row
+     - Steps
+   * - luma j
+     - tile 2j-1 to S0 (not in the picture's first row at j = 0), tile 2j to
+       S0 with its edge to EU, the edge of tile 2j+1 to EL (from the luma
+       corner at j = 7, the whole tile to S2 in the picture's last unit row)
+   * - chroma j
+     - tile 4j-1 to S0, tiles 4j, 4j+1 and 4j+2 to S1, S2 and S3 with their
+       edges to CE0 to CE2, the edge of tile 4j+3 to CE3 (from the chroma
+       corner in the CTU's last unit row); in the picture's last unit row
+       tile 4j+3 follows into S2 once tile 4j+1 has left it
+
+The program is counted as done before that last step, and the admission
+waits for the count. Flushes come from the records of the last unit of each
+unit row and move the tiles of the current CTU into the store through a
+640-bit flush buffer, five words each. A luma unit row flushes tiles 2j-1 and
+2j of column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component.
+Reads have priority over flush writes on the store's single port.
 
 Hand-off
 --------
 
-Each tile is tied to the slot that finishes it and is queued for hand-off
-when that slot leaves WR. Tiles are handed over in the order in which they
-are queued.
+A slot that finishes tiles carries a record through the pipeline. The
+record enters the hand-off queue or the flush queue in S3, so that its first
+action can take place in the slot's WR cycle. The hand-off queue works
+through the actions of its records in order, one action a cycle. An emit
+action loads the tile output register when it is empty or being emptied.
+Tiles are therefore handed over in the order in which the schedule finishes
+them, and tiles finished by one slot in the order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Slot
+     - Actions
+   * - luma V1, last unit row
+     - the lower tile of the left column (S2 and EL for column -1)
+   * - luma H(-4)
+     - the left column's tile from A, then from U, then the copy of its
+       lower half into A (for column -1: S0 and EA, S1 and EU, then EL into
+       EA)
+   * - luma H12
+     - tiles from A3 and U3, in the last unit row the lower tile, then the
+       copy
+   * - chroma V0, V1 at a left edge
+     - held tile 4j+1 (S2, CE1), held tile 4j+2 (S3, CE2)
+   * - chroma H(-4) at a left edge
+     - held tiles 4j-1 (S0 and the edge above) and 4j (S1, CE0), in the last
+       unit row tile 4j+3 (S2, CE3), then CE3 into the edge above
+   * - chroma V3 (V2 if cut) at a row end
+     - tile 4j+1 from R1
+   * - chroma H12 at a row end
+     - tiles 4j-1 and 4j, then 4j+2 and in the last unit row 4j+3, then R3
+       into the above registers
+
+A held tile is rebuilt from its read-ahead buffer with its last four columns
+taken from the edge registers. The owner of a tile is the current CTU, its
+left neighbour, the CTU above or the CTU above-left, and ``tile_ctu`` and
+``tile_slot`` are computed from the current CTU's number and slot. The last
+tile handed over for a CTU is its Cr tile 15, or in the picture's last CTU
+row its last Cr tile, and that tile carries ``tile_closes_ctu``.
+
+Admission
+---------
+
+``in_ready`` is registered and is forced low while ``rst_n`` is low. It is
+computed for both outcomes of the current cycle, with and without an
+accepted beat, and ``in_valid`` only selects between them. A beat that starts
+a unit is admitted when all of the following hold:
+
+* the lane can take the unit,
+* for a luma unit, its column's previous tiles have left and A has been
+  refilled; for the first chroma unit of a unit row, R0 to R3 have been
+  flushed or handed over,
+* for the first unit of a unit row with a left neighbour, that row's read
+  program is done,
+* for the first unit of a CTU, the line-buffer program is done,
+* the compressor backlog is within the unit's limit.
+
+The backlog F is a forecast, in cycles, of when the compressor can take a
+new tile. It counts down every cycle. When a unit starts, each of its tile
+groups in turn sets F to the later of F and the group's hand-off cycle, plus
+4 cycles a tile. F never falls below 4 cycles for each tile still queued
+after the first, so a stall on ``tile_ready`` holds the input back. The
+limits are the largest F with which every tile of the unit still reaches its
+first write beat within 28 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Unit
+     - Tile groups (hand-off cycle: tiles)
+     - Limit
+     - Pause
+   * - luma, with a left column
+     - 13: 2
+     - 16
+     -
+   * - luma, last unit row
+     - 10: 1, 13: 2
+     - 12
+     -
+   * - luma, row end
+     - 13: 2, 17: 2
+     - 14
+     -
+   * - luma, row end, last unit row
+     - 10: 1, 13: 2, 17: 3
+     - 10
+     - (3,0) at T+9
+   * - chroma, left edge
+     - 7: 1, 8: 1, 13: 2
+     - 8
+     -
+   * - chroma, left edge, last unit row
+     - 7: 1, 10: 1, 15: 3
+     - 7
+     - (0,1) at T+3
+   * - chroma, left edge, cut
+     - 7: 1, 11: 2
+     - 12
+     -
+   * - chroma, row end
+     - 13: 1, 18: 3
+     - 15
+     -
+   * - chroma, row end, last unit row
+     - 13: 1, 18: 4
+     - 14
+     - (3,1) at T+10
+   * - chroma, row end, cut
+     - 11: 1, 17: 2
+     - 15
+     -
+
+In the picture's first unit row each group has one tile fewer where its tile
+of the CTU above is missing, and the limits are higher. In the picture's last
+unit row a unit finishes its lower tiles itself, so the compressor has more
+work than cycles there. ``in_ready`` then pauses between the unit's blocks,
+as the last column states: the block is not accepted before the given cycle
+after block (0,0). The pause of the chroma left edge delays H(-4) by two
+cycles and gives tile 4j+3 a later completing beat. The pauses of the row-end
+units delay only the completing beat of the last tiles.
+
+Latency
+-------
+
+Latency runs from the acceptance of a tile's completing beat to the
+acceptance of its first write beat. The compressor takes a tile 8 cycles
+before its first write beat and a new tile every 4 cycles. The figures below
+count both filter passes and hold with the compressor free when the unit
+starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Tile class
+     - Completing beat, closing slot
+     - Handed over
+     - First write beat
+   * - lone tile
+     - any, H(-4)
+     - 13
+     - 21
+   * - luma pair
+     - next unit's (0,0), H(-4)
+     - 13, 17
+     - 21, 25
+   * - luma pair with a held tile (read back)
+     - next CTU's (0,0), H(-4)
+     - 13, 17
+     - 21, 25
+   * - luma, last unit row
+     - (0,1), V1; (0,0), H(-4)
+     - 9; 14, 18
+     - 17; 22, 26
+   * - luma, row end
+     - (0,0), H(-4); (3,0), H12
+     - 13, 17; 15, 19
+     - 21, 25; 23, 27
+   * - luma, bottom-right
+     - (0,1), (0,0); (3,0) at T+9, (3,1) at T+10, H12
+     - 9, 14, 18; 13, 17, 20
+     - 17, 22, 26; 21, 25, 28
+   * - chroma three at a left edge (held)
+     - (0,0), V0 and H(-4)
+     - 7, 15, 19
+     - 15, 23, 27
+   * - chroma fourth tile at a left edge
+     - (0,1), V1
+     - 10
+     - 18
+   * - chroma five at a left edge, last unit row
+     - (0,0); (0,1) at T+3
+     - 7, 15, 19; 8, 20
+     - 15, 23, 27; 16, 28
+   * - chroma row end
+     - (3,0), V3 and H12; (3,1), H12
+     - 7, 12, 16; 19
+     - 15, 20, 24; 27
+   * - chroma bottom-right
+     - (3,0); (3,1) at T+10
+     - 7, 12, 16; 16, 20
+     - 15, 20, 24; 24, 28
+
+Cycles are counted from the completing beat of each tile. Where a group's
+tiles have different completing beats, each figure is counted from the
+tile's own beat.
+
+Results
+-------
+
+The front end was run in a private harness that wires the six modules with
+the filter datapath and the back end, feeds the case files' beats back to
+back and checks every write beat against the model's expected writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Picture
+     - Writes matched
+     - Worst tile latency
+     - Cycles a CTU
+     - Size
+   * - small
+     - 25 of 25
+     - 22
+     - 99
+     - 64 x 8
+   * - full
+     - 643 of 643
+     - 28
+     - 688
+     - 128 x 128
+   * - partial
+     - 606 of 606
+     - 28
+     - 441
+     - 192 x 72
+   * - reset
+     - 680 of 680
+     - 28
+     - 722
+     - 256 x 64
+   * - strength
+     - 1,261 of 1,261
+     - 28
+     - 749
+     - 256 x 128
+   * - natural
+     - 2,484 of 2,484
+     - 28
+     - 779
+     - 512 x 128
+   * - wide
+     - 18,927 of 18,927
+     - 28
+     - 618
+     - 7,680 x 96
+
+The cycles a CTU run from the first accepted beat to the picture's last write
+beat and include the drain at the picture end. With random gaps on
+``in_valid`` and random stalls on ``tile_ready`` every tile still matched the
+model. The latency bound is met with no cycle to spare in the classes that
+the admission limits, so a register added between the front end and the
+compressor would break it.
