@@ -135,197 +135,122 @@ module dbf_input (
   assign in_ready = ready & rst_n;
   assign accepting = in_valid & in_ready;
 
-  // unit class of the next beat
-  logic        top;
-  logic        bottom;
-  logic        held;
-  logic        row_end;
-  logic [5:0]  group_ready [3];
-  logic [2:0]  group_count [3];
-  logic [5:0]  backlog_limit;
-  logic [3:0]  pause_block;
-  logic [3:0]  pause_gap;
-  logic [4:0]  unit_tiles;
+  // unit classes: tile groups, backlog limit and pause
+  typedef struct packed {
+    logic [5:0] limit;
+    logic [5:0] gain;
+    logic [5:0] floor;
+    logic [2:0] tiles;
+    logic [2:0] pause_block;
+    logic       pause;
+    logic [3:0] pause_gap;
+  } class_t;
+
+  // A unit's tile groups (hand-off cycle r_i after block (0,0), n_i tiles)
+  // set the forecast to max(F + 4n, r_1 + 4(n_1 + n_2 + n_3),
+  // r_2 + 4(n_2 + n_3), r_3 + 4n_3). The update lands two cycles after block
+  // (0,0), so gain and floor are that sum minus one and two.
+  function automatic class_t class_of(
+    input logic chroma,
+    input logic column_zero,
+    input logic first_ctu_column,
+    input logic at_top,
+    input logic at_bottom,
+    input logic at_row_end,
+    input logic at_cut
+  );
+    class_t k;
+    k = '0;
+    k.limit = 6'd63;
+    if (!chroma) begin
+      if (at_row_end & at_bottom) begin
+        k.limit = at_top ? 6'd16 : 6'd10;
+        k.tiles = at_top ? 3'd4 : 3'd6;
+        k.gain = at_top ? 6'd15 : 6'd23;
+        k.floor = at_top ? 6'd24 : 6'd32;
+        k.pause = 1'b1;
+        k.pause_block = 3'd6;
+        k.pause_gap = 4'd9;
+      end else if (at_row_end) begin
+        k.limit = at_top ? 6'd20 : 6'd14;
+        k.tiles = at_top ? 3'd2 : 3'd4;
+        k.gain = at_top ? 6'd7 : 6'd15;
+        k.floor = at_top ? 6'd19 : 6'd27;
+      end else if (!(column_zero & first_ctu_column)) begin
+        if (at_bottom) begin
+          k.limit = at_top ? 6'd16 : 6'd12;
+          k.tiles = at_top ? 3'd2 : 3'd3;
+          k.gain = at_top ? 6'd7 : 6'd11;
+          k.floor = at_top ? 6'd16 : 6'd20;
+        end else begin
+          k.limit = at_top ? 6'd20 : 6'd16;
+          k.tiles = at_top ? 3'd1 : 3'd2;
+          k.gain = at_top ? 6'd3 : 6'd7;
+          k.floor = at_top ? 6'd15 : 6'd19;
+        end
+      end
+    end else if (column_zero & !first_ctu_column) begin
+      if (at_cut) begin
+        k.limit = at_top ? 6'd16 : 6'd12;
+        k.tiles = at_top ? 3'd2 : 3'd3;
+        k.gain = at_top ? 6'd7 : 6'd11;
+        k.floor = at_top ? 6'd13 : 6'd17;
+      end else if (at_bottom) begin
+        k.limit = at_top ? 6'd11 : 6'd7;
+        k.tiles = at_top ? 3'd4 : 3'd5;
+        k.gain = at_top ? 6'd15 : 6'd19;
+        k.floor = at_top ? 6'd21 : 6'd25;
+        k.pause = 1'b1;
+        k.pause_block = 3'd1;
+        k.pause_gap = 4'd3;
+      end else begin
+        k.limit = at_top ? 6'd12 : 6'd8;
+        k.tiles = at_top ? 3'd3 : 3'd4;
+        k.gain = at_top ? 6'd11 : 6'd15;
+        k.floor = at_top ? 6'd17 : 6'd21;
+      end
+    end else if (at_row_end) begin
+      if (at_cut) begin
+        k.limit = at_top ? 6'd19 : 6'd15;
+        k.tiles = at_top ? 3'd2 : 3'd3;
+        k.gain = at_top ? 6'd7 : 6'd11;
+        k.floor = at_top ? 6'd19 : 6'd23;
+      end else if (at_bottom) begin
+        k.limit = at_top ? 6'd18 : 6'd14;
+        k.tiles = at_top ? 3'd4 : 3'd5;
+        k.gain = at_top ? 6'd15 : 6'd19;
+        k.floor = at_top ? 6'd28 : 6'd32;
+        k.pause = 1'b1;
+        k.pause_block = 3'd7;
+        k.pause_gap = 4'd10;
+      end else begin
+        k.limit = at_top ? 6'd19 : 6'd15;
+        k.tiles = at_top ? 3'd3 : 3'd4;
+        k.gain = at_top ? 6'd11 : 6'd15;
+        k.floor = at_top ? 6'd24 : 6'd28;
+      end
+    end
+    return k;
+  endfunction
+
+  logic   top;
+  logic   bottom;
+  logic   held;
+  logic   row_end;
+  class_t unit_class;
 
   assign top = (unit_row == 3'd0) & (row == 7'd0);
   assign bottom = last_row & last_unit_row;
   assign held = (unit_column == 2'd0) & (column != 7'd0);
   assign row_end = last_column & last_unit_column;
+  assign unit_class = class_of(comp != 2'd0, unit_column == 2'd0, column == 7'd0, top, bottom, row_end, cut);
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      group_ready[i] = 6'd0;
-      group_count[i] = 3'd0;
-    end
-    backlog_limit = 6'd63;
-    pause_block = 4'd8;
-    pause_gap = 4'd0;
-
-    if (comp == 2'd0) begin
-      if (row_end & bottom) begin
-        group_ready[0] = 6'd10;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd13;
-        group_count[1] = top ? 3'd1 : 3'd2;
-        group_ready[2] = 6'd17;
-        group_count[2] = top ? 3'd2 : 3'd3;
-        backlog_limit = top ? 6'd16 : 6'd10;
-        pause_block = 4'd6;
-        pause_gap = 4'd9;
-      end else if (row_end) begin
-        group_ready[0] = 6'd13;
-        group_count[0] = top ? 3'd1 : 3'd2;
-        group_ready[1] = 6'd17;
-        group_count[1] = top ? 3'd1 : 3'd2;
-        backlog_limit = top ? 6'd20 : 6'd14;
-      end else if (!(held == 1'b0 & unit_column == 2'd0)) begin
-        if (bottom) begin
-          group_ready[0] = 6'd10;
-          group_count[0] = 3'd1;
-          group_ready[1] = 6'd13;
-          group_count[1] = top ? 3'd1 : 3'd2;
-          backlog_limit = top ? 6'd16 : 6'd12;
-        end else begin
-          group_ready[0] = 6'd13;
-          group_count[0] = top ? 3'd1 : 3'd2;
-          backlog_limit = top ? 6'd20 : 6'd16;
-        end
-      end
-    end else if (held) begin
-      if (cut) begin
-        group_ready[0] = 6'd7;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd11;
-        group_count[1] = top ? 3'd1 : 3'd2;
-        backlog_limit = top ? 6'd16 : 6'd12;
-      end else if (bottom) begin
-        group_ready[0] = 6'd7;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd10;
-        group_count[1] = 3'd1;
-        group_ready[2] = 6'd15;
-        group_count[2] = top ? 3'd2 : 3'd3;
-        backlog_limit = top ? 6'd11 : 6'd7;
-        pause_block = 4'd1;
-        pause_gap = 4'd3;
-      end else begin
-        group_ready[0] = 6'd7;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd8;
-        group_count[1] = 3'd1;
-        group_ready[2] = 6'd13;
-        group_count[2] = top ? 3'd1 : 3'd2;
-        backlog_limit = top ? 6'd12 : 6'd8;
-      end
-    end else if (row_end) begin
-      if (cut) begin
-        group_ready[0] = 6'd11;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd17;
-        group_count[1] = top ? 3'd1 : 3'd2;
-        backlog_limit = top ? 6'd19 : 6'd15;
-      end else if (bottom) begin
-        group_ready[0] = 6'd13;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd18;
-        group_count[1] = top ? 3'd3 : 3'd4;
-        backlog_limit = top ? 6'd18 : 6'd14;
-        pause_block = 4'd7;
-        pause_gap = 4'd10;
-      end else begin
-        group_ready[0] = 6'd13;
-        group_count[0] = 3'd1;
-        group_ready[1] = 6'd18;
-        group_count[1] = top ? 3'd2 : 3'd3;
-        backlog_limit = top ? 6'd19 : 6'd15;
-      end
-    end
-  end
-
-  assign unit_tiles = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
-
-  // compressor backlog forecast
-  logic [5:0] backlog;
-  logic [5:0] backlog_after_unit;
-  logic [5:0] backlog_step [4];
-  logic [4:0] tiles_open;
-  logic [4:0] tiles_open_next;
-  logic [5:0] backlog_floor;
-  logic [5:0] backlog_next;
-  logic [3:0] gap;
-  logic       unit_accept;
-
-  assign backlog_step[0] = backlog;
-  for (genvar i = 0; i < 3; i++) begin : g_group
-    logic [5:0] start;
-    assign start = (backlog_step[i] > group_ready[i]) ? backlog_step[i] : group_ready[i];
-    assign backlog_step[i+1] = (group_count[i] == 3'd0) ? backlog_step[i] : 6'(start + {1'b0, group_count[i], 2'b00});
-  end
-  assign backlog_after_unit = backlog_step[3];
-
-  assign unit_accept = accepting & (arrival == 3'd0);
-  assign tiles_open_next = tiles_open + (unit_accept ? unit_tiles : 5'd0) - (tile_taken ? 5'd1 : 5'd0);
-  assign backlog_floor = (tiles_open_next == 5'd0) ? 6'd0 : 6'({tiles_open_next - 5'd1, 2'b00});
-
-  always_comb begin
-    logic [5:0] base;
-    base = unit_accept ? backlog_after_unit : backlog;
-    base = (base == 6'd0) ? 6'd0 : base - 6'd1;
-    backlog_next = (base > backlog_floor) ? base : backlog_floor;
-  end
-
-  // admission rules for a candidate position
-  logic [3:0] column_free;
-  logic       rows_free;
-  logic [1:0] held_ready;
-  logic       boundary_done;
-
-  function automatic logic admit(
-    input logic       valid_position,
-    input logic [2:0] at_arrival,
-    input logic [1:0] at_comp,
-    input logic [1:0] at_unit_column,
-    input logic       at_held,
-    input logic       at_first_ctu_unit,
-    input logic [5:0] at_backlog,
-    input logic [5:0] at_limit,
-    input logic [3:0] at_pause_block,
-    input logic [3:0] at_pause_gap,
-    input logic [3:0] at_gap,
-    input logic       at_boundary_done,
-    input logic [1:0] at_held_ready
-  );
-    logic allowed;
-    allowed = valid_position;
-    if (at_arrival == 3'd0) begin
-      if (at_comp == 2'd0) begin
-        allowed = allowed & luma_lane_space & column_free[at_unit_column];
-      end else begin
-        allowed = allowed & chroma_lane_space;
-        if (at_unit_column == 2'd0) begin
-          allowed = allowed & rows_free;
-        end
-      end
-      if (at_held) begin
-        allowed = allowed & (at_held_ready != 2'd0);
-      end
-      if (at_first_ctu_unit) begin
-        allowed = allowed & at_boundary_done;
-      end
-      allowed = allowed & (at_backlog <= at_limit);
-    end else if ({1'b0, at_arrival} == at_pause_block) begin
-      allowed = allowed & (at_gap >= at_pause_gap);
-    end
-    return allowed;
-  endfunction
-
-  // next position after an accepted beat
+  // position of the next unit
   logic [6:0] column_step;
   logic [6:0] row_step;
   logic [1:0] comp_step;
   logic [2:0] unit_row_step;
   logic [1:0] unit_column_step;
-  logic [2:0] arrival_step;
   logic       ctu_step;
   logic       row_wrap;
 
@@ -334,126 +259,121 @@ module dbf_input (
     row_step = row;
     comp_step = comp;
     unit_row_step = unit_row;
-    unit_column_step = unit_column;
-    arrival_step = arrival + 3'd1;
+    unit_column_step = unit_column + 2'd1;
     ctu_step = 1'b0;
     row_wrap = 1'b0;
-    if (last_block) begin
-      arrival_step = 3'd0;
-      unit_column_step = unit_column + 2'd1;
-      if (last_unit_column) begin
-        unit_column_step = 2'd0;
-        unit_row_step = unit_row + 3'd1;
-        if (last_unit_row) begin
-          unit_row_step = 3'd0;
-          comp_step = comp + 2'd1;
-          if (last_comp) begin
-            comp_step = 2'd0;
-            ctu_step = 1'b1;
-            column_step = column + 7'd1;
-            if (last_column) begin
-              column_step = 7'd0;
-              row_step = row + 7'd1;
-              row_wrap = 1'b1;
-            end
+    if (last_unit_column) begin
+      unit_column_step = 2'd0;
+      unit_row_step = unit_row + 3'd1;
+      if (last_unit_row) begin
+        unit_row_step = 3'd0;
+        comp_step = comp + 2'd1;
+        if (last_comp) begin
+          comp_step = 2'd0;
+          ctu_step = 1'b1;
+          column_step = column + 7'd1;
+          if (last_column) begin
+            column_step = 7'd0;
+            row_step = row + 7'd1;
+            row_wrap = 1'b1;
           end
         end
       end
     end
   end
 
-  // class of the position after the step, for the candidate that accepts now
-  logic       step_held;
-  logic       step_first_ctu_unit;
-  logic [5:0] step_limit;
-  logic [3:0] step_pause_block;
-  logic [3:0] step_pause_gap;
-  logic       step_valid;
-  logic       admit_if_accept;
-  logic       admit_if_hold;
-  logic [3:0] gap_next;
-
-  // the unit after a finished unit is always a unit start, so its class is
-  // recomputed from the stepped position in the next cycle; only its start
-  // rules are needed here
-  logic       step_last_column;
-  logic       step_cut;
-  logic       step_bottom;
-  logic       step_top;
-  logic       step_row_end;
-  logic [2:0] step_unit_rows_minus1;
   logic [3:0] step_rows8;
   logic       step_last_row;
+  logic [2:0] step_unit_rows_minus1;
+  logic       step_last_unit_row;
 
   assign step_rows8 = row_wrap ? ((rows8_left - 10'd8 <= 10'd8) ? 4'(rows8_left - 10'd8) : 4'd8) : rows8;
   assign step_last_row = row_wrap ? (rows8_left - 10'd8 <= 10'd8) : last_row;
-  assign step_last_column = column_step == width_ctus_minus1;
   assign step_unit_rows_minus1 = (comp_step == 2'd0) ? 3'(step_rows8 - 4'd1) : 3'((step_rows8 - 4'd1) >> 1);
-  assign step_cut = (comp_step != 2'd0) & step_rows8[0] & (unit_row_step == step_unit_rows_minus1);
-  assign step_bottom = step_last_row & (unit_row_step == step_unit_rows_minus1);
-  assign step_top = (unit_row_step == 3'd0) & (row_step == 7'd0);
-  assign step_row_end = step_last_column & (unit_column_step == ((comp_step == 2'd0) ? 2'd3 : 2'd1));
-  assign step_held = (unit_column_step == 2'd0) & (column_step != 7'd0);
-  assign step_first_ctu_unit = ctu_step;
-  assign step_valid = !(last_ctu & last_comp & last_unit_row & last_unit_column & last_block);
+  assign step_last_unit_row = unit_row_step == step_unit_rows_minus1;
 
-  // The stepped unit's backlog limit is only needed when the step starts a
-  // unit; a pause inside a unit keeps its own class.
-  logic [5:0] limit_of_step;
-  always_comb begin
-    limit_of_step = 6'd63;
-    if (comp_step == 2'd0) begin
-      if (step_row_end & step_bottom) begin
-        limit_of_step = step_top ? 6'd16 : 6'd10;
-      end else if (step_row_end) begin
-        limit_of_step = step_top ? 6'd20 : 6'd14;
-      end else if (!(unit_column_step == 2'd0 & column_step == 7'd0)) begin
-        if (step_bottom) begin
-          limit_of_step = step_top ? 6'd16 : 6'd12;
-        end else begin
-          limit_of_step = step_top ? 6'd20 : 6'd16;
-        end
-      end
-    end else if (step_held) begin
-      if (step_cut) begin
-        limit_of_step = step_top ? 6'd16 : 6'd12;
-      end else if (step_bottom) begin
-        limit_of_step = step_top ? 6'd11 : 6'd7;
-      end else begin
-        limit_of_step = step_top ? 6'd12 : 6'd8;
-      end
-    end else if (step_row_end) begin
-      if (step_cut) begin
-        limit_of_step = step_top ? 6'd19 : 6'd15;
-      end else if (step_bottom) begin
-        limit_of_step = step_top ? 6'd18 : 6'd14;
-      end else begin
-        limit_of_step = step_top ? 6'd19 : 6'd15;
-      end
-    end
+  // the next unit's rules, registered; they are used when the last block of
+  // the current unit is accepted, which is at least three cycles after the
+  // current unit's position was set
+  logic   next_valid;
+  logic   next_chroma;
+  logic   next_column_zero;
+  logic   next_held;
+  logic   next_ctu_start;
+  logic [1:0] next_column;
+  logic [5:0] next_limit;
+
+  always_ff @(posedge gated_clk) begin
+    next_valid <= !(last_ctu & last_comp & last_unit_row & last_unit_column);
+    next_chroma <= comp_step != 2'd0;
+    next_column_zero <= unit_column_step == 2'd0;
+    next_held <= (unit_column_step == 2'd0) & (column_step != 7'd0);
+    next_ctu_start <= ctu_step;
+    next_column <= unit_column_step;
+    next_limit <= class_of(comp_step != 2'd0, unit_column_step == 2'd0, column_step == 7'd0,
+                           (unit_row_step == 3'd0) & (row_step == 7'd0),
+                           step_last_row & step_last_unit_row,
+                           (column_step == width_ctus_minus1) & (unit_column_step == ((comp_step == 2'd0) ? 2'd3 : 2'd1)),
+                           (comp_step != 2'd0) & step_rows8[0] & step_last_unit_row).limit;
   end
 
-  assign step_limit = last_block ? limit_of_step : backlog_limit;
-  assign step_pause_block = last_block ? 4'd8 : pause_block;
-  assign step_pause_gap = pause_gap;
-  assign gap_next = (arrival == 3'd0 & accepting) ? 4'd1 : ((gap == 4'd15) ? gap : gap + 4'd1);
+  // compressor backlog forecast, in cycles until the compressor can take a
+  // new tile; it never drops below four cycles for each tile still queued
+  // after the first
+  logic [5:0] backlog;
+  logic [5:0] backlog_less;
+  logic [4:0] tiles_open;
+  logic [5:0] tiles_floor;
+  logic       update_pending;
+  logic [5:0] update_gain;
+  logic [5:0] update_floor;
+  logic [3:0] gap;
+  logic       unit_accept;
 
-  logic [1:0] held_ready_if_accept;
-  logic [1:0] held_ready_if_hold;
-  logic [1:0] held_ready_base;
-  logic       held_start;
+  assign unit_accept = accepting & (arrival == 3'd0);
+  assign backlog_less = (backlog == 6'd0) ? 6'd0 : backlog - 6'd1;
 
-  assign held_start = accepting & (arrival == 3'd0) & held;
-  assign held_ready_base = held_ready + (held_program_done ? 2'd1 : 2'd0);
-  assign held_ready_if_accept = held_ready_base - (held_start ? 2'd1 : 2'd0);
-  assign held_ready_if_hold = held_ready_base;
+  function automatic logic backlog_fits(input logic [5:0] limit);
+    return (backlog_less <= limit) & (tiles_floor <= limit);
+  endfunction
 
-  assign admit_if_accept = admit(step_valid, arrival_step, comp_step, unit_column_step, step_held,
-                                 step_first_ctu_unit, backlog_next, step_limit, step_pause_block,
-                                 step_pause_gap, gap_next, 1'b0, held_ready_if_accept);
-  assign admit_if_hold = admit(picture_open, arrival, comp, unit_column, held,
-                               pending_boundary, backlog_next, backlog_limit, pause_block,
-                               pause_gap, gap_next, boundary_done | lb_done, held_ready_if_hold);
+  // unit admission rules
+  logic [3:0] column_free;
+  logic       rows_free;
+  logic [1:0] held_ready;
+  logic       boundary_done;
+  logic [1:0] held_count;
+
+  assign held_count = held_ready + (held_program_done ? 2'd1 : 2'd0);
+
+  function automatic logic unit_fits(input logic chroma, input logic [1:0] g, input logic column_zero, input logic at_held);
+    logic fits;
+    fits = chroma ? (chroma_lane_space & (!column_zero | rows_free)) : (luma_lane_space & column_free[g]);
+    if (at_held) begin
+      fits = fits & (held_count != 2'd0);
+    end
+    return fits;
+  endfunction
+
+  // in_ready is computed for both outcomes of this cycle
+  logic [3:0] gap_next;
+  logic       pause_here;
+  logic       pause_after;
+  logic       admit_if_accept;
+  logic       admit_if_hold;
+
+  assign gap_next = unit_accept ? 4'd1 : ((gap == 4'd15) ? gap : gap + 4'd1);
+  assign pause_here = unit_class.pause & (arrival == unit_class.pause_block) & (gap_next < unit_class.pause_gap);
+  assign pause_after = unit_class.pause & (arrival + 3'd1 == unit_class.pause_block) & (gap_next < unit_class.pause_gap);
+
+  assign admit_if_accept = last_block ? (next_valid & !next_ctu_start & backlog_fits(next_limit)
+                                         & unit_fits(next_chroma, next_column, next_column_zero, next_held))
+                                      : !pause_after;
+  assign admit_if_hold = picture_open & ((arrival == 3'd0)
+                                         ? (backlog_fits(unit_class.limit)
+                                            & unit_fits(comp != 2'd0, unit_column, unit_column == 2'd0, held)
+                                            & (!pending_boundary | boundary_done | lb_done))
+                                         : !pause_here);
 
   // position and counters
   always_ff @(posedge gated_clk) begin
@@ -471,6 +391,7 @@ module dbf_input (
       slot <= 7'd0;
       backlog <= 6'd0;
       tiles_open <= 5'd0;
+      update_pending <= 1'b0;
       gap <= 4'd15;
       held_ready <= 2'd0;
       all_beats_accepted <= 1'b0;
@@ -488,29 +409,34 @@ module dbf_input (
       slot <= 7'd0;
       backlog <= 6'd0;
       tiles_open <= 5'd0;
+      update_pending <= 1'b0;
       gap <= 4'd15;
       held_ready <= 2'd0;
       all_beats_accepted <= 1'b0;
     end else begin
       ready <= accepting ? admit_if_accept : admit_if_hold;
-      backlog <= backlog_next;
-      tiles_open <= tiles_open_next;
       gap <= gap_next;
-      held_ready <= accepting ? held_ready_if_accept : held_ready_if_hold;
+      held_ready <= held_count - ((unit_accept & held) ? 2'd1 : 2'd0);
+      update_pending <= unit_accept & (unit_class.tiles != 3'd0);
+      backlog <= update_pending ? ((backlog + update_gain > update_floor) ? backlog + update_gain : update_floor)
+                                : backlog_less;
+      tiles_open <= tiles_open + (unit_accept ? 5'(unit_class.tiles) : 5'd0) - (tile_taken ? 5'd1 : 5'd0);
       if (accepting) begin
-        column <= column_step;
-        row <= row_step;
-        comp <= comp_step;
-        unit_row <= unit_row_step;
-        unit_column <= unit_column_step;
-        arrival <= arrival_step;
-        if (ctu_step) begin
-          ctu <= ctu + 13'd1;
-          slot <= (slot == 7'd121) ? 7'd0 : slot + 7'd1;
-        end
-        if (!step_valid) begin
-          picture_open <= 1'b0;
-          all_beats_accepted <= 1'b1;
+        arrival <= last_block ? 3'd0 : arrival + 3'd1;
+        if (last_block) begin
+          column <= column_step;
+          row <= row_step;
+          comp <= comp_step;
+          unit_row <= unit_row_step;
+          unit_column <= unit_column_step;
+          if (ctu_step) begin
+            ctu <= ctu + 13'd1;
+            slot <= (slot == 7'd121) ? 7'd0 : slot + 7'd1;
+          end
+          if (!next_valid) begin
+            picture_open <= 1'b0;
+            all_beats_accepted <= 1'b1;
+          end
         end
       end
       if (all_beats_accepted & schedule_idle & collect_idle & flush_idle) begin
@@ -519,12 +445,20 @@ module dbf_input (
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (unit_accept) begin
+      update_gain <= unit_class.gain;
+      update_floor <= unit_class.floor;
+    end
+    tiles_floor <= (tiles_open == 5'd0) ? 6'd0 : 6'({tiles_open - 5'd1, 2'b00});
+  end
+
   // rows of 8 in the current CTU row
   always_ff @(posedge gated_clk) begin
     if (picture_start) begin
       rows8_left <= height_rows8_minus1 + 10'd1;
       rows8 <= (height_rows8_minus1 < 10'd8) ? 4'(height_rows8_minus1 + 10'd1) : 4'd8;
-    end else if (accepting & row_wrap) begin
+    end else if (accepting & last_block & row_wrap) begin
       rows8_left <= rows8_left - 10'd8;
       rows8 <= step_rows8;
     end
@@ -566,7 +500,7 @@ module dbf_input (
       lb_start <= 1'b0;
     end else begin
       lb_start <= 1'b0;
-      if (accepting & ctu_step & step_valid) begin
+      if (accepting & last_block & ctu_step & next_valid) begin
         pending_boundary <= 1'b1;
         boundary_started <= 1'b0;
         boundary_done <= 1'b0;
