@@ -111,14 +111,18 @@ module dbf_tile_collect (
   assign incoming[0] = luma_hand_off;
   assign incoming[1] = chroma_hand_off;
 
-  logic    head_valid;
+  // the oldest queued record, or an arriving one when both queues are empty
+  logic    queued;
   logic    head_lane;
   record_t head;
+  logic    head_valid;
   logic    pop;
+  logic    take_incoming;
 
+  assign queued = (queue_count[0] != 3'd0) | (queue_count[1] != 3'd0);
   assign head_lane = queue_count[0] == 3'd0;
-  assign head_valid = (queue_count[0] != 3'd0) | (queue_count[1] != 3'd0);
-  assign head = queue[head_lane][queue_read[head_lane]];
+  assign head = queued ? queue[head_lane][queue_read[head_lane]] : (push[0] ? incoming[0] : incoming[1]);
+  assign head_valid = queued | push[0] | push[1];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -129,18 +133,20 @@ module dbf_tile_collect (
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         logic leave;
-        leave = pop & (head_lane == 1'(lane));
+        logic enter;
+        leave = pop & queued & (head_lane == 1'(lane));
+        enter = push[lane] & !(take_incoming & (lane == 0 || !push[0]));
         if (leave) begin
           queue_read[lane] <= queue_read[lane] + 2'd1;
         end
-        queue_count[lane] <= queue_count[lane] + (push[lane] ? 3'd1 : 3'd0) - (leave ? 3'd1 : 3'd0);
+        queue_count[lane] <= queue_count[lane] + (enter ? 3'd1 : 3'd0) - (leave ? 3'd1 : 3'd0);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (push[lane]) begin
+      if (push[lane] & !(take_incoming & (lane == 0 || !push[0]))) begin
         queue[lane][2'(queue_read[lane] + queue_count[lane][1:0])] <= incoming[lane];
       end
     end
@@ -395,48 +401,75 @@ module dbf_tile_collect (
     return a;
   endfunction
 
-  // first action of the head record at or after the current step
-  logic [2:0] step;
-  action_t    current;
-  logic [2:0] current_step;
-  logic       current_valid;
-  logic       last_action;
+  // The action under way is registered. When it completes, the next action
+  // of the same record, or the first action of the next record, is decoded
+  // and registered for the following cycle.
+  record_t    work;
+  action_t    act;
+  logic [2:0] act_step;
+  logic       act_valid;
+  logic       output_free;
+  logic       source_ready;
+  logic       load;
+  logic       done;
+  action_t    following;
+  logic [2:0] following_step;
+  action_t    first;
+  logic [2:0] first_step;
 
-  assign current_valid = current.applies;
+  assign output_free = !tile_valid | tile_ready;
+  assign source_ready = !act.held | staging_valid[act.staging];
+  assign load = act_valid & act.emit & output_free & source_ready;
+  assign done = act_valid & (!act.emit | (output_free & source_ready));
 
   always_comb begin
     action_t candidate;
-    current = '0;
-    current_step = 3'd0;
-    last_action = 1'b1;
+    following = '0;
+    following_step = 3'd0;
+    first = '0;
+    first_step = 3'd0;
     for (int s = 4; s >= 0; s--) begin
+      candidate = action_of({work.kind, work.cr, work.column, work.row, work.above, work.bottom, work.cut}, s);
+      if (candidate.applies && 3'(s) > act_step) begin
+        following = candidate;
+        following_step = 3'(s);
+      end
       candidate = action_of({head.kind, head.cr, head.column, head.row, head.above, head.bottom, head.cut}, s);
-      if (head_valid && candidate.applies && 3'(s) >= step) begin
-        if (current.applies) begin
-          last_action = 1'b0;
-        end
-        current = candidate;
-        current_step = 3'(s);
+      if (candidate.applies) begin
+        first = candidate;
+        first_step = 3'(s);
       end
     end
   end
 
-  // output register
-  logic output_free;
-  logic source_ready;
-  logic load;
-  logic advance;
+  logic next_from_work;
+  assign next_from_work = act_valid & following.applies;
+  assign pop = (!act_valid | done) & !next_from_work & head_valid;
+  assign take_incoming = pop & !queued;
 
-  assign output_free = !tile_valid | tile_ready;
-  assign source_ready = !current.held | staging_valid[current.staging];
-  assign load = current_valid & current.emit & output_free & source_ready;
-  assign advance = current_valid & (!current.emit | (output_free & source_ready));
-  assign pop = head_valid & (!current_valid | (advance & last_action));
+  assign act_valid = act.applies;
 
-  assign tile_select = (current_valid & current.emit & !current.held) ? current.source : flush_port_select;
-  assign flush_port_grant = flush_port_request & !(current_valid & current.emit & !current.held);
-  assign edge_select = current.edge_source;
-  assign staging_select = current.staging;
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      act <= '0;
+    end else if (!act_valid | done) begin
+      if (next_from_work) begin
+        act <= following;
+        act_step <= following_step;
+      end else if (head_valid) begin
+        act <= first;
+        act_step <= first_step;
+        work <= head;
+      end else begin
+        act.applies <= 1'b0;
+      end
+    end
+  end
+
+  assign tile_select = (act_valid & act.emit & !act.held) ? act.source : flush_port_select;
+  assign flush_port_grant = flush_port_request & !(act_valid & act.emit & !act.held);
+  assign edge_select = act.edge_source;
+  assign staging_select = act.staging;
 
   // held tiles: body from the read-ahead buffer, last four columns from the
   // context's edge registers
@@ -444,7 +477,7 @@ module dbf_tile_collect (
 
   always_comb begin
     logic chroma;
-    chroma = current.index[6];
+    chroma = act.index[6];
     for (int s = 0; s < 64; s++) begin
       int r;
       int c;
@@ -470,15 +503,15 @@ module dbf_tile_collect (
   always_comb begin
     logic [7:0] back;
     logic [7:0] wrapped;
-    case (current.owner)
+    case (act.owner)
       OWNER_CURRENT: back = 8'd0;
       OWNER_LEFT: back = 8'd1;
       OWNER_ABOVE: back = {1'b0, width};
       default: back = {1'b0, width} + 8'd1;
     endcase
-    owner_ctu = head.ctu - 13'(back);
-    wrapped = {1'b0, head.slot} - back;
-    owner_slot = ({1'b0, head.slot} >= back) ? wrapped[6:0] : 7'(wrapped + 8'd122);
+    owner_ctu = work.ctu - 13'(back);
+    wrapped = {1'b0, work.slot} - back;
+    owner_slot = ({1'b0, work.slot} >= back) ? wrapped[6:0] : 7'(wrapped + 8'd122);
   end
 
   always_ff @(posedge gated_clk) begin
@@ -493,36 +526,26 @@ module dbf_tile_collect (
 
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      tile_samples <= current.held ? held_tile : tile_data;
-      tile_index <= current.index;
+      tile_samples <= act.held ? held_tile : tile_data;
+      tile_index <= act.index;
       tile_ctu <= owner_ctu;
       tile_slot <= owner_slot;
-      tile_closes_ctu <= current.closes;
+      tile_closes_ctu <= act.closes;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n | picture_start) begin
-      step <= 3'd0;
-    end else if (pop) begin
-      step <= 3'd0;
-    end else if (advance) begin
-      step <= current_step + 3'd1;
-    end
-  end
-
-  // copies and releases go out in the cycle the action is taken
+  // copies and releases go out in the cycle the action completes
   logic take;
-  assign take = advance & !current.emit;
+  assign take = done & !act.emit;
 
-  assign collect_copy = take ? current.copy : 7'd0;
-  assign column_release = (take | load) ? current.columns : 4'd0;
-  assign rows_release = (take | load) & current.rows;
-  assign staging_release = (take | load) ? current.stagings : 4'd0;
-  assign luma_edges_release = (take | load) & current.luma_edges;
-  assign chroma_edges_release = (take | load) & current.chroma_edges;
+  assign collect_copy = take ? act.copy : 7'd0;
+  assign column_release = done ? act.columns : 4'd0;
+  assign rows_release = done & act.rows;
+  assign staging_release = done ? act.stagings : 4'd0;
+  assign luma_edges_release = done & act.luma_edges;
+  assign chroma_edges_release = done & act.chroma_edges;
 
   assign tile_taken = tile_valid & tile_ready;
-  assign collect_idle = (queue_count[0] == 3'd0) & (queue_count[1] == 3'd0) & !tile_valid;
+  assign collect_idle = !queued & !act_valid & !tile_valid;
 
 endmodule
