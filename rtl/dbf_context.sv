@@ -95,26 +95,90 @@ module dbf_context (
   logic [39:0]  chroma_edge [4][2];
   logic [39:0]  corner_chroma [2][2];
 
-  // next-state values and write enables
-  logic [159:0] luma_above_next [4][4];
-  logic [159:0] luma_unit_next [4][8];
-  logic [159:0] edge_above_next;
-  logic [159:0] edge_upper_next;
-  logic [159:0] edge_lower_next;
-  logic [39:0]  chroma_rows_next [4][16];
-  logic [39:0]  chroma_above_next [2][16];
-  logic [39:0]  chroma_edge_above_next [2][2];
-  logic [39:0]  chroma_edge_next [4][2];
+  // Register names for the write-back bypass. Luma: unit block 8g+b, above
+  // block 32+4g+m, EA 48, EU 49, EL 50. Chroma quarters: row tile t quarter
+  // q 16t+q, above 64+16k+q, edge 96+2t+s, edge above 104+2k+s.
+  localparam logic [5:0] LUMA_EA = 6'd48;
+  localparam logic [5:0] LUMA_EU = 6'd49;
+  localparam logic [5:0] LUMA_EL = 6'd50;
 
-  logic         luma_above_load [4][4];
-  logic         luma_unit_load [4][8];
-  logic         edge_above_load;
-  logic         edge_upper_load;
-  logic         edge_lower_load;
-  logic         chroma_rows_load [4][16];
-  logic         chroma_above_load [2][16];
-  logic         chroma_edge_above_load [2][2];
-  logic         chroma_edge_load [4][2];
+  function automatic logic [5:0] luma_unit_id(input logic [1:0] g, input logic [2:0] b);
+    return {1'b0, g, b};
+  endfunction
+
+  function automatic logic [5:0] luma_above_id(input logic [1:0] g, input logic [1:0] m);
+    return {2'b10, g, m};
+  endfunction
+
+  // P and Q registers of a luma slot
+  function automatic logic [11:0] luma_slot_ids(input logic [3:0] slot, input logic [1:0] g);
+    logic [1:0] left;
+    logic [1:0] m;
+    logic [5:0] p_id;
+    logic [5:0] q_id;
+    left = g - 2'd1;
+    m = 2'(slot - 4'd5);
+    case (slot)
+      4'd0, 4'd1: begin
+        p_id = (g == 2'd0) ? ((slot == 4'd0) ? LUMA_EU : LUMA_EL) : luma_unit_id(left, {2'b11, slot[0]});
+        q_id = luma_unit_id(g, {2'b00, slot[0]});
+      end
+      4'd2, 4'd3: begin
+        p_id = luma_unit_id(g, {2'b01, slot[0]});
+        q_id = luma_unit_id(g, {2'b10, slot[0]});
+      end
+      4'd4: begin
+        p_id = (g == 2'd0) ? LUMA_EA : luma_above_id(left, 2'd3);
+        q_id = (g == 2'd0) ? LUMA_EU : luma_unit_id(left, 3'd6);
+      end
+      default: begin
+        p_id = luma_above_id(g, m);
+        q_id = luma_unit_id(g, {m, 1'b0});
+      end
+    endcase
+    return {p_id, q_id};
+  endfunction
+
+  // P and Q quarters of a chroma slot: first and second quarter of each
+  function automatic logic [27:0] chroma_slot_ids(input logic [3:0] slot, input logic g, input logic cr);
+    logic [3:0] base;
+    logic [3:0] m2;
+    logic [6:0] p0;
+    logic [6:0] p1;
+    logic [6:0] q0;
+    logic [6:0] q1;
+    logic [1:0] upper;
+    base = g ? 4'd8 : 4'd0;
+    m2 = {slot[2:0] - 3'd5, 1'b0};
+    upper = slot[0] ? 2'd2 : 2'd0;
+    case (slot)
+      4'd0, 4'd1: begin
+        p0 = g ? {1'b0, upper, 4'd7} : 7'(96 + 2 * int'(upper) + 1);
+        p1 = g ? {1'b0, upper + 2'd1, 4'd7} : 7'(96 + 2 * int'(upper) + 3);
+        q0 = {1'b0, upper, base};
+        q1 = {1'b0, upper + 2'd1, base};
+      end
+      4'd2, 4'd3: begin
+        p0 = {1'b0, upper, base + 4'd3};
+        p1 = {1'b0, upper + 2'd1, base + 4'd3};
+        q0 = {1'b0, upper, base + 4'd4};
+        q1 = {1'b0, upper + 2'd1, base + 4'd4};
+      end
+      4'd4: begin
+        p0 = g ? {2'b10, cr, 4'd6} : 7'(104 + 2 * int'(cr));
+        p1 = g ? {2'b10, cr, 4'd7} : 7'(105 + 2 * int'(cr));
+        q0 = g ? {3'b000, 4'd6} : 7'd96;
+        q1 = g ? {3'b000, 4'd7} : 7'd97;
+      end
+      default: begin
+        p0 = {2'b10, cr, base + m2};
+        p1 = {2'b10, cr, base + m2 + 4'd1};
+        q0 = {3'b000, base + m2};
+        q1 = {3'b000, base + m2 + 4'd1};
+      end
+    endcase
+    return {p0, p1, q0, q1};
+  endfunction
 
   // orientation between raster blocks and filter lines
   function automatic logic [159:0] luma_lines_p(input logic [159:0] block, input logic horizontal);
@@ -223,10 +287,16 @@ module dbf_context (
     return pair;
   endfunction
 
-  // luma RD
+  // luma RD: registers read as they are, results in WR taken over by name
+  logic [159:0] luma_p_stored;
+  logic [159:0] luma_q_stored;
   logic [159:0] luma_p_block;
   logic [159:0] luma_q_block;
   logic         luma_horizontal;
+  logic [5:0]   rd_luma_p_id;
+  logic [5:0]   rd_luma_q_id;
+
+  assign {rd_luma_p_id, rd_luma_q_id} = luma_slot_ids(rd_luma_slot, rd_luma_column);
 
   always_comb begin
     logic [1:0] g;
@@ -237,37 +307,35 @@ module dbf_context (
     m = 2'(rd_luma_slot - 4'd5);
     luma_horizontal = rd_luma_slot >= 4'd4;
     case (rd_luma_slot)
-      4'd0: begin
-        luma_p_block = (g == 2'd0) ? edge_upper_next : luma_unit_next[left][6];
-        luma_q_block = luma_unit_next[g][0];
+      4'd0, 4'd1: begin
+        luma_p_stored = (g == 2'd0) ? (rd_luma_slot[0] ? edge_lower : edge_upper) : luma_unit[left][{2'b11, rd_luma_slot[0]}];
+        luma_q_stored = luma_unit[g][{2'b00, rd_luma_slot[0]}];
       end
-      4'd1: begin
-        luma_p_block = (g == 2'd0) ? edge_lower_next : luma_unit_next[left][7];
-        luma_q_block = luma_unit_next[g][1];
-      end
-      4'd2: begin
-        luma_p_block = luma_unit_next[g][2];
-        luma_q_block = luma_unit_next[g][4];
-      end
-      4'd3: begin
-        luma_p_block = luma_unit_next[g][3];
-        luma_q_block = luma_unit_next[g][5];
+      4'd2, 4'd3: begin
+        luma_p_stored = luma_unit[g][{2'b01, rd_luma_slot[0]}];
+        luma_q_stored = luma_unit[g][{2'b10, rd_luma_slot[0]}];
       end
       4'd4: begin
-        luma_p_block = (g == 2'd0) ? edge_above_next : luma_above_next[left][3];
-        luma_q_block = (g == 2'd0) ? edge_upper_next : luma_unit_next[left][6];
+        luma_p_stored = (g == 2'd0) ? edge_above : luma_above[left][3];
+        luma_q_stored = (g == 2'd0) ? edge_upper : luma_unit[left][6];
       end
       default: begin
-        luma_p_block = luma_above_next[g][m];
-        luma_q_block = luma_unit_next[g][{m, 1'b0}];
+        luma_p_stored = luma_above[g][m];
+        luma_q_stored = luma_unit[g][{m, 1'b0}];
       end
     endcase
   end
 
   // chroma RD
+  logic [79:0] chroma_p_stored;
+  logic [79:0] chroma_q_stored;
   logic [79:0] chroma_p_pair;
   logic [79:0] chroma_q_pair;
   logic        chroma_horizontal;
+  logic [6:0]  rd_chroma_ids [4];
+
+  assign {rd_chroma_ids[0], rd_chroma_ids[1], rd_chroma_ids[2], rd_chroma_ids[3]}
+         = chroma_slot_ids(rd_chroma_slot, rd_chroma_column, rd_chroma_cr);
 
   always_comb begin
     logic       g;
@@ -281,32 +349,28 @@ module dbf_context (
     chroma_horizontal = rd_chroma_slot >= 4'd4;
     case (rd_chroma_slot)
       4'd0: begin
-        chroma_p_pair = g ? {chroma_rows_next[1][7], chroma_rows_next[0][7]}
-                          : {chroma_edge_next[1][1], chroma_edge_next[0][1]};
-        chroma_q_pair = {chroma_rows_next[1][base], chroma_rows_next[0][base]};
+        chroma_p_stored = g ? {chroma_rows[1][7], chroma_rows[0][7]} : {chroma_edge[1][1], chroma_edge[0][1]};
+        chroma_q_stored = {chroma_rows[1][base], chroma_rows[0][base]};
       end
       4'd1: begin
-        chroma_p_pair = g ? {chroma_rows_next[3][7], chroma_rows_next[2][7]}
-                          : {chroma_edge_next[3][1], chroma_edge_next[2][1]};
-        chroma_q_pair = {chroma_rows_next[3][base], chroma_rows_next[2][base]};
+        chroma_p_stored = g ? {chroma_rows[3][7], chroma_rows[2][7]} : {chroma_edge[3][1], chroma_edge[2][1]};
+        chroma_q_stored = {chroma_rows[3][base], chroma_rows[2][base]};
       end
       4'd2: begin
-        chroma_p_pair = {chroma_rows_next[1][base + 4'd3], chroma_rows_next[0][base + 4'd3]};
-        chroma_q_pair = {chroma_rows_next[1][base + 4'd4], chroma_rows_next[0][base + 4'd4]};
+        chroma_p_stored = {chroma_rows[1][base + 4'd3], chroma_rows[0][base + 4'd3]};
+        chroma_q_stored = {chroma_rows[1][base + 4'd4], chroma_rows[0][base + 4'd4]};
       end
       4'd3: begin
-        chroma_p_pair = {chroma_rows_next[3][base + 4'd3], chroma_rows_next[2][base + 4'd3]};
-        chroma_q_pair = {chroma_rows_next[3][base + 4'd4], chroma_rows_next[2][base + 4'd4]};
+        chroma_p_stored = {chroma_rows[3][base + 4'd3], chroma_rows[2][base + 4'd3]};
+        chroma_q_stored = {chroma_rows[3][base + 4'd4], chroma_rows[2][base + 4'd4]};
       end
       4'd4: begin
-        chroma_p_pair = g ? {chroma_above_next[cr][7], chroma_above_next[cr][6]}
-                          : {chroma_edge_above_next[cr][1], chroma_edge_above_next[cr][0]};
-        chroma_q_pair = g ? {chroma_rows_next[0][7], chroma_rows_next[0][6]}
-                          : {chroma_edge_next[0][1], chroma_edge_next[0][0]};
+        chroma_p_stored = g ? {chroma_above[cr][7], chroma_above[cr][6]} : {chroma_edge_above[cr][1], chroma_edge_above[cr][0]};
+        chroma_q_stored = g ? {chroma_rows[0][7], chroma_rows[0][6]} : {chroma_edge[0][1], chroma_edge[0][0]};
       end
       default: begin
-        chroma_p_pair = {chroma_above_next[cr][base + {m, 1'b1}], chroma_above_next[cr][base + {m, 1'b0}]};
-        chroma_q_pair = {chroma_rows_next[0][base + {m, 1'b1}], chroma_rows_next[0][base + {m, 1'b0}]};
+        chroma_p_stored = {chroma_above[cr][base + {m, 1'b1}], chroma_above[cr][base + {m, 1'b0}]};
+        chroma_q_stored = {chroma_rows[0][base + {m, 1'b1}], chroma_rows[0][base + {m, 1'b0}]};
       end
     endcase
   end
@@ -397,6 +461,47 @@ module dbf_context (
     end
   end
 
+  // write-back bypass: a register that WR writes in this cycle is read from
+  // the write register
+  logic [5:0] wr_luma_p_id;
+  logic [5:0] wr_luma_q_id;
+  logic [6:0] wr_chroma_ids [4];
+  logic [39:0] wr_chroma_quarters [4];
+
+  assign {wr_luma_p_id, wr_luma_q_id} = luma_slot_ids(wr_luma_slot, wr_luma_column);
+  assign {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]}
+         = chroma_slot_ids(wr_chroma_slot, wr_chroma_column, wr_chroma_cr);
+  assign wr_chroma_quarters[0] = wr_chroma_p[39:0];
+  assign wr_chroma_quarters[1] = wr_chroma_p[79:40];
+  assign wr_chroma_quarters[2] = wr_chroma_q[39:0];
+  assign wr_chroma_quarters[3] = wr_chroma_q[79:40];
+
+  function automatic logic [159:0] luma_bypass(input logic [5:0] id, input logic [159:0] stored);
+    if (wr_luma_valid & (id == wr_luma_p_id)) begin
+      return wr_luma_p;
+    end else if (wr_luma_valid & (id == wr_luma_q_id)) begin
+      return wr_luma_q;
+    end else begin
+      return stored;
+    end
+  endfunction
+
+  function automatic logic [39:0] chroma_bypass(input logic [6:0] id, input logic [39:0] stored);
+    logic [39:0] value;
+    value = stored;
+    for (int i = 0; i < 4; i++) begin
+      if (wr_chroma_valid & (id == wr_chroma_ids[i])) begin
+        value = wr_chroma_quarters[i];
+      end
+    end
+    return value;
+  endfunction
+
+  assign luma_p_block = luma_bypass(rd_luma_p_id, luma_p_stored);
+  assign luma_q_block = luma_bypass(rd_luma_q_id, luma_q_stored);
+  assign chroma_p_pair = {chroma_bypass(rd_chroma_ids[1], chroma_p_stored[79:40]), chroma_bypass(rd_chroma_ids[0], chroma_p_stored[39:0])};
+  assign chroma_q_pair = {chroma_bypass(rd_chroma_ids[3], chroma_q_stored[79:40]), chroma_bypass(rd_chroma_ids[2], chroma_q_stored[39:0])};
+
   // copy commands
   logic [3:0] copy_kind [2];
   logic [1:0] copy_argument [2];
@@ -413,150 +518,97 @@ module dbf_context (
     return copy_valid[port] & (copy_kind[port] == kind);
   endfunction
 
-  // luma write sources: beat, write-back, line buffer, copies
-  logic [1:0] wr_m;
-  logic [1:0] wr_left;
+  // Write-back buses: every register takes its results from one fixed bus.
+  // Luma odd block columns, EU and EL take bus O, even block columns take
+  // bus E, and above blocks take the opposite of their column's parity.
+  logic         luma_swap;
+  logic [159:0] luma_bus_even;
+  logic [159:0] luma_bus_odd;
 
-  assign wr_m = 2'(wr_luma_slot - 4'd5);
-  assign wr_left = wr_luma_column - 2'd1;
+  assign luma_swap = (wr_luma_slot == 4'd4) | (wr_luma_slot == 4'd6) | (wr_luma_slot == 4'd8);
+  assign luma_bus_even = luma_swap ? wr_luma_p : wr_luma_q;
+  assign luma_bus_odd = luma_swap ? wr_luma_q : wr_luma_p;
 
-  always_comb begin
-    logic       lower_copy [4];
-    logic [1:0] g;
+  // luma registers
+  always_ff @(posedge gated_clk) begin
+    logic lower_copy [4];
     for (int c = 0; c < 4; c++) begin
       lower_copy[c] = (copy_is(0, COPY_LOWER) & (copy_argument[0] == 2'(c)))
                     | (copy_is(1, COPY_LOWER) & (copy_argument[1] == 2'(c)));
     end
-    g = wr_luma_column;
 
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 8; b++) begin
-        luma_unit_load[c][b] = 1'b0;
-        luma_unit_next[c][b] = luma_unit[c][b];
         if (beat_valid & (beat_comp == 2'd0) & (beat_column == 2'(c)) & (beat_block == 3'(b))) begin
-          luma_unit_load[c][b] = 1'b1;
-          luma_unit_next[c][b] = beat_data;
+          luma_unit[c][b] <= beat_data;
+        end else if (wr_luma_valid & ((wr_luma_p_id == luma_unit_id(2'(c), 3'(b))) | (wr_luma_q_id == luma_unit_id(2'(c), 3'(b))))) begin
+          luma_unit[c][b] <= (b / 2 % 2 == 1) ? luma_bus_odd : luma_bus_even;
         end
       end
       for (int m = 0; m < 4; m++) begin
-        luma_above_load[c][m] = 1'b0;
-        luma_above_next[c][m] = luma_above[c][m];
         if (lb_load_valid & !lb_load_left & (lb_load_word == 4'(4 * c + m))) begin
-          luma_above_load[c][m] = 1'b1;
-          luma_above_next[c][m] = lb_load_data[159:0];
-        end
-        if (lower_copy[c]) begin
-          luma_above_load[c][m] = 1'b1;
-          luma_above_next[c][m] = luma_unit[c][2 * m + 1];
+          luma_above[c][m] <= lb_load_data[159:0];
+        end else if (lower_copy[c]) begin
+          luma_above[c][m] <= luma_unit[c][2 * m + 1];
+        end else if (wr_luma_valid & (wr_luma_p_id == luma_above_id(2'(c), 2'(m)))) begin
+          luma_above[c][m] <= (m % 2 == 1) ? luma_bus_even : luma_bus_odd;
         end
       end
     end
 
-    edge_above_load = 1'b0;
-    edge_above_next = edge_above;
-    edge_upper_load = 1'b0;
-    edge_upper_next = edge_upper;
-    edge_lower_load = 1'b0;
-    edge_lower_next = edge_lower;
     if (lb_load_valid & lb_load_left & (lb_load_word == 4'd15)) begin
-      edge_above_load = 1'b1;
-      edge_above_next = lb_load_data[159:0];
+      edge_above <= lb_load_data[159:0];
+    end else if (copy_is(0, COPY_EDGE_LUMA)) begin
+      edge_above <= edge_lower;
+    end else if (wr_luma_valid & (wr_luma_p_id == LUMA_EA)) begin
+      edge_above <= luma_bus_even;
     end
-    if (copy_is(0, COPY_EDGE_LUMA)) begin
-      edge_above_load = 1'b1;
-      edge_above_next = edge_lower;
-    end
+
     if (edge_load_valid & (edge_load_target == 3'd0)) begin
-      edge_upper_load = 1'b1;
-      edge_upper_next = edge_load_data;
+      edge_upper <= edge_load_data;
+    end else if (wr_luma_valid & ((wr_luma_p_id == LUMA_EU) | (wr_luma_q_id == LUMA_EU))) begin
+      edge_upper <= luma_bus_odd;
     end
+
     if (edge_load_valid & (edge_load_target == 3'd1)) begin
-      edge_lower_load = 1'b1;
-      edge_lower_next = edge_load_data;
-    end
-    if (copy_is(1, LOAD_CORNER_LUMA)) begin
-      edge_lower_load = 1'b1;
-      edge_lower_next = corner_luma;
+      edge_lower <= edge_load_data;
+    end else if (copy_is(1, LOAD_CORNER_LUMA)) begin
+      edge_lower <= corner_luma;
+    end else if (wr_luma_valid & (wr_luma_p_id == LUMA_EL)) begin
+      edge_lower <= luma_bus_odd;
     end
 
-    if (wr_luma_valid) begin
-      case (wr_luma_slot)
-        4'd0, 4'd1: begin
-          if (g == 2'd0) begin
-            if (wr_luma_slot == 4'd0) begin
-              edge_upper_load = 1'b1;
-              edge_upper_next = wr_luma_p;
-            end else begin
-              edge_lower_load = 1'b1;
-              edge_lower_next = wr_luma_p;
-            end
-          end else begin
-            luma_unit_load[wr_left][{2'b11, wr_luma_slot[0]}] = 1'b1;
-            luma_unit_next[wr_left][{2'b11, wr_luma_slot[0]}] = wr_luma_p;
-          end
-          luma_unit_load[g][{2'b00, wr_luma_slot[0]}] = 1'b1;
-          luma_unit_next[g][{2'b00, wr_luma_slot[0]}] = wr_luma_q;
-        end
-        4'd2, 4'd3: begin
-          luma_unit_load[g][{2'b01, wr_luma_slot[0]}] = 1'b1;
-          luma_unit_next[g][{2'b01, wr_luma_slot[0]}] = wr_luma_p;
-          luma_unit_load[g][{2'b10, wr_luma_slot[0]}] = 1'b1;
-          luma_unit_next[g][{2'b10, wr_luma_slot[0]}] = wr_luma_q;
-        end
-        4'd4: begin
-          if (g == 2'd0) begin
-            edge_above_load = 1'b1;
-            edge_above_next = wr_luma_p;
-            edge_upper_load = 1'b1;
-            edge_upper_next = wr_luma_q;
-          end else begin
-            luma_above_load[wr_left][3] = 1'b1;
-            luma_above_next[wr_left][3] = wr_luma_p;
-            luma_unit_load[wr_left][6] = 1'b1;
-            luma_unit_next[wr_left][6] = wr_luma_q;
-          end
-        end
-        default: begin
-          luma_above_load[g][wr_m] = 1'b1;
-          luma_above_next[g][wr_m] = wr_luma_p;
-          luma_unit_load[g][{wr_m, 1'b0}] = 1'b1;
-          luma_unit_next[g][{wr_m, 1'b0}] = wr_luma_q;
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (luma_unit_load[c][b]) begin
-          luma_unit[c][b] <= luma_unit_next[c][b];
-        end
-      end
-      for (int m = 0; m < 4; m++) begin
-        if (luma_above_load[c][m]) begin
-          luma_above[c][m] <= luma_above_next[c][m];
-        end
-      end
-    end
-    if (edge_above_load) begin
-      edge_above <= edge_above_next;
-    end
-    if (edge_upper_load) begin
-      edge_upper <= edge_upper_next;
-    end
-    if (edge_lower_load) begin
-      edge_lower <= edge_lower_next;
-    end
     if (copy_is(1, CAPTURE_CORNER_LUMA)) begin
       corner_luma <= luma_unit[3][7];
     end
   end
 
-  // chroma write sources
-  logic [39:0] beat_quarter [4];
+  // Chroma buses: rows R0 and R2 and the even quarters take bus A, rows R1
+  // and R3 and the above registers take bus B.
+  logic        chroma_vertical;
+  logic [39:0] chroma_bus_a_even;
+  logic [39:0] chroma_bus_a_odd;
+  logic [39:0] chroma_bus_b_even;
+  logic [39:0] chroma_bus_b_odd;
+
+  assign chroma_vertical = wr_chroma_slot < 4'd4;
+  assign chroma_bus_a_even = wr_chroma_q[39:0];
+  assign chroma_bus_a_odd = chroma_vertical ? wr_chroma_p[39:0] : wr_chroma_q[79:40];
+  assign chroma_bus_b_even = chroma_vertical ? wr_chroma_q[79:40] : wr_chroma_p[39:0];
+  assign chroma_bus_b_odd = wr_chroma_p[79:40];
+
+  function automatic logic chroma_written(input logic [6:0] id);
+    logic hit;
+    hit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      hit = hit | (id == wr_chroma_ids[i]);
+    end
+    return wr_chroma_valid & hit;
+  endfunction
 
   // quarters of a beat: rows 0 and 1 left, right, then rows 2 and 3 left, right
+  logic [39:0] beat_quarter [4];
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int side = 0; side < 2; side++) begin
@@ -579,161 +631,51 @@ module dbf_context (
     return quarter;
   endfunction
 
-  always_comb begin
-    logic       g;
-    logic [3:0] base;
-    logic [3:0] m2;
-    logic       cr;
+  // chroma registers
+  always_ff @(posedge gated_clk) begin
     logic       beat_row_pair;
     logic [2:0] beat_group;
-    logic [1:0] upper;
-    g = wr_chroma_column;
-    cr = wr_chroma_cr;
-    base = g ? 4'd8 : 4'd0;
-    m2 = {wr_chroma_slot[2:0] - 3'd5, 1'b0};
     beat_row_pair = beat_block[0];
     beat_group = {beat_column[0], beat_block[2:1]};
-    upper = wr_chroma_slot[0] ? 2'd2 : 2'd0;
 
     for (int t = 0; t < 4; t++) begin
       for (int q = 0; q < 16; q++) begin
-        chroma_rows_load[t][q] = 1'b0;
-        chroma_rows_next[t][q] = chroma_rows[t][q];
         if (beat_valid & (beat_comp != 2'd0) & (t / 2 == int'(beat_row_pair)) & (q / 2 == int'(beat_group))) begin
-          chroma_rows_load[t][q] = 1'b1;
-          chroma_rows_next[t][q] = beat_quarter[2 * (t % 2) + (q % 2)];
+          chroma_rows[t][q] <= beat_quarter[2 * (t % 2) + (q % 2)];
+        end else if (chroma_written(7'(16 * t + q))) begin
+          chroma_rows[t][q] <= (t % 2 == 0) ? ((q % 2 == 0) ? chroma_bus_a_even : chroma_bus_a_odd)
+                                            : ((q % 2 == 0) ? chroma_bus_b_even : chroma_bus_b_odd);
         end
       end
       for (int side = 0; side < 2; side++) begin
-        chroma_edge_load[t][side] = 1'b0;
-        chroma_edge_next[t][side] = chroma_edge[t][side];
         if (edge_load_valid & (edge_load_target == 3'(2 + t))) begin
-          chroma_edge_load[t][side] = 1'b1;
-          chroma_edge_next[t][side] = edge_quarter(edge_load_data[79:0], side);
+          chroma_edge[t][side] <= edge_quarter(edge_load_data[79:0], side);
+        end else if ((t == 3) & copy_is(1, LOAD_CORNER_CHROMA)) begin
+          chroma_edge[t][side] <= corner_chroma[copy_argument[1][0]][side];
+        end else if (chroma_written(7'(96 + 2 * t + side))) begin
+          chroma_edge[t][side] <= (t % 2 == 0) ? ((side == 0) ? chroma_bus_a_even : chroma_bus_a_odd)
+                                               : ((side == 0) ? chroma_bus_b_even : chroma_bus_b_odd);
         end
       end
     end
 
     for (int k = 0; k < 2; k++) begin
       for (int q = 0; q < 16; q++) begin
-        chroma_above_load[k][q] = 1'b0;
-        chroma_above_next[k][q] = chroma_above[k][q];
         if (lb_load_valid & !lb_load_left & (lb_load_word == 4'(q))) begin
-          chroma_above_load[k][q] = 1'b1;
-          chroma_above_next[k][q] = lb_load_data[160 + 40 * k +: 40];
-        end
-        if ((copy_is(0, COPY_ROWS) & (copy_argument[0][0] == 1'(k))) | (copy_is(1, COPY_ROWS) & (copy_argument[1][0] == 1'(k)))) begin
-          chroma_above_load[k][q] = 1'b1;
-          chroma_above_next[k][q] = chroma_rows[3][q];
+          chroma_above[k][q] <= lb_load_data[160 + 40 * k +: 40];
+        end else if ((copy_is(0, COPY_ROWS) & (copy_argument[0][0] == 1'(k))) | (copy_is(1, COPY_ROWS) & (copy_argument[1][0] == 1'(k)))) begin
+          chroma_above[k][q] <= chroma_rows[3][q];
+        end else if (chroma_written(7'(64 + 16 * k + q))) begin
+          chroma_above[k][q] <= (q % 2 == 0) ? chroma_bus_b_even : chroma_bus_b_odd;
         end
       end
       for (int side = 0; side < 2; side++) begin
-        chroma_edge_above_load[k][side] = 1'b0;
-        chroma_edge_above_next[k][side] = chroma_edge_above[k][side];
         if (lb_load_valid & lb_load_left & (lb_load_word == 4'(14 + side))) begin
-          chroma_edge_above_load[k][side] = 1'b1;
-          chroma_edge_above_next[k][side] = lb_load_data[160 + 40 * k +: 40];
-        end
-        if (copy_is(0, COPY_EDGE_CHROMA) & (copy_argument[0][0] == 1'(k))) begin
-          chroma_edge_above_load[k][side] = 1'b1;
-          chroma_edge_above_next[k][side] = chroma_edge[3][side];
-        end
-      end
-    end
-
-    for (int side = 0; side < 2; side++) begin
-      if (copy_is(1, LOAD_CORNER_CHROMA)) begin
-        chroma_edge_load[3][side] = 1'b1;
-        chroma_edge_next[3][side] = corner_chroma[copy_argument[1][0]][side];
-      end
-    end
-
-    if (wr_chroma_valid) begin
-      case (wr_chroma_slot)
-        4'd0, 4'd1: begin
-          if (g) begin
-            chroma_rows_load[upper][7] = 1'b1;
-            chroma_rows_next[upper][7] = wr_chroma_p[39:0];
-            chroma_rows_load[upper + 2'd1][7] = 1'b1;
-            chroma_rows_next[upper + 2'd1][7] = wr_chroma_p[79:40];
-          end else begin
-            chroma_edge_load[upper][1] = 1'b1;
-            chroma_edge_next[upper][1] = wr_chroma_p[39:0];
-            chroma_edge_load[upper + 2'd1][1] = 1'b1;
-            chroma_edge_next[upper + 2'd1][1] = wr_chroma_p[79:40];
-          end
-          chroma_rows_load[upper][base] = 1'b1;
-          chroma_rows_next[upper][base] = wr_chroma_q[39:0];
-          chroma_rows_load[upper + 2'd1][base] = 1'b1;
-          chroma_rows_next[upper + 2'd1][base] = wr_chroma_q[79:40];
-        end
-        4'd2, 4'd3: begin
-          chroma_rows_load[upper][base + 4'd3] = 1'b1;
-          chroma_rows_next[upper][base + 4'd3] = wr_chroma_p[39:0];
-          chroma_rows_load[upper + 2'd1][base + 4'd3] = 1'b1;
-          chroma_rows_next[upper + 2'd1][base + 4'd3] = wr_chroma_p[79:40];
-          chroma_rows_load[upper][base + 4'd4] = 1'b1;
-          chroma_rows_next[upper][base + 4'd4] = wr_chroma_q[39:0];
-          chroma_rows_load[upper + 2'd1][base + 4'd4] = 1'b1;
-          chroma_rows_next[upper + 2'd1][base + 4'd4] = wr_chroma_q[79:40];
-        end
-        4'd4: begin
-          if (g) begin
-            chroma_above_load[cr][6] = 1'b1;
-            chroma_above_next[cr][6] = wr_chroma_p[39:0];
-            chroma_above_load[cr][7] = 1'b1;
-            chroma_above_next[cr][7] = wr_chroma_p[79:40];
-            chroma_rows_load[0][6] = 1'b1;
-            chroma_rows_next[0][6] = wr_chroma_q[39:0];
-            chroma_rows_load[0][7] = 1'b1;
-            chroma_rows_next[0][7] = wr_chroma_q[79:40];
-          end else begin
-            chroma_edge_above_load[cr][0] = 1'b1;
-            chroma_edge_above_next[cr][0] = wr_chroma_p[39:0];
-            chroma_edge_above_load[cr][1] = 1'b1;
-            chroma_edge_above_next[cr][1] = wr_chroma_p[79:40];
-            chroma_edge_load[0][0] = 1'b1;
-            chroma_edge_next[0][0] = wr_chroma_q[39:0];
-            chroma_edge_load[0][1] = 1'b1;
-            chroma_edge_next[0][1] = wr_chroma_q[79:40];
-          end
-        end
-        default: begin
-          chroma_above_load[cr][base + m2] = 1'b1;
-          chroma_above_next[cr][base + m2] = wr_chroma_p[39:0];
-          chroma_above_load[cr][base + m2 + 4'd1] = 1'b1;
-          chroma_above_next[cr][base + m2 + 4'd1] = wr_chroma_p[79:40];
-          chroma_rows_load[0][base + m2] = 1'b1;
-          chroma_rows_next[0][base + m2] = wr_chroma_q[39:0];
-          chroma_rows_load[0][base + m2 + 4'd1] = 1'b1;
-          chroma_rows_next[0][base + m2 + 4'd1] = wr_chroma_q[79:40];
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int t = 0; t < 4; t++) begin
-      for (int q = 0; q < 16; q++) begin
-        if (chroma_rows_load[t][q]) begin
-          chroma_rows[t][q] <= chroma_rows_next[t][q];
-        end
-      end
-      for (int side = 0; side < 2; side++) begin
-        if (chroma_edge_load[t][side]) begin
-          chroma_edge[t][side] <= chroma_edge_next[t][side];
-        end
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      for (int q = 0; q < 16; q++) begin
-        if (chroma_above_load[k][q]) begin
-          chroma_above[k][q] <= chroma_above_next[k][q];
-        end
-      end
-      for (int side = 0; side < 2; side++) begin
-        if (chroma_edge_above_load[k][side]) begin
-          chroma_edge_above[k][side] <= chroma_edge_above_next[k][side];
+          chroma_edge_above[k][side] <= lb_load_data[160 + 40 * k +: 40];
+        end else if (copy_is(0, COPY_EDGE_CHROMA) & (copy_argument[0][0] == 1'(k))) begin
+          chroma_edge_above[k][side] <= chroma_edge[3][side];
+        end else if (chroma_written(7'(104 + 2 * k + side))) begin
+          chroma_edge_above[k][side] <= (side == 0) ? chroma_bus_b_even : chroma_bus_b_odd;
         end
       end
       if (copy_is(1, CAPTURE_CORNER_CHROMA) & (copy_argument[1][0] == 1'(k))) begin
@@ -754,34 +696,53 @@ module dbf_context (
   end
 
   // tile read port: 0 to 3 luma above, 4 to 7 upper halves, 8 to 11 lower
-  // halves, 12 and 13 chroma above, 14 to 17 chroma rows
+  // halves, 12 and 13 chroma above, 14 to 17 chroma rows; a tile is read in
+  // the cycle its last result is in WR
   always_comb begin
     tile_data = '0;
     if (tile_select < 5'd12) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 16; c++) begin
-          logic [159:0] block;
-          case (tile_select[3:2])
-            2'd0: block = luma_above_next[tile_select[1:0]][c / 4];
-            2'd1: block = luma_unit_next[tile_select[1:0]][2 * (c / 4)];
-            default: block = luma_unit_next[tile_select[1:0]][2 * (c / 4) + 1];
-          endcase
-          tile_data[10 * (16 * r + c) +: 10] = block[10 * (4 * r + c % 4) +: 10];
+      for (int m = 0; m < 4; m++) begin
+        logic [159:0] block;
+        logic [5:0]   id;
+        case (tile_select[3:2])
+          2'd0: begin
+            block = luma_above[tile_select[1:0]][m];
+            id = luma_above_id(tile_select[1:0], 2'(m));
+          end
+          2'd1: begin
+            block = luma_unit[tile_select[1:0]][2 * m];
+            id = luma_unit_id(tile_select[1:0], 3'(2 * m));
+          end
+          default: begin
+            block = luma_unit[tile_select[1:0]][2 * m + 1];
+            id = luma_unit_id(tile_select[1:0], 3'(2 * m + 1));
+          end
+        endcase
+        block = luma_bypass(id, block);
+        for (int r = 0; r < 4; r++) begin
+          for (int c = 0; c < 4; c++) begin
+            tile_data[10 * (16 * r + 4 * m + c) +: 10] = block[10 * (4 * r + c) +: 10];
+          end
         end
       end
     end else begin
-      for (int r = 0; r < 2; r++) begin
-        for (int c = 0; c < 32; c++) begin
-          logic [39:0] quarter;
-          case (tile_select)
-            5'd12: quarter = chroma_above_next[0][c / 2];
-            5'd13: quarter = chroma_above_next[1][c / 2];
-            5'd14: quarter = chroma_rows_next[0][c / 2];
-            5'd15: quarter = chroma_rows_next[1][c / 2];
-            5'd16: quarter = chroma_rows_next[2][c / 2];
-            default: quarter = chroma_rows_next[3][c / 2];
-          endcase
-          tile_data[10 * (32 * r + c) +: 10] = quarter[10 * (2 * r + c % 2) +: 10];
+      for (int q = 0; q < 16; q++) begin
+        logic [39:0] quarter;
+        logic [6:0]  id;
+        case (tile_select)
+          5'd12: quarter = chroma_above[0][q];
+          5'd13: quarter = chroma_above[1][q];
+          5'd14: quarter = chroma_rows[0][q];
+          5'd15: quarter = chroma_rows[1][q];
+          5'd16: quarter = chroma_rows[2][q];
+          default: quarter = chroma_rows[3][q];
+        endcase
+        id = (tile_select < 5'd14) ? 7'(64 + 16 * int'(5'(tile_select - 5'd12)) + q) : 7'(16 * int'(5'(tile_select - 5'd14)) + q);
+        quarter = chroma_bypass(id, quarter);
+        for (int r = 0; r < 2; r++) begin
+          for (int c = 0; c < 2; c++) begin
+            tile_data[10 * (32 * r + 2 * q + c) +: 10] = quarter[10 * (2 * r + c) +: 10];
+          end
         end
       end
     end
@@ -796,16 +757,16 @@ module dbf_context (
     left_quarter = '0;
     right_quarter = '0;
     case (edge_select)
-      4'd0: edge_data = edge_above_next;
-      4'd1: edge_data = edge_upper_next;
-      4'd2: edge_data = edge_lower_next;
+      4'd0: edge_data = luma_bypass(LUMA_EA, edge_above);
+      4'd1: edge_data = luma_bypass(LUMA_EU, edge_upper);
+      4'd2: edge_data = luma_bypass(LUMA_EL, edge_lower);
       4'd3, 4'd4: begin
-        left_quarter = chroma_edge_above_next[edge_select == 4'd4][0];
-        right_quarter = chroma_edge_above_next[edge_select == 4'd4][1];
+        left_quarter = chroma_bypass(7'(104 + 2 * int'(edge_select == 4'd4)), chroma_edge_above[edge_select == 4'd4][0]);
+        right_quarter = chroma_bypass(7'(105 + 2 * int'(edge_select == 4'd4)), chroma_edge_above[edge_select == 4'd4][1]);
       end
       default: begin
-        left_quarter = chroma_edge_next[2'(edge_select - 4'd5)][0];
-        right_quarter = chroma_edge_next[2'(edge_select - 4'd5)][1];
+        left_quarter = chroma_bypass(7'(96 + 2 * int'(4'(edge_select - 4'd5))), chroma_edge[2'(edge_select - 4'd5)][0]);
+        right_quarter = chroma_bypass(7'(97 + 2 * int'(4'(edge_select - 4'd5))), chroma_edge[2'(edge_select - 4'd5)][1]);
       end
     endcase
     if (edge_select >= 4'd3) begin
