@@ -11,8 +11,9 @@ Outline
 -------
 
 The outline is a rectangle twice as wide as it is tall, sized for 53%
-utilization at the first synthesis. The planned core is derived below, and
-the LEF view gives the final size once the first synthesis has set it.
+utilization at the first synthesis. The planned core is derived below. The
+flow now sets a die of 380.16 x 192.24 um around a core of 375.84 x
+187.92 um, and the LEF view gives the final size.
 
 .. list-table::
    :header-rows: 1
@@ -119,12 +120,12 @@ Pins
    * - east
      - wr_valid, wr_ready, wr_addr, wr_data
      - 290
-     - below the header store
+     - M4 and M6, below the header store
    * - south
      - s_axi_* (106), irq, scan_en, test_mode, scan_in, scan_out,
        core_clk, axi_clk, core_rst_n, axi_rst_n
      - 145
-     - under the logic region, with core_clk under the logic's centre
+     - M5, under the logic region, with core_clk under the logic's centre
    * - north
      - none
      - 0
@@ -133,7 +134,8 @@ Pins
 The band is the 20 um left between the north and south SRAM rows
 (188 - 2 x 84 um). It holds 416 tracks on M4 (48 nm pitch) and 312 on M6
 (64 nm pitch), so the 181 west pins use fewer than one track in three. The
-layer of every east and south pin is given in the LEF view.
+290 east pins share the 104 um below the header store (188 - 84 um) in the
+same way.
 
 Port timing
 -----------
