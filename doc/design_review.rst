@@ -7,9 +7,9 @@ from the first reading. Entries R2-1 to R2-5 come from a second reading and
 were checked against the specification as it then stood. Each fix has been
 taken into the plan.
 
-The covering runs are described in the test plan. None of them has been run
-yet, so every entry is marked as planned. An entry is marked as passed only
-when its run has passed on the RTL.
+The covering runs are described in the test plan. The top-level testbench
+runs have not been run yet and are marked as planned. Where a unit testbench
+in ``tb/unit`` covers an entry, its result is given as well.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +49,9 @@ when its run has passed on the RTL.
        latter is written out.
      - serious
      - 122 slots of two words (244 of 256 words).
-     - wide run, header sectors of two full-width CTU rows
-     - planned
+     - wide run, header sectors of two full-width CTU rows. Back-end unit
+       bench, ring case (122 CTUs open at once).
+     - unit bench passed, wide run planned
    * - DR4
      - A header merge reads the word first because the SRAM has no write
        mask. After power-on, 84 of the 96 fields of a 64x8 picture's slot
@@ -60,8 +61,9 @@ when its run has passed on the RTL.
      - A slot is cleared on its first merge of a picture, tracked by one
        flag a slot, and a tile outside the picture has header 0.
      - partial run (full, partial and small back to back), four-state
-       simulation
-     - planned
+       simulation. Back-end unit bench (small picture on slots left by the
+       ring and by a reset).
+     - unit bench passed, others planned
    * - DR5
      - Ready flops with a synchronous reset keep awready and wready high
        until the first axi_clk edge after axi_rst_n falls, so a write
@@ -75,8 +77,9 @@ when its run has passed on the RTL.
        transaction in progress at an AXI reset is dropped. R2-3 changed how
        that reset is asserted.
      - core_reset and axi_reset runs, stream assertions, four-state
-       simulation
-     - planned
+       simulation. Register and back-end unit benches (no ready or valid
+       output high in reset).
+     - unit benches passed, others planned
    * - DR6
      - In the chroma phase the right-edge tile store must read the previous
        CTU's 32 held chroma tiles and write the current CTU's 32. That is
@@ -141,12 +144,13 @@ when its run has passed on the RTL.
        every bottom CTU at 7,680 x 4,320 (32 rows) and rows 56 to 63 of
        every bottom CTU at 1,920 x 1,080.
      - serious
-     - A slot's flag is also cleared when the slot's two words are read for
-       write-out. CTU n closes no later than in CTU n + ctu_columns + 1 and
-       tiles are merged in the order in which they are handed over, so the
-       write-out of CTU n is read before the first merge of CTU n + 122.
-     - wide run (its cut second row reuses slots 0 to 117)
-     - planned
+     - A slot's flag is also cleared when the writer takes the slot's second
+       header sector. CTU n closes no later than in CTU n + ctu_columns + 1,
+       and merges and write-outs are served in order, so the write-out of
+       CTU n ends before the first merge of CTU n + 122.
+     - wide run (its cut second row reuses slots 0 to 117). Back-end unit
+       bench, ring case (120 CTUs of 12 tiles on reused slots).
+     - unit bench passed, wide run planned
    * - R2-2
      - Heights are multiples of 8, so the bottom CTU row of a 1,080-line
        picture has 56 luma and 28 chroma rows: three chroma unit rows and
@@ -174,8 +178,9 @@ when its run has passed on the RTL.
        and the logic behind it enter and leave reset on the same edge.
      - core_reset and axi_reset runs (no handshake in reset, an access in
        the first cycle after release), four-state simulation, reset
-       crossing check of sign-off
-     - planned
+       crossing check of sign-off. Register unit bench (AXI outputs and irq
+       low in reset, both resets alone and together).
+     - unit bench passed, others planned
    * - R2-4
      - The picture's last unit row has no edge below, so at a CTU's chroma
        left edge five held tiles finish in one unit, three with block (0,0)
@@ -185,9 +190,10 @@ when its run has passed on the RTL.
        similar, with six tiles and about 30 cycles.
      - serious
      - In the picture's last unit row in_ready pauses between a unit's
-       blocks, so that the later completing beat is accepted later. The
-       pause must not hold back the unit's deferred horizontal segment. The
-       latency table has rows for the bottom-row and bottom-right groups.
+       blocks, so that the later completing beat is accepted later: block
+       (0,1) of a chroma unit at a CTU's left edge, and block (3,0) or (3,1)
+       of the last unit of a row. The latency table has rows for the
+       bottom-row and bottom-right groups.
      - workload run, tile_latency over the natural picture, whose second
        CTU row is the picture bottom
      - planned
@@ -199,8 +205,9 @@ when its run has passed on the RTL.
      - STATUS.BUSY is kept in the core and survives an AXI reset. A START
        while BUSY is 1 returns SLVERR and is ignored.
      - axi run (START while BUSY), axi_reset run (BUSY read back after the
-       reset, irq afterwards)
-     - planned
+       reset, irq afterwards). Register unit bench (BUSY survives an AXI
+       reset, START then refused).
+     - unit bench passed, top-level runs planned
 
 Checked without a fault
 -----------------------
