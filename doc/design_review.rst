@@ -13,7 +13,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 16 6
+   :widths: 6 30 7 27 18 12
 
    * - Entry
      - Failing case

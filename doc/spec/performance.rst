@@ -51,11 +51,11 @@ that a right neighbour would otherwise finish.
      - 240 reads
      - 240
    * - header store
-     - one word a cycle
+     - a merge in 3 cycles, a write-out in 5
      - 96 merges, one CTU written out
-     - 194
+     - about 295
      - 144 merges, two CTUs written out
-     - 292
+     - about 445
    * - line buffer
      - one word a cycle
      - 16 reads, 16 writes
@@ -69,9 +69,10 @@ that a right neighbour would otherwise finish.
      - at most 144 tiles of 3 sectors and 4 header sectors
      - 436
 
-A header merge takes at most two port cycles, because the header SRAM has no
-write mask and the word is read before it is written. A write-out reads the
-slot's two words.
+The header SRAM has no write mask, so a merge reads the word and writes it
+back, and the first merge into a slot also clears the slot's other word. A
+merge takes less than the 4 cycles between tiles, so the header store keeps
+pace with the compressor.
 
 The last CTU of a row finishes 144 tiles: 90 of its own (all but the six of
 its bottom tile row, which wait for the row below), the 48 held from its left
@@ -265,24 +266,33 @@ accepted.
      - backlog at most 11 cycles (the chroma group before it leaves about
        17)
 
-The front end chooses each slot in a stage IS ahead of RD, so its segments
-reach RD one cycle later than the step costs above assume. Every figure in
-the column "alone" then grows by one cycle. The luma pair reaches 25 and the
-chroma group at a CTU's left edge reaches 28, and the pause before block
-(0,1) in the bottom row must be at least four cycles. The backlog limits do
-not change, and every planned figure stays at 28 or less.
-
 In the picture's last unit row no edge lies below, so the lower tiles finish
 inside the unit instead of waiting for the next unit row. That raises the
 compressor's work there to 12 cycles for every 8 beats in luma, and to five
 tiles in one unit at a chroma left edge. The pauses are placed between the
 blocks of a unit and never hold the input for more than a few cycles a unit.
-A pause must not delay the unit's deferred segment H(-4), because that
-segment closes the older tiles of the group and reads only V0's result and
-the row above.
+At the step costs above, a pause before block (0,1) helps only if it leaves
+H(-4) in place, because that segment closes the older tiles of the group.
 
 A held tile is read from the tile store as five 128-bit words. The store
 reads up to three tiles ahead of the compressor. A group of four or five held
 tiles needs one or two more tiles read within the unit, so those reads take
 the store's port ahead of its writes. Each tile that is not ready at its
 hand-off adds 5 cycles to its group.
+
+As built
+~~~~~~~~
+
+The front-end section gives the latency of every tile class for the pipeline
+as built, and its figures differ from the ones above in three ways. Each
+slot is chosen in a stage IS ahead of RD, one cycle later than the step
+costs assume, so the luma pair reaches 25. An idle chroma lane issues V0 one
+cycle after block (0,0), which hands over the first tile of a chroma group
+earlier. The pauses are set for that timing: block (0,1) of a chroma unit at
+a CTU's left edge in the last unit row is accepted 3 cycles after block
+(0,0), which also delays H(-4) by two cycles, block (3,0) of the last luma
+unit of a row in the last unit row 9 cycles after it, and block (3,1) of the
+last chroma unit 10 cycles after it. The admission limits of the front end
+agree with the backlog limits above to within two cycles. The front-end
+section reports a worst tile latency of 28 cycles from its own harness on
+every case except the smallest. The testbench has not measured it yet.
