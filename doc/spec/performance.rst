@@ -292,7 +292,8 @@ earlier. The pauses are set for that timing: block (0,1) of a chroma unit at
 a CTU's left edge in the last unit row is accepted 3 cycles after block
 (0,0), which also delays H(-4) by two cycles, block (3,0) of the last luma
 unit of a row in the last unit row 9 cycles after it, and block (3,1) of the
-last chroma unit 10 cycles after it. The admission limits of the front end
-agree with the backlog limits above to within two cycles. The front-end
+last chroma unit 10 cycles after it. Where no pause is involved, the
+admission limits of the front end agree with the backlog limits above to
+within one cycle. The front-end
 section reports a worst tile latency of 28 cycles from its own harness on
 every case except the smallest. The testbench has not measured it yet.
