@@ -144,35 +144,69 @@ load, at 4K120 and at idle.
 Other checks
 ------------
 
+The project's own checks are make targets. Those in ``scripts/checks.mk``
+each have a twin with the suffix ``-bad``, which runs the check on a planted
+fault from ``tests/cases/checks`` and passes only if the check fails on it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 14 12
+   :widths: 30 44 14 12
 
    * - Check
      - What it shows
      - Review entries
      - Status
-   * - model self-test (``python3 model/test_model.py``)
+   * - ``make model-test``
      - every tile of every case decodes back to its samples, hand-worked
        filter segments match, and a sector with one bit flipped is caught
      - none
      - passed (17 tests)
-   * - four-state simulation (Icarus)
-     - no control output is unknown after reset from an unknown power-on
-       state, including ``wr_valid`` behind a closed clock gate and the
-       header-slot flags
+   * - register unit bench, ``tb/unit/regs_tb.sv``
+     - every register and response, AW and W in each order, a read and a
+       write together, START while BUSY, both handshakes on both clock
+       phases, each reset alone and both together, no AXI ready or valid
+       output and no irq high in reset, BUSY kept through an AXI reset
+     - DR5, R2-3, R2-5
+     - passed
+   * - back-end unit bench, ``tb/unit/back_end_tb.sv``
+     - every write of the four back-end cases against the model, the ring
+       of 122 slots with reused slots of fewer tiles, a small picture on
+       slots left by the ring and by a reset, 8 cycles from tile to first
+       write beat, ``wr_valid`` low in reset
+     - DR3, DR4, DR5, R2-1
+     - passed
+   * - ``four-state-sim``, ``four-state-sim-rtl``
+     - in Icarus, no control output is unknown after reset from an unknown
+       power-on state, on the synthesized netlist and on the RTL
      - DR4, DR5, R2-3
      - planned
-   * - scan shift simulation
+   * - ``scan-shift``
      - a pattern shifts through each of the 15 core_clk chains and the
-       axi_clk chain in shift mode
+       axi_clk chain of the final netlist, and no chain ends on a
+       synchronizer stage
      - DR10
      - planned
-   * - floorplan and scan check
-     - starting utilization of 53%, keep-outs, pin sides and layers, macro
-       orientation and position, 15 plus 1 chains of near-equal length,
-       routing on M1 to M7
-     - DR9, DR10, DR11
+   * - ``check-floorplan`` (``flow/Makefile``)
+     - macro orientation and position, keep-outs, pin sides and layers,
+       15 plus 1 chains of near-equal length, routing on M1 to M7
+     - DR10, DR11
+     - planned
+   * - ``utilization``
+     - starting utilization of 53% at the floorplan
+     - DR9
+     - planned
+   * - ``slvt-share``, ``gated-flops``
+     - at most 32% SLVT cells and at least 90% of flops behind clock gates
+     - none
+     - planned
+   * - ``power-ratios``
+     - idle power at most 15% and 4K120 power at most 40% of full load,
+       from the three windows of the testbench
+     - none
+     - planned
+   * - ``port-clock-skew``
+     - clock arrival at the port registers near its mean, at both corners
+     - none
      - planned
    * - sign-off
      - the testbench on RTL and netlists, coverage, mutants, equivalence,
@@ -181,7 +215,5 @@ Other checks
      - R2-3
      - planned
 
-Targets that sign-off does not measure are held by the project's own
-scripts: the power ratios at idle (at most 15% of full load) and at 4K120
-(at most 40%), the share of flops behind clock gates (at least 90%) and the
-share of SLVT cells (at most 32%). These scripts are not written yet.
+The two unit benches were run with the commands given in the control and
+back-end sections and ended with ``BENCH PASS``.
