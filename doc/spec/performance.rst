@@ -122,8 +122,10 @@ its slot unused and the last CTU of a row about 400.
 
 The testbench measures the CTU time as ``ctu_cycles`` over the natural
 picture and as ``wide_ctu_cycles`` over a 7,680 x 96 picture, whose rows end
-at 7,680. Both figures include the drain at the picture end, so a short
-picture reads a little above the steady figure.
+at 7,680. Both figures include the drain at the picture end and the slower
+last unit row, so a short picture reads above the steady figure. The
+front-end section reports 779 cycles a CTU over the natural picture and 618
+over the 7,680 x 96 picture from its own harness.
 
 Tile latency
 ------------
@@ -294,6 +296,6 @@ a CTU's left edge in the last unit row is accepted 3 cycles after block
 unit of a row in the last unit row 9 cycles after it, and block (3,1) of the
 last chroma unit 10 cycles after it. Where no pause is involved, the
 admission limits of the front end agree with the backlog limits above to
-within one cycle. The front-end
-section reports a worst tile latency of 28 cycles from its own harness on
-every case except the smallest. The testbench has not measured it yet.
+within one cycle. The front-end section reports a worst tile latency of 28
+cycles from its own harness on every case except the smallest. The testbench
+has not measured it yet.
