@@ -286,6 +286,9 @@ module back_end_tb;
     if (!rst_n & (wr_valid | tile_ready)) begin
       fail("wr_valid or tile_ready high in reset");
     end
+    if (rst_n && ((^{wr_valid, tile_ready, back_idle, advance, tile_sector_valid, header_sector_valid, merge_ready}) === 1'bx)) begin
+      fail("unknown control output after reset");
+    end
     if (wr_valid & !wr_ready) begin
       stall_cycles++;
     end
@@ -350,6 +353,7 @@ module back_end_tb;
   // tile stream
   task automatic run_picture(input string name, input traffic_t mode, input int abort_after);
     int     watchdog;
+    int     last_line;
     longint last_accept;
     bit     held;
     load_case(name);
@@ -365,11 +369,9 @@ module back_end_tb;
     last_accept = -1;
     held = 1'b0;
 
-    for (int line = 0; line < tile_count; line++) begin
+    last_line = (abort_after >= 0) ? abort_after : tile_count;
+    for (int line = 0; line < last_line; line++) begin
       logic [667:0] fields;
-      if (line == abort_after) begin
-        break;
-      end
       fields = tile_lines[line];
 
       // pacing
@@ -410,13 +412,12 @@ module back_end_tb;
 
     // completion
     watchdog = 0;
-    while (!back_idle) begin
+    while (!back_idle & (watchdog <= 100000)) begin
       @(negedge clk);
       watchdog++;
-      if (watchdog > 100000) begin
-        fail($sformatf("%s: back end not idle after the last tile", name));
-        break;
-      end
+    end
+    if (!back_idle) begin
+      fail($sformatf("%s: back end not idle after the last tile", name));
     end
     if (writes_seen != write_count) begin
       fail($sformatf("%s: back_idle with %0d of %0d writes done", name, writes_seen, write_count));
@@ -456,10 +457,15 @@ module back_end_tb;
     reset_for(6);
     repeat (2) @(negedge clk);
 
+    // +short leaves out the ring, for slow simulators
     run_picture("latency", ISOLATED, -1);
-    run_picture("ring", BURST, -1);
+    if (!$test$plusargs("short")) begin
+      run_picture("ring", BURST, -1);
+    end
     run_picture("small", STALLS, -1);
-    run_picture("ring", STALLS, -1);
+    if (!$test$plusargs("short")) begin
+      run_picture("ring", STALLS, -1);
+    end
     run_picture("forms", HEAVY_STALLS, -1);
 
     // core reset in mid-traffic, then a fresh picture on the same slot

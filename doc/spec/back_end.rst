@@ -1,0 +1,641 @@
+Back end
+========
+
+The back end takes finished tiles from the tile bus, compresses each one in
+sixteen lanes, and writes its sectors and the header sectors of every CTU to
+the write stream. It is made of four modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``dbf_compress``
+     - tile store, median-edge prediction, zig-zag mapping, group widths,
+       group codes and their offsets by prefix sum, tile address
+   * - ``dbf_pack``
+     - 512-bit pack buffer, raw copy, finished tile and its sector output,
+       hazards against the writer, header merge request
+   * - ``dbf_header``
+     - merge queue, header store (one ``fakeram7_256x256``), slot flags,
+       header merge and header sector write-out
+   * - ``dbf_writer``
+     - arbitration, output register and skid buffer, ``wr_valid`` gating,
+       ``back_idle``
+
+A tile passes through the compressor as four chunks of 16 samples. Chunk
+``c`` holds samples ``16c`` to ``16c + 15``, so a luma chunk is one row of
+the tile and a chroma row takes two chunks. The chunks follow each other
+through three register stages, S1 to S3, and are written into the pack
+buffer in a fourth step. The tile's first sector is in the writer's output
+register four cycles after its last chunk enters S1.
+
+Compressor
+----------
+
+Tile store and first chunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tile_ready`` is high while the 640-bit tile store is empty. On a transfer
+the whole tile is written into the store, and its chunk 0 is predicted in
+the same cycle straight from ``tile_samples``. Chunk 0 is a first row in both
+tile shapes, so its prediction is the left neighbour or 512 and needs no
+median. Chunks 1 to 3 are then taken from the store in the next three cycles,
+and the store is empty again four cycles after the transfer. The front end
+drives the tile bus from flops (``dbf_tile_collect``), which this path
+relies on.
+
+If the pipeline is held (``advance`` low) when a tile arrives, the tile is
+still taken into the store and all four chunks come from there once the hold
+ends. The row selects of the store are one-hot flops, updated with the chunk
+counter, because they fan out to all 16 lanes.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Work before the register
+     - Register contents
+   * - S1
+     - row select from the store or the bus, neighbours ``a``, ``b`` and
+       ``c`` of every lane, median edge prediction, ``96n + t``
+     - 16 samples, 16 predictions, tile number, tile fields
+   * - S2
+     - residual ``x - prediction`` in 11 bits, zig-zag mapping, width of
+       each of the four groups, ``3 (96n + t)``
+     - 16 mapped residuals, 4 widths, 16 samples, tile offset
+   * - S3
+     - group codes, group offsets by prefix sum, ``TILE_BASE + 3 (96n + t)``
+     - 4 group codes of 48 bits, 4 offsets, end offset, 16 samples, tile
+       address, tile fields
+
+Lane 0 needs neighbours outside its chunk in a chroma tile: its left
+neighbour in chunks 1 and 3 is sample 15 or 47, and its upper-left neighbour
+in chunk 3 is sample 15. The residual is taken modulo 2\ :sup:`11` and
+mapped as ``{d[9:0], 0} xor (11 copies of d[10])``, which equals the mapping
+of the specification for -1,023 to 1,023.
+
+Group codes and offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every field of a code is a multiple of four bits long, since a group takes
+``4 + 4w`` bits, so offsets are counted in nibbles. A group takes ``w + 1``
+nibbles, at most 12, and a whole tile at most 192, which fits 8 bits. S3
+builds each group code by placing the second residual after the first with
+a shift by ``w``, the fourth after the third likewise, and the second pair
+after the first with a shift by ``2w``. In parallel it adds the sizes of the
+chunk's groups in 6 bits and adds the chunk's base, which is 0 for chunk 0
+and the end offset of the chunk before otherwise. That end offset is still in
+the S3 register when the next chunk is in S2, so the running position is a
+register and the packer has no running add.
+
+The end offset of chunk 3 is the length of the whole code. At most 64
+nibbles give one sector (header 1), at most 128 two (header 2), and a longer
+code is stored raw (header 3).
+
+Hold
+~~~~
+
+``advance`` comes from the packer. While it is low, the tile store, S1, S2
+and S3 keep their contents. It is low only when S3 holds a chunk that the
+packer cannot write yet, so a chunk never waits inside the compressor while
+the packer is free.
+
+Packer
+------
+
+Pack buffer
+~~~~~~~~~~~
+
+The pack buffer is 512 bits of flops, 128 nibbles, and holds the packed code
+of one tile. Each of the four group codes of a chunk is shifted to its
+absolute nibble offset, and the nibbles of the chunk's range are written. A
+code that starts at or beyond nibble 128 belongs to a raw tile and is lost
+from the buffer, which is not read for raw tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Chunk
+     - Nibbles written
+     - Bits of the raw copy written
+   * - 0
+     - 0 to the chunk's end (below 48)
+     - 0 to 159
+   * - 1
+     - its base to its end (below 96)
+     - 160 to 319
+   * - 2
+     - its base to its end
+     - 320 to 479
+   * - 3
+     - its base to 127, zeros after the code
+     - 480 to 639
+
+Chunk 3 clears everything above the code, so no nibble of an earlier tile is
+left in a sector that is written. The raw copy keeps the 64 samples of the
+tile in order, sample ``s`` at bits ``10s + 9 : 10s``, which is the raw form
+of the specification.
+
+Finished tile
+~~~~~~~~~~~~~
+
+When chunk 3 is written, the tile becomes the finished tile: its sector
+count, a sector counter and the address of sector 0 are registered, and the
+packer offers sector 0 to the writer in the next cycle. Sector ``s`` is bits
+``256s + 255 : 256s`` of the pack buffer, or of the raw copy for a raw tile,
+whose sector 2 is bits 639 to 512 followed by zeros. The address is
+incremented for each sector, so the sectors of a tile leave in ascending
+order.
+
+The next tile's chunks are already arriving while the finished tile is
+written, and each one may only overwrite sectors that the writer has taken.
+``tile_sector_ready`` is a flop in the writer, so a sector offered while it
+is high is taken in that cycle, and the check below looks only at flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Chunk
+     - Written when the finished tile
+   * - 0
+     - has no sector 0 waiting, or sector 0 is taken in this cycle
+   * - 1, 2
+     - has no sector 0 or 1 waiting, or sector 1 is taken in this cycle
+   * - 3
+     - is gone, or its last sector is taken in this cycle, and the merge
+       queue has room
+
+Without backpressure a tile accepted four cycles after the one before
+reaches each check in the cycle in which the sector it waits for is taken,
+so the pipeline never holds.
+
+Header merge request
+~~~~~~~~~~~~~~~~~~~~
+
+Writing chunk 3 also pushes a merge request with the header, ``t``, ``n``,
+the slot and ``tile_closes_ctu`` into the header unit.
+
+Header store
+------------
+
+Ring
+~~~~
+
+The header store keeps the headers of the CTUs that are still open in a ring
+of 122 slots of two words, words ``2 slot`` and ``2 slot + 1`` (244 of the
+256 words). The slot is ``tile_slot`` from the tile bus. Word 0 holds the 64
+luma headers, header ``t`` at bits ``4t + 3 : 4t``. Word 1 holds the 32
+chroma headers, header ``t`` at bits ``4(t - 64) + 3 : 4(t - 64)``, with bits
+255 to 128 at 0. Each word is the header sector of the same number, so a
+write-out is a plain read.
+
+A flag per slot, in flops, says whether the slot has been written since it
+was last cleared. The flags are cleared on ``picture_start`` and by reset. A
+slot's flag is cleared again when its second header sector has been taken by
+the writer, so a CTU that reuses the slot 122 CTUs later starts from zeros.
+This matters when that CTU has fewer tiles than the earlier one, as in a
+second CTU row cut short by the picture bottom.
+
+Sequencer
+~~~~~~~~~
+
+Merge requests wait in a queue of four entries and are served in order. The
+SRAM has no write mask, so every merge reads the word first and writes it
+back with one nibble replaced. The flag is looked up while the read data is
+registered, to keep the flag multiplexer off the SRAM input path, so the
+first merge of a slot also starts with a read. It then writes the word with
+only its own header and zeros elsewhere, and clears the other word of the
+slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - State
+     - SRAM access and action
+     - Next
+   * - IDLE
+     - read the word of the queue head
+     - MERGE_WAIT if the queue is not empty
+   * - MERGE_WAIT
+     - register the read word, look up the flag
+     - MERGE_WRITE
+   * - MERGE_WRITE
+     - write the word with the header inserted, from zeros if the flag was
+       clear, and set the flag
+     - CLEAR_OTHER if the flag was clear, else DUMP_READ0 if the tile
+       closes its CTU, else IDLE
+   * - CLEAR_OTHER
+     - write zeros to the other word
+     - DUMP_READ0 if the tile closes its CTU, else IDLE
+   * - DUMP_READ0
+     - read word 0, register ``HEADER_BASE + 2n``
+     - DUMP_WAIT0
+   * - DUMP_WAIT0
+     - register the read word
+     - DUMP_SEND0
+   * - DUMP_SEND0
+     - offer header sector 0; when taken, read word 1 and add 1 to the
+       address
+     - DUMP_WAIT1 when taken
+   * - DUMP_WAIT1
+     - register the read word
+     - DUMP_SEND1
+   * - DUMP_SEND1
+     - offer header sector 1 (bits 255 to 128 forced to 0); when taken,
+       clear the slot's flag
+     - IDLE when taken
+
+A merge takes three cycles, the first merge of a slot four, and the queue
+entry is popped at its last cycle. A tile arrives at most every four cycles,
+so the queue only fills while a write-out waits for the writer. The write-out
+of a CTU follows the merge of its closing tile, which the front end hands
+over last, so the sectors hold all of the CTU's headers. Serving requests in
+order also keeps a slot's write-out ahead of any merge of the CTU that
+reuses it.
+
+Tiles outside the picture are never handed over, so their fields keep the
+zeros of the first merge and are written as header 0.
+
+Writer
+------
+
+Arbitration and output
+~~~~~~~~~~~~~~~~~~~~~~
+
+The writer offers one sector a cycle to the write stream. A tile sector
+always wins over a header sector, since the tile sectors carry the latency
+bound. The writer's output register drives ``wr_addr`` and ``wr_data``
+directly. Behind it a skid buffer of one sector takes the offer when the
+output register is full and ``wr_ready`` is low, so both ``tile_sector_ready``
+and ``header_sector_take`` depend only on the skid buffer's flag, and
+``wr_ready`` reaches only the writer's own enables. ``wr_valid`` is the
+output register's valid flop ANDed with ``rst_n``.
+
+Addresses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - Computed
+   * - S1
+     - ``96n + t`` as ``64n + 32n + t`` in 20 bits
+   * - S2
+     - ``3 (96n + t)`` as a sum of the value and its double, in 22 bits
+   * - S3
+     - ``TILE_BASE`` plus that, modulo 2\ :sup:`32`
+   * - each tile sector taken
+     - the finished tile's address plus 1
+   * - DUMP_READ0
+     - ``HEADER_BASE + 2n``, modulo 2\ :sup:`32`
+   * - header sector 0 taken
+     - that address plus 1
+
+Idle
+~~~~
+
+``back_idle`` is high when no tile is offered on the tile bus, the tile
+store and S1 to S3 are empty, no finished tile waits, the merge queue is
+empty, the sequencer is in IDLE, and the output register and the skid buffer
+are empty. A tile offered on the bus counts as work, so ``back_idle`` is low
+in the cycle of the last hand-over.
+
+Latency and rate
+----------------
+
+Cycle ``A`` is the cycle of the transfer on the tile bus, with the store
+empty and ``wr_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - A
+     - transfer, chunk 0 predicted from the bus, tile written into the store
+   * - A+1 to A+3
+     - chunks 1 to 3 predicted from the store, chunk 0 in S2 and S3
+   * - A+3 to A+6
+     - chunks 0 to 3 written into the pack buffer; ``tile_ready`` is high
+       again at A+4
+   * - A+7
+     - sector 0 taken into the output register
+   * - A+8
+     - first write beat
+
+The back end takes a tile every four cycles and writes its first sector
+exactly 8 cycles after the transfer, which is its share of the tile latency
+of 28 cycles. The sectors of a tile leave on consecutive cycles, so three
+sectors of a raw tile and the first of the next tile never meet.
+
+Clock gating
+------------
+
+Each module has its own coarse gate (``dbf_clock_gate``), and the header SRAM
+has the gate in its wrapper, enabled by the SRAM access. The enables are ORs
+of flops and of ``tile_valid``, which the front end drives from a flop. All
+gates are on while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - On when
+   * - ``dbf_compress``
+     - ``tile_valid``, tile store not empty, S1, S2 or S3 valid
+   * - ``dbf_pack``
+     - S3 valid, finished tile waiting
+   * - ``dbf_header``
+     - ``picture_start``, S3 holds a chunk 3, queue not empty, sequencer
+       not in IDLE
+   * - ``dbf_writer``
+     - tile or header sector offered, output register or skid buffer full
+
+Data registers load only with valid data, so an idle datapath keeps its
+last values.
+
+Internal buses
+--------------
+
+The tile bus, the write port, ``picture_start``, ``tile_base``,
+``header_base`` and ``back_idle`` are as the top level connects them. The
+back end's own buses are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 18 48
+
+   * - Signal
+     - Bits
+     - From
+     - Meaning
+   * - ``chunk_valid``
+     - 1
+     - ``dbf_compress``
+     - S3 holds a chunk
+   * - ``chunk_number``
+     - 2
+     - ``dbf_compress``
+     - chunk ``c``
+   * - ``chunk_codes``
+     - 192
+     - ``dbf_compress``
+     - group code ``g`` at bits ``48g + 47 : 48g``
+   * - ``chunk_offsets``
+     - 32
+     - ``dbf_compress``
+     - nibble offset of group ``g`` at bits ``8g + 7 : 8g``
+   * - ``chunk_end``
+     - 8
+     - ``dbf_compress``
+     - nibble after the chunk's last group
+   * - ``chunk_samples``
+     - 160
+     - ``dbf_compress``
+     - the chunk's samples, for the raw copy
+   * - ``chunk_address``
+     - 32
+     - ``dbf_compress``
+     - address of the tile's sector 0
+   * - ``chunk_index``, ``chunk_ctu``, ``chunk_slot``, ``chunk_closes_ctu``
+     - 7, 13, 7, 1
+     - ``dbf_compress``
+     - tile fields carried from the tile bus
+   * - ``advance``
+     - 1
+     - ``dbf_pack``
+     - compressor stages may move
+   * - ``tile_sector_valid``, ``tile_sector_data``, ``tile_sector_address``
+     - 1, 256, 32
+     - ``dbf_pack``
+     - sector of the finished tile
+   * - ``tile_sector_ready``
+     - 1
+     - ``dbf_writer``
+     - skid buffer empty, an offered sector is taken
+   * - ``merge_valid``
+     - 1
+     - ``dbf_pack``
+     - merge request, in the cycle chunk 3 is written
+   * - ``merge_index``, ``merge_ctu``, ``merge_slot``, ``merge_closes_ctu``, ``merge_header``
+     - 7, 13, 7, 1, 2
+     - ``dbf_pack``
+     - ``t``, ``n``, slot, closing tile, header code
+   * - ``merge_pending``
+     - 1
+     - ``dbf_pack``
+     - S3 holds a chunk 3 (gate enable)
+   * - ``merge_ready``
+     - 1
+     - ``dbf_header``
+     - merge queue not full
+   * - ``header_sector_valid``, ``header_sector_data``, ``header_sector_address``
+     - 1, 256, 32
+     - ``dbf_header``
+     - header sector offered
+   * - ``header_sector_take``
+     - 1
+     - ``dbf_writer``
+     - header sector taken in this cycle
+   * - ``compress_idle``, ``pack_idle``, ``header_idle``
+     - 1 each
+     - each module
+     - inputs of ``back_idle`` in ``dbf_writer``
+
+Unit testbench
+--------------
+
+``tb/unit/back_end_tb.sv`` connects the four modules as the top level does
+and drives the tile bus from case files in ``tests/cases/unit_back_end/``.
+``tb/unit/back_end_vectors.py`` writes them from fixed seeds with the
+compression, address and header functions of ``model/dbf_model.py``, and
+imitates the front end's order: a CTU's right-edge tiles are handed over
+with the next CTU, and the bottom row of its tiles with the CTU below and to
+the right, after that CTU's upper half. At a width of 120 CTUs this keeps 122
+CTUs open at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Case
+     - Tiles
+     - Writes
+     - Content
+   * - latency
+     - 288
+     - 638
+     - three whole CTUs, smooth and noisy, all three forms
+   * - ring
+     - 12,960
+     - 21,914
+     - a 7,680 x 72 picture: 120 CTUs of 96 tiles, then 120 CTUs of 12 tiles
+       on the reused slots; 723 raw tiles
+   * - small
+     - 12
+     - 22
+     - a 64 x 8 picture on slot 0 after the ring
+   * - forms
+     - 124
+     - 269
+     - code lengths of exactly 64, 68, 252, 256, 260, 508, 512, 516, 640
+       and 768 bits, checkerboards of 0 and 1,023, CTUs 8,159, 4,000 and
+       8,158, ``TILE_BASE`` 0xFFFFFF00 and ``HEADER_BASE`` 0xFFFFFFFF
+
+One run plays the cases in the order below, each started by
+``picture_start``. Every write beat is looked up by address and compared with
+the model, and each expected sector must be written exactly once, tile
+sectors in ascending order. When ``back_idle`` rises every expected write
+must have been seen. Further checks: ``wr_addr`` and ``wr_data`` hold while
+``wr_valid`` is high and ``wr_ready`` low, and ``wr_valid`` and
+``tile_ready`` are low in reset. In the runs without backpressure each tile's
+first write beat must come at most 8 cycles after its transfer, and a tile
+must be taken exactly 4 cycles after the one before while ``tile_valid``
+stays high. After reset, ``wr_valid``, ``tile_ready``, ``back_idle``,
+``advance``, both sector valids and ``merge_ready`` must never be unknown,
+which only a four-state simulator can show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Traffic
+   * - latency
+     - first CTU one tile at a time after ``back_idle``, then back to back,
+       ``wr_ready`` high
+   * - ring
+     - back to back, ``wr_ready`` high
+   * - small
+     - random gaps, ``wr_ready`` low 30% of the time in runs of up to 6
+   * - ring
+     - as small
+   * - forms
+     - ``wr_ready`` low 60% of the time
+   * - forms, 70 tiles
+     - as small, then a reset of 4 cycles with writes under way
+   * - small
+     - as small, on the slots left by the reset
+
+The run takes 116,000 cycles (2 seconds of Verilator) and ends with
+``BENCH PASS``. It also passes on Icarus Verilog 13 (``iverilog -g2012``,
+the same files), where the whole run takes about two minutes and ``+short``
+leaves out both ring runs.
+Results of the Verilator run with ``+seed=1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Result
+   * - first write beat after transfer, 13,248 tiles without backpressure
+     - 8 cycles for every tile
+   * - transfer intervals checked at 4 cycles
+     - 13,151
+   * - cycles with ``wr_valid`` high and ``wr_ready`` low
+     - 15,518
+   * - errors
+     - 0
+
+Seeds 2 to 12 pass as well. ``+corrupt=17`` alters one expected sector of
+the first case, and the run then fails on that address. Under Icarus a copy
+of ``dbf_pack`` whose ``finished_valid`` has no reset fails the check for
+unknown outputs from the first cycle after reset. The bench was also run against altered copies of
+the RTL. It failed on each of these: no re-arm at write-out, no clear of the
+other word, no first-merge detection, the chunk 0 check removed, the chunk 1
+check without the same-cycle take, the merge queue check removed, a raw
+threshold of fewer than 128 nibbles, header sectors winning over tile
+sectors, an output register that ignores ``wr_ready``, a swapped median, a
+wrong chroma left neighbour, an address of ``95n + t``, ``back_idle`` that
+ignores the output register, widths capped at 10, and a chunk 3 that leaves
+old nibbles. Removing the flag clear on ``picture_start`` is not detected
+and cannot be: a finished picture has re-armed every flag it set, and a
+reset clears them all.
+
+The bench needs simulation models of ``fakeram7_256x256`` and
+``ICGx2_ASAP7_75t_L``, which are copied from the PDK into ``build/back/`` at
+run time: the SRAM model with its write made a plain store instead of an OR
+with the old word and its specify block removed, and the ``ICGx1_ASAP7_75t_R``
+model with its latch primitive, renamed. From the repository root:
+
+.. code-block:: sh
+
+   python3 tb/unit/back_end_vectors.py
+   V=$FLOW_HOME/platforms/asap7/verilog; M=build/back/models; mkdir -p $M
+   sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/^   specify/,/^   endspecify/d' \
+       $V/fakeram7_256x256.v > $M/fakeram7_256x256.v
+   S=$V/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   { sed -n '/^`ifdef _udp_def_altos_latch_/,/^`endif/p' $S
+     sed -n '/^module ICGx1_ASAP7_75t_R/,/^endmodule/p' $S | sed 's/ICGx1_ASAP7_75t_R/ICGx2_ASAP7_75t_L/'
+   } > $M/icg.v
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN \
+       --top-module back_end_tb -Mdir build/back/obj tb/unit/back_end_tb.sv \
+       rtl/dbf_compress.sv rtl/dbf_pack.sv rtl/dbf_header.sv rtl/dbf_writer.sv \
+       rtl/dbf_clock_gate.sv rtl/dbf_sram_256x256.sv $M/fakeram7_256x256.v $M/icg.v
+   build/back/obj/Vback_end_tb +seed=1
+
+Synthesis estimate
+------------------
+
+Each module was mapped alone with Yosys (``read_slang``, ``synth``, ABC
+with a 1,000 ps target) to the ASAP7 LVT cells at the SS corner, without the
+flow's own script, so the figures are estimates. Flops are counted as
+mapped, without scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - Module
+     - Cells
+     - Flops
+     - Area (um2)
+     - Largest parts
+   * - ``dbf_compress``
+     - 12,658
+     - 1,904
+     - 1,809
+     - tile store, S1 to S3 registers, prediction
+   * - ``dbf_pack``
+     - 10,579
+     - 1,189
+     - 1,329
+     - four 48-to-512-bit nibble shifters, pack buffer, raw copy
+   * - ``dbf_header``
+     - 2,946
+     - 544
+     - 428
+     - read register, 122 flags (SRAM not counted)
+   * - ``dbf_writer``
+     - 2,613
+     - 578
+     - 406
+     - output register, skid buffer
+   * - total
+     - 28,796
+     - 4,215
+     - 3,972
+     -
+
+Placed alone with OpenROAD (global placement, ``repair_design``,
+``repair_timing``, ideal clocks, no uncertainty), each module meets a 900 ps
+period except one 32-bit ``TILE_BASE`` add in S3 of ``dbf_compress``, which
+ABC built as a ripple adder and which misses 900 ps by 5 ps and meets
+1,000 ps. The longest path inside the compressor is the S1 prediction, from
+the row select flops through the comparators to the prediction register.
+These runs are no sign-off: the full flow times the module in place, with
+the clock tree, parasitics and the 30 ps uncertainty.
