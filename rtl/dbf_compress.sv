@@ -88,7 +88,7 @@ module dbf_compress (
   assign accept = tile_valid & tile_ready;
   assign feed = advance & (accept | !store_empty);
 
-  // A tile that arrives while the pipeline is held waits whole in the store,
+  // a tile that arrives while the pipeline is held waits whole in the store,
   // and its first chunk is then taken from there. The row selects are kept in
   // flops because they fan out to every lane of the prediction.
   assign next_chunk = accept ? {1'b0, advance} : chunk + 2'd1;
@@ -132,7 +132,7 @@ module dbf_compress (
   logic         first_row;
   logic         first_column;
 
-  // The first chunk of a tile is a first row in both shapes, so the stored
+  // the first chunk of a tile is a first row in both shapes, so the stored
   // index serves even while the chunk comes straight from the bus.
   assign luma = !stored_index[6];
 
@@ -145,7 +145,7 @@ module dbf_compress (
     end
   end
 
-  // A chroma row is two chunks long, so lane 0 of an odd chunk has its left
+  // a chroma row is two chunks long, so lane 0 of an odd chunk has its left
   // neighbour in the chunk before, and in chunk 3 also its upper-left one.
   assign left_edge = chunk[1] ? stored_samples[479:470] : stored_samples[159:150];
   assign corner_edge = stored_samples[159:150];

@@ -182,7 +182,7 @@ module dbf_header (
   end
 
   // header word update
-  // Every merge reads the word first, because the first merge of a slot is
+  // every merge reads the word first, because the first merge of a slot is
   // only known once the flag has been looked up, off the memory's input path.
   logic [255:0] merged_word;
 

@@ -51,7 +51,7 @@ module dbf_pack (
   );
 
   // hazards against the finished tile
-  // A chunk may overwrite only sectors of the finished tile that the writer has
+  // a chunk may overwrite only sectors of the finished tile that the writer has
   // already taken or takes in this cycle. Chunk 0 stays below bit 192 and chunk
   // 3 clears up to bit 511, which fixes the sector that each chunk waits for.
   logic take;
@@ -91,7 +91,7 @@ module dbf_pack (
     end
   end
 
-  // Each chunk writes the nibbles from its first group to its end, and the last
+  // each chunk writes the nibbles from its first group to its end, and the last
   // chunk also zeroes the rest of the buffer, so nothing of an earlier tile stays.
   logic [127:0] nibble_write;
 

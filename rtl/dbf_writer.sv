@@ -42,7 +42,7 @@ module dbf_writer (
   );
 
   // arbitration, tile sectors first
-  // The offer is taken whenever the skid buffer is empty, so the packer and the
+  // the offer is taken whenever the skid buffer is empty, so the packer and the
   // header unit see a registered ready and wr_ready reaches only this module.
   logic         accept;
   logic [31:0]  offer_address;

@@ -295,7 +295,7 @@ module back_end_tb;
   end
 
   // write stream backpressure
-  // The testbench drives every input on the falling edge, so nothing it does
+  // the testbench drives every input on the falling edge, so nothing it does
   // races the rising edge at which the design samples.
   int ready_run = 0;
 

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Tile streams and expected writes for the back-end unit testbench.
-
-The compression, addresses and header sectors come from model/dbf_model.py.
-The tile order imitates the front end: a CTU keeps its right-edge tiles until
-the next CTU and its bottom tiles until the CTU below and to the right runs.
-Run from the repository root; the output is the same on every run.
-"""
+"""Write the tile streams and expected writes of the back-end unit testbench."""
 
 import argparse
 import pathlib
@@ -159,7 +153,11 @@ def write_case(name, order, tile_base, header_base):
 
 
 def picture_order(rng, columns, rows8, noisy_ctus):
-    """Hand-over order of a picture of columns CTUs and rows8 rows of 8."""
+    """Hand-over order of a picture of columns CTUs and rows8 rows of 8.
+
+    A CTU hands its right-edge tiles over with the next CTU and its bottom tile
+    row with the CTU below and to the right, as the front end does.
+    """
     ctu_rows = (rows8 + 7) // 8
     step_tiles = {}
     for row in range(ctu_rows):
