@@ -25,7 +25,8 @@ unknown=$(sed -n 's/^CONTROL_OUTPUTS_CHECKED \([0-9]*\)$/\1/p' "$work/sim.log")
 [ -n "$unknown" ] || fail "the harness did not finish, see $work/sim.log"
 
 grep '^UNKNOWN' "$work/sim.log" | head -20
-names=$(for file in "$@"; do basename "$file"; done | tr "\n" " " | sed "s/ $//")
+names=$(basename "$1")
+[ $# -gt 1 ] && names="$names and $(($# - 1)) others"
 if [ "$unknown" -ne 0 ]; then
   first=$(grep -m1 '^UNKNOWN' "$work/sim.log" | cut -d' ' -f2-)
   echo "MISS four_state_sim  $unknown unknown control output samples, first $first ($names)"

@@ -1,5 +1,5 @@
 set target 53.0
-set tolerance 2.0
+set tolerance 1.0
 
 proc fail {text} {
   puts "FAIL utilization  $text"
@@ -41,7 +41,7 @@ lassign [utilization $::env(FINAL_ODB)] final final_used
 
 set low [expr {$target - $tolerance}]
 set high [expr {$target + $tolerance}]
-set text [format "starting %.1f%% (%.0f of %.0f um2) in %s, target %.0f%% within %.0f points" \
+set text [format "starting %.1f%% (%.0f of %.0f um2) in %s, target %.0f%% within %.0f point" \
   $start $used $core_area [file tail $::env(FLOORPLAN_ODB)] $target $tolerance]
 puts [format "final %.1f%% (%.0f um2) in %s" $final $final_used [file tail $::env(FINAL_ODB)]]
 if {$start < $low || $start > $high} {
