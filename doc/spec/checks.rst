@@ -1,0 +1,281 @@
+Sign-off scripts
+================
+
+The sign-off command does not measure every target of the specification.
+The project's own scripts cover the rest: control outputs after reset, the
+scan chains, utilization, the SLVT and gated-flop shares, the clock arrival
+at the port registers and the power ratios. Each has a make target in
+``scripts/checks.mk``. ``make -f scripts/checks.mk checks`` runs them all
+and fails if any of them fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 28 26
+
+   * - Target
+     - Script
+     - Input
+     - Limit
+   * - ``four-state-sim``
+     - ``scripts/four_state_sim.sh``
+     - synthesized netlist (``1_2_yosys.v``)
+     - no control output X or Z
+   * - ``four-state-sim-rtl``
+     - ``scripts/four_state_sim.sh``
+     - the RTL files of ``design.json``
+     - no control output X or Z
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - final netlist (``6_final.v``)
+     - 16 whole chains, every bit shifted back
+   * - ``utilization``
+     - ``scripts/utilization.tcl``
+     - ``2_floorplan.odb``, ``6_final.odb``
+     - 53% at the start, within 1 point
+   * - ``slvt-share``
+     - ``scripts/slvt_share.tcl``
+     - ``6_final.odb``
+     - at most 32% of cells
+   * - ``gated-flops``
+     - ``scripts/gated_flops.tcl``
+     - ``6_final.odb``
+     - at least 90% of flops
+   * - ``port-clock-skew``
+     - ``scripts/port_clock_skew.tcl``
+     - ``6_final.odb``, its extracted parasitics, ``constraints/func.sdc``
+     - 50 ps on core_clk, 100 ps on axi_clk
+   * - ``power-ratios``
+     - ``scripts/power_ratios.sh``
+     - ``6_final.v``, ``6_final.odb``, parasitics, SDC, testbench
+     - idle 15%, 4K120 40% of full load
+
+The flow's results are read from ``build/flow/results/asap7/modra_dbf/base``
+and every script writes under ``build/checks``. Make variables of the same
+names (``SYNTH_NETLIST``, ``FLOORPLAN_ODB``, ``FINAL_ODB``,
+``FINAL_NETLIST``) point a check at other files. The parasitics are
+extracted once from ``6_final.odb`` with the kit's ``rcx_patterns.rules``
+into ``build/checks/6_final.spef``.
+
+Output
+------
+
+Every script prints one line for each item that it judges, then exits with
+0 only if all of them passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Meaning
+   * - ``PASS``
+     - the item is within its limit
+   * - ``MISS``
+     - the item is beyond its limit, with its figure
+   * - ``FAIL``
+     - the check could not run: a missing file or tool, a line it could not
+       parse, a crash or a time-out
+
+The word is followed by a key without a colon (``gated_flops``,
+``port_clock_skew/slow/core_clk``, ``power_ratios/idle``) and the figure,
+so that a miss can stand in ``signoff/pending`` as it is printed.
+
+Four-state simulation
+---------------------
+
+The harness ``scripts/four_state_harness.sv`` instantiates ``modra_dbf`` in
+Icarus (``-g2012``). axi_clk rises with every second rising edge of
+core_clk. Both resets are held low for 16 core_clk cycles with the clocks
+running and every other input at a defined value: valids low, readies high,
+data zero, ``scan_en`` and ``test_mode`` low. The control outputs
+(``in_ready``, ``wr_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``, ``irq``) are sampled
+at every falling edge of core_clk for the last 8 cycles of reset and for 32
+cycles after both resets are released together. Any sample that is X or Z
+is a miss, and the first one of each output is printed.
+
+The RTL run is not part of ``checks``, because Icarus 13 cannot parse
+``dbf_input.sv``, which selects a member of a function's result. It joins
+``checks`` once Icarus reads every file of ``design.json``.
+
+Cells come from the kit's RVT models in ``platforms/asap7/verilog/stdcell``.
+LVT and SLVT copies are made under ``build/checks`` by renaming. The SRAM
+models are copied there too, without their specify blocks, which Icarus
+cannot parse. The copies also write the addressed word instead of ORing the
+new data into it, as the kit's models do.
+
+Scan shift
+----------
+
+The script traces each chain in the final netlist from ``scan_in[k]``
+through buffers and inverters (BUF, HB, INV, CKINV) to the one scan input
+(SI) that it reaches, then from that flop's output, until it reaches
+``scan_out[k]``. It counts the inversions on the way, including the QN
+output of every SDFH flop. A miss is reported for a chain that is missing,
+reaches no SI or more than one, ends on another chain's output, meets a flop
+twice, or holds a flop that is not clocked from its own clock port (core_clk
+for chains 0 to 14, axi_clk for chain 15). A chain that ends on the first
+stage of a reset synchronizer is a miss, and so is any flop other than the
+synchronizers that no chain holds.
+
+The netlist then runs in Icarus with ``scan_en`` and ``test_mode`` high and
+both clocks at 100 MHz in phase. Random bits enter every chain for as many
+cycles as the longest chain plus 100. Each chain must return its 100 bits
+after exactly its traced length, inverted where the trace counted an odd
+number of inversions. A wrong or unknown bit is a miss. The lengths are
+printed for every chain.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells, taps and macros over the core
+area. Fillers and decaps are left out. The starting utilization is taken
+from ``2_floorplan.odb``, which already holds the scan flops and the taps,
+and must be 53% within 1 point. The final utilization is printed from
+``6_final.odb`` and has no limit.
+
+One point is 729 um2 of the 72,877 um2 core, about 6% of the standard-cell
+area that the outline was sized for. That covers the spread between
+synthesis runs and the cells that the floorplan adds (taps, ties and scan
+flops) without moving the outline. A larger error means that the cell count
+behind the outline is wrong. The design review counted such an error (DR9,
+55 to 58%) as a fault, and the outline is derived again.
+
+SLVT share
+----------
+
+Every standard cell is counted except taps, fillers and decaps. SLVT cells
+are those whose names end in ``_ASAP7_75t_SL``. The script also reads a
+Verilog netlist, linked against the kit's LEFs.
+
+Gated flops
+-----------
+
+Every flip-flop (DFF, SDF and ASYNC_DFF cells) is traced from its clock pin
+back through buffers and inverters. It is gated when the trace ends on the
+output of an ICG cell whose enable is driven, and not gated when it ends on a
+clock port, on any other cell or on an ICG whose enable is tied high. The
+ungated flops are printed by what clocks them. The two reset synchronizers
+are among them.
+
+Port clock skew
+---------------
+
+One OpenROAD session is run for each corner: the SS libraries for slow and
+the FF libraries for fast, with the SRAMs' own Liberty in both. The
+extracted parasitics are read and ``constraints/func.sdc`` is read as for a
+built tree, with every clock propagated. The registers on port paths are the
+endpoints of paths from the inputs ``in_*``, ``wr_*`` and ``s_axi_*``, and
+the startpoints of paths to the outputs ``in_*``, ``wr_*``, ``s_axi_*`` and
+``irq``. The latency of a register is taken midway between the early and
+late arrival of the rising clock edge at its clock pin, with the SDC's
+derates. The mean is taken over every register of the clock, SRAMs left out.
+
+A port register must lie within the larger of 5% of the period and 30 ps of
+the mean, which is 50 ps on core_clk and 100 ps on axi_clk. For each clock
+and corner the script prints the mean insertion delay, the earliest and
+latest register, the skew between them and the port register farthest from
+the mean.
+
+Power ratios
+------------
+
+The testbench runs ``+test=workload``, ``+test=quarter`` and
+``+test=idle`` on the final netlist in Verilator. The cells are modelled
+from the functions in the typical Liberty, the clock gates by their own
+latch model and the SRAMs by the model copies above. The module
+``scripts/power_dump.sv`` is bound into the testbench at build time and
+writes a SAIF file of the run when asked. Each run is made once whole,
+which must end in ``BENCH PASS`` and print its window
+(``full_load_from_ns`` and ``full_load_to_ns``, ``quarter_*``, ``idle_*``).
+It is made twice more, dumping from the start to each end of the window, and
+``scripts/saif_window.py`` subtracts the two dumps.
+
+Power is computed in OpenROAD at the typical corner, on ``6_final.odb`` with
+the extracted parasitics and the port loads and drivers of the SDC in its
+own units. No clock is created, so that every pin takes the activity of the
+simulation, and clock gating is counted as simulated. The SRAM views are
+copied with their clocked arcs made combinational, because the timer takes
+no activity from a clocked output otherwise. At least 95% of the pins must
+be annotated, and core_clk must toggle at 1 GHz within 1%. Glitches are not
+counted, because the simulation has no delays.
+
+The ratios compare standard-cell power, every instance except the SRAMs.
+The SRAM power from their Liberty views is printed beside it as an
+estimate, and is not part of the ratios.
+
+Failure cases
+-------------
+
+Each target has a twin with the suffix ``-bad``, which plants a fault with
+a file from ``tests/cases/checks`` and passes only if the check reports it
+as a miss. ``make -f scripts/checks.mk checks-bad`` runs all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Planted fault
+     - Expected miss
+   * - ``four-state-sim-bad``
+     - ``four_state_unreset.sv``, a top whose irq flop has no reset
+     - irq unknown
+   * - ``scan-shift-bad``
+     - ``scan_faults.py`` ties one SI low and ends chain 15 on the axi
+       synchronizer's first stage
+     - a broken chain, chain 15 on the synchronizer
+   * - ``utilization-bad``
+     - ``utilization_no_macros.tcl`` removes the SRAMs from the floorplan
+     - starting utilization
+   * - ``slvt-share-bad``
+     - ``slvt_all.tcl`` swaps every cell for its SLVT twin
+     - SLVT share
+   * - ``gated-flops-bad``
+     - ``gates_bypassed.tcl`` moves every gated clock pin to the gate's
+       input clock
+     - gated share
+   * - ``port-clock-skew-bad``
+     - ``port_clock_delay.tcl`` puts six buffers in front of the clock pin
+       of the register behind ``wr_valid``
+     - core_clk at the slow corner
+   * - ``power-ratios-bad``
+     - ``gates_open.py`` ties the test enable of every clock gate high
+     - idle ratio
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Target
+     - Last run on
+     - Result
+   * - ``four-state-sim``
+     - a trial synthesis of the RTL (193,281 cells, 27,351 flops)
+     - pass
+   * - ``four-state-sim-rtl``
+     - not run, see above
+     -
+   * - ``slvt-share``
+     - the same trial netlist
+     - 10.9%, pass
+   * - ``gated-flops``
+     - the same trial netlist
+     - 27,342 of 27,351 flops (100.0%), pass
+   * - ``scan-shift``
+     - the flow's placed stand-in netlist (16 chains, 8,373 flops)
+     - pass
+   * - ``utilization``
+     - the flow's stand-in floorplan
+     - 51.1%, miss
+   * - ``port-clock-skew``, ``power-ratios``
+     - not run on the design
+     -
+
+None of the checks has run on a routed database of the design yet. Until
+then, the checks of the final database and every ``-bad`` target have run
+only on a small block with the same ports, taken through the same flow
+outside the repository, where each bad case was reported as a miss.
