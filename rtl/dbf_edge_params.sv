@@ -1,0 +1,120 @@
+module dbf_edge_params (
+  input  logic       clk,
+  input  logic       enable,
+  input  logic [1:0] bs,
+  input  logic [6:0] qp_p,
+  input  logic [6:0] qp_q,
+  input  logic [3:0] beta_offset,
+  input  logic [3:0] tc_offset,
+  input  logic       chroma,
+  input  logic [4:0] chroma_qp_offset,
+  output logic [8:0] beta,
+  output logic [6:0] tc,
+  output logic       filter_on
+);
+
+  logic signed [9:0] qp_pair;
+  logic signed [9:0] beta_sum;
+  logic signed [9:0] luma_tc_sum;
+  logic signed [9:0] chroma_sum;
+  logic signed [7:0] beta_index;
+  logic signed [7:0] luma_tc_index;
+
+  // every index is half of qp_p + qp_q + 1 plus even terms, so the offsets
+  // are added before the halving and each index takes a single carry chain
+  assign qp_pair = 10'(signed'(qp_p)) + 10'(signed'(qp_q)) + 10'sd1;
+  assign beta_sum = qp_pair + 10'(signed'({beta_offset, 2'b00}));
+  assign luma_tc_sum = qp_pair + 10'(signed'({tc_offset, 2'b00})) + (bs[1] ? 10'sd4 : 10'sd0);
+  assign chroma_sum = qp_pair + 10'(signed'({chroma_qp_offset, 1'b0}));
+  assign beta_index = 8'(beta_sum >>> 1);
+  assign luma_tc_index = 8'(luma_tc_sum >>> 1);
+
+  // chroma tC index, one candidate for each piece of the QpC mapping
+  logic signed [10:0] chroma_low_sum;
+  logic signed [10:0] chroma_step_sum;
+  logic signed [10:0] chroma_half_sum;
+  logic signed [10:0] chroma_high_sum;
+  logic               qpi_from_30;
+  logic               qpi_from_34;
+  logic               qpi_from_44;
+  logic signed [7:0]  chroma_tc_index;
+
+  assign chroma_low_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) + 11'sd4;
+  assign chroma_step_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) + 11'sd2;
+  assign chroma_half_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 3'b000})) + 11'sd72;
+  assign chroma_high_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) - 11'sd8;
+  assign qpi_from_30 = chroma_sum >= 10'sd60;
+  assign qpi_from_34 = chroma_sum >= 10'sd68;
+  assign qpi_from_44 = chroma_sum >= 10'sd88;
+
+  always_comb begin
+    if (qpi_from_44) begin
+      chroma_tc_index = 8'(chroma_high_sum >>> 1);
+    end else if (qpi_from_34) begin
+      chroma_tc_index = 8'(chroma_half_sum >>> 2);
+    end else if (qpi_from_30) begin
+      chroma_tc_index = 8'(chroma_step_sum >>> 1);
+    end else begin
+      chroma_tc_index = 8'(chroma_low_sum >>> 1);
+    end
+  end
+
+  // beta' table
+  logic [6:0] beta_prime;
+
+  always_comb begin
+    if (beta_index > 8'sd51) begin
+      beta_prime = 7'd64;
+    end else if (beta_index > 8'sd28) begin
+      beta_prime = 7'(2 * beta_index - 38);
+    end else if (beta_index > 8'sd15) begin
+      beta_prime = 7'(beta_index - 10);
+    end else begin
+      beta_prime = 7'd0;
+    end
+  end
+
+  // tC' table
+  logic signed [7:0] tc_index;
+  logic [4:0]        tc_prime;
+
+  assign tc_index = chroma ? chroma_tc_index : luma_tc_index;
+
+  always_comb begin
+    if (tc_index > 8'sd53) begin
+      tc_prime = 5'd24;
+    end else begin
+      case (tc_index)
+        8'sd18, 8'sd19, 8'sd20, 8'sd21, 8'sd22, 8'sd23, 8'sd24, 8'sd25, 8'sd26: tc_prime = 5'd1;
+        8'sd27, 8'sd28, 8'sd29, 8'sd30: tc_prime = 5'd2;
+        8'sd31, 8'sd32, 8'sd33, 8'sd34: tc_prime = 5'd3;
+        8'sd35, 8'sd36, 8'sd37: tc_prime = 5'd4;
+        8'sd38, 8'sd39: tc_prime = 5'd5;
+        8'sd40, 8'sd41: tc_prime = 5'd6;
+        8'sd42: tc_prime = 5'd7;
+        8'sd43: tc_prime = 5'd8;
+        8'sd44: tc_prime = 5'd9;
+        8'sd45: tc_prime = 5'd10;
+        8'sd46: tc_prime = 5'd11;
+        8'sd47: tc_prime = 5'd13;
+        8'sd48: tc_prime = 5'd14;
+        8'sd49: tc_prime = 5'd16;
+        8'sd50: tc_prime = 5'd18;
+        8'sd51: tc_prime = 5'd20;
+        8'sd52: tc_prime = 5'd22;
+        8'sd53: tc_prime = 5'd24;
+        default: tc_prime = 5'd0;
+      endcase
+    end
+  end
+
+  // output register, 10-bit scaling by 4
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      beta <= {beta_prime, 2'b00};
+      tc <= {tc_prime, 2'b00};
+      filter_on <= chroma ? bs[1] : (bs != 2'd0);
+    end
+  end
+
+endmodule
