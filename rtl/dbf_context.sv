@@ -556,7 +556,7 @@ module dbf_context (
       end
     end
 
-    if (lb_load_valid & lb_load_left & (lb_load_word == 4'd15)) begin
+    if (lb_load_valid & lb_load_left) begin
       edge_above <= lb_load_data[159:0];
     end else if (copy_is(0, COPY_EDGE_LUMA)) begin
       edge_above <= edge_lower;
@@ -670,8 +670,10 @@ module dbf_context (
         end
       end
       for (int side = 0; side < 2; side++) begin
-        if (lb_load_valid & lb_load_left & (lb_load_word == 4'(14 + side))) begin
+        if ((side == 1) & lb_load_valid & lb_load_left) begin
           chroma_edge_above[k][side] <= lb_load_data[160 + 40 * k +: 40];
+        end else if ((side == 0) & edge_load_valid & (edge_load_target == 3'(6 + k))) begin
+          chroma_edge_above[k][side] <= edge_quarter(edge_load_data[79:0], 0);
         end else if (copy_is(0, COPY_EDGE_CHROMA) & (copy_argument[0][0] == 1'(k))) begin
           chroma_edge_above[k][side] <= chroma_edge[3][side];
         end else if (chroma_written(7'(104 + 2 * k + side))) begin

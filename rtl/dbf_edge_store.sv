@@ -195,6 +195,10 @@ module dbf_edge_store (
           step_tile = 1'b1;
           step_staging = 2'd0;
           step_tile_row = j4 - 4'd1;
+          // the tile of the CTU above also gives columns 28 and 29 of the
+          // edge above, which the line buffer no longer holds
+          step_has_edge = program_unit_row == 3'd0;
+          step_edge_target = program_comp[1] ? 3'd7 : 3'd6;
         end
         3'd1, 3'd2: begin
           step_applies = 1'b1;
