@@ -47,12 +47,14 @@ module dbf_line_buffer (
     .gated_clk  (gated_clk)
   );
 
-  // The program walks a list of up to 34 words: the previous CTU's words to
-  // write, then the next CTU's words to read. Entry i < 16 is word i of the
-  // written CTU, 16 is its left neighbour's word 15, 17 is the read CTU's
-  // left neighbour's word 15, and 18 + i is word i of the read CTU. The left
-  // neighbour's word 14 has already been replaced by then, so its chroma
-  // columns come from the tile store with the held tile of the CTU above.
+  // The program walks a list of up to 35 entries: the previous CTU's words
+  // to write, then the next CTU's words to read. Entry i < 16 is word i of
+  // the written CTU, 16 is its left neighbour's word 15, 18 is the read CTU's
+  // left neighbour's word 15, and 19 + i is word i of the read CTU. Entry 17
+  // is idle, because the write of entry 16 lands in the cycle after it and
+  // uses the same SRAM as entry 18. The left neighbour's word 14 has already
+  // been replaced by then, so its chroma columns come from the tile store
+  // with the held tile of the CTU above.
   logic [5:0] entry;
   logic       running;
   logic       entry_applies;
@@ -75,15 +77,15 @@ module dbf_line_buffer (
       entry_left = 1'b1;
       entry_column = lb_write_column - 7'd1;
       entry_applies = lb_write & (lb_write_column != 7'd0);
-    end else if (entry == 6'd17) begin
+    end else if (entry < 6'd19) begin
       entry_word = 4'd15;
       entry_left = 1'b1;
       entry_column = lb_read_column - 7'd1;
-      entry_applies = lb_read & (lb_read_column != 7'd0);
+      entry_applies = lb_read & (lb_read_column != 7'd0) & (entry == 6'd18);
     end else begin
-      entry_word = 4'(entry - 6'd18);
+      entry_word = 4'(entry - 6'd19);
       entry_column = lb_read_column;
-      entry_applies = lb_read & ((entry < 6'd33) | lb_read_last_column);
+      entry_applies = lb_read & ((entry < 6'd34) | lb_read_last_column);
     end
   end
 
@@ -91,7 +93,7 @@ module dbf_line_buffer (
   logic finish;
 
   assign access = running & entry_applies;
-  assign finish = running & (entry == 6'd33);
+  assign finish = running & (entry == 6'd34);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
