@@ -243,10 +243,14 @@ Between two CTUs the line buffer runs one program, one word a cycle, once
 the previous CTU has no slot, record or flush left. It writes the previous
 CTU's words 0 to 14, its word 15 as well if it ends a row, and the word 15 of
 the CTU before it, whose columns 60 to 63 the previous CTU's x = 64 edges
-have just filtered. It then reads the next CTU's words 0 to 14 (15 as well at
-a row end) and words 14 and 15 of the CTU above-left. Writes are skipped in
-the last CTU row and reads in the first. The program takes 37 cycles at most
-and the next CTU's first beat waits for it.
+have just filtered. It then reads word 15 of the CTU above-left and the next
+CTU's words 0 to 14 (15 as well at a row end). Writes are skipped in the last
+CTU row and reads in the first. Word 14 of the CTU above-left has already
+been replaced by the left CTU's own word 14 at this point, so its chroma
+columns 28 and 29 come from the tile store instead (see below). One idle
+cycle separates the last write from the first read, which use the same SRAM.
+The program takes 37 cycles at most and the next CTU's first beat waits for
+it.
 
 Right-edge tile store
 ---------------------
@@ -316,7 +320,8 @@ buffer and for the edge registers to be free.
        S0 with its edge to EU, the edge of tile 2j+1 to EL (from the luma
        corner at j = 7, the whole tile to S2 in the picture's last unit row)
    * - chroma j
-     - tile 4j-1 to S0, tiles 4j, 4j+1 and 4j+2 to S1, S2 and S3 with their
+     - tile 4j-1 to S0 (at j = 0 its columns 28 and 29 also go to the edge
+       above), tiles 4j, 4j+1 and 4j+2 to S1, S2 and S3 with their
        edges to CE0 to CE2, the edge of tile 4j+3 to CE3 (from the chroma
        corner in the CTU's last unit row); in the picture's last unit row
        tile 4j+3 follows into S2 once tile 4j+1 has left it
