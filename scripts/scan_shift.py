@@ -33,7 +33,7 @@ def plain(name):
 
 
 def read_netlist(path):
-    """Returns cells {name: (master, {pin: net})} and the top's ports {net: direction}."""
+    """Cells {name: (master, {pin: net})}, port bits {name: direction} and assigns {net: net}."""
     text = re.sub(r"//.*|/\*.*?\*/", "", open(path).read(), flags=re.S)
     cells, ports, aliases = {}, {}, {}
     for statement in text.split(";"):
@@ -184,8 +184,10 @@ def simulate(netlist_path, chains, work, here):
     lengths = [len(entry[0]) if entry else 0 for entry in chains]
     inverted = [int(entry[1]) if entry else 0 for entry in chains]
     with open(os.path.join(work, "chains.svh"), "w") as file:
-        file.write(f"localparam bit [{CHAINS * 32 - 1}:0] LENGTHS = {{{', '.join(f'32d{n}' for n in reversed(lengths))}}};\n".replace("32d", "32'd"))
-        file.write(f"localparam bit [{CHAINS - 1}:0] INVERTED = {CHAINS}'b{''.join(map(str, reversed(inverted)))};\n")
+        packed = ", ".join(f"32'd{length}" for length in reversed(lengths))
+        file.write(f"localparam bit [{CHAINS * 32 - 1}:0] LENGTHS = {{{packed}}};\n")
+        bits = "".join(map(str, reversed(inverted)))
+        file.write(f"localparam bit [{CHAINS - 1}:0] INVERTED = {CHAINS}'b{bits};\n")
         file.write(f"localparam int CYCLES = {max(lengths) + EXTRA_BITS};\n")
         file.write(f"localparam int COMPARED = {EXTRA_BITS};\n")
     models = subprocess.run(["sh", "-c", f'. "{here}/cell_models.sh" && cell_models "{work}/cells"'],
