@@ -109,8 +109,6 @@ module dbf_schedule (
     logic        bottom;
     logic        cut;
     logic        ctu_last_row;
-    logic [12:0] ctu;
-    logic [6:0]  slot;
   } unit_t;
 
   unit_t      units [2][2];
@@ -172,8 +170,6 @@ module dbf_schedule (
     assign incoming.bottom = beat_bottom;
     assign incoming.cut = beat_cut;
     assign incoming.ctu_last_row = beat_ctu_last_row;
-    assign incoming.ctu = beat_ctu;
-    assign incoming.slot = beat_slot;
 
     assign head[lane] = (unit_count[lane] == 2'd0) ? incoming : units[lane][head_index[lane]];
     assign head_valid[lane] = (unit_count[lane] != 2'd0) | beat_push[lane];
@@ -241,8 +237,6 @@ module dbf_schedule (
         units[lane][slot_index].bottom <= beat_bottom;
         units[lane][slot_index].cut <= beat_cut;
         units[lane][slot_index].ctu_last_row <= beat_ctu_last_row;
-        units[lane][slot_index].ctu <= beat_ctu;
-        units[lane][slot_index].slot <= beat_slot;
         arrived[lane][slot_index] <= 8'd1 << beat_block;
       end else if (beat_mark[lane]) begin
         arrived[lane][tail_index[lane]] <= arrived[lane][tail_index[lane]] | (8'd1 << beat_block);
@@ -250,14 +244,29 @@ module dbf_schedule (
     end
   end
 
+  // CTU of each lane's latest unit; a lane's records in flight all belong to
+  // it, because the next CTU starts only when both lanes are empty
+  logic [12:0] lane_ctu [2];
+  logic [6:0]  lane_slot [2];
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (beat_push[lane]) begin
+        lane_ctu[lane] <= beat_ctu;
+        lane_slot[lane] <= beat_slot;
+      end
+    end
+  end
+
   // side data of the unit row, indexed by column and block (2*column + row)
-  logic [1:0] luma_bs_v [4][8];
-  logic [1:0] luma_bs_h [4][8];
-  logic [6:0] luma_qp [4][8];
+  // strengths of the blocks on the unit's grid, QpY of each luma 8x8
+  logic [1:0] luma_bs_v [4][4];
+  logic [1:0] luma_bs_h [4][4];
+  logic [6:0] luma_qp [4][2];
   logic [7:0] luma_offsets [4][8];
-  logic [6:0] luma_qp_above [4][4];
-  logic [1:0] chroma_bs_v [2][8];
-  logic [1:0] chroma_bs_h [2][8];
+  logic [6:0] luma_qp_above [4][2];
+  logic [1:0] chroma_bs_v [2][4];
+  logic [1:0] chroma_bs_h [2][4];
   logic [6:0] chroma_qp [2][8];
   logic [7:0] chroma_offsets [2][8];
   logic [6:0] chroma_qp_above [2][4];
@@ -270,15 +279,15 @@ module dbf_schedule (
   endfunction
 
   function automatic logic [1:0] luma_bs_v_at(input logic [1:0] g, input logic [2:0] b);
-    return beat_at(1'b0, g, b) ? beat_bs_v : luma_bs_v[g][b];
+    return beat_at(1'b0, g, b) ? beat_bs_v : luma_bs_v[g][{b[2], b[0]}];
   endfunction
 
   function automatic logic [1:0] luma_bs_h_at(input logic [1:0] g, input logic [2:0] b);
-    return beat_at(1'b0, g, b) ? beat_bs_h : luma_bs_h[g][b];
+    return beat_at(1'b0, g, b) ? beat_bs_h : luma_bs_h[g][b[2:1]];
   endfunction
 
   function automatic logic [6:0] luma_qp_at(input logic [1:0] g, input logic [2:0] b);
-    return beat_at(1'b0, g, b) ? beat_qp : luma_qp[g][b];
+    return beat_at(1'b0, g, b) ? beat_qp : luma_qp[g][b[2]];
   endfunction
 
   function automatic logic [7:0] luma_offsets_at(input logic [1:0] g, input logic [2:0] b);
@@ -286,11 +295,11 @@ module dbf_schedule (
   endfunction
 
   function automatic logic [1:0] chroma_bs_v_at(input logic g, input logic [2:0] b);
-    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_v : chroma_bs_v[g][b];
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_v : chroma_bs_v[g][{b[2], b[0]}];
   endfunction
 
   function automatic logic [1:0] chroma_bs_h_at(input logic g, input logic [2:0] b);
-    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_h : chroma_bs_h[g][b];
+    return beat_at(1'b1, {1'b0, g}, b) ? beat_bs_h : chroma_bs_h[g][b[2:1]];
   endfunction
 
   function automatic logic [6:0] chroma_qp_at(input logic g, input logic [2:0] b);
@@ -321,23 +330,30 @@ module dbf_schedule (
 
   always_ff @(posedge gated_clk) begin
     if (beat_valid & !beat_lane) begin
-      luma_bs_v[beat_column][beat_block] <= beat_bs_v;
-      luma_bs_h[beat_column][beat_block] <= beat_bs_h;
-      luma_qp[beat_column][beat_block] <= beat_qp;
+      if (!beat_block[1]) begin
+        luma_bs_v[beat_column][{beat_block[2], beat_block[0]}] <= beat_bs_v;
+      end
+      if (!beat_block[0]) begin
+        luma_bs_h[beat_column][beat_block[2:1]] <= beat_bs_h;
+      end
+      luma_qp[beat_column][beat_block[2]] <= beat_qp;
       luma_offsets[beat_column][beat_block] <= beat_offsets;
     end
     if (beat_valid & beat_lane) begin
-      chroma_bs_v[beat_column[0]][beat_block] <= beat_bs_v;
-      chroma_bs_h[beat_column[0]][beat_block] <= beat_bs_h;
+      if (!beat_block[1]) begin
+        chroma_bs_v[beat_column[0]][{beat_block[2], beat_block[0]}] <= beat_bs_v;
+      end
+      if (!beat_block[0]) begin
+        chroma_bs_h[beat_column[0]][beat_block[2:1]] <= beat_bs_h;
+      end
       chroma_qp[beat_column[0]][beat_block] <= beat_qp;
       chroma_offsets[beat_column[0]][beat_block] <= beat_offsets;
     end
 
     // QpY above, taken when the unit starts and before its own blocks replace it
     if (beat_push[0]) begin
-      for (int b = 0; b < 4; b++) begin
-        luma_qp_above[beat_column][b] <= (beat_row == 3'd0) ? top_qp[2 * beat_column + b / 2]
-                                                              : luma_qp[beat_column][2 * b + 1];
+      for (int h = 0; h < 2; h++) begin
+        luma_qp_above[beat_column][h] <= (beat_row == 3'd0) ? top_qp[2 * beat_column + h] : luma_qp[beat_column][h];
       end
     end
     if (beat_push[1]) begin
@@ -397,7 +413,7 @@ module dbf_schedule (
     if (lb_qp_store_left) begin
       lb_qp_store_value = corner_qp;
     end else begin
-      lb_qp_store_value = luma_qp[lb_qp_store_column[2:1]][lb_qp_store_column[0] ? 5 : 1];
+      lb_qp_store_value = luma_qp[lb_qp_store_column[2:1]][lb_qp_store_column[0]];
     end
   end
 
@@ -487,7 +503,7 @@ module dbf_schedule (
         end else begin
           luma_issue_bs = luma_bs_h_at(left, 6);
           luma_issue_qp_q = luma_qp_at(left, 6);
-          luma_issue_qp_p = luma_qp_above[left][3];
+          luma_issue_qp_p = luma_qp_above[left][1];
           luma_issue_offsets = luma_offsets_at(left, 6);
         end
         luma_issue_exists = !left_edge & !top_edge;
@@ -498,7 +514,7 @@ module dbf_schedule (
       default: begin
         luma_issue_bs = luma_bs_h_at(g, {m, 1'b0});
         luma_issue_qp_q = luma_qp_at(g, {m, 1'b0});
-        luma_issue_qp_p = luma_qp_above[g][m];
+        luma_issue_qp_p = luma_qp_above[g][m[1]];
         luma_issue_offsets = luma_offsets_at(g, {m, 1'b0});
         luma_issue_exists = !top_edge;
         if (slot_pointer[0] == 4'd7 && g == 2'd3 && !head[0].last_column) begin
@@ -642,8 +658,6 @@ module dbf_schedule (
     logic        bottom;
     logic        cut;
     logic        ctu_last_row;
-    logic [12:0] ctu;
-    logic [6:0]  slot;
   } record_t;
 
   record_t    issue_record [2];
@@ -663,8 +677,6 @@ module dbf_schedule (
     assign issue_record[lane].bottom = head[lane].bottom;
     assign issue_record[lane].cut = head[lane].cut;
     assign issue_record[lane].ctu_last_row = head[lane].ctu_last_row;
-    assign issue_record[lane].ctu = head[lane].ctu;
-    assign issue_record[lane].slot = head[lane].slot;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -721,8 +733,8 @@ module dbf_schedule (
     assign r = stage_record[lane][3];
     assign hand_off_valid[lane] = stage_valid[lane][3] & (r.kind != KIND_NONE) & (r.kind < KIND_LUMA_FLUSH);
     assign flush_valid[lane] = stage_valid[lane][3] & (r.kind >= KIND_LUMA_FLUSH);
-    assign hand_off[lane] = {r.kind, r.comp[1], r.column, r.row, r.above, r.bottom, r.cut, r.ctu, r.slot};
-    assign flush[lane] = {r.kind == KIND_CHROMA_FLUSH, r.comp[1], r.row, r.above, r.bottom, r.cut, r.ctu_last_row, r.ctu};
+    assign hand_off[lane] = {r.kind, r.comp[1], r.column, r.row, r.above, r.bottom, r.cut, lane_ctu[lane], lane_slot[lane]};
+    assign flush[lane] = {r.kind == KIND_CHROMA_FLUSH, r.comp[1], r.row, r.above, r.bottom, r.cut, r.ctu_last_row, lane_ctu[lane]};
   end
 
   assign luma_hand_off_valid = hand_off_valid[0];
