@@ -26,13 +26,20 @@ for vt in LVT RVT SLVT; do
   libs="$libs $lib/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz $lib/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib"
   libs="$libs $lib/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz"
 done
-yosys -q -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $work/cells.v" \
+yosys -q -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $work/liberty.v" \
   > "$work/cells.log" 2>&1 || fail "yosys cannot read the Liberty, see $work/cells.log"
+
+# only the cell pins are traced, not the signals inside a cell
+awk '
+  /^module / { delete port; split(substr($0, index($0, "(") + 1), names, /[ ,();]+/); for (i in names) port[names[i]] = 1 }
+  /^  (wire|reg) / { name = $NF; sub(/;$/, "", name); if (!(name in port)) $0 = "  /*verilator tracing_off*/ " substr($0, 3) " /*verilator tracing_on*/" }
+  { print }' "$work/liberty.v" > "$work/cells.v" || fail "cannot mark the cell models"
 
 # yosys leaves out the clock gates, which Liberty gives as a state table
 for gate in $(sed -n 's/^ *cell *(\(ICG[^)]*\)).*/\1/p' $lib/asap7sc7p5t_SEQ_*_TT_nldm_220123.lib | sort -u); do
   printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n' "$gate"
-  printf '  reg open;\n  always_latch if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n'
+  printf '  /*verilator tracing_off*/ reg open; /*verilator tracing_on*/\n'
+  printf '  always_latch if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n'
 done > "$work/gates.v"
 grep -q '^module ICGx1_ASAP7_75t_L ' "$work/gates.v" || fail "no clock gate found in $lib"
 
