@@ -519,19 +519,15 @@ module dbf_edge_store (
   logic corner_load;
   assign corner_load = step_corner & step_can_start;
 
-  // flush buffer, tile bits in stored order
-  logic [639:0] flush_buffer;
-  logic [7:0]   flush_base;
-  logic [2:0]   flush_words;
+  // A flushed tile is read from the context one 128-bit word a cycle, in
+  // stored order, into the write register, and written in the next cycle.
+  logic [2:0]   flush_word;
   logic         flush_take;
   logic         flush_advance;
-  logic         flush_write;
-
-  assign flush_port_request = flush_current_valid & flush_current.tile & (flush_words == 3'd0);
-  assign flush_port_select = flush_current.source;
-  assign flush_take = flush_port_request & flush_port_grant;
-  assign flush_advance = flush_current_valid & (flush_current.tile ? flush_take : !corner_load);
-  assign flush_pop = flush_head_valid & (!flush_current_valid | (flush_advance & flush_last_action));
+  logic         write_pending;
+  logic [7:0]   write_address;
+  logic [127:0] write_register;
+  logic [639:0] tile_stored;
 
   function automatic logic [639:0] stored_order(input logic [639:0] raster, input logic chroma);
     logic [639:0] stored;
@@ -553,10 +549,18 @@ module dbf_edge_store (
     return stored;
   endfunction
 
+  assign tile_stored = stored_order(tile_data, flush_current.chroma);
+  assign flush_port_request = flush_current_valid & flush_current.tile & !reading & !read_wanted;
+  assign flush_port_select = flush_current.source;
+  assign flush_take = flush_port_request & flush_port_grant;
+  assign flush_advance = flush_current_valid & (flush_current.tile ? (flush_take & (flush_word == 3'd4)) : !corner_load);
+  assign flush_pop = flush_head_valid & (!flush_current_valid | (flush_advance & flush_last_action));
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       flush_step <= 3'd0;
-      flush_words <= 3'd0;
+      flush_word <= 3'd0;
+      write_pending <= 1'b0;
     end else begin
       if (flush_pop) begin
         flush_step <= 3'd0;
@@ -564,20 +568,16 @@ module dbf_edge_store (
         flush_step <= flush_current_step + 3'd1;
       end
       if (flush_take) begin
-        flush_words <= 3'd5;
-      end else if (flush_write) begin
-        flush_words <= flush_words - 3'd1;
+        flush_word <= (flush_word == 3'd4) ? 3'd0 : flush_word + 3'd1;
       end
+      write_pending <= flush_take;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (flush_take) begin
-      flush_buffer <= stored_order(tile_data, flush_current.chroma);
-      flush_base <= flush_current.base;
-    end else if (flush_write) begin
-      flush_buffer <= {128'd0, flush_buffer[639:128]};
-      flush_base <= flush_base + 8'd1;
+      write_register <= tile_stored[128 * flush_word +: 128];
+      write_address <= flush_current.base + 8'(flush_word);
     end
   end
 
@@ -599,6 +599,7 @@ module dbf_edge_store (
   assign flush_rows_release = flush_act & flush_current.rows;
 
   // port: reads of the programs first, then flush writes
+  logic       read_wanted;
   logic       read_start;
   logic [7:0] read_base;
   logic [1:0] read_staging;
@@ -607,8 +608,8 @@ module dbf_edge_store (
   logic [2:0] read_edge_target;
   logic       read_chroma;
 
-  assign read_start = step_can_start & (step_tile | step_edge_only);
-  assign flush_write = !reading & !read_start & (flush_words != 3'd0);
+  assign read_wanted = step_can_start & (step_tile | step_edge_only);
+  assign read_start = read_wanted & !write_pending;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -638,10 +639,10 @@ module dbf_edge_store (
 
   assign read_finish = reading & (read_word == 3'd4);
 
-  assign sram_enable = reading | flush_write;
-  assign sram_write = !reading & flush_write;
-  assign sram_address = reading ? read_base + 8'(read_word) : flush_base;
-  assign sram_write_data = flush_buffer[127:0];
+  assign sram_enable = reading | write_pending;
+  assign sram_write = write_pending;
+  assign sram_address = write_pending ? write_address : read_base + 8'(read_word);
+  assign sram_write_data = write_register;
 
   // read data: registered, then written into the buffer or the edge
   logic       read_valid_1;
@@ -741,6 +742,6 @@ module dbf_edge_store (
     end
   end
 
-  assign flush_idle = (flush_count[0] == 3'd0) & (flush_count[1] == 3'd0) & (flush_words == 3'd0);
+  assign flush_idle = (flush_count[0] == 3'd0) & (flush_count[1] == 3'd0) & !write_pending;
 
 endmodule
