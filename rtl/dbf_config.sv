@@ -24,7 +24,6 @@ module dbf_config (
 
   // picture configuration
   output logic        picture_start,
-  output logic        picture_active,
   output logic [6:0]  width_ctus_minus1,
   output logic [9:0]  height_rows8_minus1,
   output logic [4:0]  cb_qp_offset,
@@ -35,6 +34,7 @@ module dbf_config (
 
   logic gated_clk;
   logic clock_enable;
+  logic picture_active;
   logic start_take;
   logic picture_done;
 

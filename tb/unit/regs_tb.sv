@@ -107,7 +107,6 @@ module regs_tb;
   logic        done_acknowledge;
   logic        front_done;
   logic        picture_start;
-  logic        picture_active;
   logic [6:0]  width_ctus_minus1;
   logic [9:0]  height_rows8_minus1;
   logic [4:0]  cb_qp_offset;
@@ -182,7 +181,6 @@ module regs_tb;
     .front_done                  (front_done),
     .back_idle                   (back_idle),
     .picture_start               (picture_start),
-    .picture_active              (picture_active),
     .width_ctus_minus1           (width_ctus_minus1),
     .height_rows8_minus1         (height_rows8_minus1),
     .cb_qp_offset                (cb_qp_offset),
@@ -463,7 +461,7 @@ module regs_tb;
     expect_write(CONTROL_ADDRESS, 32'h1, 4'h1, OKAY);
     expect_read(STATUS_ADDRESS, 32'h1, OKAY);
     check(picture_starts == starts + 1, "START gave no single picture_start");
-    check(picture_active, "picture_active low after START");
+    check(u_config.picture_active, "picture_active low after START");
     check(width_ctus_minus1 == picture_size[6:0] && height_rows8_minus1 == picture_size[25:16],
           "core copy of PICTURE_SIZE differs");
     check(cb_qp_offset == chroma_qp_offset[4:0] && cr_qp_offset == chroma_qp_offset[12:8],
@@ -666,7 +664,7 @@ module regs_tb;
     back_idle = 1'b0;
     finish_picture();
     repeat (20) next_core_cycle();
-    check(done_requests == requests && !irq && picture_active, "done raised while the back end was busy");
+    check(done_requests == requests && !irq && u_config.picture_active, "done raised while the back end was busy");
     expect_read(STATUS_ADDRESS, 32'h1, OKAY);
     expect_read(IRQ_STATUS_ADDRESS, 32'h0, OKAY);
 
@@ -679,7 +677,7 @@ module regs_tb;
       cycles++;
       check(cycles <= 4, "irq later than four core_clk cycles after the picture ended");
     end
-    check(!picture_active, "picture_active high after the done event");
+    check(!u_config.picture_active, "picture_active high after the done event");
     expect_read(IRQ_STATUS_ADDRESS, 32'h1, OKAY);
     expect_read(STATUS_ADDRESS, 32'h0, OKAY);
     check(done_requests == requests + 1 && done_takes == takes + 1, "the done event was not taken exactly once");
@@ -827,7 +825,7 @@ module regs_tb;
     core_rst_n = 1'b0;
     wait (core_reset_n === 1'b0);
     next_core_cycle();
-    check(!picture_active, "picture_active high in the core reset");
+    check(!u_config.picture_active, "picture_active high in the core reset");
     finish_picture();
     back_idle = 1'b1;
     expect_read(STATUS_ADDRESS, 32'h0, OKAY);
@@ -850,7 +848,7 @@ module regs_tb;
     next_core_cycle();
     check(picture_start, "the held START was not taken in the first cycle after the core reset");
     next_core_cycle();
-    check(picture_starts == starts + 1 && picture_active, "the held START did not start one picture");
+    check(picture_starts == starts + 1 && u_config.picture_active, "the held START did not start one picture");
     check(tile_base == 32'h0000_6100 && width_ctus_minus1 == 7'd4, "core copy after the core reset");
     check(done_requests == requests && !irq, "a done event was raised for the abandoned picture");
     finish_picture();
@@ -874,7 +872,7 @@ module regs_tb;
     expect_read(STATUS_ADDRESS, 32'h0, OKAY);
     expect_read(IRQ_STATUS_ADDRESS, 32'h0, OKAY);
     expect_read(TILE_BASE_ADDRESS, 32'h0, OKAY);
-    check(!picture_active && !irq, "state left after both resets");
+    check(!u_config.picture_active && !irq, "state left after both resets");
     start_picture(32'h0000_0000, 32'h0, 32'h0000_0100, 32'h0000_0200);
     finish_picture();
     wait_irq(20);
