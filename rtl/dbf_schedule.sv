@@ -152,6 +152,7 @@ module dbf_schedule (
   logic       slot_last [2];
   logic       issue [2];
   logic       head_row_end [2];
+  logic       head_row_end_flush [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_ready
     logic [7:0] present;
@@ -178,6 +179,7 @@ module dbf_schedule (
     assign head_arrived[lane] = (unit_count[lane] == 2'd0) ? 8'd0 : arrived[lane][head_index[lane]];
     assign present = head_arrived[lane] | ((beat_in_head | (beat_push[lane] & (unit_count[lane] == 2'd0))) ? beat_bit : 8'd0);
     assign head_row_end[lane] = head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
+    assign head_row_end_flush[lane] = !head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
 
     always_comb begin
       case (slot_pointer[lane])
@@ -191,7 +193,8 @@ module dbf_schedule (
         4'd4: slot_ready[lane] = 1'b1;
         4'd5: slot_ready[lane] = present[0];
         4'd6: slot_ready[lane] = present[2];
-        4'd7: slot_ready[lane] = present[4];
+        // the last unit's H8 flushes tiles that hold blocks (3,0) and (3,1)
+        4'd7: slot_ready[lane] = present[4] & (!head_row_end_flush[lane] | (present[6] & (head[lane].cut | present[7])));
         default: slot_ready[lane] = present[6] & (head[lane].cut | present[7]);
       endcase
     end
