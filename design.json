@@ -35,7 +35,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=wide",
+      "+test=partial",
+      "+test=strength",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=idle",
+      "+test=quarter"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",
