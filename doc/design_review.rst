@@ -7,9 +7,10 @@ from the first reading. Entries R2-1 to R2-5 come from a second reading and
 were checked against the specification as it then stood. Each fix has been
 taken into the plan.
 
-The covering runs are described in the test plan. The top-level testbench
-runs have not been run yet and are marked as planned. Where a unit testbench
-in ``tb/unit`` covers an entry, its result is given as well.
+The covering runs are described in the test plan. All eleven testbench runs
+pass on the RTL, and so do the register and back-end unit benches in
+``tb/unit``. The status column says where a covering check has run only on a
+trial or stand-in netlist, or not at all.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        compressor oldest first, and the latency table covers every tile
        class through both filter passes.
      - workload run, tile_latency figure
-     - planned
+     - passed (tile_latency 28)
    * - DR2
      - The last CTU of a row finishes 144 tiles (90 of its own, 48 held from
        its left neighbour, 6 from the row above). At eight lanes that is
@@ -41,7 +42,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - serious
      - 16 lanes, which gives 576 cycles.
      - wide run, wide_ctu_cycles figure
-     - planned
+     - passed (wide_ctu_cycles 654)
    * - DR3
      - At 7,680 wide, CTU (c,r) keeps tiles open until CTU (c+1,r+1) runs,
        and that CTU already merges its own headers, so 122 CTUs are live. A
@@ -51,7 +52,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - 122 slots of two words (244 of 256 words).
      - wide run, header sectors of two full-width CTU rows. Back-end unit
        bench, ring case (122 CTUs open at once).
-     - unit bench passed, wide run planned
+     - passed
    * - DR4
      - A header merge reads the word first because the SRAM has no write
        mask. After power-on, 84 of the 96 fields of a 64x8 picture's slot
@@ -63,7 +64,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - partial run (full, partial and small back to back), four-state
        simulation. Back-end unit bench (small picture on slots left by the
        ring and by a reset).
-     - unit bench passed, others planned
+     - runs passed, four-state simulation on a trial netlist only
    * - DR5
      - Ready flops with a synchronous reset keep awready and wready high
        until the first axi_clk edge after axi_rst_n falls, so a write
@@ -79,7 +80,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - core_reset and axi_reset runs, stream assertions, four-state
        simulation. Register and back-end unit benches (no ready or valid
        output high in reset).
-     - unit benches passed, others planned
+     - runs passed, four-state simulation on a trial netlist only
    * - DR6
      - In the chroma phase the right-edge tile store must read the previous
        CTU's 32 held chroma tiles and write the current CTU's 32. That is
@@ -91,7 +92,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        three tiles ahead, and the latency table has a row for tiles read
        back.
      - workload run, tile_latency and ctu_cycles figures
-     - planned
+     - passed (tile_latency 28)
    * - DR7
      - The first horizontal segment of a unit reads columns 12 to 15 in the
        cycle in which the vertical segment at x = 16 writes columns 13 to
@@ -99,7 +100,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - serious
      - A bypass from the later pipeline stages to RD.
      - strength run (strength 2 on every 8x8 edge), stalls runs
-     - planned
+     - passed
    * - DR8
      - The CTU-top edge needs the QpY of each 8x8 above, sent a CTU row
        earlier (6,720 bits at 7,680 wide). The deferred segments on the
@@ -112,7 +113,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        data of the 16 deferred segments of a CTU is kept in flops.
      - strength run (slice boundaries between CTU columns and between CTU
        rows)
-     - planned
+     - passed
    * - DR9
      - The plan's own flop list holds 11,000 to 16,000 bits, not 7,000,
        which put the planned 366 x 183 um core at 55 to 58% utilization.
@@ -120,14 +121,14 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - About 14,000 bits and 11,000 um2 of cells, a core of about
        376 x 188 um, and the outline set from the first synthesis.
      - utilization script at the first floorplan
-     - planned
+     - open, the outline is being set from the first synthesis
    * - DR10
      - The axi_clk domain has 200 to 700 flops against about 750 in a core
        chain, so sixteen near-equal chains cannot include one on axi_clk.
      - minor
      - 15 near-equal core_clk chains and one shorter axi_clk chain.
      - scan shift simulation, scan check in CI
-     - planned
+     - checked on a stand-in netlist only
    * - DR11
      - The header store's pins face west, away from the writer that is
        placed below it.
@@ -150,7 +151,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        CTU n ends before the first merge of CTU n + 122.
      - wide run (its cut second row reuses slots 0 to 117). Back-end unit
        bench, ring case (120 CTUs of 12 tiles on reused slots).
-     - unit bench passed, wide run planned
+     - passed
    * - R2-2
      - Heights are multiples of 8, so the bottom CTU row of a 1,080-line
        picture has 56 luma and 28 chroma rows: three chroma unit rows and
@@ -162,7 +163,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        blocks, its top row in the order (0,0), (1,0), (2,0), (3,0). The
        input order of the specification states this.
      - partial run (192 x 72 and 64 x 8, one row of 8 in each bottom CTU)
-     - planned
+     - passed
    * - R2-3
      - The plan asserted the gating reset asynchronously and used it to
        force ready and valid outputs low and clock gates on. Its fall then
@@ -180,7 +181,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        the first cycle after release), four-state simulation, reset
        crossing check of sign-off. Register unit bench (AXI outputs and irq
        low in reset, both resets alone and together).
-     - unit bench passed, others planned
+     - runs passed, crossing check not run
    * - R2-4
      - The picture's last unit row has no edge below, so at a CTU's chroma
        left edge five held tiles finish in one unit, three with block (0,0)
@@ -196,7 +197,7 @@ in ``tb/unit`` covers an entry, its result is given as well.
        bottom-row and bottom-right groups.
      - workload run, tile_latency over the natural picture, whose second
        CTU row is the picture bottom
-     - planned
+     - passed (tile_latency 28)
    * - R2-5
      - In the plan an AXI reset alone cleared STATUS.BUSY while the core
        finished the old picture. The driver could then start a new picture
@@ -207,7 +208,12 @@ in ``tb/unit`` covers an entry, its result is given as well.
      - axi run (START while BUSY), axi_reset run (BUSY read back after the
        reset, irq afterwards). Register unit bench (BUSY survives an AXI
        reset, START then refused).
-     - unit bench passed, top-level runs planned
+     - passed
+
+The first synthesis of the full RTL holds 27,351 flops and about 193,000
+cells, far above the figures of DR9 and the 50,000 cells of the plan. As
+DR9's fix requires, the outline follows that count, and the block is neither
+padded nor cut.
 
 Checked without a fault
 -----------------------
@@ -218,4 +224,5 @@ west pins in the band, 290 east), vertical track capacity in the channels,
 SRAM read and write timing with an early clock tap, tile-store capacity,
 throughput at 16 lanes, the idle and 4K120 power ratios
 (0.15 + 0.85 / 4 = 36% of full load against 40%) and the IR drop with M8
-feeds every 20 um.
+feeds every 20 um. The area and utilization figures rested on the plan's
+cell estimate, which the first synthesis has replaced.
