@@ -78,26 +78,26 @@ while the picture is sent.
        ``full_load_from_ns`` and ``full_load_to_ns`` for the full-load power
        figure.
      - DR1, DR6, R2-4
-     - planned
+     - passed
    * - ``wide``
      - wide, back to back. Prints ``wide_ctu_cycles`` (limit 1,000). Header
        sectors of the reused slots are compared with the model.
      - DR2, DR3, R2-1
-     - planned
+     - passed
    * - ``partial``
      - full, partial and small back to back in one run, so stale header
        fields of the earlier pictures would show.
      - DR4, R2-2
-     - planned
+     - passed
    * - ``strength``
      - strength, back to back, compared bit for bit.
      - DR7, DR8
-     - planned
+     - passed
    * - ``stalls`` (seeds 1 and 2)
      - natural with random gaps on ``in_valid`` and random ``wr_ready``
        stalls. The design must hold ``wr_*`` stable while stalled.
      - DR7
-     - planned
+     - passed
    * - ``core_reset``
      - core reset alone while beats are accepted and writes are under way.
        ``in_ready`` and ``wr_valid`` stay low and no handshake occurs during
@@ -106,7 +106,7 @@ while the picture is sent.
        offered in the first cycle after release, and then the reset picture
        is sent and checked in full.
      - DR5, R2-3
-     - planned
+     - passed
    * - ``axi_reset``
      - AXI reset alone during a picture and during an AXI transaction. The
        s_axi ready and valid outputs stay low and no handshake occurs during
@@ -116,7 +116,7 @@ while the picture is sent.
        picture completes correctly, and irq then rises with IRQ_STATUS.DONE
        reading 1. An AXI access is made in the first cycle after release.
      - DR5, R2-3, R2-5
-     - planned
+     - passed
    * - ``axi``
      - every register and reset value, byte strobes, SLVERR for a write to
        a read-only register, DECERR with read data 0 for an unmapped
@@ -124,22 +124,51 @@ while the picture is sent.
        write of one register in the same cycle, START while BUSY refused
        with SLVERR, IRQ_STATUS write-one-to-clear and the level of irq.
      - R2-5
-     - planned
+     - passed
    * - ``idle``
      - clocks running and registers written, no picture, between
        ``idle_from_ns`` and ``idle_to_ns``. No write beat and no interrupt
        may appear.
      - none
-     - planned
+     - passed
    * - ``quarter``
      - natural with one CTU offered per 4,000 cycles (one slot in four
        busy, the 4K120 load), between ``quarter_from_ns`` and
        ``quarter_to_ns``.
      - none
-     - planned
+     - passed
 
 The three power windows give the activity for the power figures at full
 load, at 4K120 and at idle.
+
+The runs are made by ``make bench``, which calls the sign-off command's
+design and bench checks. All eleven runs pass on the RTL and print these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run
+     - Result
+     - Limit
+   * - ``ctu_cycles``
+     - workload
+     - 825
+     - 1,000
+   * - ``tile_latency``
+     - workload
+     - 28
+     - 28
+   * - ``wide_ctu_cycles``
+     - wide
+     - 654
+     - 1,000
+   * - ``wide_tile_latency``
+     - wide
+     - 28
+     - 28
 
 Other checks
 ------------
@@ -179,13 +208,13 @@ fault from ``tests/cases/checks`` and passes only if the check fails on it.
      - in Icarus, no control output is unknown after reset from an unknown
        power-on state, on the synthesized netlist and on the RTL
      - DR4, DR5, R2-3
-     - planned
+     - passed on a trial netlist, RTL not run
    * - ``scan-shift``
      - a pattern shifts through each of the 15 core_clk chains and the
        axi_clk chain of the final netlist, and no chain ends on a
        synchronizer stage
      - DR10
-     - planned
+     - passed on a stand-in netlist
    * - ``check-floorplan`` (``flow/Makefile``)
      - macro orientation and position, keep-outs, pin sides and layers,
        15 plus 1 chains of near-equal length, routing on M1 to M7
@@ -194,11 +223,11 @@ fault from ``tests/cases/checks`` and passes only if the check fails on it.
    * - ``utilization``
      - starting utilization of 53% at the floorplan
      - DR9
-     - planned
+     - missed on a stand-in floorplan (51.1%)
    * - ``slvt-share``, ``gated-flops``
      - at most 32% SLVT cells and at least 90% of flops behind clock gates
      - none
-     - planned
+     - passed on a trial netlist (10.9%, 100.0%)
    * - ``power-ratios``
      - idle power at most 15% and 4K120 power at most 40% of full load,
        from the three windows of the testbench
@@ -216,4 +245,6 @@ fault from ``tests/cases/checks`` and passes only if the check fails on it.
      - planned
 
 The two unit benches were run with the commands given in the control and
-back-end sections and ended with ``BENCH PASS``.
+back-end sections and ended with ``BENCH PASS``. The results of the checks
+on netlists are those that the sign-off scripts section reports. None of
+them has run on a routed database of the design yet.
