@@ -124,16 +124,17 @@ The testbench measures the CTU time as ``ctu_cycles`` over the natural
 picture and as ``wide_ctu_cycles`` over a 7,680 x 96 picture, whose rows end
 at 7,680. Both figures include the drain at the picture end and the slower
 last unit row, so a short picture reads above the steady figure. The
-front-end section reports 779 cycles a CTU over the natural picture and 618
-over the 7,680 x 96 picture from its own harness.
+testbench measures 825 cycles a CTU over the natural picture and 654 over the
+7,680 x 96 picture.
 
 Tile latency
 ------------
 
 Tile latency and its bound of 28 cycles are defined in the Tile latency
-section of the specification. The figures in this section are derived
-from the plan's step costs and have not been measured. They stand until the
-testbench's ``tile_latency`` figure exists.
+section of the specification. The figures in this section are derived from
+the plan's step costs. The testbench measures only the worst tile over a
+picture, which is 28 cycles over the natural picture and over the
+7,680 x 96 picture, so the bound is met with no cycle to spare.
 
 Step costs
 ~~~~~~~~~~
@@ -297,5 +298,4 @@ unit of a row in the last unit row 9 cycles after it, and block (3,1) of the
 last chroma unit 10 cycles after it. Where no pause is involved, the
 admission limits of the front end agree with the backlog limits above to
 within one cycle. The front-end section reports a worst tile latency of 28
-cycles from its own harness on every case except the smallest. The testbench
-has not measured it yet.
+cycles from its own harness on every case except the smallest.
