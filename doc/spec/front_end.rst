@@ -83,8 +83,10 @@ because that unit's V0 writes columns 13 to 15 first. In the last CTU of a
 row, which has no right neighbour, the last unit of each unit row issues a
 ninth slot, H12, which waits for blocks (3,0) and (3,1). In that CTU the last
 chroma unit's V3 also waits for block (3,0), because it finishes the tile of
-rows 2 and 3. A chroma unit cut by the picture bottom has no V1 or V3, and
-its cycles pass idle.
+rows 2 and 3. In every other CTU the H8 slot of the last unit of a unit row
+waits for blocks (3,0) and (3,1), because its record flushes tiles that hold
+them and a gap in the input can delay them past H8. A chroma unit cut by the
+picture bottom has no V1 or V3, and its cycles pass idle.
 
 A slot that does not exist (the picture's left and top edges, H(-4) in the
 first CTU of a row) or whose strength does not filter (luma 0, chroma below
@@ -328,10 +330,12 @@ buffer and for the edge registers to be free.
 
 The program is counted as done before that last step, and the admission
 waits for the count. Flushes come from the records of the last unit of each
-unit row and move the tiles of the current CTU into the store through a
-640-bit flush buffer, five words each. A luma unit row flushes tiles 2j-1 and
-2j of column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component.
-Reads have priority over flush writes on the store's single port.
+unit row and move the tiles of the current CTU into the store, one 128-bit
+word a cycle read from the context's tile port into a write register and
+written in the next cycle. A luma unit row flushes tiles 2j-1 and 2j of
+column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component. The
+registers of a flushed tile are released after its last word. Reads have
+priority over flush writes on the store's single port.
 
 Hand-off
 --------
@@ -550,37 +554,40 @@ back and checks every write beat against the model's expected writes.
    * - full
      - 643 of 643
      - 28
-     - 688
+     - 682
      - 128 x 128
    * - partial
      - 606 of 606
      - 28
-     - 441
+     - 444
      - 192 x 72
    * - reset
      - 680 of 680
      - 28
-     - 722
+     - 752
      - 256 x 64
    * - strength
      - 1,261 of 1,261
      - 28
-     - 749
+     - 777
      - 256 x 128
    * - natural
      - 2,484 of 2,484
      - 28
-     - 779
+     - 825
      - 512 x 128
    * - wide
      - 18,927 of 18,927
      - 28
-     - 618
+     - 654
      - 7,680 x 96
 
 The cycles a CTU run from the first accepted beat to the picture's last write
-beat and include the drain at the picture end. With random gaps on
-``in_valid`` and random stalls on ``tile_ready`` every tile still matched the
-model. The latency bound is met with no cycle to spare in the classes that
+beat and include the drain at the picture end. Fifteen more pictures of
+other sizes (64 to 1,920 wide, 8 to 264 high, with three or four CTU rows,
+single CTU columns, cut chroma units and strength 2 on most edges) also
+matched every write. With random gaps of up to 40 cycles on ``in_valid`` and
+random stalls of up to 80 cycles on ``wr_ready`` every write still matched;
+the latency bound does not apply there. The latency bound is met with no cycle to spare in the classes that
 the admission limits, so a register added between the front end and the
 compressor would break it.
