@@ -47,7 +47,7 @@ module dbf_context (
   input  logic [6:0]   collect_copy,
   input  logic [6:0]   flush_copy,
 
-  // tile and edge read ports, next-state values
+  // tile and edge read ports
   input  logic [4:0]   tile_select,
   output logic [639:0] tile_data,
   input  logic [3:0]   edge_select,
@@ -81,8 +81,8 @@ module dbf_context (
     .gated_clk  (gated_clk)
   );
 
-  // luma 4x4 blocks are raster order, sample 4*row+column; chroma quarters
-  // are 2x2, sample 2*row+column
+  // luma 4x4 blocks are raster order, sample 4*row+column, and chroma
+  // quarters are 2x2, sample 2*row+column
   logic [159:0] luma_above [4][4];
   logic [159:0] luma_unit [4][8];
   logic [159:0] edge_above;
@@ -95,9 +95,10 @@ module dbf_context (
   logic [39:0]  chroma_edge [4][2];
   logic [39:0]  corner_chroma [2][2];
 
-  // Register names for the write-back bypass. Luma: unit block 8g+b, above
-  // block 32+4g+m, EA 48, EU 49, EL 50. Chroma quarters: row tile t quarter
-  // q 16t+q, above 64+16k+q, edge 96+2t+s, edge above 104+2k+s.
+  // register numbers for the write-back bypass are, for luma, unit block
+  // 8g+b, above block 32+4g+m, EA 48, EU 49 and EL 50, and for chroma
+  // quarters, row tile t quarter q 16t+q, above 64+16k+q, edge 96+2t+s and
+  // edge above 104+2k+s
   localparam logic [5:0] LUMA_EA = 6'd48;
   localparam logic [5:0] LUMA_EU = 6'd49;
   localparam logic [5:0] LUMA_EL = 6'd50;
@@ -518,9 +519,9 @@ module dbf_context (
     return copy_valid[port] & (copy_kind[port] == kind);
   endfunction
 
-  // Write-back buses: every register takes its results from one fixed bus.
-  // Luma odd block columns, EU and EL take bus O, even block columns take
-  // bus E, and above blocks take the opposite of their column's parity.
+  // every register takes its results from one fixed write-back bus: luma
+  // odd block columns, EU and EL take bus O, even block columns take bus E,
+  // and above blocks take the opposite of their column's parity
   logic         luma_swap;
   logic [159:0] luma_bus_even;
   logic [159:0] luma_bus_odd;
@@ -583,8 +584,8 @@ module dbf_context (
     end
   end
 
-  // Chroma buses: rows R0 and R2 and the even quarters take bus A, rows R1
-  // and R3 and the above registers take bus B.
+  // chroma rows R0 and R2 take bus A, rows R1 and R3 and the above
+  // registers take bus B, each split into even and odd quarters
   logic        chroma_vertical;
   logic [39:0] chroma_bus_a_even;
   logic [39:0] chroma_bus_a_odd;
@@ -698,7 +699,7 @@ module dbf_context (
   end
 
   // tile read port: 0 to 3 luma above, 4 to 7 upper halves, 8 to 11 lower
-  // halves, 12 and 13 chroma above, 14 to 17 chroma rows; a tile is read in
+  // halves, 12 and 13 chroma above, 14 to 17 chroma rows, read as early as
   // the cycle its last result is in WR
   always_comb begin
     tile_data = '0;
@@ -750,8 +751,8 @@ module dbf_context (
     end
   end
 
-  // edge read port: 0 EA, 1 EU, 2 EL, 3 and 4 chroma above edge, 5 to 8 chroma
-  // edges; chroma edges come back as row 0 then row 1, four samples each
+  // edge read port: 0 EA, 1 EU, 2 EL, 3 and 4 chroma above edge, 5 to 8
+  // chroma edges, which come back as row 0 then row 1, four samples each
   always_comb begin
     logic [39:0] left_quarter;
     logic [39:0] right_quarter;

@@ -243,8 +243,8 @@ module dbf_edge_store (
     end
   end
 
-  // tile k of a component starts at word 5k of its 80-word area; the tile
-  // of the CTU above (rows 60 to 63, or chroma rows 30 and 31) has its own
+  // tile k of a component starts at word 5k of its 80-word area, and the
+  // tile of the CTU above (rows 60 to 63, or chroma rows 30 and 31) has its own
   // five words at 240, 245 and 250, because the CTU that holds it also holds
   // its own tile 15 for the next CTU when it is in the picture's last row
   logic [7:0] step_base;
@@ -381,7 +381,7 @@ module dbf_edge_store (
     end
   end
 
-  // flush actions: move a tile into the flush buffer, then copy and release
+  // flush actions: write a tile to the store, or copy and release
   typedef struct packed {
     logic       applies;
     logic       tile;
@@ -519,8 +519,8 @@ module dbf_edge_store (
   logic corner_load;
   assign corner_load = step_corner & step_can_start;
 
-  // A flushed tile is read from the context one 128-bit word a cycle, in
-  // stored order, into the write register, and written in the next cycle.
+  // a flushed tile is read from the context one 128-bit word a cycle, in
+  // stored order, into the write register and written in the next cycle
   logic [2:0]   flush_word;
   logic         flush_take;
   logic         flush_advance;

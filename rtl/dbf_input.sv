@@ -146,10 +146,10 @@ module dbf_input (
     logic [3:0] pause_gap;
   } class_t;
 
-  // A unit's tile groups (hand-off cycle r_i after block (0,0), n_i tiles)
+  // a unit's tile groups (hand-off cycle r_i after block (0,0), n_i tiles)
   // set the forecast to max(F + 4n, r_1 + 4(n_1 + n_2 + n_3),
-  // r_2 + 4(n_2 + n_3), r_3 + 4n_3). The update lands two cycles after block
-  // (0,0), so gain and floor are that sum minus one and two.
+  // r_2 + 4(n_2 + n_3), r_3 + 4n_3), and as the update lands two cycles after
+  // block (0,0), gain and floor are those sums minus one and two
   function automatic class_t class_of(
     input logic chroma,
     input logic column_zero,
@@ -292,9 +292,9 @@ module dbf_input (
   assign step_unit_rows_minus1 = (comp_step == 2'd0) ? 3'(step_rows8 - 4'd1) : 3'((step_rows8 - 4'd1) >> 1);
   assign step_last_unit_row = unit_row_step == step_unit_rows_minus1;
 
-  // the next unit's rules, registered; they are used when the last block of
-  // the current unit is accepted, which is at least three cycles after the
-  // current unit's position was set
+  // the next unit's rules are registered, because they are only needed when
+  // the current unit's last block is accepted, at least three cycles after
+  // the current unit's position was set
   logic   next_valid;
   logic   next_chroma;
   logic   next_column_zero;
@@ -318,8 +318,8 @@ module dbf_input (
   end
 
   // compressor backlog forecast, in cycles until the compressor can take a
-  // new tile; it never drops below four cycles for each tile still queued
-  // after the first
+  // new tile, with a floor of four cycles for each queued tile after the
+  // first
   logic [5:0] backlog;
   logic [5:0] backlog_less;
   logic [4:0] tiles_open;

@@ -47,14 +47,10 @@ module dbf_line_buffer (
     .gated_clk  (gated_clk)
   );
 
-  // The program walks a list of up to 35 entries: the previous CTU's words
-  // to write, then the next CTU's words to read. Entry i < 16 is word i of
-  // the written CTU, 16 is its left neighbour's word 15, 18 is the read CTU's
-  // left neighbour's word 15, and 19 + i is word i of the read CTU. Entry 17
-  // is idle, because the write of entry 16 lands in the cycle after it and
-  // uses the same SRAM as entry 18. The left neighbour's word 14 has already
-  // been replaced by then, so its chroma columns come from the tile store
-  // with the held tile of the CTU above.
+  // the program walks up to 35 entries, the previous CTU's words to write,
+  // then the next CTU's words to read: entry i < 16 is word i of the written
+  // CTU, 16 its left neighbour's word 15, 18 the read CTU's left neighbour's
+  // word 15 and 19 + i word i of the read CTU
   logic [5:0] entry;
   logic       running;
   logic       entry_applies;
@@ -78,6 +74,9 @@ module dbf_line_buffer (
       entry_column = lb_write_column - 7'd1;
       entry_applies = lb_write & (lb_write_column != 7'd0);
     end else if (entry < 6'd19) begin
+      // entry 17 stays idle, because the write of entry 16 lands in its cycle
+      // and uses the same SRAM as entry 18; the read CTU's left neighbour's
+      // word 14 is not read, as its left neighbour has replaced it by now
       entry_word = 4'd15;
       entry_left = 1'b1;
       entry_column = lb_read_column - 7'd1;

@@ -130,9 +130,9 @@ module dbf_schedule (
     assign tail_index[lane] = head_index[lane] ^ (unit_count[lane] == 2'd2);
   end
 
-  // A lane takes a new unit only when the unit ahead of it has reached H(-4),
+  // a lane takes a new unit only when the unit ahead of it has reached H(-4),
   // so that the new unit's slots start no later than three cycles after its
-  // block (0,0) and the hand-off times stay as the admission forecasts them.
+  // block (0,0) and the hand-off times stay as the admission forecasts them
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_space
     logic space;
     assign space = (unit_count[lane] == 2'd0)
@@ -247,8 +247,8 @@ module dbf_schedule (
     end
   end
 
-  // CTU of each lane's latest unit; a lane's records in flight all belong to
-  // it, because the next CTU starts only when both lanes are empty
+  // CTU of each lane's latest unit, which all of the lane's records in flight
+  // belong to, because the next CTU starts only when both lanes are empty
   logic [12:0] lane_ctu [2];
   logic [6:0]  lane_slot [2];
 
@@ -261,8 +261,8 @@ module dbf_schedule (
     end
   end
 
-  // side data of the unit row, indexed by column and block (2*column + row)
-  // strengths of the blocks on the unit's grid, QpY of each luma 8x8
+  // side data of the unit row, by unit column and block (2*column + row),
+  // strengths only where the grid has an edge, luma QpY for each 8x8
   logic [1:0] luma_bs_v [4][4];
   logic [1:0] luma_bs_h [4][4];
   logic [6:0] luma_qp [4][2];

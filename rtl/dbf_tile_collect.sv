@@ -99,7 +99,8 @@ module dbf_tile_collect (
     .gated_clk  (gated_clk)
   );
 
-  // record queues, one per lane; luma records are older at a phase change
+  // record queues, one per lane, luma first because its records are older
+  // at a phase change
   logic       push [2];
   record_t    incoming [2];
   record_t    queue [2][4];
@@ -401,9 +402,9 @@ module dbf_tile_collect (
     return a;
   endfunction
 
-  // The action under way is registered. When it completes, the next action
-  // of the same record, or the first action of the next record, is decoded
-  // and registered for the following cycle.
+  // the action under way is registered, and when it completes the next
+  // action of the same record, or the first action of the next record, is
+  // decoded and registered for the following cycle
   record_t    work;
   action_t    act;
   logic [2:0] act_step;
