@@ -77,8 +77,6 @@ module dbf_tile_collect (
     logic        above;
     logic        bottom;
     logic        cut;
-    logic [12:0] ctu;
-    logic [6:0]  slot;
   } record_t;
 
   logic gated_clk;
@@ -100,17 +98,32 @@ module dbf_tile_collect (
   );
 
   // record queues, one per lane, luma first because its records are older
-  // at a phase change
-  logic       push [2];
-  record_t    incoming [2];
-  record_t    queue [2][4];
-  logic [1:0] queue_read [2];
-  logic [2:0] queue_count [2];
+  // at a phase change; eight entries are enough because admission stops new
+  // units once four cycles for each queued tile reach the unit's backlog
+  // limit, and the CTU number and slot are kept once because the next CTU
+  // starts only when the queues are empty
+  logic        push [2];
+  record_t     incoming [2];
+  record_t     queue [2][8];
+  logic [2:0]  queue_read [2];
+  logic [3:0]  queue_count [2];
+  logic [12:0] record_ctu;
+  logic [6:0]  record_slot;
 
   assign push[0] = luma_hand_off_valid;
   assign push[1] = chroma_hand_off_valid;
-  assign incoming[0] = luma_hand_off;
-  assign incoming[1] = chroma_hand_off;
+  assign incoming[0] = luma_hand_off[32:20];
+  assign incoming[1] = chroma_hand_off[32:20];
+
+  always_ff @(posedge gated_clk) begin
+    if (push[0]) begin
+      record_ctu <= luma_hand_off[19:7];
+      record_slot <= luma_hand_off[6:0];
+    end else if (push[1]) begin
+      record_ctu <= chroma_hand_off[19:7];
+      record_slot <= chroma_hand_off[6:0];
+    end
+  end
 
   // the oldest queued record, or an arriving one when both queues are empty
   logic    queued;
@@ -120,16 +133,16 @@ module dbf_tile_collect (
   logic    pop;
   logic    take_incoming;
 
-  assign queued = (queue_count[0] != 3'd0) | (queue_count[1] != 3'd0);
-  assign head_lane = queue_count[0] == 3'd0;
+  assign queued = (queue_count[0] != 4'd0) | (queue_count[1] != 4'd0);
+  assign head_lane = queue_count[0] == 4'd0;
   assign head = queued ? queue[head_lane][queue_read[head_lane]] : (push[0] ? incoming[0] : incoming[1]);
   assign head_valid = queued | push[0] | push[1];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       for (int lane = 0; lane < 2; lane++) begin
-        queue_read[lane] <= 2'd0;
-        queue_count[lane] <= 3'd0;
+        queue_read[lane] <= 3'd0;
+        queue_count[lane] <= 4'd0;
       end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -138,9 +151,9 @@ module dbf_tile_collect (
         leave = pop & queued & (head_lane == 1'(lane));
         enter = push[lane] & !(take_incoming & (lane == 0 || !push[0]));
         if (leave) begin
-          queue_read[lane] <= queue_read[lane] + 2'd1;
+          queue_read[lane] <= queue_read[lane] + 3'd1;
         end
-        queue_count[lane] <= queue_count[lane] + (enter ? 3'd1 : 3'd0) - (leave ? 3'd1 : 3'd0);
+        queue_count[lane] <= queue_count[lane] + (enter ? 4'd1 : 4'd0) - (leave ? 4'd1 : 4'd0);
       end
     end
   end
@@ -148,7 +161,7 @@ module dbf_tile_collect (
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (push[lane] & !(take_incoming & (lane == 0 || !push[0]))) begin
-        queue[lane][2'(queue_read[lane] + queue_count[lane][1:0])] <= incoming[lane];
+        queue[lane][3'(queue_read[lane] + queue_count[lane][2:0])] <= incoming[lane];
       end
     end
   end
@@ -510,9 +523,9 @@ module dbf_tile_collect (
       OWNER_ABOVE: back = {1'b0, width};
       default: back = {1'b0, width} + 8'd1;
     endcase
-    owner_ctu = work.ctu - 13'(back);
-    wrapped = {1'b0, work.slot} - back;
-    owner_slot = ({1'b0, work.slot} >= back) ? wrapped[6:0] : 7'(wrapped + 8'd122);
+    owner_ctu = record_ctu - 13'(back);
+    wrapped = {1'b0, record_slot} - back;
+    owner_slot = ({1'b0, record_slot} >= back) ? wrapped[6:0] : 7'(wrapped + 8'd122);
   end
 
   always_ff @(posedge gated_clk) begin
