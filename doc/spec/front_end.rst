@@ -343,7 +343,10 @@ Hand-off
 A slot that finishes tiles carries a record through the pipeline. The
 record enters the hand-off queue or the flush queue in S3, so that its first
 action can take place in the slot's WR cycle. The hand-off queue works
-through the actions of its records in order, one action a cycle. An emit
+through the actions of its records in order, one action a cycle. Each lane
+has eight queue entries. Because F counts 4 cycles for each queued tile and
+no unit starts with F above its limit, the queues cannot fill during a long
+stall on ``tile_ready``. An emit
 action loads the tile output register when it is empty or being emptied.
 Tiles are therefore handed over in the order in which the schedule finishes
 them, and tiles finished by one slot in the order below.
@@ -587,7 +590,7 @@ beat and include the drain at the picture end. Fifteen more pictures of
 other sizes (64 to 1,920 wide, 8 to 264 high, with three or four CTU rows,
 single CTU columns, cut chroma units and strength 2 on most edges) also
 matched every write. With random gaps of up to 40 cycles on ``in_valid`` and
-random stalls of up to 80 cycles on ``wr_ready`` every write still matched;
-the latency bound does not apply there. The latency bound is met with no cycle to spare in the classes that
-the admission limits, so a register added between the front end and the
-compressor would break it.
+random stalls of up to 80 cycles on ``wr_ready`` every write still matched.
+The latency bound is not checked under stalls. In the classes that the
+admission limits, the bound is met with no cycle to spare, and a register
+added between the front end and the compressor would break it.
