@@ -64,6 +64,9 @@ module dbf_chroma_filter #(
   // S1 sample differences
   logic signed [10:0] step [4];
   logic signed [10:0] slope [4];
+  logic signed [7:0]  tc_negative;
+
+  assign tc_negative = -8'(s1_tc);
 
   for (genvar l = 0; l < 4; l++) begin : g_s1_line
     assign step[l] = signed'(11'(s1_q[20*l +: 10]) - 11'(s1_p[20*l +: 10]));
@@ -76,6 +79,7 @@ module dbf_chroma_filter #(
   logic signed [10:0]   s2_step [4];
   logic signed [10:0]   s2_slope [4];
   logic [6:0]           s2_tc;
+  logic signed [7:0]    s2_tc_negative;
   logic                 s2_on;
   logic [TAG_WIDTH-1:0] s2_tag;
 
@@ -88,6 +92,7 @@ module dbf_chroma_filter #(
         s2_slope[l] <= slope[l];
       end
       s2_tc <= s1_tc;
+      s2_tc_negative <= tc_negative;
       s2_on <= s1_on;
       s2_tag <= s1_tag;
     end
@@ -111,7 +116,7 @@ module dbf_chroma_filter #(
     assign high_margin = step_scaled + slope_wide - tc_scaled - 14'sd4;
     assign low_margin = step_scaled + slope_wide + tc_scaled + 14'sd4;
 
-    assign delta[l] = !high_margin[13] ? 8'(s2_tc) : (low_margin[13] ? -8'(s2_tc) : 8'(delta_sum >>> 3));
+    assign delta[l] = !high_margin[13] ? 8'(s2_tc) : (low_margin[13] ? s2_tc_negative : 8'(delta_sum >>> 3));
   end
 
   // S3 registers

@@ -13,39 +13,53 @@ module dbf_edge_params (
   output logic       filter_on
 );
 
-  logic signed [9:0] qp_pair;
+  logic signed [9:0] qp_p_wide;
+  logic signed [9:0] qp_q_wide;
+  logic signed [9:0] beta_term;
+  logic signed [9:0] tc_term;
+  logic signed [9:0] chroma_term;
   logic signed [9:0] beta_sum;
   logic signed [9:0] luma_tc_sum;
-  logic signed [9:0] chroma_sum;
   logic signed [7:0] beta_index;
   logic signed [7:0] luma_tc_index;
 
-  // every index is half of qp_p + qp_q + 1 plus even terms, so the offsets
-  // are added before the halving and each index takes a single carry chain
-  assign qp_pair = 10'(signed'(qp_p)) + 10'(signed'(qp_q)) + 10'sd1;
-  assign beta_sum = qp_pair + 10'(signed'({beta_offset, 2'b00}));
-  assign luma_tc_sum = qp_pair + 10'(signed'({tc_offset, 2'b00})) + (bs[1] ? 10'sd4 : 10'sd0);
-  assign chroma_sum = qp_pair + 10'(signed'({chroma_qp_offset, 1'b0}));
+  // every index is half of qp_p + qp_q + 1 plus even terms, so each index is
+  // one sum of the inputs, halved at the end
+  assign qp_p_wide = 10'(signed'(qp_p));
+  assign qp_q_wide = 10'(signed'(qp_q));
+  assign beta_term = 10'(signed'({beta_offset, 2'b00}));
+  assign tc_term = 10'(signed'({tc_offset, 2'b00}));
+  assign chroma_term = 10'(signed'({chroma_qp_offset, 1'b0}));
+  assign beta_sum = qp_p_wide + qp_q_wide + beta_term + 10'sd1;
+  assign luma_tc_sum = qp_p_wide + qp_q_wide + tc_term + (bs[1] ? 10'sd5 : 10'sd1);
   assign beta_index = 8'(beta_sum >>> 1);
   assign luma_tc_index = 8'(luma_tc_sum >>> 1);
 
-  // chroma tC index, one candidate for each piece of the QpC mapping
+  // chroma tC index, one candidate for each piece of the QpC mapping. QpC is
+  // qPi below 30, qPi - 1 from 30 to 33, 16 + (qPi >> 1) from 34 to 43 and
+  // qPi - 6 above 43.
   logic signed [10:0] chroma_low_sum;
   logic signed [10:0] chroma_step_sum;
   logic signed [10:0] chroma_half_sum;
   logic signed [10:0] chroma_high_sum;
+  logic signed [9:0]  from_30_margin;
+  logic signed [9:0]  from_34_margin;
+  logic signed [9:0]  from_44_margin;
   logic               qpi_from_30;
   logic               qpi_from_34;
   logic               qpi_from_44;
   logic signed [7:0]  chroma_tc_index;
 
-  assign chroma_low_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) + 11'sd4;
-  assign chroma_step_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) + 11'sd2;
-  assign chroma_half_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 3'b000})) + 11'sd72;
-  assign chroma_high_sum = 11'(chroma_sum) + 11'(signed'({tc_offset, 2'b00})) - 11'sd8;
-  assign qpi_from_30 = chroma_sum >= 10'sd60;
-  assign qpi_from_34 = chroma_sum >= 10'sd68;
-  assign qpi_from_44 = chroma_sum >= 10'sd88;
+  assign chroma_low_sum = 11'(qp_p_wide) + 11'(qp_q_wide) + 11'(chroma_term) + 11'(tc_term) + 11'sd5;
+  assign chroma_step_sum = 11'(qp_p_wide) + 11'(qp_q_wide) + 11'(chroma_term) + 11'(tc_term) + 11'sd3;
+  assign chroma_half_sum = 11'(qp_p_wide) + 11'(qp_q_wide) + 11'(chroma_term) + (11'(tc_term) <<< 1) + 11'sd73;
+  assign chroma_high_sum = 11'(qp_p_wide) + 11'(qp_q_wide) + 11'(chroma_term) + 11'(tc_term) - 11'sd7;
+  assign from_30_margin = qp_p_wide + qp_q_wide + chroma_term - 10'sd59;
+  assign from_34_margin = qp_p_wide + qp_q_wide + chroma_term - 10'sd67;
+  assign from_44_margin = qp_p_wide + qp_q_wide + chroma_term - 10'sd87;
+  assign qpi_from_30 = !from_30_margin[9];
+  assign qpi_from_34 = !from_34_margin[9];
+  assign qpi_from_44 = !from_44_margin[9];
 
   always_comb begin
     if (qpi_from_44) begin
@@ -65,12 +79,46 @@ module dbf_edge_params (
   always_comb begin
     if (beta_index > 8'sd51) begin
       beta_prime = 7'd64;
-    end else if (beta_index > 8'sd28) begin
-      beta_prime = 7'(2 * beta_index - 38);
-    end else if (beta_index > 8'sd15) begin
-      beta_prime = 7'(beta_index - 10);
     end else begin
-      beta_prime = 7'd0;
+      case (beta_index)
+        8'sd16: beta_prime = 7'd6;
+        8'sd17: beta_prime = 7'd7;
+        8'sd18: beta_prime = 7'd8;
+        8'sd19: beta_prime = 7'd9;
+        8'sd20: beta_prime = 7'd10;
+        8'sd21: beta_prime = 7'd11;
+        8'sd22: beta_prime = 7'd12;
+        8'sd23: beta_prime = 7'd13;
+        8'sd24: beta_prime = 7'd14;
+        8'sd25: beta_prime = 7'd15;
+        8'sd26: beta_prime = 7'd16;
+        8'sd27: beta_prime = 7'd17;
+        8'sd28: beta_prime = 7'd18;
+        8'sd29: beta_prime = 7'd20;
+        8'sd30: beta_prime = 7'd22;
+        8'sd31: beta_prime = 7'd24;
+        8'sd32: beta_prime = 7'd26;
+        8'sd33: beta_prime = 7'd28;
+        8'sd34: beta_prime = 7'd30;
+        8'sd35: beta_prime = 7'd32;
+        8'sd36: beta_prime = 7'd34;
+        8'sd37: beta_prime = 7'd36;
+        8'sd38: beta_prime = 7'd38;
+        8'sd39: beta_prime = 7'd40;
+        8'sd40: beta_prime = 7'd42;
+        8'sd41: beta_prime = 7'd44;
+        8'sd42: beta_prime = 7'd46;
+        8'sd43: beta_prime = 7'd48;
+        8'sd44: beta_prime = 7'd50;
+        8'sd45: beta_prime = 7'd52;
+        8'sd46: beta_prime = 7'd54;
+        8'sd47: beta_prime = 7'd56;
+        8'sd48: beta_prime = 7'd58;
+        8'sd49: beta_prime = 7'd60;
+        8'sd50: beta_prime = 7'd62;
+        8'sd51: beta_prime = 7'd64;
+        default: beta_prime = 7'd0;
+      endcase
     end
   end
 

@@ -218,8 +218,8 @@ module dbf_luma_filter #(
   logic [9:0]           s2_reach_q [2];
   logic [9:0]           s2_gap [2];
   logic [8:0]           s2_beta;
-  logic [6:0]           s2_tc [4];
-  logic signed [7:0]    s2_tc_negative [4];
+  logic [6:0]           s2_tc;
+  logic signed [7:0]    s2_tc_negative;
   logic [7:0]           s2_tc_five;
   logic [9:0]           s2_tc_ten;
   logic [5:0]           s2_beta_side;
@@ -249,9 +249,6 @@ module dbf_luma_filter #(
         s2_cross_q[l] <= cross_q[l];
         s2_outer_p[l] <= outer_p[l];
         s2_outer_q[l] <= outer_q[l];
-        // one copy of tc for each line, to keep its fanout down
-        s2_tc[l] <= tc_value;
-        s2_tc_negative[l] <= tc_negative;
       end
       for (int i = 0; i < 2; i++) begin
         s2_curve_p[i] <= curve_p[i];
@@ -261,6 +258,8 @@ module dbf_luma_filter #(
         s2_gap[i] <= gap[i];
       end
       s2_beta <= s1_beta;
+      s2_tc <= tc_value;
+      s2_tc_negative <= tc_negative;
       s2_tc_five <= tc_five;
       s2_tc_ten <= tc_ten;
       s2_beta_side <= beta_side;
@@ -318,7 +317,7 @@ module dbf_luma_filter #(
 
     assign wide_weight_q = 16'(s2_weight_q[l]);
     assign wide_weight_p = 16'(s2_weight_p[l]);
-    assign tc_scaled = 16'({s2_tc[l], 4'b0000});
+    assign tc_scaled = 16'({s2_tc, 4'b0000});
     assign tc_ten_scaled = 16'({s2_tc_ten, 4'b0000});
 
     // delta and its range tests, each as one sum of the registered weights
@@ -331,7 +330,7 @@ module dbf_luma_filter #(
     assign below_tc = below_tc_margin[15];
     assign weak_line[l] = inside_high_margin[15] & !inside_low_margin[15];
 
-    assign weak_delta[l] = above_tc ? 8'(s2_tc[l]) : (below_tc ? s2_tc_negative[l] : 8'(delta_sum >>> 4));
+    assign weak_delta[l] = above_tc ? 8'(s2_tc) : (below_tc ? s2_tc_negative : 8'(delta_sum >>> 4));
 
     // second samples with delta inside tc, (base + delta) >> 1 folded into one sum
     logic signed [6:0]  half_tc;
@@ -352,9 +351,9 @@ module dbf_luma_filter #(
     logic signed [6:0]  q1_plus;
     logic signed [6:0]  q1_minus;
 
-    assign half_tc = 7'(s2_tc[l][6:1]);
-    assign half_tc_negative = 7'(s2_tc_negative[l] >>> 1);
-    assign half_tc_scaled = 17'({s2_tc[l][6:1], 5'b00000});
+    assign half_tc = 7'(s2_tc[6:1]);
+    assign half_tc_negative = 7'(s2_tc_negative >>> 1);
+    assign half_tc_scaled = 17'({s2_tc[6:1], 5'b00000});
     assign p1_base_scaled = 17'(s2_p1_base[l]) <<< 4;
     assign q1_base_scaled = 17'(s2_q1_base[l]) <<< 4;
     assign p1_mid_sum = p1_base_scaled + 17'(wide_weight_q) - 17'(wide_weight_p) + 17'sd8;
@@ -403,15 +402,15 @@ module dbf_luma_filter #(
       logic signed [15:0] low_q;
 
       // offset >> SHIFT against 2 tc
-      assign limit = 16'({s2_tc[l], 1'b0}) <<< SHIFT;
+      assign limit = 16'({s2_tc, 1'b0}) <<< SHIFT;
       assign high_p = offset_p[k] - limit - (16'sd1 <<< SHIFT);
       assign low_p = offset_p[k] + limit;
       assign high_q = offset_q[k] - limit - (16'sd1 <<< SHIFT);
       assign low_q = offset_q[k] + limit;
 
-      assign strong_delta_p[l][k] = !high_p[15] ? 9'({s2_tc[l], 1'b0}) : (low_p[15] ? {s2_tc_negative[l], 1'b0} : 9'(offset_p[k] >>> SHIFT));
+      assign strong_delta_p[l][k] = !high_p[15] ? 9'({s2_tc, 1'b0}) : (low_p[15] ? {s2_tc_negative, 1'b0} : 9'(offset_p[k] >>> SHIFT));
 
-      assign strong_delta_q[l][k] = !high_q[15] ? 9'({s2_tc[l], 1'b0}) : (low_q[15] ? {s2_tc_negative[l], 1'b0} : 9'(offset_q[k] >>> SHIFT));
+      assign strong_delta_q[l][k] = !high_q[15] ? 9'({s2_tc, 1'b0}) : (low_q[15] ? {s2_tc_negative, 1'b0} : 9'(offset_q[k] >>> SHIFT));
     end
   end
 
