@@ -26,20 +26,13 @@ for vt in LVT RVT SLVT; do
   libs="$libs $lib/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz $lib/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib"
   libs="$libs $lib/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz"
 done
-yosys -q -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $work/liberty.v" \
+yosys -q -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "yosys cannot read the Liberty, see $work/cells.log"
-
-# only the cell pins are traced, not the signals inside a cell
-awk '
-  /^module / { delete port; split(substr($0, index($0, "(") + 1), names, /[ ,();]+/); for (i in names) port[names[i]] = 1 }
-  /^  (wire|reg) / { name = $NF; sub(/;$/, "", name); if (!(name in port)) $0 = "  /*verilator tracing_off*/ " substr($0, 3) " /*verilator tracing_on*/" }
-  { print }' "$work/liberty.v" > "$work/cells.v" || fail "cannot mark the cell models"
 
 # yosys leaves out the clock gates, which Liberty gives as a state table
 for gate in $(sed -n 's/^ *cell *(\(ICG[^)]*\)).*/\1/p' $lib/asap7sc7p5t_SEQ_*_TT_nldm_220123.lib | sort -u); do
   printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n' "$gate"
-  printf '  /*verilator tracing_off*/ reg open; /*verilator tracing_on*/\n'
-  printf '  always_latch if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n'
+  printf '  reg open;\n  always_latch if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n'
 done > "$work/gates.v"
 grep -q '^module ICGx1_ASAP7_75t_L ' "$work/gates.v" || fail "no clock gate found in $lib"
 
@@ -52,17 +45,18 @@ done > "$work/physical.v"
 
 srams=$(sram_models "$work/srams") || fail "cannot copy the kit's SRAM models"
 
-# testbench on the final netlist, traced
-verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-  --top-module modra_dbf_tb -Mdir "$work/obj" -o sim --build-jobs 4 \
-  "$BENCH" "$here/power_dump.sv" "$FINAL_NETLIST" "$work/cells.v" "$work/gates.v" "$work/physical.v" $srams \
+# testbench on the final netlist, with a counter on every net
+python3 "$here/power_activity.py" bind "$FINAL_NETLIST" "$work/binds.sv" "$work/nets.txt" || fail "cannot read $FINAL_NETLIST"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module modra_dbf_tb \
+  -Mdir "$work/obj" -o sim --build-jobs 4 "$BENCH" "$FINAL_NETLIST" "$work/cells.v" "$work/gates.v" \
+  "$work/physical.v" $srams "$here/power_counter.sv" "$work/binds.sv" \
   > "$work/build.log" 2>&1 || fail "verilator stops, see $work/build.log"
 
 grep -E '^set_(load|driving_cell|drive|input_transition) ' "$SDC" > "$work/ports.sdc"
 [ -s "$work/ports.sdc" ] || fail "$SDC sets no port load or driver"
 
 # each test runs once whole, which must pass and gives the window, then
-# twice more, dumping from the start to each end of the window
+# again with the counters on in that window
 run() {
   timeout 3600 "$work/obj/sim" "$@"
 }
@@ -72,17 +66,17 @@ for test in workload quarter idle; do
   log=$work/$test.log
   run +test=$test > "$log" 2>&1 || fail "$test fails on the final netlist, see $log"
   [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] || fail "$test does not end in BENCH PASS, see $log"
+  ! grep -q 'BENCH FAIL\|%Error' "$log" || fail "$test reports an error, see $log"
   from=$(sed -n "s/^FIGURE ${prefix}_from_ns \([0-9]*\)$/\1/p" "$log")
   to=$(sed -n "s/^FIGURE ${prefix}_to_ns \([0-9]*\)$/\1/p" "$log")
   [ -n "$from" ] && [ -n "$to" ] && [ "$to" -gt "$from" ] || fail "$test prints no window ${prefix}_from_ns to ${prefix}_to_ns"
 
-  early=-
-  if [ "$from" -gt 0 ]; then
-    early=$work/$test.from.saif
-    run +test=$test +dump_file="$early" +dump_to_ns="$from" > "$work/$test.from.log" 2>&1 || fail "the dump to $from ns fails, see $work/$test.from.log"
-  fi
-  run +test=$test +dump_file="$work/$test.to.saif" +dump_to_ns="$to" > "$work/$test.to.log" 2>&1 || fail "the dump to $to ns fails, see $work/$test.to.log"
-  python3 "$here/saif_window.py" "$early" "$work/$test.to.saif" "$from" "$to" "$work/$test.saif" || fail "cannot cut the window of $test"
+  counts=$work/$test.counts
+  rm -f "$counts"
+  run +test=$test +count_file="$counts" +count_from_ns="$from" +count_to_ns="$to" > "$work/$test.count.log" 2>&1 \
+    || fail "the counted run of $test fails, see $work/$test.count.log"
+  python3 "$here/power_activity.py" saif "$FINAL_NETLIST" "$work/nets.txt" "$counts" "$from" "$to" "$work/$test.saif" \
+    || fail "no activity for $test"
 
   TEST=$test SAIF=$work/$test.saif PORTS_SDC=$work/ports.sdc \
     openroad -no_init -exit -threads 4 "$here/power_ratios.tcl" > "$work/$test.power.log" 2>&1

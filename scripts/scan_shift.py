@@ -6,6 +6,9 @@ import subprocess
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from verilog_netlist import Netlist, NetlistError  # noqa: E402
+
 CHAINS = 16
 AXI_CHAIN = 15
 EXTRA_BITS = 100
@@ -27,63 +30,20 @@ def fail(text):
     sys.exit(1)
 
 
-def plain(name):
-    name = name.strip()
-    return name[1:].strip() if name.startswith("\\") else name
-
-
-def read_netlist(path):
-    """Cells {name: (master, {pin: net})}, port bits {name: direction} and assigns {net: net}."""
-    text = re.sub(r"//.*|/\*.*?\*/", "", open(path).read(), flags=re.S)
-    cells, ports, aliases = {}, {}, {}
-    for statement in text.split(";"):
-        words = statement.split()
-        if not words or words[0] in ("module", "endmodule", "wire"):
-            continue
-        if words[0] in ("input", "output", "inout"):
-            width = re.match(r"\s*\w+\s*\[(\d+):(\d+)\]\s*(.*)", statement)
-            if width:
-                high, low, name = int(width[1]), int(width[2]), plain(width[3])
-                for bit in range(min(high, low), max(high, low) + 1):
-                    ports[f"{name}[{bit}]"] = words[0]
-            else:
-                ports[plain(statement.split(None, 1)[1])] = words[0]
-            continue
-        if words[0] == "assign":
-            left, right = statement.split(None, 1)[1].split("=", 1)
-            aliases[plain(left)] = plain(right)
-            continue
-        found = re.match(r"\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", statement, re.S)
-        if not found:
-            fail(f"cannot parse the statement '{' '.join(words)[:80]}' in {path}")
-        pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", found[3])}
-        cells[plain(found[2])] = (found[1], pins)
-    return cells, ports, aliases
-
-
-class Netlist:
+class Scan(Netlist):
     def __init__(self, path):
-        self.cells, self.ports, aliases = read_netlist(path)
+        super().__init__(path)
         self.loads, self.driver = defaultdict(list), {}
-        # an assign joins two names of one net
-        self.same = aliases
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 net = self.net(net)
-                if pin in OUTPUTS:
+                if pin.split("[")[0] in OUTPUTS:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
         self.port_of = defaultdict(list)
-        for port, direction in self.ports.items():
+        for port in self.ports:
             self.port_of[self.net(port)].append(port)
-
-    def net(self, name):
-        seen = set()
-        while name in self.same and name not in seen:
-            seen.add(name)
-            name = self.same[name]
-        return name
 
     def reach(self, net, inverted=False):
         """Scan inputs and scan_out bits that a net reaches through buffers and inverters."""
@@ -226,7 +186,10 @@ def main():
         fail(f"cannot read {arguments.netlist}")
     os.makedirs(arguments.work, exist_ok=True)
 
-    netlist = Netlist(arguments.netlist)
+    try:
+        netlist = Scan(arguments.netlist)
+    except NetlistError as error:
+        fail(str(error))
     chains, misses = trace(netlist)
     if any(chains):
         results = simulate(arguments.netlist, chains, arguments.work, here)
