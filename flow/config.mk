@@ -28,11 +28,13 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(MODRA_FLOW)/synth.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+# On this RTL the speed script left 5 endpoints failing at synthesis and the
+# area script 878, for 1% less area (runs/02_abc_script.rst).
+export ABC_AREA = 0
 
 # floorplan
-export DIE_AREA = 0 0 380.16 192.24
-export CORE_AREA = 2.16 2.16 378.00 190.08
+export DIE_AREA = 0 0 436.32 220.32
+export CORE_AREA = 2.16 2.16 434.16 218.16
 export LINE_BUFFER_CHANNEL = 30
 export FOOTPRINT_TCL = $(MODRA_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MODRA_FLOW)/macros.tcl
@@ -41,6 +43,10 @@ export SCAN_EXCLUDE = *reset_sync*
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(MODRA_FLOW)/pdn.tcl
+
+# reports
+# The placement report replaces the stock metrics, which take minutes a stage at this size.
+export SKIP_REPORT_METRICS = 1
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -8,17 +8,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # slow corner, functional mode
-report_tns -corner slow
-report_wns -corner slow
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_check_types -max_slew -max_capacitance -violators -corner slow
+report_tns -max
+report_wns -max
+report_worst_slack -max
+report_worst_slack -min
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_check_types -scenes slow -max_slew -max_capacitance -violators
 
 # failing endpoints by unit
 # The first name of a flattened register is its unit's instance in the top.
 set units [dict create]
-foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 100000 \
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0] {
   set pin [get_full_name [get_property $path endpoint]]
   set unit [expr {[string first . $pin] < 0 ? "(ports)" : [lindex [split $pin .] 0]}]

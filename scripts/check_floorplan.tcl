@@ -39,22 +39,38 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
 # starting utilization
+# Synthesis counts the SRAMs by their Liberty area, so their LEF outlines
+# replace it here.
 set utilization_target 53.0
 set utilization_tolerance 1.0
 set stat_file $::env(REPORTS_DIR)/synth_stat.txt
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
 if {[catch {open $stat_file} handle]} {
   miss utilization "cannot read $stat_file"
 } else {
-  set synth_area ""
+  set chip_area ""
+  set sram_synth_area 0.0
   foreach line [split [read $handle] "\n"] {
-    regexp {Chip area for (?:module|top module) .*: ([0-9.]+)} $line -> synth_area
+    regexp {Chip area for (?:top )?module .*: ([0-9.]+)} $line -> chip_area
+    if {[regexp {^\s+[0-9]+\s+([0-9.eE+-]+)\s+fakeram\S*$} $line -> area]} {
+      set sram_synth_area [expr {$sram_synth_area + $area}]
+    }
   }
   close $handle
-  if {$synth_area eq ""} {
+  if {$chip_area eq ""} {
     miss utilization "no chip area in $stat_file"
   } else {
-    set utilization [expr {100.0 * $synth_area / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-    set text [format "%.1f%% of the core (target %.0f +- %.0f)" $utilization $utilization_target $utilization_tolerance]
+    set cell_area [expr {$chip_area - $sram_synth_area}]
+    set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set text [format "%.1f%% of the core (%.0f um2 of cells at synthesis, %.0f um2 of SRAM; target %.0f +- %.0f)" \
+      $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
     if {[near $utilization $utilization_target $utilization_tolerance]} {
       pass "utilization $text"
     } else {
@@ -158,7 +174,7 @@ set die_lx [um [$die xMin]]
 set die_ly [um [$die yMin]]
 set die_ux [um [$die xMax]]
 set die_uy [um [$die yMax]]
-set sram_height 84.0
+set sram_height [um [[[ord::get_db] findMaster fakeram7_256x256] getHeight]]
 set band_bottom [expr {$core_ly + $sram_height}]
 set band_top [expr {$core_uy - $sram_height}]
 set pin_misses {}

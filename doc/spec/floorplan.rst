@@ -1,0 +1,410 @@
+Floorplan and clocking
+======================
+
+Modra-DBF is placed as one flat block on ASAP7. Data enters from the
+reconstruction stage on the west edge, passes the line-buffer bank and the
+filter, the tile collector, compressor and packer in the centre, and leaves
+through the writer on the east edge. The register port, scan, clocks and
+resets enter from the south. The outline, the macro places, the pins, the
+power grid and the scan chains are set by the flow scripts in ``flow/``, and
+``scripts/check_floorplan.tcl`` holds a placed database to the rules of this
+chapter.
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as it is tall, sized for 53%
+utilization from the synthesis of the integrated RTL at LANES 16. The SRAMs
+count with their LEF outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Derivation
+     - Result
+   * - line-buffer and header SRAMs (fakeram7_256x256, 33.25 x 84 um)
+     - 9 x 2,793 um2
+     - 25,137 um2
+   * - right-edge tile store (fakeram_256x128, 16.72 x 84 um)
+     - 1 x 1,404.5 um2
+     - 1,404.5 um2
+   * - standard cells at synthesis
+     - 184,920 cells
+     - 22,812 um2
+   * - core area at 53%
+     - 49,353 / 0.53
+     - 93,119 um2
+   * - core at 2:1
+     - height = sqrt(93,119 / 2)
+     - 431.6 x 215.8 um
+   * - core on the 2.16 um grid
+     - 100 x 2.16 um high
+     - 432.00 x 216.00 um
+   * - starting utilization
+     - 49,353 / 93,312
+     - 52.9%
+
+The plan had assumed about 11,000 um2 of cells and a core of 376 x 188 um.
+The synthesis holds 26,528 flops against the planned 14,000 bits and
+184,920 cells (166,405 logic cells and 18,515 buffers and ties) against the
+planned 50,000. The outline follows the count, and the block is neither
+padded nor cut to meet the plan.
+
+Both core edges are multiples of 2.16 um from the core origin. This is the
+least common multiple of the row height (0.27 um) and the M4 track pitch
+(48 nm). ``place_macro`` moves an SRAM so that its M4 pins lie on tracks,
+and only on this grid can the north row of SRAMs sit flush with the core's
+top edge. The core is inset by 2.16 um from the die on every side, so the
+die is 436.32 x 220.32 um.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Region
+     - Place (um, core origin at 2.16, 2.16)
+     - Contents
+   * - line-buffer bank
+     - x 2.16 to 195.16, full height
+     - eight SRAMs in four columns of two, flush with the north and south
+       core edges
+   * - channel A
+     - x 35.41 to 65.41
+     - address and write registers, read multiplexer, read register and
+       hold buffers of columns 1 and 2
+   * - channel B
+     - x 131.91 to 161.91
+     - the same for columns 3 and 4
+   * - band
+     - y 86.16 to 134.16, x 2.16 to 195.16
+     - input register and skid buffer, on the way from the west pins to the
+       filter
+   * - right-edge tile store
+     - x 195.16 to 211.88, y 2.16 to 86.16
+     - fakeram_256x128, pins east towards the filter
+   * - logic
+     - x 211.88 to 434.16
+     - filter next to the bank, then tile collection, compressor and packer
+   * - header store
+     - x 400.91 to 434.16, y 134.16 to 218.16
+     - fakeram7_256x256 in the north-east corner, pins west, with the
+       writer's header read and merge logic at its south-west corner
+   * - writer
+     - east edge below the header store
+     - writer and its output register
+
+The band is 216 - 2 x 84 = 48 um high. The channels are 30 um wide
+(``LINE_BUFFER_CHANNEL``), which leaves about 25 um of rows between the
+keep-outs for each pair of facing SRAM columns.
+
+Macros
+------
+
+``flow/macros.tcl`` finds the SRAMs by master and by the name of the unit
+that holds them, so it does not depend on generate labels. The line-buffer
+SRAMs are taken in dictionary order of their names, the first four to the
+north row and the last four to the south row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 14 24
+
+   * - Instance
+     - Master
+     - Column
+     - Orientation
+     - Pins face
+   * - line buffer 0 and 4
+     - fakeram7_256x256
+     - 1, x 2.16
+     - MY
+     - east, channel A
+   * - line buffer 1 and 5
+     - fakeram7_256x256
+     - 2, x 65.41
+     - R0
+     - west, channel A
+   * - line buffer 2 and 6
+     - fakeram7_256x256
+     - 3, x 98.66
+     - MY
+     - east, channel B
+   * - line buffer 3 and 7
+     - fakeram7_256x256
+     - 4, x 161.91
+     - R0
+     - west, channel B
+   * - tile store
+     - fakeram_256x128
+     - x 195.16, south
+     - MY
+     - east, logic
+   * - header store
+     - fakeram7_256x256
+     - x 400.91, north
+     - R0
+     - west, logic
+
+Columns 2 and 3 stand back to back, as do column 4 and the tile store,
+because none of those faces carries pins. Every macro is fixed (FIRM)
+before the macro placer runs, so the placer leaves them alone.
+
+Rows are cut 2.16 um to the side of every SRAM and 1.08 um above and below
+it (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``). The side keep-out gives the
+router room to reach the M4 pins, which all lie on one edge of each SRAM.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - Side
+     - Ports
+     - Layers
+     - Range
+   * - west
+     - in_* (181)
+     - M4, M6
+     - the band, y 86.16 to 134.16
+   * - east
+     - wr_* (290)
+     - M4, M6
+     - y 2.16 to 134.16, below the header store
+   * - south
+     - all others (145)
+     - M5
+     - x 211.88 to 434.16, under the logic; core_clk alone at x 323.0,
+       the centre of the logic region
+   * - north
+     - none
+     -
+     -
+
+``flow/pins.tcl`` places the pins during floorplanning. Because it stands in
+``FOOTPRINT_TCL``, the pin placer of the placement stage is skipped and the
+pins stay where this script put them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - picks up the M2 rails and the SRAMs' M4 rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - spreads current across the M5 straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - block supply pins, crossed by the SoC's M8 straps
+
+The M5, M6 and M7 straps run over the SRAMs too, and the SRAMs' VDD and VSS
+rails on M4 join the M5 straps there. Vias between M6 and M7 are arrayed at
+a cut pitch of 78 nm in both directions, because pdngen's default arrays
+stand 34 nm apart and the PDK's V6 rules want 45 nm. Nothing is drawn on M8
+or M9.
+
+Clocks and constraints
+----------------------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` give one mode each,
+in ps and fF. Port budgets are those of the integration notes (Port timing),
+counted from the mean clock arrival at the registers through
+``at_mean_arrival``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - core_clk
+     - 1,000 ps
+     - 10,000 ps
+     - enters on the south edge under the logic's centre
+   * - axi_clk
+     - 2,000 ps
+     - 10,000 ps
+     - rising edges coincide with every second core_clk edge, so paths
+       between the clocks are timed as synchronous
+
+Every clock carries 30 ps of setup and 8 ps of hold uncertainty. Cells and
+nets are derated by 5% early and late, the SRAMs by 10%, because their views
+are typical only. Every input is driven by BUFx2_ASAP7_75t_L. Outputs carry
+4 fF on the west edge and 10 fF elsewhere.
+
+In func, scan_en and test_mode are 0 by case analysis. In shift both are 1,
+so every scan flop takes SI, every clock gate is open and the synchronized
+resets are held inactive. The flow itself reads func.sdc with
+``MODRA_SCAN_FREE`` set, which leaves both free, so that later timing repair
+also sees the shift paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Scan ports
+     - func
+     - shift
+     - Clock
+   * - scan_in[14:0], scan_out[14:0]
+     - 400 ps in, 500 ps out
+     - 5,000 ps
+     - core_clk
+   * - scan_in[15], scan_out[15]
+     - 900 ps
+     - 5,000 ps
+     - axi_clk
+
+scan_out is not sampled in functional operation, but it keeps a budget so
+that every endpoint is timed. In shift mode the tester's wrapper is given
+half of the 10 ns period on each side. The functional ports keep their
+functional budgets in shift mode, because their outputs toggle while the
+chains shift.
+
+The only exception covers the raw resets. core_rst_n and axi_rst_n each
+reach just the first stage of their domain's two-stage synchronizer, and are
+bound by a 1,000 ps ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``.
+
+Synthesis
+---------
+
+``flow/synth.tcl`` replaces the stock synthesis script. It flattens the
+design, maps adders without the platform's adder cells
+(``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``) and maps logic with
+``ABC_AREA = 1`` on LVT, RVT and SLVT cells, LVT first, so that flops and
+clock buffers are LVT. It runs at the slow corner (``CORNER = WC``).
+
+Ahead of flop mapping, ``clockgate`` puts every group of four or more
+flops that share a clock and an enable behind an ICGx1_ASAP7_75t_L, below
+the coarse gates that the RTL instantiates. These fine gates have SE tied
+low until the scan swap moves it to scan_en. DFFHQx4 is kept out of mapping
+(``DONT_USE_CELLS`` on make's command line), so every flop is a DFFHQNx1 to
+x3, which has a scan twin.
+
+Scan
+----
+
+After floorplanning, ``flow/scan_swap.tcl`` rebuilds every DFFHQN as the
+SDFH of the same drive and Vt under the same name, with SE on scan_en.
+``scan_replace`` is not used, because it crashes on this kit. The flops of the
+two reset synchronizers (``SCAN_EXCLUDE``, ``*reset_sync*``) are not scanned,
+so no chain ends on a synchronizer's first stage.
+
+After global placement, ``flow/scan_stitch.tcl`` sorts the core_clk flops
+from west to east and cuts them into 15 stripes whose counts differ by at
+most one. Each chain runs north through the western half of its stripe and
+back south through the eastern half, so that it starts and ends near the
+south pins. The axi_clk flops form chain 15 in the same way. The last flop
+of each chain drives scan_out through the port's own buffer.
+``scan_chains.txt`` in the results folder lists every chain position.
+
+SDFH has only an inverted output, and SI of each flop is driven by QN of the
+one before it. Every stage therefore inverts: a bit shifted in at scan_in
+leaves scan_out inverted once for each flop of the chain.
+
+Flow
+----
+
+``flow/config.mk`` is an ORFS design configuration, and ``flow/Makefile``
+runs ORFS from ``$FLOW_HOME`` with 8 threads, its results under
+``build/flow``. Every stage writes its database, so a change reruns only the
+stages after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Work
+   * - ``synth``
+     - synthesis
+   * - ``floorplan``
+     - floorplan, pins, macros, scan swap, taps and power grid
+   * - ``global-place``
+     - through global placement and scan stitching
+   * - ``ci``
+     - ``global-place``, then ``checks`` on its database and
+       ``check-floorplan-bad``
+   * - ``place``
+     - through detailed placement, then ``timing`` and ``checks``
+   * - ``timing``
+     - slow-corner setup report of the placed design, failing endpoints by
+       unit, and a global route for congestion
+   * - ``checks``
+     - ``check-floorplan``, then both SDCs read as sign-off reads them:
+       unconstrained endpoints, unclocked registers, names that match
+       nothing, illegal macros and unconnected supplies
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on the placed database
+   * - ``check-floorplan-bad``
+     - the same check on a copy edited by ``tests/cases/floorplan_bad.tcl``,
+       which must fail on macro orientation, pin side and scan chain
+   * - ``early``
+     - ``signoff run --early`` on the placed database
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1. In shift
+mode every gated register therefore reads as unclocked in OpenROAD, and
+``checks`` reads shift.sdc only for names that match nothing. Sign-off
+times shift mode in full.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` exits non-zero on any miss and on any input
+that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Rule
+   * - utilization
+     - cells at synthesis and SRAM outlines over the core, 53% +- 1
+   * - outline
+     - core width over height 2.00 +- 0.01
+   * - macros
+     - orientations and edges as in Macros, within 0.05 um, and fixed
+   * - keep-out
+     - no row within the halo of any macro
+   * - pins
+     - side, layer and range as in Pins, no pin north, core_clk within
+       5 um of the logic's centre
+   * - layers
+     - routing on M1 or M2 to M7, supply shapes up to M7, supply pins on M7
+   * - scan chains
+     - 16 chains from scan_in to scan_out, each flop in one chain, chains 0
+       to 14 on core_clk and within one flop of each other in length,
+       chain 15 on axi_clk, no chain ending on a flop that samples a port
+   * - clock gating
+     - at least 90% of flops behind a clock gate
