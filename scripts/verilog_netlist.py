@@ -22,10 +22,15 @@ class Netlist:
     def __init__(self, path):
         # cells {name: (master, {pin bit: net})}, nets and pins by plain name
         self.cells, self.ports, self.vectors, self.same = {}, {}, set(), {}
-        text = re.sub(r"//.*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        text = re.sub(r"//.*|/\*.*?\*/|\(\*.*?\*\)", "", open(path).read(), flags=re.S)
         for statement in text.split(";"):
             words = statement.split()
-            if not words or words[0] in ("module", "endmodule", "wire", "reg"):
+            if not words or words[0] in ("module", "endmodule"):
+                continue
+            if words[0] in ("wire", "reg"):
+                vector = re.match(r"\s*\w+\s*\[\d+:\d+\]\s*(.*)", statement, re.S)
+                if vector:
+                    self.vectors.add(plain(vector[1]))
                 continue
             if words[0] in ("input", "output", "inout"):
                 self.port(words[0], statement)
@@ -69,6 +74,8 @@ class Netlist:
 
     def reference(self, name):
         """How the netlist's own module refers to a net."""
-        if name in self.ports and name.split("[")[0] in self.vectors:
-            return name
+        bit = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        if bit and bit[1] in self.vectors:
+            stem = bit[1] if SIMPLE.fullmatch(bit[1]) else f"\\{bit[1]} "
+            return f"{stem}[{bit[2]}]"
         return name if SIMPLE.fullmatch(name) else f"\\{name} "
