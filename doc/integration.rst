@@ -11,9 +11,8 @@ Outline
 -------
 
 The outline is a rectangle twice as wide as it is tall, sized for 53%
-utilization at the first synthesis. The planned core is derived below. The
-flow now sets a die of 380.16 x 192.24 um around a core of 375.84 x
-187.92 um, and the LEF view gives the final size.
+utilization from the synthesis of the integrated RTL. The floorplan section
+derives it, and the result is summarized here.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +25,24 @@ flow now sets a die of 380.16 x 192.24 um around a core of 375.84 x
      - 9 x 2,793 um2
      - 25,137 um2
    * - right-edge tile store (fakeram_256x128, 16.72 x 84 um)
-     - 1 x 1,404 um2
-     - 1,404 um2
-   * - standard cells (about 14,000 flop bits and their logic)
-     - estimate
-     - about 11,000 um2
-   * - core area at 53%
-     - 37,542 / 0.53
-     - about 70,800 um2
-   * - core outline at 2:1
-     - width = sqrt(2 x 70,800)
-     - about 376 x 188 um
+     - 1 x 1,404.5 um2
+     - 1,404.5 um2
+   * - all SRAMs
+     -
+     - 26,542 um2
+   * - standard cells at synthesis (184,920 cells)
+     - from synthesis
+     - 22,812 um2
+   * - core on the 2.16 um grid
+     - 49,353 / 0.53 at 2:1
+     - 432.00 x 216.00 um
+   * - die, core inset by 2.16 um
+     -
+     - 436.32 x 220.32 um
+
+The plan had assumed about 11,000 um2 of cells and a core of 376 x 188 um.
+The synthesis holds almost four times the planned 50,000 cells, and the
+outline follows it.
 
 Clocks
 ------
@@ -117,25 +123,26 @@ Pins
        in_beta_offset, in_tc_offset
      - 181
      - M4 and M6, in the band between the two rows of line-buffer SRAMs
+       (y 86.16 to 134.16 um)
    * - east
      - wr_valid, wr_ready, wr_addr, wr_data
      - 290
-     - M4 and M6, below the header store
+     - M4 and M6, below the header store (y 2.16 to 134.16 um)
    * - south
      - s_axi_* (106), irq, scan_en, test_mode, scan_in, scan_out,
        core_clk, axi_clk, core_rst_n, axi_rst_n
      - 145
-     - M5, under the logic region, with core_clk under the logic's centre
+     - M5, under the logic region (x 211.88 to 434.16 um), with core_clk
+       under the logic's centre
    * - north
      - none
      - 0
      -
 
-The band is the 20 um left between the north and south SRAM rows
-(188 - 2 x 84 um). It holds 416 tracks on M4 (48 nm pitch) and 312 on M6
-(64 nm pitch), so the 181 west pins use fewer than one track in three. The
-290 east pins share the 104 um below the header store (188 - 84 um) in the
-same way.
+The band is the 48 um left between the north and south SRAM rows
+(216 - 2 x 84 um). It holds 1,000 tracks on M4 (48 nm pitch) and 750 on M6
+(64 nm pitch), so the 181 west pins use about one track in ten. The 290 east
+pins share the 132 um below the header store (216 - 84 um) in the same way.
 
 Port timing
 -----------
@@ -208,12 +215,16 @@ Power grid
 ----------
 
 The block's grid has M1 and M2 rails and M5, M6 and M7 straps, which also
-run over the SRAMs. Its supply pins are the M7 straps of VDD and VSS.
+run over the SRAMs. Its supply pins are the M7 straps of VDD and VSS, which
+repeat every 10.8 um for each net.
 
 The SoC must run its M8 straps of each net across the block at a pitch of
 20 um or less and connect them to every M7 strap of that net that they
-cross. The block's IR analysis feeds each rail only at those crossings, so a
-wider pitch or a missing via invalidates it. The block's own drop, from the
+cross. An M8 strap then meets 40 M7 straps of its net across the 432 um
+width, and at least 10 M8 straps of each net cross the 216 um height, which
+gives each net at least 400 feed points. The block's IR analysis feeds each
+rail only at those crossings, so a wider pitch or a missing via invalidates
+it. The block's own drop, from the
 crossings to the cells, is held within 3% of the supply on each rail. The
 SoC's drop down to the crossings adds to it and must fit the SoC's own share
 of the budget. The analysis counts 3 mW for each of the nine 256x256 SRAMs
