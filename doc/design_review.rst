@@ -121,7 +121,7 @@ trial or stand-in netlist, or not at all.
      - About 14,000 bits and 11,000 um2 of cells, a core of about
        376 x 188 um, and the outline set from the first synthesis.
      - utilization script at the first floorplan
-     - open, the outline is being set from the first synthesis
+     - outline set at 52.9%, check not yet run on it
    * - DR10
      - The axi_clk domain has 200 to 700 flops against about 750 in a core
        chain, so sixteen near-equal chains cannot include one on axi_clk.
@@ -210,10 +210,11 @@ trial or stand-in netlist, or not at all.
        reset, START then refused).
      - passed
 
-The first synthesis of the full RTL holds 27,351 flops and about 193,000
-cells, far above the figures of DR9 and the 50,000 cells of the plan. As
-DR9's fix requires, the outline follows that count, and the block is neither
-padded nor cut.
+The synthesis of the integrated RTL holds 26,528 flops and 184,920 cells,
+far above the figures of DR9 and the 50,000 cells of the plan. As DR9's fix
+requires, the outline follows that count (a core of 432 x 216 um at 52.9%),
+and the block is neither padded nor cut. It is to be derived again at RTL
+freeze.
 
 Checked without a fault
 -----------------------
