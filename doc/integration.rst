@@ -177,6 +177,10 @@ uncertainty. The minimum delay is 0 on every port.
      - 900 ps
      - BUFx2_ASAP7_75t_L, 10 fF
 
+The reset pins are asynchronous. Inside the block the path from each reset
+pin to the first stage of its synchronizer is held within 1.0 ns, and no
+hold check applies to it.
+
 scan_en and test_mode must be tied to 0 in functional operation. In shift
 mode both are 1 and both clocks run at 100 MHz. Chains 0 to 14 shift on
 core_clk and chain 15 on axi_clk.
