@@ -331,6 +331,13 @@ module dbf_input (
   logic       unit_accept;
 
   assign unit_accept = accepting & (arrival == 3'd0);
+
+  // both outcomes are formed first, because in_valid arrives late
+  logic [4:0] tiles_open_held;
+  logic [4:0] tiles_open_accepted;
+
+  assign tiles_open_held = tiles_open - (tile_taken ? 5'd1 : 5'd0);
+  assign tiles_open_accepted = tiles_open_held + 5'(unit_class.tiles);
   assign backlog_less = (backlog == 6'd0) ? 6'd0 : backlog - 6'd1;
 
   function automatic logic backlog_fits(input logic [5:0] limit);
@@ -362,9 +369,14 @@ module dbf_input (
   logic       admit_if_accept;
   logic       admit_if_hold;
 
-  assign gap_next = unit_accept ? 4'd1 : ((gap == 4'd15) ? gap : gap + 4'd1);
-  assign pause_here = unit_class.pause & (arrival == unit_class.pause_block) & (gap_next < unit_class.pause_gap);
-  assign pause_after = unit_class.pause & (arrival + 3'd1 == unit_class.pause_block) & (gap_next < unit_class.pause_gap);
+  logic [3:0] gap_held;
+  logic [3:0] gap_accepted;
+
+  assign gap_held = (gap == 4'd15) ? gap : gap + 4'd1;
+  assign gap_accepted = (arrival == 3'd0) ? 4'd1 : gap_held;
+  assign gap_next = unit_accept ? 4'd1 : gap_held;
+  assign pause_here = unit_class.pause & (arrival == unit_class.pause_block) & (gap_held < unit_class.pause_gap);
+  assign pause_after = unit_class.pause & (arrival + 3'd1 == unit_class.pause_block) & (gap_accepted < unit_class.pause_gap);
 
   assign admit_if_accept = last_block ? (next_valid & !next_ctu_start & backlog_fits(next_limit)
                                          & unit_fits(next_chroma, next_column, next_column_zero, next_held))
@@ -420,7 +432,7 @@ module dbf_input (
       update_pending <= unit_accept & (unit_class.tiles != 3'd0);
       backlog <= update_pending ? ((backlog + update_gain > update_floor) ? backlog + update_gain : update_floor)
                                 : backlog_less;
-      tiles_open <= tiles_open + (unit_accept ? 5'(unit_class.tiles) : 5'd0) - (tile_taken ? 5'd1 : 5'd0);
+      tiles_open <= unit_accept ? tiles_open_accepted : tiles_open_held;
       if (accepting) begin
         arrival <= last_block ? 3'd0 : arrival + 3'd1;
         if (last_block) begin
