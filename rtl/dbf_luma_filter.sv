@@ -88,12 +88,6 @@ module dbf_luma_filter #(
   logic [13:0]        weight_p [4];
   logic signed [10:0] p1_base [4];
   logic signed [10:0] q1_base [4];
-  logic signed [6:0]  p1_at_plus [4];
-  logic signed [6:0]  p1_at_minus [4];
-  logic signed [6:0]  q1_at_plus [4];
-  logic signed [6:0]  q1_at_minus [4];
-  logic [3:0]         p1_limits [4];
-  logic [3:0]         q1_limits [4];
   logic [11:0]        inner_p [4];
   logic [11:0]        inner_q [4];
   logic [10:0]        cross_p [4];
@@ -112,14 +106,6 @@ module dbf_luma_filter #(
     logic [13:0]        q3;
     logic signed [13:0] p1_twice_base;
     logic signed [13:0] q1_twice_base;
-    logic signed [13:0] tc_twice;
-    logic signed [13:0] tc_four;
-    logic signed [13:0] p1_low_margin;
-    logic signed [13:0] p1_high_margin;
-    logic signed [13:0] q1_low_margin;
-    logic signed [13:0] q1_high_margin;
-    logic signed [13:0] p1_above_margin;
-    logic signed [13:0] q1_above_margin;
 
     assign p0 = 14'(s1_p[l][0]);
     assign p1 = 14'(s1_p[l][1]);
@@ -129,33 +115,16 @@ module dbf_luma_filter #(
     assign q1 = 14'(s1_q[l][1]);
     assign q2 = 14'(s1_q[l][2]);
     assign q3 = 14'(s1_q[l][3]);
-    assign tc_twice = 14'({tc_value, 1'b0});
-    assign tc_four = 14'({tc_value, 2'b00});
 
     // weak filter weights, delta = (weight_q - weight_p + 8) >> 4
     assign weight_q[l] = (q0 << 3) + q0 + (p1 << 1) + p1;
     assign weight_p[l] = (p0 << 3) + p0 + (q1 << 1) + q1;
 
-    // second-sample base ((p2 + p0 + 1) >> 1) - p1, and its offsets for
-    // delta clipped to +tc or -tc
+    // second-sample base ((p2 + p0 + 1) >> 1) - p1
     assign p1_twice_base = signed'(p2 + p0 + 14'd1 - (p1 << 1));
     assign q1_twice_base = signed'(q2 + q0 + 14'd1 - (q1 << 1));
     assign p1_base[l] = 11'(p1_twice_base >>> 1);
     assign q1_base[l] = 11'(q1_twice_base >>> 1);
-    assign p1_at_plus[l] = 7'((p1_twice_base + tc_twice) >>> 2);
-    assign p1_at_minus[l] = 7'((p1_twice_base - tc_twice) >>> 2);
-    assign q1_at_plus[l] = 7'((q1_twice_base - tc_twice) >>> 2);
-    assign q1_at_minus[l] = 7'((q1_twice_base + tc_twice) >>> 2);
-
-    // clip tests of those offsets against tc / 2, each as one sum from the samples
-    assign p1_low_margin = signed'(p2 + p0 + 14'd1 - (p1 << 1)) + tc_four;
-    assign p1_high_margin = signed'(p2 + p0 - 14'd3 - (p1 << 1)) - tc_four;
-    assign p1_above_margin = signed'(p2 + p0 - 14'd3 - (p1 << 1));
-    assign q1_low_margin = signed'(q2 + q0 + 14'd1 - (q1 << 1)) + tc_four;
-    assign q1_high_margin = signed'(q2 + q0 - 14'd3 - (q1 << 1)) - tc_four;
-    assign q1_above_margin = signed'(q2 + q0 - 14'd3 - (q1 << 1));
-    assign p1_limits[l] = {p1_twice_base[13], !p1_high_margin[13], p1_low_margin[13], !p1_above_margin[13]};
-    assign q1_limits[l] = {q1_low_margin[13], !q1_above_margin[13], q1_twice_base[13], !q1_high_margin[13]};
 
     // strong filter sums
     assign inner_p[l] = 12'(p1 + p0 + q0);
@@ -200,12 +169,6 @@ module dbf_luma_filter #(
   logic [13:0]          s2_weight_p [4];
   logic signed [10:0]   s2_p1_base [4];
   logic signed [10:0]   s2_q1_base [4];
-  logic signed [6:0]    s2_p1_at_plus [4];
-  logic signed [6:0]    s2_p1_at_minus [4];
-  logic signed [6:0]    s2_q1_at_plus [4];
-  logic signed [6:0]    s2_q1_at_minus [4];
-  logic [3:0]           s2_p1_limits [4];
-  logic [3:0]           s2_q1_limits [4];
   logic [11:0]          s2_inner_p [4];
   logic [11:0]          s2_inner_q [4];
   logic [10:0]          s2_cross_p [4];
@@ -237,12 +200,6 @@ module dbf_luma_filter #(
         s2_weight_p[l] <= weight_p[l];
         s2_p1_base[l] <= p1_base[l];
         s2_q1_base[l] <= q1_base[l];
-        s2_p1_at_plus[l] <= p1_at_plus[l];
-        s2_p1_at_minus[l] <= p1_at_minus[l];
-        s2_q1_at_plus[l] <= q1_at_plus[l];
-        s2_q1_at_minus[l] <= q1_at_minus[l];
-        s2_p1_limits[l] <= p1_limits[l];
-        s2_q1_limits[l] <= q1_limits[l];
         s2_inner_p[l] <= inner_p[l];
         s2_inner_q[l] <= inner_q[l];
         s2_cross_p[l] <= cross_p[l];
@@ -367,10 +324,28 @@ module dbf_luma_filter #(
 
     assign q1_mid = !q1_mid_high[16] ? half_tc : (q1_mid_low[16] ? half_tc_negative : 7'(q1_mid_sum >>> 5));
 
-    assign p1_plus = clip_half(s2_p1_at_plus[l], s2_p1_limits[l][1:0], half_tc, half_tc_negative);
-    assign p1_minus = clip_half(s2_p1_at_minus[l], s2_p1_limits[l][3:2], half_tc, half_tc_negative);
-    assign q1_plus = clip_half(s2_q1_at_plus[l], s2_q1_limits[l][1:0], half_tc, half_tc_negative);
-    assign q1_minus = clip_half(s2_q1_at_minus[l], s2_q1_limits[l][3:2], half_tc, half_tc_negative);
+    // second samples with delta clipped to +tc or -tc. With tc a multiple of
+    // 4 the offset is (base >> 1) +- tc / 2, and its clip depends on base alone.
+    logic signed [6:0]  p1_quarter;
+    logic signed [6:0]  q1_quarter;
+    logic signed [11:0] tc_double;
+    logic signed [11:0] p1_rise_margin;
+    logic signed [11:0] p1_fall_margin;
+    logic signed [11:0] q1_rise_margin;
+    logic signed [11:0] q1_fall_margin;
+
+    assign p1_quarter = 7'(s2_p1_base[l] >>> 1);
+    assign q1_quarter = 7'(s2_q1_base[l] >>> 1);
+    assign tc_double = 12'({s2_tc, 1'b0});
+    assign p1_rise_margin = 12'(s2_p1_base[l]) + tc_double;
+    assign p1_fall_margin = 12'(s2_p1_base[l]) - tc_double - 12'sd2;
+    assign q1_rise_margin = 12'(s2_q1_base[l]) + tc_double;
+    assign q1_fall_margin = 12'(s2_q1_base[l]) - tc_double - 12'sd2;
+
+    assign p1_plus = clip_half(p1_quarter + half_tc, {p1_rise_margin[11], s2_p1_base[l] >= 11'sd2}, half_tc, half_tc_negative);
+    assign p1_minus = clip_half(p1_quarter + half_tc_negative, {s2_p1_base[l][10], !p1_fall_margin[11]}, half_tc, half_tc_negative);
+    assign q1_plus = clip_half(q1_quarter + half_tc_negative, {s2_q1_base[l][10], !q1_fall_margin[11]}, half_tc, half_tc_negative);
+    assign q1_minus = clip_half(q1_quarter + half_tc, {q1_rise_margin[11], s2_q1_base[l] >= 11'sd2}, half_tc, half_tc_negative);
 
     assign p1_delta[l] = above_tc ? p1_plus : (below_tc ? p1_minus : p1_mid);
     assign q1_delta[l] = above_tc ? q1_plus : (below_tc ? q1_minus : q1_mid);
