@@ -221,10 +221,9 @@ samples rely on it.
      - Register contents
    * - S1
      - Every line has the weights ``9 q0 + 3 p1`` and ``9 p0 + 3 q1``, the
-       second-sample term ``t = p2 + p0 + 1 - 2 p1`` with
-       ``(t + 2 tC) >> 2``, ``(t - 2 tC) >> 2`` and their clip tests, and the
-       strong sums ``p1 + p0 + q0``, ``p2 + q1`` and ``2 p3 + 3 p2``, each
-       also for q. Lines 0 and 3 have the second differences and
+       second-sample base ``b = ((p2 + p0 + 1) >> 1) - p1``, and the strong
+       sums ``p1 + p0 + q0``, ``p2 + q1`` and ``2 p3 + 3 p2``, each also for
+       q. Lines 0 and 3 have the second differences and
        ``|p3 - p0|``, ``|q0 - q3|`` and ``|p0 - q0|``. The thresholds are
        ``(5 tC + 1) >> 1``, ``10 tC``, ``(beta + (beta >> 1)) >> 3`` and
        ``-tC``.
@@ -263,13 +262,13 @@ tests. The weak delta is ``(wq - wp + 8) >> 4`` with the weights ``wq`` and
    * - delta above -10 tC
      - ``wq - wp + 160 tC - 8 >= 0``
 
-The second-sample change ``((t >> 1) + delta) >> 1`` takes one of three
-forms. With delta inside ``[-tC, tC]`` it is ``(16 (t >> 1) + wq - wp + 8) >> 5``,
-one sum without the shifted delta. With delta clipped to ``+tC`` or ``-tC``
-it is ``(t + 2 tC) >> 2`` or ``(t - 2 tC) >> 2``, formed in S1. Since tC is a
-multiple of 4, the clip of ``(t + 2 tC) >> 2`` to ``tC >> 1`` is decided by
-``t >= 4`` and ``t < -4 tC``, and that of ``(t - 2 tC) >> 2`` by
-``t >= 4 tC + 4`` and ``t < 0``. The q side uses ``-delta``. The change is
+The second-sample change ``(b + delta) >> 1`` takes one of three forms.
+With delta inside ``[-tC, tC]`` it is ``(16 b + wq - wp + 8) >> 5``, one sum
+without the shifted delta. With delta clipped to ``+tC`` or ``-tC`` it is
+``(b >> 1) + (tC >> 1)`` or ``(b >> 1) - (tC >> 1)``, exact because tC is a
+multiple of 4. The clip of the first to ``tC >> 1`` is then decided by
+``b >= 2`` and ``b < -2 tC`` alone, and that of the second by
+``b >= 2 tC + 2`` and ``b < 0``. The q side uses ``-delta``. The change is
 computed from the clipped delta as in H.265, not from the delta before the
 clip as equation (30) of the paper reads.
 
@@ -313,13 +312,14 @@ Implementation
 
 The figures below are estimates. Each module was synthesized alone with the
 flow's synthesis steps (Kogge-Stone carry trees, clock gates on register
-enables, ABC area script at 1,000 ps) on the ASAP7 LVT libraries at the slow
-corner (SS, 0.63 V, 100 C). It was then placed alone with random pins,
+enables, ABC speed script at 1,000 ps) on the ASAP7 LVT libraries at the
+slow corner (SS, 0.63 V, 100 C). It was then placed alone with random pins,
 repaired, and timed with placement parasitics and an ideal clock. The first
 column of delays is the worst path of each stage after repair at 1,000 ps,
 the second after repair at 600 ps, with the gates on that path (buffers and
-the launching flop excluded). The edge-parameter delay runs from its inputs,
-taken at time 0, to its output register.
+the launching flop excluded). The edge-parameter rows run from the inputs,
+taken at time 0, to the output register, with ``chroma`` tied as in the
+front end.
 
 .. list-table::
    :header-rows: 1
@@ -332,36 +332,44 @@ taken at time 0, to its output register.
      - Stage
      - At 1,000 ps (ps)
      - At 600 ps (ps, gates)
-   * - ``dbf_edge_params``
-     - 611
+   * - ``dbf_edge_params``, luma
+     - 328
      - 13
-     - 63
+     - 39
      - inputs to register
-     - 610
-     - 580, 25
+     - 449
+     - 449
+   * - ``dbf_edge_params``, chroma
+     - 359
+     - 6
+     - 42
+     - inputs to register
+     - 605
+     - 579
    * - ``dbf_luma_filter``
-     - 25,079
-     - 2,049
-     - 2,942
+     - 20,391
+     - 1,921
+     - 2,579
      - S1 / S2 / S3
-     - 724 / 897 / 527
-     - 583, 19 / 589, 20 / 527, 8
+     - 811 / 888 / 568
+     - 646, 16 / 662, 16 / 568, 14
    * - ``dbf_chroma_filter``
-     - 3,210
+     - 2,647
      - 643
-     - 435
+     - 386
      - S1 / S2 / S3
-     - 335 / 573 / 427
-     - 335, 11 / 573, 10 / 427, 14
+     - 423 / 569 / 508
+     - 423, 12 / 569, 11 / 508, 12
 
-The flop counts are for ``TAG_WIDTH`` 8. The luma S2 path at 1,000 ps ends
-in a range test of delta whose result selects about 20 mux inputs through
-two small gates, 300 ps of the path, which the repair left because it met
-timing. At 600 ps all luma stages come out within 10 ps of each other,
-with S1 below S2. An ASAP7 gate at the slow corner takes 20 to 45 ps, so the
-stages hold 15 to 20 gates rather than 10 to 12. The edge parameters need
-inputs from flops or from a short mux to keep about 400 ps of the cycle for
-wires, clock skew and the front end.
+The flop counts of the filters are for ``TAG_WIDTH`` 8. At 1,000 ps the
+repair leaves paths that meet timing, so the luma S1 and S2 figures there
+contain unbuffered selects with about 20 loads. At 600 ps the luma stages
+come out with S1 below S2. An ASAP7 gate at the slow corner takes 20 to
+45 ps, so the stages hold 15 to 20 gates rather than 10 to 12. The chroma
+edge parameters need inputs from flops or from a short mux to keep about
+400 ps of the cycle for wires, clock skew and the front end. With the area
+script the luma filter takes 23,461 cells (15% more) and reaches 579, 581
+and 596 ps for S1, S2 and S3 at 600 ps.
 
 Unit testbench
 --------------
