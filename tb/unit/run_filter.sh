@@ -2,7 +2,6 @@
 set -e
 cd "$(dirname "$0")/../.."
 mkdir -p build/filter
-python3 tb/unit/gen_filter_vectors.py > build/filter/vectors.log
 
 verilator --binary --timing -j 4 --x-assign unique --x-initial unique \
   --top-module filter_tb -Mdir build/filter/obj \
