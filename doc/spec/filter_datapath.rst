@@ -433,8 +433,9 @@ threshold is hit at least 10 times on each side and every decision class
 The run ends with ``BENCH PASS`` and a nonzero exit on any mismatch. The
 simulation takes 0.1 s on Verilator and 9 s on Icarus, and the Verilator
 build about 8 s. ``python3 tb/unit/gen_filter_vectors.py`` rewrites the
-vectors, byte for byte the same while the generator is unchanged. A copy of the vectors with one flipped bit in one expected
-luma sample, passed with ``+vectors=DIR``, gives ``BENCH FAIL`` at that
-record. A set of deliberately wrong thresholds in copies of the RTL (one
-count off at each margin) was killed by the vectors, except changes that
-give the same result at the boundary.
+vectors, byte for byte the same while the generator is unchanged. A copy of
+the vectors with one flipped bit in one expected luma sample, passed with
+``+vectors=DIR``, gives ``BENCH FAIL`` at that record. A set of deliberately
+wrong thresholds in copies of the RTL (one count off at each margin) was
+killed by the vectors, except changes that give the same result at the
+boundary.
