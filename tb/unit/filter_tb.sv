@@ -293,9 +293,10 @@ module filter_tb;
     end
   end
 
-  // one vector a line, as wide as the array element
+  // one vector a line, lines starting with a slash skipped
   task automatic read_vectors(input string path, output int count, input int limit, input int which);
-    int          file;
+    int           file;
+    string        line;
     logic [671:0] word;
 
     count = 0;
@@ -304,7 +305,14 @@ module filter_tb;
       $display("BENCH FAIL: cannot open %s", path);
       $fatal(1);
     end
-    while (count < limit && $fscanf(file, "%h", word) == 1) begin
+    while (count < limit && $fgets(line, file) != 0) begin
+      if (line.len() == 0 || line[0] == "/") begin
+        continue;
+      end
+      if ($sscanf(line, "%h", word) != 1) begin
+        $display("BENCH FAIL: unreadable line in %s: %s", path, line);
+        $fatal(1);
+      end
       case (which)
         0: params_vectors[count] = word[51:0];
         1: luma_vectors[count] = word;
