@@ -146,6 +146,7 @@ module dbf_schedule (
 
   // slot readiness of each lane's head unit
   unit_t      head [2];
+  unit_t      queued_head [2];
   logic [7:0] head_arrived [2];
   logic       head_valid [2];
   logic       slot_ready [2];
@@ -172,7 +173,7 @@ module dbf_schedule (
     assign incoming.cut = beat_cut;
     assign incoming.ctu_last_row = beat_ctu_last_row;
 
-    assign head[lane] = (unit_count[lane] == 2'd0) ? incoming : units[lane][head_index[lane]];
+    assign head[lane] = (unit_count[lane] == 2'd0) ? incoming : queued_head[lane];
     assign head_valid[lane] = (unit_count[lane] != 2'd0) | beat_push[lane];
     assign beat_in_head = beat_mark[lane] & !beat_push[lane] & (unit_count[lane] == 2'd1);
     assign beat_bit = 8'd1 << beat_block;
@@ -201,6 +202,19 @@ module dbf_schedule (
 
     assign slot_last[lane] = head_row_end[lane] ? (slot_pointer[lane] == 4'd8) : (slot_pointer[lane] == 4'd7);
     assign issue[lane] = head_valid[lane] & slot_ready[lane];
+
+    // copy of the queued head unit, so that the side data of a slot is
+    // selected without the unit queue's read mux
+    logic pop;
+    assign pop = issue[lane] & slot_last[lane];
+
+    always_ff @(posedge gated_clk) begin
+      if (pop & (unit_count[lane] == 2'd2)) begin
+        queued_head[lane] <= units[lane][!head_index[lane]];
+      end else if (beat_push[lane] & ((unit_count[lane] == 2'd0) | (pop & (unit_count[lane] == 2'd1)))) begin
+        queued_head[lane] <= incoming;
+      end
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -455,72 +469,83 @@ module dbf_schedule (
   assign issue_active[1] = chroma_issue_active;
   assign issue_kind[1] = chroma_issue_kind;
 
+  // each slot names one block for its Q-side fields and one source for QpP,
+  // and the arrays are read once, to keep the bypass of the input register
+  // short in front of the edge parameters
+  logic [1:0] luma_q_column;
+  logic [2:0] luma_q_block;
+  logic       luma_q_vertical;
+  logic       luma_q_deferred;
+  logic [1:0] luma_p_column;
+  logic [2:0] luma_p_block;
+  logic [2:0] luma_p_source;
+  logic [1:0] luma_above_column;
+  logic       luma_above_half;
+
+  localparam logic [2:0] SOURCE_ARRAY = 3'd0;
+  localparam logic [2:0] SOURCE_UPPER = 3'd1;
+  localparam logic [2:0] SOURCE_LOWER = 3'd2;
+  localparam logic [2:0] SOURCE_CORNER = 3'd3;
+  localparam logic [2:0] SOURCE_ABOVE = 3'd4;
+
   always_comb begin
     logic [1:0] g;
     logic [1:0] left;
     logic       left_edge;
     logic       top_edge;
-    logic [2:0] q;
     logic [1:0] m;
-    g = head[0].column;
+    g = queued_head[0].column;
     left = g - 2'd1;
-    left_edge = (g == 2'd0) & head[0].first_column;
-    top_edge = (head[0].row == 3'd0) & head[0].first_row;
-    luma_issue_bs = 2'd0;
-    luma_issue_qp_p = 7'd0;
-    luma_issue_qp_q = 7'd0;
-    luma_issue_offsets = 8'd0;
+    left_edge = (g == 2'd0) & queued_head[0].first_column;
+    top_edge = (queued_head[0].row == 3'd0) & queued_head[0].first_row;
+    m = 2'(slot_pointer[0] - 4'd5);
+    luma_q_column = g;
+    luma_q_block = 3'd0;
+    luma_q_vertical = 1'b0;
+    luma_q_deferred = 1'b0;
+    luma_p_column = g;
+    luma_p_block = 3'd0;
+    luma_p_source = SOURCE_ARRAY;
+    luma_above_column = g;
+    luma_above_half = m[1];
     luma_issue_exists = 1'b1;
     luma_issue_kind = KIND_NONE;
-    q = 3'd0;
-    m = 2'(slot_pointer[0] - 4'd5);
     case (slot_pointer[0])
       4'd0, 4'd1: begin
-        q = (slot_pointer[0] == 4'd0) ? 3'd0 : 3'd1;
-        luma_issue_bs = luma_bs_v_at(g, q);
-        luma_issue_qp_q = luma_qp_at(g, q);
-        luma_issue_offsets = luma_offsets_at(g, q);
+        luma_q_block = {2'd0, slot_pointer[0][0]};
+        luma_q_vertical = 1'b1;
+        luma_p_column = left;
+        luma_p_block = {2'b11, slot_pointer[0][0]};
         if (g == 2'd0) begin
-          luma_issue_qp_p = (slot_pointer[0] == 4'd0) ? luma_deferred[head[0].row].qp_upper : luma_deferred[head[0].row].qp_lower;
-        end else begin
-          luma_issue_qp_p = luma_qp_at(left, q + 3'd6);
+          luma_p_source = slot_pointer[0][0] ? SOURCE_LOWER : SOURCE_UPPER;
         end
         luma_issue_exists = !left_edge;
-        if (slot_pointer[0] == 4'd1 && head[0].bottom && !left_edge) begin
+        if (slot_pointer[0] == 4'd1 && queued_head[0].bottom && !left_edge) begin
           luma_issue_kind = KIND_LUMA_LOWER;
         end
       end
       4'd2, 4'd3: begin
-        q = (slot_pointer[0] == 4'd2) ? 3'd4 : 3'd5;
-        luma_issue_bs = luma_bs_v_at(g, q);
-        luma_issue_qp_q = luma_qp_at(g, q);
-        luma_issue_qp_p = luma_qp_at(g, q - 3'd2);
-        luma_issue_offsets = luma_offsets_at(g, q);
+        luma_q_block = {2'b10, slot_pointer[0][0]};
+        luma_q_vertical = 1'b1;
+        luma_p_block = {2'b01, slot_pointer[0][0]};
       end
       4'd4: begin
-        if (g == 2'd0) begin
-          luma_issue_bs = luma_deferred[head[0].row].bs_h;
-          luma_issue_qp_q = luma_deferred[head[0].row].qp_upper;
-          luma_issue_qp_p = deferred_above_use[0];
-          luma_issue_offsets = luma_deferred[head[0].row].offsets;
-        end else begin
-          luma_issue_bs = luma_bs_h_at(left, 6);
-          luma_issue_qp_q = luma_qp_at(left, 6);
-          luma_issue_qp_p = luma_qp_above[left][1];
-          luma_issue_offsets = luma_offsets_at(left, 6);
-        end
+        luma_q_column = left;
+        luma_q_block = 3'd6;
+        luma_above_column = left;
+        luma_above_half = 1'b1;
+        luma_q_deferred = g == 2'd0;
+        luma_p_source = (g == 2'd0) ? SOURCE_CORNER : SOURCE_ABOVE;
         luma_issue_exists = !left_edge & !top_edge;
         if (!left_edge) begin
           luma_issue_kind = KIND_LUMA_PAIR;
         end
       end
       default: begin
-        luma_issue_bs = luma_bs_h_at(g, {m, 1'b0});
-        luma_issue_qp_q = luma_qp_at(g, {m, 1'b0});
-        luma_issue_qp_p = luma_qp_above[g][m[1]];
-        luma_issue_offsets = luma_offsets_at(g, {m, 1'b0});
+        luma_q_block = {m, 1'b0};
+        luma_p_source = SOURCE_ABOVE;
         luma_issue_exists = !top_edge;
-        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !head[0].last_column) begin
+        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !queued_head[0].last_column) begin
           luma_issue_kind = KIND_LUMA_FLUSH;
         end
         if (slot_pointer[0] == 4'd8) begin
@@ -528,85 +553,115 @@ module dbf_schedule (
         end
       end
     endcase
+    if (unit_count[0] == 2'd0) begin
+      luma_issue_exists = !((beat_column == 2'd0) & beat_first_column);
+      luma_issue_kind = KIND_NONE;
+    end
+  end
+
+  always_comb begin
+    deferred_t deferred;
+    deferred = luma_deferred[queued_head[0].row];
+    if (luma_q_deferred) begin
+      luma_issue_bs = deferred.bs_h;
+      luma_issue_qp_q = deferred.qp_upper;
+      luma_issue_offsets = deferred.offsets;
+    end else begin
+      luma_issue_bs = luma_q_vertical ? luma_bs_v_at(luma_q_column, luma_q_block) : luma_bs_h_at(luma_q_column, luma_q_block);
+      luma_issue_qp_q = luma_qp_at(luma_q_column, luma_q_block);
+      luma_issue_offsets = luma_offsets_at(luma_q_column, luma_q_block);
+    end
+    case (luma_p_source)
+      SOURCE_UPPER: luma_issue_qp_p = deferred.qp_upper;
+      SOURCE_LOWER: luma_issue_qp_p = deferred.qp_lower;
+      SOURCE_CORNER: luma_issue_qp_p = deferred_above_use[0];
+      SOURCE_ABOVE: luma_issue_qp_p = luma_qp_above[luma_above_column][luma_above_half];
+      default: luma_issue_qp_p = luma_qp_at(luma_p_column, luma_p_block);
+    endcase
+
+    // an empty lane issues V0 of the unit whose block (0,0) is in the input register
+    if (unit_count[0] == 2'd0) begin
+      luma_issue_bs = beat_bs_v;
+      luma_issue_qp_q = beat_qp;
+      luma_issue_offsets = beat_offsets;
+      luma_issue_qp_p = (beat_column == 2'd0) ? luma_deferred[beat_row].qp_upper : luma_qp[beat_column - 2'd1][1];
+    end
     luma_issue_active = luma_issue_exists & (luma_issue_bs != 2'd0);
   end
+
+  logic       chroma_q_column;
+  logic [2:0] chroma_q_block;
+  logic       chroma_q_vertical;
+  logic       chroma_q_deferred;
+  logic       chroma_p_column;
+  logic [2:0] chroma_p_block;
+  logic [2:0] chroma_p_source;
+  logic       chroma_above_column;
+  logic [1:0] chroma_above_block;
 
   always_comb begin
     logic       g;
     logic       left_edge;
     logic       top_edge;
-    logic [2:0] upper_right;
-    logic [2:0] lower_right;
-    logic [2:0] q;
     logic [1:0] m;
-    g = head[1].column[0];
-    left_edge = !g & head[1].first_column;
-    top_edge = (head[1].row == 3'd0) & head[1].first_row;
-    upper_right = 3'd6;
-    lower_right = 3'd7;
-    chroma_issue_bs = 2'd0;
-    chroma_issue_qp_p = 7'd0;
-    chroma_issue_qp_q = 7'd0;
-    chroma_issue_offsets = 8'd0;
+    g = queued_head[1].column[0];
+    left_edge = !g & queued_head[1].first_column;
+    top_edge = (queued_head[1].row == 3'd0) & queued_head[1].first_row;
+    m = 2'(slot_pointer[1] - 4'd5);
+    chroma_q_column = g;
+    chroma_q_block = 3'd0;
+    chroma_q_vertical = 1'b0;
+    chroma_q_deferred = 1'b0;
+    chroma_p_column = g;
+    chroma_p_block = 3'd0;
+    chroma_p_source = SOURCE_ARRAY;
+    chroma_above_column = g;
+    chroma_above_block = m;
     chroma_issue_exists = 1'b1;
     chroma_issue_kind = KIND_NONE;
-    q = 3'd0;
-    m = 2'(slot_pointer[1] - 4'd5);
     case (slot_pointer[1])
       4'd0, 4'd1: begin
-        q = (slot_pointer[1] == 4'd0) ? 3'd0 : 3'd1;
-        chroma_issue_bs = chroma_bs_v_at(g, q);
-        chroma_issue_qp_q = chroma_qp_at(g, q);
-        chroma_issue_offsets = chroma_offsets_at(g, q);
+        chroma_q_block = {2'd0, slot_pointer[1][0]};
+        chroma_q_vertical = 1'b1;
+        chroma_p_column = 1'b0;
+        chroma_p_block = {2'b11, slot_pointer[1][0]};
         if (!g) begin
-          chroma_issue_qp_p = (slot_pointer[1] == 4'd0) ? chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_upper
-                                                     : chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_lower;
-        end else begin
-          chroma_issue_qp_p = (slot_pointer[1] == 4'd0) ? chroma_qp_at(0, upper_right) : chroma_qp_at(0, lower_right);
+          chroma_p_source = slot_pointer[1][0] ? SOURCE_LOWER : SOURCE_UPPER;
         end
-        chroma_issue_exists = !left_edge & !(slot_pointer[1] == 4'd1 && head[1].cut);
-        if (!g && !head[1].first_column && slot_pointer[1] == 4'd0) begin
+        chroma_issue_exists = !left_edge & !(slot_pointer[1] == 4'd1 && queued_head[1].cut);
+        if (!g && !queued_head[1].first_column && slot_pointer[1] == 4'd0) begin
           chroma_issue_kind = KIND_CHROMA_HELD_1;
         end
-        if (!g && !head[1].first_column && slot_pointer[1] == 4'd1 && !head[1].cut) begin
+        if (!g && !queued_head[1].first_column && slot_pointer[1] == 4'd1 && !queued_head[1].cut) begin
           chroma_issue_kind = KIND_CHROMA_HELD_2;
         end
       end
       4'd2, 4'd3: begin
-        q = (slot_pointer[1] == 4'd2) ? 3'd4 : 3'd5;
-        chroma_issue_bs = chroma_bs_v_at(g, q);
-        chroma_issue_qp_q = chroma_qp_at(g, q);
-        chroma_issue_qp_p = chroma_qp_at(g, q - 3'd2);
-        chroma_issue_offsets = chroma_offsets_at(g, q);
-        chroma_issue_exists = !(slot_pointer[1] == 4'd3 && head[1].cut);
-        if (g && head[1].last_column && (slot_pointer[1] == (head[1].cut ? 4'd2 : 4'd3))) begin
+        chroma_q_block = {2'b10, slot_pointer[1][0]};
+        chroma_q_vertical = 1'b1;
+        chroma_p_block = {2'b01, slot_pointer[1][0]};
+        chroma_issue_exists = !(slot_pointer[1] == 4'd3 && queued_head[1].cut);
+        if (g && queued_head[1].last_column && (slot_pointer[1] == (queued_head[1].cut ? 4'd2 : 4'd3))) begin
           chroma_issue_kind = KIND_CHROMA_ROW_END_1;
         end
       end
       4'd4: begin
-        if (!g) begin
-          chroma_issue_bs = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].bs_h;
-          chroma_issue_qp_q = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].qp_upper;
-          chroma_issue_qp_p = deferred_above_use[1];
-          chroma_issue_offsets = chroma_deferred[head[1].comp[1]][head[1].row[1:0]].offsets;
-        end else begin
-          chroma_issue_bs = chroma_bs_h_at(0, 6);
-          chroma_issue_qp_q = chroma_qp_at(0, 6);
-          chroma_issue_qp_p = chroma_qp_above[0][3];
-          chroma_issue_offsets = chroma_offsets_at(0, 6);
-        end
+        chroma_q_column = 1'b0;
+        chroma_q_block = 3'd6;
+        chroma_above_column = 1'b0;
+        chroma_above_block = 2'd3;
+        chroma_q_deferred = !g;
+        chroma_p_source = g ? SOURCE_ABOVE : SOURCE_CORNER;
         chroma_issue_exists = !left_edge & !top_edge;
         if (!left_edge && !g) begin
           chroma_issue_kind = KIND_CHROMA_HELD_PAIR;
         end
       end
       default: begin
-        chroma_issue_bs = chroma_bs_h_at(g, {m, 1'b0});
-        chroma_issue_qp_q = chroma_qp_at(g, {m, 1'b0});
-        chroma_issue_qp_p = chroma_qp_above[g][m];
-        chroma_issue_offsets = chroma_offsets_at(g, {m, 1'b0});
+        chroma_q_block = {m, 1'b0};
+        chroma_p_source = SOURCE_ABOVE;
         chroma_issue_exists = !top_edge;
-        if (slot_pointer[1] == 4'd7 && g && !head[1].last_column) begin
+        if (slot_pointer[1] == 4'd7 && g && !queued_head[1].last_column) begin
           chroma_issue_kind = KIND_CHROMA_FLUSH;
         end
         if (slot_pointer[1] == 4'd8) begin
@@ -614,6 +669,39 @@ module dbf_schedule (
         end
       end
     endcase
+    if (unit_count[1] == 2'd0) begin
+      chroma_issue_exists = !(!beat_column[0] & beat_first_column);
+      chroma_issue_kind = (!beat_column[0] & !beat_first_column) ? KIND_CHROMA_HELD_1 : KIND_NONE;
+    end
+  end
+
+  always_comb begin
+    deferred_t deferred;
+    deferred = chroma_deferred[queued_head[1].comp[1]][queued_head[1].row[1:0]];
+    if (chroma_q_deferred) begin
+      chroma_issue_bs = deferred.bs_h;
+      chroma_issue_qp_q = deferred.qp_upper;
+      chroma_issue_offsets = deferred.offsets;
+    end else begin
+      chroma_issue_bs = chroma_q_vertical ? chroma_bs_v_at(chroma_q_column, chroma_q_block)
+                                          : chroma_bs_h_at(chroma_q_column, chroma_q_block);
+      chroma_issue_qp_q = chroma_qp_at(chroma_q_column, chroma_q_block);
+      chroma_issue_offsets = chroma_offsets_at(chroma_q_column, chroma_q_block);
+    end
+    case (chroma_p_source)
+      SOURCE_UPPER: chroma_issue_qp_p = deferred.qp_upper;
+      SOURCE_LOWER: chroma_issue_qp_p = deferred.qp_lower;
+      SOURCE_CORNER: chroma_issue_qp_p = deferred_above_use[1];
+      SOURCE_ABOVE: chroma_issue_qp_p = chroma_qp_above[chroma_above_column][chroma_above_block];
+      default: chroma_issue_qp_p = chroma_qp_at(chroma_p_column, chroma_p_block);
+    endcase
+
+    if (unit_count[1] == 2'd0) begin
+      chroma_issue_bs = beat_bs_v;
+      chroma_issue_qp_q = beat_qp;
+      chroma_issue_offsets = beat_offsets;
+      chroma_issue_qp_p = beat_column[0] ? chroma_qp[0][6] : chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_upper;
+    end
     chroma_issue_active = chroma_issue_exists & chroma_issue_bs[1];
   end
 
