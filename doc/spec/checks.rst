@@ -250,36 +250,40 @@ as a miss. ``make -f scripts/checks.mk checks-bad`` runs all of them.
 Status
 ------
 
+The flow has not yet written a routed database of the design. The checks
+have run on a trial run of the design as far as global placement.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 52 28
+   :widths: 20 44 36
 
    * - Target
      - Last run on
      - Result
    * - ``four-state-sim``
-     - a trial synthesis of the RTL (193,281 cells, 27,351 flops)
+     - the trial synthesis (193,281 cells, 27,351 flops)
      - pass
    * - ``four-state-sim-rtl``
      - not run, see above
      -
-   * - ``slvt-share``
-     - the same trial netlist
-     - 10.9%, pass
-   * - ``gated-flops``
-     - the same trial netlist
-     - 27,342 of 27,351 flops (100.0%), pass
    * - ``scan-shift``
-     - the flow's placed stand-in netlist (16 chains, 8,373 flops)
-     - pass
+     - the trial netlist after global placement
+     - 15 chains of 1,810 or 1,811 flops on core_clk and 195 on axi_clk,
+       every bit back, pass
    * - ``utilization``
-     - the flow's stand-in floorplan
-     - 51.1%, miss
+     - the trial floorplan (``2_floorplan.odb``)
+     - 55.2% (52,515 of 95,188 um2), miss
+   * - ``slvt-share``
+     - the trial database after global placement
+     - 4.0%, pass
+   * - ``gated-flops``
+     - the same database
+     - 27,342 of 27,351 flops (100.0%), pass
    * - ``port-clock-skew``, ``power-ratios``
-     - not run on the design
+     - not run on the design, which has no clock tree or routing yet
      -
 
-None of the checks has run on a routed database of the design yet. Until
-then, the checks of the final database and every ``-bad`` target have run
+The final utilization, the port clock skew and the power ratios need a
+routed database. Until then, those checks and every ``-bad`` target have run
 only on a small block with the same ports, taken through the same flow
 outside the repository, where each bad case was reported as a miss.
