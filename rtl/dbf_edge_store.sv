@@ -516,6 +516,22 @@ module dbf_edge_store (
     end
   end
 
+  // the record's next action, taken into the port select as the current
+  // one finishes
+  logic [4:0] following_source;
+  logic       following_chroma;
+
+  always_comb begin
+    following_source = 5'd0;
+    following_chroma = 1'b0;
+    for (int s = 6; s >= 0; s--) begin
+      if (flush_action_of(flush_head[21:13], s).applies && 3'(s) > flush_current_step) begin
+        following_source = flush_action_of(flush_head[21:13], s).source;
+        following_chroma = flush_action_of(flush_head[21:13], s).chroma;
+      end
+    end
+  end
+
   logic corner_load;
   assign corner_load = step_corner & step_can_start;
 
@@ -549,9 +565,34 @@ module dbf_edge_store (
     return stored;
   endfunction
 
-  assign tile_stored = stored_order(tile_data, flush_current.chroma);
-  assign flush_port_request = flush_current_valid & flush_current.tile & !reading & !read_wanted;
-  assign flush_port_select = flush_current.source;
+  // the context's tile mux takes its select from a register, so a flushed
+  // tile waits one cycle when a new record reaches the head
+  logic [4:0] flush_source;
+  logic       flush_chroma;
+  logic       flush_settled;
+  logic       read_wanted;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      flush_settled <= 1'b0;
+    end else begin
+      flush_settled <= flush_head_valid & !flush_pop & !(flush_push[0] & (flush_count[0] == 3'd0));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (flush_advance & !flush_last_action) begin
+      flush_source <= following_source;
+      flush_chroma <= following_chroma;
+    end else begin
+      flush_source <= flush_current.source;
+      flush_chroma <= flush_current.chroma;
+    end
+  end
+
+  assign tile_stored = stored_order(tile_data, flush_chroma);
+  assign flush_port_request = flush_current_valid & flush_current.tile & flush_settled & !reading & !read_wanted;
+  assign flush_port_select = flush_source;
   assign flush_take = flush_port_request & flush_port_grant;
   assign flush_advance = flush_current_valid & (flush_current.tile ? (flush_take & (flush_word == 3'd4)) : !corner_load);
   assign flush_pop = flush_head_valid & (!flush_current_valid | (flush_advance & flush_last_action));
@@ -599,7 +640,6 @@ module dbf_edge_store (
   assign flush_rows_release = flush_act & flush_current.rows;
 
   // port: reads of the programs first, then flush writes
-  logic       read_wanted;
   logic       read_start;
   logic [7:0] read_base;
   logic [1:0] read_staging;
