@@ -111,7 +111,8 @@ luma           8 samples      4              3
 chroma         8 samples      2              1
 ============== ============== ============== ======================
 
-The picture's left and top edges are not filtered. A chroma segment is
+The picture's left and top edges are not filtered, and a segment of
+strength 0 leaves its samples unchanged. A chroma segment is
 filtered only at strength 2; a luma segment at strength 1 or 2.
 
 Parameters
@@ -245,9 +246,9 @@ Tile latency
 
 A tile's dependencies are complete at the input beat after which every sample
 that its final values depend on has arrived, with its side data. Its latency is
-the number of core_clk cycles from the cycle in which that beat is accepted to
-the cycle in which the tile's first sector is accepted, with ``in_valid`` and
-``wr_ready`` held high. It must not exceed 28 cycles for any tile.
+the difference between the numbers of two core_clk cycles, the one in which
+that beat is accepted and the one in which the tile's first sector is
+accepted, with ``in_valid`` and ``wr_ready`` held high. It must not exceed 28 cycles for any tile.
 
 The completing beat is defined by the dependencies of the filter alone, as the
 reference model computes it. Segments of strength 0, and chroma segments
@@ -259,3 +260,21 @@ write (three a side for luma, one for chroma) the largest index over the
 samples that it reads (four a side for luma, two for chroma, on all four
 lines). Vertical segments are applied first, then horizontal ones. A tile's
 completing beat is the largest index over its samples.
+
+Chapters
+--------
+
+The structure that meets these rules is described in the following chapters.
+
+.. toctree::
+   :maxdepth: 1
+
+   spec/performance
+   spec/front_end
+   spec/filter_datapath
+   spec/back_end
+   spec/control
+   spec/floorplan
+   spec/model
+   spec/test_plan
+   spec/checks
