@@ -335,7 +335,10 @@ word a cycle read from the context's tile port into a write register and
 written in the next cycle. A luma unit row flushes tiles 2j-1 and 2j of
 column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component. The
 registers of a flushed tile are released after its last word. Reads have
-priority over flush writes on the store's single port.
+priority over flush writes on the store's single port. The select of the
+tile port for a flush is taken from a register, which is loaded with the
+record's next action while the current one finishes. A record that reaches
+the head of the flush queue therefore waits one cycle before its first word.
 
 Hand-off
 --------
@@ -557,32 +560,32 @@ back and checks every write beat against the model's expected writes.
    * - full
      - 643 of 643
      - 28
-     - 682
+     - 686
      - 128 x 128
    * - partial
      - 606 of 606
      - 28
-     - 444
+     - 448
      - 192 x 72
    * - reset
      - 680 of 680
      - 28
-     - 752
+     - 758
      - 256 x 64
    * - strength
      - 1,261 of 1,261
      - 28
-     - 777
+     - 785
      - 256 x 128
    * - natural
      - 2,484 of 2,484
      - 28
-     - 825
+     - 834
      - 512 x 128
    * - wide
      - 18,927 of 18,927
      - 28
-     - 654
+     - 662
      - 7,680 x 96
 
 The cycles a CTU run from the first accepted beat to the picture's last write
