@@ -35,7 +35,6 @@ module dbf_compress (
   logic         store_empty;
   logic [1:0]   chunk;
   logic [4:0]   row_select;
-  logic [3:0]   above_select;
   logic [639:0] stored_samples;
   logic [6:0]   stored_index;
   logic [12:0]  stored_ctu;
@@ -46,22 +45,14 @@ module dbf_compress (
   logic [1:0]   s1_chunk;
   logic [159:0] s1_samples;
   logic [159:0] s1_predictions;
-  logic [19:0]  s1_tile_number;
-  logic [6:0]   s1_index;
-  logic [12:0]  s1_ctu;
-  logic [6:0]   s1_slot;
-  logic         s1_closes_ctu;
 
   logic         s2_valid;
   logic [1:0]   s2_chunk;
   logic [175:0] s2_mapped;
   logic [15:0]  s2_widths;
   logic [159:0] s2_samples;
-  logic [21:0]  s2_tile_offset;
-  logic [6:0]   s2_index;
-  logic [12:0]  s2_ctu;
-  logic [6:0]   s2_slot;
-  logic         s2_closes_ctu;
+
+  logic [21:0]  tile_offset;
 
   // clock gate
   logic busy;
@@ -76,31 +67,24 @@ module dbf_compress (
   );
 
   // tile acceptance
-  logic       from_bus;
   logic       accept;
   logic       feed;
   logic [1:0] next_chunk;
-  logic [1:0] next_above;
-  logic       next_luma;
 
-  assign from_bus = store_empty;
   assign tile_ready = store_empty & rst_n;
   assign accept = tile_valid & tile_ready;
   assign feed = advance & (accept | !store_empty);
 
-  // a tile that arrives while the pipeline is held waits whole in the store,
-  // and its first chunk is then taken from there. The row selects are kept in
-  // flops because they fan out to every lane of the prediction.
+  // A tile that arrives while the pipeline is held waits whole in the store,
+  // and its first chunk is then read from there. The row selects are flops
+  // because they fan out to every lane.
   assign next_chunk = accept ? {1'b0, advance} : chunk + 2'd1;
-  assign next_luma = accept ? !tile_index[6] : !stored_index[6];
-  assign next_above = next_luma ? next_chunk - 2'd1 : next_chunk - 2'd2;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       store_empty <= 1'b1;
       chunk <= 2'd0;
       row_select <= 5'b10000;
-      above_select <= 4'b0001;
     end else if (accept | feed) begin
       store_empty <= !accept & (chunk == 2'd3);
       chunk <= next_chunk;
@@ -109,7 +93,6 @@ module dbf_compress (
       end else begin
         row_select <= {1'b0, 4'b0001 << next_chunk};
       end
-      above_select <= 4'b0001 << next_above;
     end
   end
 
@@ -124,80 +107,80 @@ module dbf_compress (
   end
 
   // neighbour rows
-  logic [159:0] above_row;
+  // The row above is the chunk before in a luma tile and the chunk two before
+  // in a chroma tile, so it is taken from S1 or S2 rather than the store. A
+  // chroma row is two chunks long: lane 0 of chunk 1 or 3 has its left
+  // neighbour at the end of the chunk in S1, and in chunk 3 its upper-left
+  // neighbour at the end of chunk 0, which is then in S3.
   logic [159:0] current_row;
+  logic [159:0] above_row;
   logic         luma;
-  logic [9:0]   left_edge;
-  logic [9:0]   corner_edge;
   logic         first_row;
   logic         first_column;
 
-  // the first chunk of a tile is a first row in both shapes, so the stored
-  // index serves even while the chunk comes straight from the bus.
+  // the stored index is stale while chunk 0 comes from the bus, but chunk 0
+  // is a first row in both shapes
   assign luma = !stored_index[6];
+  assign first_row = luma ? (chunk == 2'd0) : !chunk[1];
+  assign first_column = luma | !chunk[0];
 
   always_comb begin
     current_row = {160{row_select[4]}} & tile_samples[159:0];
-    above_row = 160'd0;
     for (int part = 0; part < 4; part++) begin
       current_row = current_row | ({160{row_select[part]}} & stored_samples[160 * part +: 160]);
-      above_row = above_row | ({160{above_select[part]}} & stored_samples[160 * part +: 160]);
     end
   end
 
-  // a chroma row is two chunks long, so lane 0 of an odd chunk has its left
-  // neighbour in the chunk before, and in chunk 3 also its upper-left one.
-  assign left_edge = chunk[1] ? stored_samples[479:470] : stored_samples[159:150];
-  assign corner_edge = stored_samples[159:150];
-
-  assign first_row = luma ? (chunk == 2'd0) : !chunk[1];
-  assign first_column = luma | !chunk[0];
+  assign above_row = luma ? s1_samples : s2_samples;
 
   // median edge prediction
   logic [169:0] left_row;
   logic [169:0] corner_row;
   logic [159:0] predictions;
 
-  assign left_row = {current_row, left_edge};
-  assign corner_row = {above_row, corner_edge};
+  assign left_row = {current_row, s1_samples[159:150]};
+  assign corner_row = {above_row, chunk_samples[159:150]};
 
+  // The median of a, b and a + b - c needs only the signs of c - a, c - b and
+  // a - b, and a + b - c is taken as a - (c - b).
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [9:0]  left;
       logic [9:0]  above;
       logic [9:0]  corner;
       logic [9:0]  gradient;
+      logic [10:0] corner_left;
+      logic [10:0] corner_above;
       logic        left_above;
-      logic        corner_over;
-      logic        corner_under;
-      logic [9:0]  median;
+      logic        mixed;
+      logic        pick_above;
+      logic        edge_lane;
+      logic        use_start;
+      logic        use_left;
+      logic        use_above;
+      logic        use_gradient;
 
       left = left_row[10 * lane +: 10];
       above = above_row[10 * lane +: 10];
       corner = corner_row[10 * lane +: 10];
 
+      corner_left = {1'b0, corner} - {1'b0, left};
+      corner_above = {1'b0, corner} - {1'b0, above};
+      gradient = left - corner_above[9:0];
       left_above = left >= above;
-      corner_over = (corner >= left) & (corner >= above);
-      corner_under = (corner <= left) & (corner <= above);
-      gradient = left + above - corner;
+      mixed = corner_left[10] ^ corner_above[10];
+      pick_above = left_above ~^ !corner_left[10];
 
-      if (corner_over) begin
-        median = left_above ? above : left;
-      end else if (corner_under) begin
-        median = left_above ? left : above;
-      end else begin
-        median = gradient;
-      end
+      edge_lane = first_column & (lane == 0);
+      use_start = first_row & edge_lane;
+      use_left = first_row ? !edge_lane : (!edge_lane & !mixed & !pick_above);
+      use_above = !first_row & (edge_lane | (!mixed & pick_above));
+      use_gradient = !first_row & !edge_lane & mixed;
 
-      if (first_row & first_column & (lane == 0)) begin
-        predictions[10 * lane +: 10] = 10'd512;
-      end else if (first_row) begin
-        predictions[10 * lane +: 10] = left;
-      end else if (first_column & (lane == 0)) begin
-        predictions[10 * lane +: 10] = above;
-      end else begin
-        predictions[10 * lane +: 10] = median;
-      end
+      predictions[10 * lane +: 10] = ({10{use_start}} & 10'd512)
+                                   | ({10{use_left}} & left)
+                                   | ({10{use_above}} & above)
+                                   | ({10{use_gradient}} & gradient);
     end
   end
 
@@ -206,7 +189,7 @@ module dbf_compress (
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else if (advance) begin
-      s1_valid <= accept | !from_bus;
+      s1_valid <= accept | !store_empty;
     end
   end
 
@@ -215,19 +198,6 @@ module dbf_compress (
       s1_chunk <= chunk;
       s1_samples <= current_row;
       s1_predictions <= predictions;
-      if (from_bus) begin
-        s1_tile_number <= 20'({tile_ctu, 6'd0}) + 20'({tile_ctu, 5'd0}) + 20'(tile_index);
-        s1_index <= tile_index;
-        s1_ctu <= tile_ctu;
-        s1_slot <= tile_slot;
-        s1_closes_ctu <= tile_closes_ctu;
-      end else begin
-        s1_tile_number <= 20'({stored_ctu, 6'd0}) + 20'({stored_ctu, 5'd0}) + 20'(stored_index);
-        s1_index <= stored_index;
-        s1_ctu <= stored_ctu;
-        s1_slot <= stored_slot;
-        s1_closes_ctu <= stored_closes_ctu;
-      end
     end
   end
 
@@ -272,35 +242,36 @@ module dbf_compress (
       s2_mapped <= mapped;
       s2_widths <= widths;
       s2_samples <= s1_samples;
-      s2_tile_offset <= 22'(s1_tile_number) + 22'({s1_tile_number, 1'b0});
-      s2_index <= s1_index;
-      s2_ctu <= s1_ctu;
-      s2_slot <= s1_slot;
-      s2_closes_ctu <= s1_closes_ctu;
     end
   end
 
   // group codes
+  // Every value of a group is below 2 to the power w, so field k of width w
+  // is bit k % w of value k / w, selected by the decoded width.
   logic [191:0] codes;
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
       logic [3:0]  width;
-      logic [21:0] low_pair;
-      logic [21:0] high_pair;
+      logic [43:0] fields;
       width = s2_widths[4 * group +: 4];
-      low_pair = 22'(s2_mapped[44 * group +: 11]) | (22'(s2_mapped[44 * group + 11 +: 11]) << width);
-      high_pair = 22'(s2_mapped[44 * group + 22 +: 11]) | (22'(s2_mapped[44 * group + 33 +: 11]) << width);
-      codes[48 * group +: 48] = 48'(width) | (48'(low_pair) << 4) | ((48'(high_pair) << {width, 1'b0}) << 4);
+      fields = 44'd0;
+      for (int size = 1; size <= 11; size++) begin
+        for (int position = 0; position < 4 * size; position++) begin
+          fields[position] = fields[position]
+                           | ((width == 4'(size)) & s2_mapped[44 * group + 11 * (position / size) + position % size]);
+        end
+      end
+      codes[48 * group +: 48] = {fields, width};
     end
   end
 
   // group offsets in nibbles
-  logic [7:0] base;
-  logic [5:0] local_offset1;
-  logic [5:0] local_offset2;
-  logic [5:0] local_offset3;
-  logic [5:0] local_end;
+  logic [7:0]  base;
+  logic [5:0]  local_offset1;
+  logic [5:0]  local_offset2;
+  logic [5:0]  local_offset3;
+  logic [5:0]  local_end;
   logic [31:0] offsets;
   logic [7:0]  end_offset;
 
@@ -332,13 +303,24 @@ module dbf_compress (
       chunk_offsets <= offsets;
       chunk_end <= end_offset;
       chunk_samples <= s2_samples;
-      chunk_address <= tile_base + 32'(s2_tile_offset);
-      chunk_index <= s2_index;
-      chunk_ctu <= s2_ctu;
-      chunk_slot <= s2_slot;
-      chunk_closes_ctu <= s2_closes_ctu;
     end
   end
+
+  // tile fields
+  // The fields are kept once a tile, taken from the store when chunk 3 leaves
+  // it. The packer reads them only with chunk 3, which is written before the
+  // next tile's chunk 3 leaves the store.
+  always_ff @(posedge gated_clk) begin
+    if (feed & (chunk == 2'd3)) begin
+      chunk_index <= stored_index;
+      chunk_ctu <= stored_ctu;
+      chunk_slot <= stored_slot;
+      chunk_closes_ctu <= stored_closes_ctu;
+      tile_offset <= 22'({stored_ctu, 8'd0}) + 22'({stored_ctu, 5'd0}) + 22'({stored_index, 1'b0}) + 22'(stored_index);
+    end
+  end
+
+  assign chunk_address = tile_base + 32'(tile_offset);
 
   assign compress_idle = !tile_valid & !busy;
 

@@ -42,8 +42,8 @@ module dbf_header (
 
   state_t       state;
   logic [2:0]   count;
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [DEPTH-1:0] write_pointer;
+  logic [DEPTH-1:0] read_pointer;
   logic [6:0]   queue_index [DEPTH];
   logic [12:0]  queue_ctu [DEPTH];
   logic [6:0]   queue_slot [DEPTH];
@@ -53,7 +53,6 @@ module dbf_header (
   logic [SLOTS-1:0] slot_written;
   logic         fresh;
   logic [255:0] read_word;
-  logic [31:0]  sector_address;
 
   logic         memory_enable;
   logic         memory_write;
@@ -82,34 +81,47 @@ module dbf_header (
   logic [1:0] head_header;
 
   assign merge_ready = !count[2];
-  assign head_index = queue_index[read_pointer];
-  assign head_ctu = queue_ctu[read_pointer];
-  assign head_slot = queue_slot[read_pointer];
-  assign head_closes_ctu = queue_closes_ctu[read_pointer];
-  assign head_header = queue_header[read_pointer];
+
+  // the pointers are one-hot, so the head is read through an AND-OR
+  always_comb begin
+    head_index = 7'd0;
+    head_ctu = 13'd0;
+    head_slot = 7'd0;
+    head_closes_ctu = 1'b0;
+    head_header = 2'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_index = head_index | ({7{read_pointer[entry]}} & queue_index[entry]);
+      head_ctu = head_ctu | ({13{read_pointer[entry]}} & queue_ctu[entry]);
+      head_slot = head_slot | ({7{read_pointer[entry]}} & queue_slot[entry]);
+      head_closes_ctu = head_closes_ctu | (read_pointer[entry] & queue_closes_ctu[entry]);
+      head_header = head_header | ({2{read_pointer[entry]}} & queue_header[entry]);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    if (merge_valid) begin
-      queue_index[write_pointer] <= merge_index;
-      queue_ctu[write_pointer] <= merge_ctu;
-      queue_slot[write_pointer] <= merge_slot;
-      queue_closes_ctu[write_pointer] <= merge_closes_ctu;
-      queue_header[write_pointer] <= merge_header;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (merge_valid & write_pointer[entry]) begin
+        queue_index[entry] <= merge_index;
+        queue_ctu[entry] <= merge_ctu;
+        queue_slot[entry] <= merge_slot;
+        queue_closes_ctu[entry] <= merge_closes_ctu;
+        queue_header[entry] <= merge_header;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       count <= 3'd0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
     end else begin
       count <= count + 3'(merge_valid) - 3'(pop);
       if (merge_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
     end
   end
@@ -182,19 +194,23 @@ module dbf_header (
   end
 
   // header word update
-  // every merge reads the word first, because the first merge of a slot is
+  // Every merge reads the word first, because the first merge of a slot is
   // only known once the flag has been looked up, off the memory's input path.
+  // The same data path writes the zeros of the other word, with no header
+  // inserted.
   logic [255:0] merged_word;
+  logic         insert;
+  logic         keep;
+
+  assign insert = state == MERGE_WRITE;
+  assign keep = !fresh & (state == MERGE_WRITE);
 
   always_comb begin
     for (int nibble = 0; nibble < 64; nibble++) begin
-      if (head_index[5:0] == 6'(nibble)) begin
-        merged_word[4 * nibble +: 4] = {2'd0, head_header};
-      end else if (fresh) begin
-        merged_word[4 * nibble +: 4] = 4'd0;
-      end else begin
-        merged_word[4 * nibble +: 4] = read_word[4 * nibble +: 4];
-      end
+      logic here;
+      here = insert & (head_index[5:0] == 6'(nibble));
+      merged_word[4 * nibble +: 4] = ({4{here}} & {2'd0, head_header})
+                                   | ({4{keep & !here}} & read_word[4 * nibble +: 4]);
     end
   end
 
@@ -215,7 +231,6 @@ module dbf_header (
         memory_enable = 1'b1;
         memory_write = 1'b1;
         memory_address = {head_slot, !head_index[6]};
-        memory_write_data = 256'd0;
       end
       DUMP_READ0: begin
         memory_enable = 1'b1;
@@ -247,16 +262,16 @@ module dbf_header (
   end
 
   // slot flags
-  logic head_written;
+  logic [SLOTS-1:0] head_slot_select;
+  logic             head_written;
 
   always_comb begin
-    head_written = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (head_slot == 7'(slot)) begin
-        head_written = slot_written[slot];
-      end
+      head_slot_select[slot] = head_slot == 7'(slot);
     end
   end
+
+  assign head_written = |(slot_written & head_slot_select);
 
   always_ff @(posedge gated_clk) begin
     if (state == MERGE_WAIT) begin
@@ -269,31 +284,20 @@ module dbf_header (
       slot_written <= '0;
     end else if (picture_start) begin
       slot_written <= '0;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (head_slot == 7'(slot)) begin
-          if ((state == MERGE_WRITE) & fresh) begin
-            slot_written[slot] <= 1'b1;
-          end else if ((state == DUMP_SEND1) & header_sector_take) begin
-            slot_written[slot] <= 1'b0;
-          end
-        end
-      end
+    end else if ((state == MERGE_WRITE) & fresh) begin
+      slot_written <= slot_written | head_slot_select;
+    end else if ((state == DUMP_SEND1) & header_sector_take) begin
+      slot_written <= slot_written & ~head_slot_select;
     end
   end
 
   // header sectors
-  always_ff @(posedge gated_clk) begin
-    if (state == DUMP_READ0) begin
-      sector_address <= header_base + {18'd0, head_ctu, 1'b0};
-    end else if ((state == DUMP_SEND0) & header_sector_take) begin
-      sector_address <= sector_address + 32'd1;
-    end
-  end
-
+  // The chroma word has zeros in bits 255 to 128 from the first merge of its
+  // slot on, and HEADER_BASE + 2n + 1 only sets bit 0 of 2n, so both sectors
+  // come straight from the read register and the queue head.
   assign header_sector_valid = (state == DUMP_SEND0) | (state == DUMP_SEND1);
-  assign header_sector_data = (state == DUMP_SEND1) ? {128'd0, read_word[127:0]} : read_word;
-  assign header_sector_address = sector_address;
+  assign header_sector_data = read_word;
+  assign header_sector_address = header_base + {18'd0, head_ctu, state == DUMP_SEND1};
 
   assign header_idle = !busy;
 

@@ -51,9 +51,9 @@ module dbf_pack (
   );
 
   // hazards against the finished tile
-  // a chunk may overwrite only sectors of the finished tile that the writer has
-  // already taken or takes in this cycle. Chunk 0 stays below bit 192 and chunk
-  // 3 clears up to bit 511, which fixes the sector that each chunk waits for.
+  // A chunk may overwrite only sectors of the finished tile that the writer
+  // has taken or takes in this cycle. Chunk 0 stays in sector 0, and the other
+  // chunks write up to nibble 127, which fixes the sector that each waits for.
   logic take;
   logic final_sector;
   logic sector0_busy;
@@ -82,29 +82,51 @@ module dbf_pack (
   assign write = chunk_valid & !blocked;
 
   // group placement
-  logic [511:0] placed;
+  // A chunk spans at most 48 nibbles, so each group code is rotated into a
+  // ring of 64 nibbles by the low six bits of its offset, in two steps of
+  // eight positions, and each half of the buffer takes its nibbles from the
+  // ring.
+  logic [255:0] ring;
 
   always_comb begin
-    placed = 512'd0;
+    ring = 256'd0;
     for (int group = 0; group < 4; group++) begin
-      placed = placed | (512'(chunk_codes[48 * group +: 48]) << {chunk_offsets[8 * group +: 8], 2'b00});
+      logic [5:0]   amount;
+      logic [255:0] fine;
+      logic [255:0] turned;
+      amount = chunk_offsets[8 * group +: 6];
+      fine = 256'd0;
+      for (int step = 0; step < 8; step++) begin
+        fine = fine | ({256{amount[2:0] == 3'(step)}} & (256'(chunk_codes[48 * group +: 48]) << (4 * step)));
+      end
+      turned = 256'd0;
+      for (int step = 0; step < 8; step++) begin
+        logic [511:0] doubled;
+        doubled = {fine, fine} << (32 * step);
+        turned = turned | ({256{amount[5:3] == 3'(step)}} & doubled[511:256]);
+      end
+      ring = ring | turned;
     end
   end
 
-  // each chunk writes the nibbles from its first group to its end, and the last
-  // chunk also zeroes the rest of the buffer, so nothing of an earlier tile stays.
-  logic [127:0] nibble_write;
+  // Every chunk writes from its first nibble to the end of the buffer with
+  // zeros after its code, and the next chunk writes over those. Chunk 0 stops
+  // at nibble 63 because sector 1 of the finished tile can still be waiting.
+  logic [127:0] from_base;
 
   always_comb begin
     for (int nibble = 0; nibble < 128; nibble++) begin
-      nibble_write[nibble] = (8'(nibble) >= chunk_offsets[7:0]) & (last_chunk | (8'(nibble) < chunk_end));
+      from_base[nibble] = 8'(nibble) >= chunk_offsets[7:0];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int nibble = 0; nibble < 128; nibble++) begin
-      if (write & nibble_write[nibble]) begin
-        packed_code[4 * nibble +: 4] <= placed[4 * nibble +: 4];
+    for (int nibble = 0; nibble < 64; nibble++) begin
+      if (write & from_base[nibble]) begin
+        packed_code[4 * nibble +: 4] <= ring[4 * nibble +: 4];
+      end
+      if (write & from_base[nibble + 64] & (chunk_number != 2'd0)) begin
+        packed_code[4 * nibble + 256 +: 4] <= ring[4 * nibble +: 4] & {4{!from_base[nibble]}};
       end
     end
   end
@@ -156,16 +178,24 @@ module dbf_pack (
 
   // sector output
   logic raw;
+  logic packed0;
+  logic packed1;
+  logic raw0;
+  logic raw1;
+  logic raw2;
 
   assign raw = finished_sectors == 2'd3;
+  assign packed0 = !raw & (finished_sector == 2'd0);
+  assign packed1 = !raw & (finished_sector == 2'd1);
+  assign raw0 = raw & (finished_sector == 2'd0);
+  assign raw1 = raw & (finished_sector == 2'd1);
+  assign raw2 = finished_sector[1];
 
-  always_comb begin
-    case (finished_sector)
-      2'd0:    tile_sector_data = raw ? raw_code[255:0] : packed_code[255:0];
-      2'd1:    tile_sector_data = raw ? raw_code[511:256] : packed_code[511:256];
-      default: tile_sector_data = {128'd0, raw_code[639:512]};
-    endcase
-  end
+  assign tile_sector_data = ({256{packed0}} & packed_code[255:0])
+                          | ({256{packed1}} & packed_code[511:256])
+                          | ({256{raw0}} & raw_code[255:0])
+                          | ({256{raw1}} & raw_code[511:256])
+                          | ({256{raw2}} & {128'd0, raw_code[639:512]});
 
   assign tile_sector_valid = finished_valid;
   assign tile_sector_address = finished_address;
