@@ -597,3 +597,57 @@ random stalls of up to 80 cycles on ``wr_ready`` every write still matched.
 The latency bound is not checked under stalls. In the classes that the
 admission limits, the bound is met with no cycle to spare, and a register
 added between the front end and the compressor would break it.
+
+Unit testbench
+--------------
+
+``tb/unit/run_front.sh`` builds ``tb/unit/front_tb.sv`` with Verilator and
+runs it. The bench wires the six modules and the filter datapath as the top
+does and feeds the beats of a picture folder. Tiles are taken by a model of
+the compressor that accepts a tile once it has been idle for 3 cycles. Every
+tile handed over is compared with ``tests/cases/unit_front/<picture>.hex``,
+which ``tb/unit/gen_front_vectors.py`` writes from the reference model. The
+bench checks the samples, the CTU and index, the slot (the CTU number modulo
+122), and that ``tile_closes_ctu`` is set on the last tile of each CTU and
+on no other. Without stalls, a tile must be handed over at most 20 cycles
+after its completing beat is accepted, which leaves 8 cycles of the 28 to
+the compressor.
+
+The default run takes small, full, partial, strength and natural back to
+back, then partial and strength with random gaps on ``in_valid`` and random
+stalls on ``tile_ready``, then a core reset 700 cycles into full, followed
+by full again. ``+picture=<name>`` runs one picture with and without stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Picture
+     - Tiles matched
+     - Worst hand-off
+     - Cycles a CTU
+   * - small
+     - 12 of 12
+     - 14
+     - 85
+   * - full
+     - 384 of 384
+     - 20
+     - 682
+   * - partial
+     - 324 of 324
+     - 20
+     - 443
+   * - strength
+     - 768 of 768
+     - 20
+     - 782
+   * - natural
+     - 1,536 of 1,536
+     - 20
+     - 832
+
+Here the cycles a CTU run from ``picture_start`` to the last tile handed
+over. The runs with stalls and the run after the reset also match every
+tile. Note that the bench fails on a changed sample, a wrong CTU number, a
+short vector file and an unreadable line, each of which was tried once.
