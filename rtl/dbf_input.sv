@@ -555,8 +555,11 @@ module dbf_input (
     end
   end
 
+  // the input register loads whenever in_ready is high, so that in_valid
+  // drives only beat_valid and the counters; every reader qualifies the
+  // register with beat_valid
   always_ff @(posedge gated_clk) begin
-    if (accepting) begin
+    if (in_ready) begin
       beat_data <= in_data;
       beat_bs_v <= in_bs_v;
       beat_bs_h <= in_bs_h;
