@@ -134,8 +134,9 @@ from ``2_floorplan.odb``, which already holds the scan flops and the taps,
 and must be 53% within 1 point. The final utilization is printed from
 ``6_final.odb`` and has no limit.
 
-One point is 729 um2 of the 72,877 um2 core, about 6% of the standard-cell
-area that the outline was sized for. That covers the spread between
+The core in ``flow/config.mk`` is 432 by 216 um (93,312 um2). The SRAMs fill
+26,542 um2 of it, 28.4 points, so at 53% the standard cells fill 24.6 points
+and one point is about 4% of their area. That covers the spread between
 synthesis runs and the cells that the floorplan adds (taps, ties and scan
 flops) without moving the outline. A larger error means that the cell count
 behind the outline is wrong, which the design review treats as a fault
@@ -279,8 +280,13 @@ have run on a trial run of the design as far as global placement.
    * - ``gated-flops``
      - the same database
      - 27,342 of 27,351 flops (100.0%), pass
-   * - ``port-clock-skew``, ``power-ratios``
-     - not run on the design, which has no clock tree or routing yet
+   * - ``power-ratios``
+     - a trial of the method on the trial synthesis, without parasitics
+       and without a clock tree, so not a sign-off figure
+     - full load 15.15 mW, 4K120 5.47 mW (36.1%), idle 0.40 mW (2.6%)
+       in standard cells, every pin annotated
+   * - ``port-clock-skew``
+     - not run on the design, which has no clock tree yet
      -
 
 The final utilization, the port clock skew and the power ratios need a
