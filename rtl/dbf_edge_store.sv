@@ -545,24 +545,27 @@ module dbf_edge_store (
   logic [127:0] write_register;
   logic [639:0] tile_stored;
 
+  // build both orders with constant indices and select at the end. An index
+  // that depends on chroma becomes a shifter per sample, which Yosys writes
+  // back as a part-select partly out of range, and Verilator reads that as zero.
   function automatic logic [639:0] stored_order(input logic [639:0] raster, input logic chroma);
-    logic [639:0] stored;
+    logic [639:0] luma_stored;
+    logic [639:0] chroma_stored;
     for (int s = 0; s < 64; s++) begin
       int r;
       int c;
       int p;
-      if (chroma) begin
-        r = s / 32;
-        c = s % 32;
-        p = (c < 28) ? 28 * r + c : 56 + 4 * r + c - 28;
-      end else begin
-        r = s / 16;
-        c = s % 16;
-        p = (c < 12) ? 12 * r + c : 48 + 4 * r + c - 12;
-      end
-      stored[10 * p +: 10] = raster[10 * s +: 10];
+      r = s / 16;
+      c = s % 16;
+      p = (c < 12) ? 12 * r + c : 48 + 4 * r + c - 12;
+      luma_stored[10 * p +: 10] = raster[10 * s +: 10];
+
+      r = s / 32;
+      c = s % 32;
+      p = (c < 28) ? 28 * r + c : 56 + 4 * r + c - 28;
+      chroma_stored[10 * p +: 10] = raster[10 * s +: 10];
     end
-    return stored;
+    return chroma ? chroma_stored : luma_stored;
   endfunction
 
   // the context's tile mux takes its select from a register, so a flushed
@@ -737,9 +740,12 @@ module dbf_edge_store (
 
   logic [639:0] staging [4];
 
+  // one constant slice a word, for the same reason as in stored_order
   always_ff @(posedge gated_clk) begin
-    if (read_valid_2 & read_to_staging_2) begin
-      staging[read_staging_2][128 * read_word_2 +: 128] <= read_register;
+    for (int w = 0; w < 5; w++) begin
+      if (read_valid_2 & read_to_staging_2 & (read_word_2 == 3'(w))) begin
+        staging[read_staging_2][128 * w +: 128] <= read_register;
+      end
     end
   end
 
