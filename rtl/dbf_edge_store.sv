@@ -634,13 +634,24 @@ module dbf_edge_store (
     end
   end
 
+  // a copy reaches the context a cycle after its action, from a register,
+  // because its enable fans out to whole register files; the release that
+  // goes with it stays early, as new samples arrive three cycles later at
+  // the soonest
   logic flush_act;
   assign flush_act = flush_advance & !flush_current.tile;
-  assign flush_copy = corner_load ? ((program_comp == 2'd0) ? {1'b1, LOAD_CORNER_LUMA, 2'd0}
-                                                            : {1'b1, LOAD_CORNER_CHROMA, 1'b0, program_comp[1]})
-                                  : (flush_act ? flush_current.copy : 7'd0);
   assign flush_column_release = flush_act & flush_current.column;
   assign flush_rows_release = flush_act & flush_current.rows;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      flush_copy <= 7'd0;
+    end else begin
+      flush_copy <= corner_load ? ((program_comp == 2'd0) ? {1'b1, LOAD_CORNER_LUMA, 2'd0}
+                                                          : {1'b1, LOAD_CORNER_CHROMA, 1'b0, program_comp[1]})
+                                : (flush_act ? flush_current.copy : 7'd0);
+    end
+  end
 
   // port: reads of the programs first, then flush writes
   logic       read_start;
@@ -788,6 +799,6 @@ module dbf_edge_store (
     end
   end
 
-  assign flush_idle = (flush_count[0] == 3'd0) & (flush_count[1] == 3'd0) & !write_pending;
+  assign flush_idle = (flush_count[0] == 3'd0) & (flush_count[1] == 3'd0) & !write_pending & !flush_copy[6];
 
 endmodule
