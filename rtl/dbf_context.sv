@@ -425,14 +425,14 @@ module dbf_context (
 
   // write register
   logic         wr_luma_valid;
-  logic [3:0]   wr_luma_slot;
-  logic [1:0]   wr_luma_column;
+  logic [5:0]   wr_luma_p_id;
+  logic [5:0]   wr_luma_q_id;
+  logic         luma_swap;
   logic [159:0] wr_luma_p;
   logic [159:0] wr_luma_q;
   logic         wr_chroma_valid;
-  logic [3:0]   wr_chroma_slot;
-  logic         wr_chroma_column;
-  logic         wr_chroma_cr;
+  logic [6:0]   wr_chroma_ids [4];
+  logic         chroma_vertical;
   logic [79:0]  wr_chroma_p;
   logic [79:0]  wr_chroma_q;
 
@@ -448,15 +448,15 @@ module dbf_context (
 
   always_ff @(posedge gated_clk) begin
     if (luma_out_valid) begin
-      wr_luma_slot <= luma_out_tag[5:2];
-      wr_luma_column <= luma_out_tag[1:0];
+      {wr_luma_p_id, wr_luma_q_id} <= luma_slot_ids(luma_out_tag[5:2], luma_out_tag[1:0]);
+      luma_swap <= (luma_out_tag[5:2] == 4'd4) | (luma_out_tag[5:2] == 4'd6) | (luma_out_tag[5:2] == 4'd8);
       wr_luma_p <= luma_block_p(luma_p_out, luma_out_tag[5:2] >= 4'd4);
       wr_luma_q <= luma_block_q(luma_q_out, luma_out_tag[5:2] >= 4'd4);
     end
     if (chroma_out_valid) begin
-      wr_chroma_slot <= chroma_out_tag[5:2];
-      wr_chroma_column <= chroma_out_tag[1];
-      wr_chroma_cr <= chroma_out_tag[0];
+      {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]}
+        <= chroma_slot_ids(chroma_out_tag[5:2], chroma_out_tag[1], chroma_out_tag[0]);
+      chroma_vertical <= chroma_out_tag[5:2] < 4'd4;
       wr_chroma_p <= chroma_pair_p(chroma_p_out, chroma_out_tag[5:2] >= 4'd4);
       wr_chroma_q <= chroma_pair_q(chroma_q_out, chroma_out_tag[5:2] >= 4'd4);
     end
@@ -464,14 +464,8 @@ module dbf_context (
 
   // write-back bypass: a register that WR writes in this cycle is read from
   // the write register
-  logic [5:0] wr_luma_p_id;
-  logic [5:0] wr_luma_q_id;
-  logic [6:0] wr_chroma_ids [4];
   logic [39:0] wr_chroma_quarters [4];
 
-  assign {wr_luma_p_id, wr_luma_q_id} = luma_slot_ids(wr_luma_slot, wr_luma_column);
-  assign {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]}
-         = chroma_slot_ids(wr_chroma_slot, wr_chroma_column, wr_chroma_cr);
   assign wr_chroma_quarters[0] = wr_chroma_p[39:0];
   assign wr_chroma_quarters[1] = wr_chroma_p[79:40];
   assign wr_chroma_quarters[2] = wr_chroma_q[39:0];
@@ -522,11 +516,9 @@ module dbf_context (
   // every register takes its results from one fixed write-back bus: luma
   // odd block columns, EU and EL take bus O, even block columns take bus E,
   // and above blocks take the opposite of their column's parity
-  logic         luma_swap;
   logic [159:0] luma_bus_even;
   logic [159:0] luma_bus_odd;
 
-  assign luma_swap = (wr_luma_slot == 4'd4) | (wr_luma_slot == 4'd6) | (wr_luma_slot == 4'd8);
   assign luma_bus_even = luma_swap ? wr_luma_p : wr_luma_q;
   assign luma_bus_odd = luma_swap ? wr_luma_q : wr_luma_p;
 
@@ -586,13 +578,11 @@ module dbf_context (
 
   // chroma rows R0 and R2 take bus A, rows R1 and R3 and the above
   // registers take bus B, each split into even and odd quarters
-  logic        chroma_vertical;
   logic [39:0] chroma_bus_a_even;
   logic [39:0] chroma_bus_a_odd;
   logic [39:0] chroma_bus_b_even;
   logic [39:0] chroma_bus_b_odd;
 
-  assign chroma_vertical = wr_chroma_slot < 4'd4;
   assign chroma_bus_a_even = wr_chroma_q[39:0];
   assign chroma_bus_a_odd = chroma_vertical ? wr_chroma_p[39:0] : wr_chroma_q[79:40];
   assign chroma_bus_b_even = chroma_vertical ? wr_chroma_q[79:40] : wr_chroma_p[39:0];
