@@ -47,10 +47,10 @@ module dbf_line_buffer (
     .gated_clk  (gated_clk)
   );
 
-  // the program walks up to 35 entries, the previous CTU's words to write,
+  // the program walks up to 34 entries, the previous CTU's words to write,
   // then the next CTU's words to read: entry i < 16 is word i of the written
-  // CTU, 16 its left neighbour's word 15, 18 the read CTU's left neighbour's
-  // word 15 and 19 + i word i of the read CTU
+  // CTU, 16 its left neighbour's word 15, 17 the read CTU's left neighbour's
+  // word 15 and 18 + i word i of the read CTU
   logic [5:0] entry;
   logic       running;
   logic       entry_applies;
@@ -73,18 +73,17 @@ module dbf_line_buffer (
       entry_left = 1'b1;
       entry_column = lb_write_column - 7'd1;
       entry_applies = lb_write & (lb_write_column != 7'd0);
-    end else if (entry < 6'd19) begin
-      // entry 17 stays idle, because the write of entry 16 lands in its cycle
-      // and uses the same SRAM as entry 18; the read CTU's left neighbour's
-      // word 14 is not read, as its left neighbour has replaced it by now
+    end else if (entry == 6'd17) begin
+      // the read CTU's left neighbour's word 14 is not read, as its left
+      // neighbour has replaced it by now
       entry_word = 4'd15;
       entry_left = 1'b1;
       entry_column = lb_read_column - 7'd1;
-      entry_applies = lb_read & (lb_read_column != 7'd0) & (entry == 6'd18);
+      entry_applies = lb_read & (lb_read_column != 7'd0);
     end else begin
-      entry_word = 4'(entry - 6'd19);
+      entry_word = 4'(entry - 6'd18);
       entry_column = lb_read_column;
-      entry_applies = lb_read & ((entry < 6'd34) | lb_read_last_column);
+      entry_applies = lb_read & ((entry < 6'd33) | lb_read_last_column);
     end
   end
 
@@ -92,7 +91,7 @@ module dbf_line_buffer (
   logic finish;
 
   assign access = running & entry_applies;
-  assign finish = running & (entry == 6'd34);
+  assign finish = running & (entry == 6'd33);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -109,81 +108,80 @@ module dbf_line_buffer (
     end
   end
 
-  // write path: word selected in one cycle, registered, written in the next
-  logic         write_pending;
+  // every access leaves from registers in the cycle after its entry, so the
+  // SRAM pins and their clock gates see flops only
+  logic [7:0]   access_banks;
+  logic         access_write;
+  logic [7:0]   access_address;
   logic [255:0] write_register;
-  logic [2:0]   write_bank;
-  logic [7:0]   write_address;
 
   assign lb_store_left = entry_left;
   assign lb_store_word = entry_word;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
-      write_pending <= 1'b0;
+      access_banks <= 8'd0;
     end else begin
-      write_pending <= access & entry_write;
+      access_banks <= access ? (8'd1 << entry_word[2:0]) : 8'd0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    if (access) begin
+      access_write <= entry_write;
+      access_address <= {entry_column, entry_word[3]};
+    end
     if (access & entry_write) begin
       write_register <= {9'd0, lb_qp_store_value, lb_store_data};
-      write_bank <= entry_word[2:0];
-      write_address <= {entry_column, entry_word[3]};
     end
   end
-
-  // read path: access, then the bank's data is registered in the channel
-  logic       read_now;
-  logic [2:0] read_bank;
-  logic [7:0] read_address;
-  logic       read_pending;
-  logic [2:0] read_pending_bank;
-  logic       read_pending_left;
-  logic [3:0] read_pending_word;
-
-  assign read_now = access & !entry_write;
-  assign read_bank = entry_word[2:0];
-  assign read_address = {entry_column, entry_word[3]};
 
   logic [255:0] bank_read_data [8];
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic       bank_enable;
-    logic       bank_write;
-    logic [7:0] bank_address;
-
-    assign bank_write = write_pending & (write_bank == 3'(b));
-    assign bank_enable = bank_write | (read_now & (read_bank == 3'(b)));
-    assign bank_address = bank_write ? write_address : read_address;
-
     dbf_sram_256x256 u_sram (
       .clk         (clk),
       .test_enable (test_mode),
-      .chip_enable (bank_enable),
-      .write_enable(bank_write),
-      .address     (bank_address),
+      .chip_enable (access_banks[b]),
+      .write_enable(access_write),
+      .address     (access_address),
       .write_data  (write_register),
       .read_data   (bank_read_data[b])
     );
   end
 
+  // read path: access, then the bank's data is registered in the channel
+  logic       read_access;
+  logic [2:0] read_access_bank;
+  logic       read_access_left;
+  logic [3:0] read_access_word;
+  logic       read_pending;
+  logic [2:0] read_pending_bank;
+  logic       read_pending_left;
+  logic [3:0] read_pending_word;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
+      read_access <= 1'b0;
       read_pending <= 1'b0;
       lb_load_valid <= 1'b0;
     end else begin
-      read_pending <= read_now;
+      read_access <= access & !entry_write;
+      read_pending <= read_access;
       lb_load_valid <= read_pending;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (read_now) begin
-      read_pending_bank <= read_bank;
-      read_pending_left <= entry_left;
-      read_pending_word <= entry_word;
+    if (access & !entry_write) begin
+      read_access_bank <= entry_word[2:0];
+      read_access_left <= entry_left;
+      read_access_word <= entry_word;
+    end
+    if (read_access) begin
+      read_pending_bank <= read_access_bank;
+      read_pending_left <= read_access_left;
+      read_pending_word <= read_access_word;
     end
     if (read_pending) begin
       lb_load_data <= bank_read_data[read_pending_bank];
@@ -193,15 +191,15 @@ module dbf_line_buffer (
   end
 
   // done once the last word read has been loaded
-  logic [1:0] drain;
+  logic [2:0] drain;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
-      drain <= 2'd0;
+      drain <= 3'd0;
       lb_done <= 1'b0;
     end else begin
-      drain <= {drain[0], finish};
-      lb_done <= drain[1];
+      drain <= {drain[1:0], finish};
+      lb_done <= drain[2];
     end
   end
 

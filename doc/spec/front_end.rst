@@ -249,8 +249,9 @@ have just filtered. It then reads word 15 of the CTU above-left and the next
 CTU's words 0 to 14 (15 as well at a row end). Writes are skipped in the last
 CTU row and reads in the first. Word 14 of the CTU above-left has already
 been replaced by the left CTU's own word 14 at this point, so its chroma
-columns 28 and 29 come from the tile store instead (see below). One idle
-cycle separates the last write from the first read, which use the same SRAM.
+columns 28 and 29 come from the tile store instead (see below). Every
+access leaves from registers in the cycle after its program step, so the
+SRAM pins and the clock gates in the SRAM wrappers are driven by flops only.
 The program takes 37 cycles at most and the next CTU's first beat waits for
 it.
 
