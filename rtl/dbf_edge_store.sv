@@ -655,7 +655,7 @@ module dbf_edge_store (
 
   // port: reads of the programs first, then flush writes
   logic       read_start;
-  logic [7:0] read_base;
+  logic [7:0] read_address;
   logic [1:0] read_staging;
   logic       read_to_staging;
   logic       read_has_edge;
@@ -682,7 +682,14 @@ module dbf_edge_store (
 
   always_ff @(posedge gated_clk) begin
     if (read_start) begin
-      read_base <= step_base;
+      read_address <= step_base + (step_tile ? 8'd0 : ((program_comp == 2'd0) ? 8'd3 : 8'd4));
+    end else if (reading) begin
+      read_address <= read_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_start) begin
       read_staging <= step_staging;
       read_to_staging <= step_tile;
       read_has_edge <= step_has_edge;
@@ -695,7 +702,7 @@ module dbf_edge_store (
 
   assign sram_enable = reading | write_pending;
   assign sram_write = write_pending;
-  assign sram_address = write_pending ? write_address : read_base + 8'(read_word);
+  assign sram_address = write_pending ? write_address : read_address;
   assign sram_write_data = write_register;
 
   // read data: registered, then written into the buffer or the edge
