@@ -340,6 +340,10 @@ priority over flush writes on the store's single port. The select of the
 tile port for a flush is taken from a register, which is loaded with the
 record's next action while the current one finishes. A record that reaches
 the head of the flush queue therefore waits one cycle before its first word.
+The copies that flush actions order reach the context one cycle after the
+action, also from a register. The release of the unit column or rows is not
+delayed, because the next samples for them are written three cycles after
+the release at the soonest.
 
 Hand-off
 --------
