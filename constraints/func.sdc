@@ -53,24 +53,24 @@ set_output_delay {*}$axi_arrival -max 900 $axi_outputs
 set_output_delay {*}$axi_arrival -min 0 $axi_outputs
 
 # south, scan
-# Chains 0 to 14 shift on core_clk and chain 15 on axi_clk. scan_out is not
-# sampled in functional operation, but keeps a budget so that every endpoint
-# is timed.
+# Chains 0 to 14 shift on core_clk and chain 15 on axi_clk. Nothing samples
+# the scan ports in functional operation, so they get a nominal 100 ps that
+# keeps every endpoint timed without binding the chain ends near the pins.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_arrival -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core_arrival -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_arrival -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core_arrival -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$axi_arrival -max 900 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_arrival -max 100 [get_ports {scan_in[15]}]
 set_input_delay {*}$axi_arrival -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi_arrival -max 900 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_arrival -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_arrival -min 0 [get_ports {scan_out[15]}]
-set_input_delay {*}$core_arrival -max 400 [get_ports scan_en]
+set_input_delay {*}$core_arrival -max 100 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 
 # asynchronous resets

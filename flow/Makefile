@@ -59,10 +59,12 @@ check-floorplan-bad:
 	grep -q "MISS pin side" $(LOGS)/check_floorplan_bad.log
 	grep -q "MISS scan chain" $(LOGS)/check_floorplan_bad.log
 
+# The picture is reduced to 16 colours so that it stays small enough to keep
+# with a run record.
 image:
-	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(WORK)/3_place.png QT_QPA_PLATFORM=offscreen \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=image \
-	  OPENROAD_CMD="openroad -gui -threads $(THREADS)"
+	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(WORK)/3_place_full.png QT_QPA_PLATFORM=offscreen \
+	  $(call ORFS_RUN,flow/save_image.tcl,image)
+	convert $(WORK)/3_place_full.png -colors 16 PNG8:$(WORK)/3_place.png
 
 early:
 	cd $(ROOT) && signoff run signoff/modra_dbf.toml --early $(STAGE_ODB) --out $(WORK)/early

@@ -51,6 +51,8 @@ export SKIP_REPORT_METRICS = 1
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(MODRA_FLOW)/scan_stitch.tcl
+# Cells that repair adds get their supply pins here.
+export POST_RESIZE_TCL = $(MODRA_FLOW)/supplies.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

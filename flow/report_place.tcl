@@ -15,26 +15,26 @@ report_worst_slack -min
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_check_types -scenes slow -max_slew -max_capacitance -violators
 
-# failing endpoints by unit
-# The first name of a flattened register is its unit's instance in the top.
-set units [dict create]
+# failing paths by register group
+# Bit indices and the suffixes that synthesis adds are dropped, so that each
+# line names an RTL register and its unit, as in u_edge_store.flush_count.
+set groups [dict create]
 foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_full_name [get_property $path endpoint]]
-  set unit [expr {[string first . $pin] < 0 ? "(ports)" : [lindex [split $pin .] 0]}]
-  set slack [get_property $path slack]
-  if {![dict exists $units $unit]} {
-    dict set units $unit [list 0 $slack]
-  }
-  lassign [dict get $units $unit] count worst
-  dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+  regsub {\[[0-9]+\].*|\$.*|/.*} [get_full_name [get_property $path startpoint]] {} start
+  regsub {\[[0-9]+\].*|\$.*|/.*} [get_full_name [get_property $path endpoint]] {} end
+  dict lappend groups "$start -> $end" [get_property $path slack]
 }
-puts "failing endpoints by unit (count, worst slack in ps)"
-dict for {unit figures} $units {
-  puts [format "  %-24s %6d %8.1f" $unit {*}$figures]
+set rows {}
+dict for {key slacks} $groups {
+  lappend rows [list $key [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+}
+puts "failing endpoints by start and end register (count, worst slack in ps)"
+foreach row [lrange [lsort -real -index 2 $rows] 0 39] {
+  puts [format "  %-72s %6d %8.1f" {*}$row]
 }
 
 # congestion estimate
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 10 \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt

@@ -1,6 +1,20 @@
 read_db $::env(ODB_FILE)
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
-save_image -width 1200 $::env(IMAGE_FILE)
+
+# cells and macros only, no wires or straps
+set options {}
+foreach {control visible} {
+  "Nets/*" false
+  "Layers/M1" false
+  "Layers/M2" false
+  "Layers/M5" false
+  "Layers/M6" false
+  "Layers/M7" false
+  "Instances/*" true
+  "Instances/Physical/*" false
+  "Misc/Instances/Names" false
+  "Misc/Detailed view" true
+  "Misc/Scale bar" true
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -width 640 {*}$options $::env(IMAGE_FILE)

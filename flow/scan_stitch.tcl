@@ -43,14 +43,35 @@ foreach inst [$block getInsts] {
   dict lappend domains $source [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Snakes through bands of 12 rows, so that each hop stays short.
+proc snake {flops upward} {
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [expr {int([lindex $flop 2] / 3.24)}] $flop
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set ordered {}
+  set eastward 1
+  foreach key $keys {
+    set band [lsort -real -index 1 [dict get $bands $key]]
+    if {!$eastward} {
+      set band [lreverse $band]
+    }
+    set ordered [concat $ordered $band]
+    set eastward [expr {!$eastward}]
+  }
+  return $ordered
+}
+
 # Orders flops up one half of their stripe and down the other, so that a
 # chain starts and ends at the south edge, near its scan pins.
 proc order_stripe {flops} {
   set sorted [lsort -real -index 1 $flops]
   set half [expr {[llength $sorted] / 2}]
-  set left [lsort -real -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
-  set right [lsort -real -decreasing -index 2 [lrange $sorted $half end]]
-  return [concat $left $right]
+  return [concat [snake [lrange $sorted 0 [expr {$half - 1}]] 1] [snake [lrange $sorted $half end] 0]]
 }
 
 # Cuts flops into stripes of near-equal count from west to east.
@@ -130,8 +151,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $scan_in connect $previous
   }
   set position 0
+  set length 0.0
+  set last_x ""
   foreach flop $flops {
-    set inst [lindex $flop 0]
+    lassign $flop inst x y
+    if {$last_x ne ""} {
+      set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last_x $x
+    set last_y $y
     set scan_data [$inst findITerm SI]
     $scan_data disconnect
     $scan_data connect $previous
@@ -150,7 +178,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   [$buffer findITerm A] connect $previous
   $buffer setLocation {*}[[lindex $flops end 0] getLocation]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 913 "Scan chain $chain: [llength $flops] flops on [lindex [list core_clk axi_clk] [expr {$chain == 15}]]."
+  set clock [expr {$chain == 15 ? "axi_clk" : "core_clk"}]
+  utl::info FLW 913 [format "Scan chain %d: %d flops on %s, %.0f um between flops." \
+    $chain [llength $flops] $clock $length]
 }
 close $report
 global_connect

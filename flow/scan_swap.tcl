@@ -37,6 +37,41 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 901 "Swapped $swapped flops for scan flops, kept [llength $kept] out of scan."
 
+# gates whose enable is tied high
+# Optimization after clock gating can leave a gate with a constant enable.
+# OpenSTA passes no edge through such a gate, so its registers would go
+# untimed. The gate is removed and its registers take its clock.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set tie ""
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated getITerms] {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  if {[llength [$enable getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $enable
+  }
+  incr removed
+}
+utl::info FLW 904 "Removed $removed clock gates with an enable tied high."
+
 # fine clock gates
 # Synthesis tied SE low on the gates that it added. scan_en opens them.
 set opened 0

@@ -40,5 +40,6 @@ fewer cells, so the flow keeps ``ABC_AREA = 0``. Both SLVT shares are far
 below the 32% limit. The five remaining misses are port paths, which
 sign-off counts from the mean clock arrival once the tree is built.
 
-Not checked here: timing after placement with either script. Only the
-speed script went on to placement.
+Not checked here: timing after placement with the area script. A placement
+of run 01's netlist was stopped after global placement, which took 27
+minutes, so only the speed script reached detailed placement (run 04).

@@ -307,17 +307,39 @@ proc clock_source {iterm} {
   return [list "" $gated]
 }
 
-proc next_scan_flop {net} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [$iterm getInst]
+# Follows a net through the buffers and inverters that repair adds, and
+# returns the scan inputs and ports at the end.
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
-  return $found
+  return [list $flops $ports]
 }
 
 set flop_count 0
@@ -345,8 +367,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set last ""
+  set reached 0
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
   while 1 {
-    set loads [next_scan_flop $net]
+    lassign [scan_loads $net] loads ports
+    if {$last ne "" && $out_bterm in $ports} {
+      set reached 1
+    }
     if {[llength $loads] == 0} {
       break
     }
@@ -368,25 +395,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   lappend lengths $length
-  # the last flop reaches scan_out through one buffer at most
-  set reached 0
-  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
-  if {$last ne "" && $net ne "NULL"} {
-    foreach port [$net getBTerms] {
-      if {$port eq $out_bterm} {
-        set reached 1
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
-        set buffered [[[$iterm getInst] findITerm Y] getNet]
-        if {$buffered ne "NULL" && [$buffered getBTerms] eq $out_bterm} {
-          set reached 1
-        }
-      }
-    }
-  }
   if {!$reached} {
     lappend chain_misses "chain $chain does not reach scan_out\[$chain\] ($length flops)"
   }

@@ -276,16 +276,18 @@ also sees the shift paths.
      - shift
      - Clock
    * - scan_in[14:0], scan_out[14:0]
-     - 400 ps in, 500 ps out
+     - 100 ps
      - 5,000 ps
      - core_clk
    * - scan_in[15], scan_out[15]
-     - 900 ps
+     - 100 ps
      - 5,000 ps
      - axi_clk
 
-scan_out is not sampled in functional operation, but it keeps a budget so
-that every endpoint is timed. In shift mode the tester's wrapper is given
+Nothing samples the scan ports in functional operation. Their nominal
+100 ps keeps every endpoint timed, while the chains of the western stripes
+end about 200 um from their pins. scan_en has the same 100 ps on core_clk,
+which matters only in the flow, where it is left free. In shift mode the tester's wrapper is given
 half of the 10 ns period on each side. The functional ports keep their
 functional budgets in shift mode, because their outputs toggle while the
 chains shift.

@@ -21,14 +21,11 @@ odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 100}] 100024 [$die yMa
 $pin setPlacementStatus PLACED
 
 # chain 3 cut after its first flop
-set first ""
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+set chains [open $::env(RESULTS_DIR)/scan_chains.txt]
+while {[gets $chains line] >= 0} {
+  lassign [split $line] chain position name
+  if {$chain == 3 && $position == 1} {
+    [[$block findInst $name] findITerm SI] disconnect
   }
 }
-foreach iterm [[[$first findITerm QN] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-  }
-}
+close $chains

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures
+are at the slow corner in func mode with ideal clocks unless a record says
+otherwise. Stage is the last stage that the run reached. Areas are
+standard-cell areas without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 12 10 10 10 10
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - working tree, ``ABC_AREA = 1``
+     - synthesis
+     - -381
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - 23,673
+   * - 02
+     - working tree, both ABC scripts
+     - synthesis
+     - -181, -67
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - 22,541, 23,029
+   * - 03
+     - 1e9400f, ``ABC_AREA = 0``
+     - synthesis
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - 22,812
+   * - 04
+     - 1e9400f
+     - detailed placement
+     - -521
+     - -729.5
+     - -9.6
+     - 15 gcells
+     - not run
+     - 25,003
