@@ -9,7 +9,7 @@ PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 ci: bench flow-ci early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 flow-ci:
 	$(FLOW) ci
