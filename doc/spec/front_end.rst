@@ -570,7 +570,7 @@ back and checks every write beat against the model's expected writes.
    * - partial
      - 606 of 606
      - 28
-     - 448
+     - 449
      - 192 x 72
    * - reset
      - 680 of 680
@@ -590,7 +590,7 @@ back and checks every write beat against the model's expected writes.
    * - wide
      - 18,927 of 18,927
      - 28
-     - 662
+     - 663
      - 7,680 x 96
 
 The cycles a CTU run from the first accepted beat to the picture's last write
