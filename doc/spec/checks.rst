@@ -289,6 +289,10 @@ have run on a trial run of the design as far as global placement.
      - not run on the design, which has no clock tree yet
      -
 
+At this size the scan shift takes 19 minutes in Icarus. The power ratios
+take about 45 minutes to build the testbench on the netlist in Verilator and
+10 more to run the three tests and compute their power.
+
 The final utilization, the port clock skew and the power ratios need a
 routed database. Until then, those checks and every ``-bad`` target have run
 only on a small block with the same ports, taken through the same flow
