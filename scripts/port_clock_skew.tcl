@@ -29,12 +29,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# latency of a clock pin, midway between its early and late rising arrival
+# latency of a clock pin, midway between its early and late rising arrival,
+# or nothing where the clock does not arrive
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    fail "no clock arrival at [get_full_name $pin]"
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e9} {
+      return ""
+    }
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -70,12 +73,17 @@ foreach clock [all_clocks] {
   set limit [expr {max(0.05 * $period, 30.0)}]
   set latencies {}
   set at_ports {}
+  set unclocked {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set value [latency $pin]
+    if {$value eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
     lappend latencies $value
     if {[dict exists $ends [get_full_name $cell]]} {
       lappend at_ports [list $value [get_full_name $pin]]
@@ -111,6 +119,10 @@ foreach clock [all_clocks] {
     incr misses
   } else {
     puts "PASS $key/$name  $text"
+  }
+  if {[llength $unclocked]} {
+    puts "MISS $key/$name/unclocked  [llength $unclocked] registers with no arrival of $name, first [lindex $unclocked 0]"
+    incr misses
   }
 }
 if {$misses} {

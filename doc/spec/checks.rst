@@ -173,7 +173,9 @@ late arrival of the rising clock edge at its clock pin, with the SDC's
 derates. The mean is taken over every register of the clock, SRAMs left out.
 
 A port register must lie within the larger of 5% of the period and 30 ps of
-the mean, which is 50 ps on core_clk and 100 ps on axi_clk. For each clock
+the mean, which is 50 ps on core_clk and 100 ps on axi_clk. A register that
+the timer gives no arrival of its clock, such as one behind a clock gate
+whose enable is tied high, is a miss of its own. For each clock
 and corner the script prints the mean insertion delay, the earliest and
 latest register, the skew between them and the port register farthest from
 the mean.
@@ -286,8 +288,11 @@ have run on a trial run of the design as far as global placement.
      - full load 15.15 mW, 4K120 5.47 mW (36.1%), idle 0.40 mW (2.6%)
        in standard cells, every pin annotated
    * - ``port-clock-skew``
-     - not run on the design, which has no clock tree yet
-     -
+     - a clock-tree trial of the design, with parasitics estimated from
+       placement, so not a sign-off figure
+     - core_clk 624 ps mean insertion at slow, 228 of 539 port registers
+       beyond 50 ps (worst 185 ps), 4 registers unclocked, miss. axi_clk
+       213 ps, 5 ps at worst, pass
 
 At this size the scan shift takes 19 minutes in Icarus. The power ratios
 take about 45 minutes to build the testbench on the netlist in Verilator and
