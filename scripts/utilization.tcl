@@ -37,15 +37,11 @@ proc utilization {path} {
 }
 
 lassign [utilization $::env(FLOORPLAN_ODB)] start used core_area
-lassign [utilization $::env(FINAL_ODB)] final final_used
-
-set low [expr {$target - $tolerance}]
-set high [expr {$target + $tolerance}]
 set text [format "starting %.1f%% (%.0f of %.0f um2) in %s, target %.0f%% within %.0f point" \
   $start $used $core_area [file tail $::env(FLOORPLAN_ODB)] $target $tolerance]
+set missed [expr {abs($start - $target) > $tolerance}]
+puts "[expr {$missed ? "MISS" : "PASS"}] utilization  $text"
+
+lassign [utilization $::env(FINAL_ODB)] final final_used
 puts [format "final %.1f%% (%.0f um2) in %s" $final $final_used [file tail $::env(FINAL_ODB)]]
-if {$start < $low || $start > $high} {
-  puts "MISS utilization  $text"
-  exit 1
-}
-puts "PASS utilization  $text"
+exit $missed

@@ -132,7 +132,8 @@ Utilization is the area of the standard cells, taps and macros over the core
 area. Fillers and decaps are left out. The starting utilization is taken
 from ``2_floorplan.odb``, which already holds the scan flops and the taps,
 and must be 53% within 1 point. The final utilization is printed from
-``6_final.odb`` and has no limit.
+``6_final.odb`` and has no limit. The starting figure is judged even when
+the final database is missing, which fails the check.
 
 The core in ``flow/config.mk`` is 432 by 216 um (93,312 um2). The SRAMs fill
 26,542 um2 of it, 28.4 points, so at 53% the standard cells fill 24.6 points
@@ -254,7 +255,7 @@ Status
 ------
 
 The flow has not yet written a routed database of the design. The checks
-have run on a trial run of the design as far as global placement.
+have run on its floorplan and on trial runs as far as the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +275,8 @@ have run on a trial run of the design as far as global placement.
      - 15 chains of 1,810 or 1,811 flops on core_clk and 195 on axi_clk,
        every bit back, pass
    * - ``utilization``
-     - the trial floorplan (``2_floorplan.odb``)
-     - 55.2% (52,515 of 95,188 um2), miss
+     - the flow's floorplan of the design (``2_floorplan.odb``)
+     - 55.2% (51,545 of 93,312 um2), miss
    * - ``slvt-share``
      - the trial database after global placement
      - 4.0%, pass
