@@ -265,7 +265,7 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - Last run on
      - Result
    * - ``four-state-sim``
-     - the trial synthesis (193,281 cells, 27,351 flops)
+     - the flow's synthesis of the design (184,930 cells, 26,528 flops)
      - pass
    * - ``four-state-sim-rtl``
      - not run, see above
