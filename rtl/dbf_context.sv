@@ -13,7 +13,10 @@ module dbf_context (
   input  logic [1:0]   beat_column,
   input  logic [2:0]   beat_block,
 
-  // luma slot in RD
+  // luma slot in IS and RD
+  input  logic         is_luma_issue,
+  input  logic [3:0]   is_luma_slot,
+  input  logic [1:0]   is_luma_column,
   input  logic         rd_luma_active,
   input  logic [3:0]   rd_luma_slot,
   input  logic [1:0]   rd_luma_column,
@@ -21,7 +24,11 @@ module dbf_context (
   input  logic [6:0]   rd_luma_tc,
   input  logic         rd_luma_filter_on,
 
-  // chroma slot in RD
+  // chroma slot in IS and RD
+  input  logic         is_chroma_issue,
+  input  logic [3:0]   is_chroma_slot,
+  input  logic         is_chroma_column,
+  input  logic         is_chroma_cr,
   input  logic         rd_chroma_active,
   input  logic [3:0]   rd_chroma_slot,
   input  logic         rd_chroma_column,
@@ -288,93 +295,52 @@ module dbf_context (
     return pair;
   endfunction
 
-  // luma RD: registers read as they are, results in WR taken over by name
-  logic [159:0] luma_p_stored;
-  logic [159:0] luma_q_stored;
+  // source lists in register-number order
+  logic [159:0] luma_source [51];
+  logic [39:0]  chroma_source [108];
+
+  for (genvar g = 0; g < 4; g++) begin : g_luma_source
+    for (genvar b = 0; b < 8; b++) begin : g_unit
+      assign luma_source[8*g+b] = luma_unit[g][b];
+    end
+    for (genvar m = 0; m < 4; m++) begin : g_above
+      assign luma_source[32+4*g+m] = luma_above[g][m];
+    end
+  end
+  assign luma_source[LUMA_EA] = edge_above;
+  assign luma_source[LUMA_EU] = edge_upper;
+  assign luma_source[LUMA_EL] = edge_lower;
+
+  for (genvar q = 0; q < 16; q++) begin : g_chroma_source
+    for (genvar t = 0; t < 4; t++) begin : g_rows
+      assign chroma_source[16*t+q] = chroma_rows[t][q];
+    end
+    for (genvar k = 0; k < 2; k++) begin : g_above
+      assign chroma_source[64+16*k+q] = chroma_above[k][q];
+    end
+  end
+  for (genvar s = 0; s < 2; s++) begin : g_chroma_edge_source
+    for (genvar t = 0; t < 4; t++) begin : g_edge
+      assign chroma_source[96+2*t+s] = chroma_edge[t][s];
+    end
+    for (genvar k = 0; k < 2; k++) begin : g_edge_above
+      assign chroma_source[104+2*k+s] = chroma_edge_above[k][s];
+    end
+  end
+
+  // RD operands
+  logic [50:0]  luma_p_select;
+  logic [50:0]  luma_q_select;
+  logic [1:0]   luma_p_write_hit;
+  logic [1:0]   luma_q_write_hit;
+  logic         luma_horizontal;
+  logic [107:0] chroma_select [4];
+  logic [3:0]   chroma_write_hit [4];
+  logic         chroma_horizontal;
   logic [159:0] luma_p_block;
   logic [159:0] luma_q_block;
-  logic         luma_horizontal;
-  logic [5:0]   rd_luma_p_id;
-  logic [5:0]   rd_luma_q_id;
-
-  assign {rd_luma_p_id, rd_luma_q_id} = luma_slot_ids(rd_luma_slot, rd_luma_column);
-
-  always_comb begin
-    logic [1:0] g;
-    logic [1:0] left;
-    logic [1:0] m;
-    g = rd_luma_column;
-    left = g - 2'd1;
-    m = 2'(rd_luma_slot - 4'd5);
-    luma_horizontal = rd_luma_slot >= 4'd4;
-    case (rd_luma_slot)
-      4'd0, 4'd1: begin
-        luma_p_stored = (g == 2'd0) ? (rd_luma_slot[0] ? edge_lower : edge_upper) : luma_unit[left][{2'b11, rd_luma_slot[0]}];
-        luma_q_stored = luma_unit[g][{2'b00, rd_luma_slot[0]}];
-      end
-      4'd2, 4'd3: begin
-        luma_p_stored = luma_unit[g][{2'b01, rd_luma_slot[0]}];
-        luma_q_stored = luma_unit[g][{2'b10, rd_luma_slot[0]}];
-      end
-      4'd4: begin
-        luma_p_stored = (g == 2'd0) ? edge_above : luma_above[left][3];
-        luma_q_stored = (g == 2'd0) ? edge_upper : luma_unit[left][6];
-      end
-      default: begin
-        luma_p_stored = luma_above[g][m];
-        luma_q_stored = luma_unit[g][{m, 1'b0}];
-      end
-    endcase
-  end
-
-  // chroma RD
-  logic [79:0] chroma_p_stored;
-  logic [79:0] chroma_q_stored;
-  logic [79:0] chroma_p_pair;
-  logic [79:0] chroma_q_pair;
-  logic        chroma_horizontal;
-  logic [6:0]  rd_chroma_ids [4];
-
-  assign {rd_chroma_ids[0], rd_chroma_ids[1], rd_chroma_ids[2], rd_chroma_ids[3]}
-         = chroma_slot_ids(rd_chroma_slot, rd_chroma_column, rd_chroma_cr);
-
-  always_comb begin
-    logic       g;
-    logic       cr;
-    logic [3:0] base;
-    logic [1:0] m;
-    g = rd_chroma_column;
-    cr = rd_chroma_cr;
-    base = g ? 4'd8 : 4'd0;
-    m = 2'(rd_chroma_slot - 4'd5);
-    chroma_horizontal = rd_chroma_slot >= 4'd4;
-    case (rd_chroma_slot)
-      4'd0: begin
-        chroma_p_stored = g ? {chroma_rows[1][7], chroma_rows[0][7]} : {chroma_edge[1][1], chroma_edge[0][1]};
-        chroma_q_stored = {chroma_rows[1][base], chroma_rows[0][base]};
-      end
-      4'd1: begin
-        chroma_p_stored = g ? {chroma_rows[3][7], chroma_rows[2][7]} : {chroma_edge[3][1], chroma_edge[2][1]};
-        chroma_q_stored = {chroma_rows[3][base], chroma_rows[2][base]};
-      end
-      4'd2: begin
-        chroma_p_stored = {chroma_rows[1][base + 4'd3], chroma_rows[0][base + 4'd3]};
-        chroma_q_stored = {chroma_rows[1][base + 4'd4], chroma_rows[0][base + 4'd4]};
-      end
-      4'd3: begin
-        chroma_p_stored = {chroma_rows[3][base + 4'd3], chroma_rows[2][base + 4'd3]};
-        chroma_q_stored = {chroma_rows[3][base + 4'd4], chroma_rows[2][base + 4'd4]};
-      end
-      4'd4: begin
-        chroma_p_stored = g ? {chroma_above[cr][7], chroma_above[cr][6]} : {chroma_edge_above[cr][1], chroma_edge_above[cr][0]};
-        chroma_q_stored = g ? {chroma_rows[0][7], chroma_rows[0][6]} : {chroma_edge[0][1], chroma_edge[0][0]};
-      end
-      default: begin
-        chroma_p_stored = {chroma_above[cr][base + {m, 1'b1}], chroma_above[cr][base + {m, 1'b0}]};
-        chroma_q_stored = {chroma_rows[0][base + {m, 1'b1}], chroma_rows[0][base + {m, 1'b0}]};
-      end
-    endcase
-  end
+  logic [79:0]  chroma_p_pair;
+  logic [79:0]  chroma_q_pair;
 
   // filter datapath
   logic         luma_out_valid;
@@ -423,6 +389,69 @@ module dbf_context (
     .q_out    (chroma_q_out)
   );
 
+  // RD selects
+  // The selects are one-hot registers loaded at the issue, and the write-back
+  // bypass is matched against the slot leaving S3, which is the slot in WR
+  // when this one reaches RD. The slot decode and the id compares are then
+  // out of the read multiplexers.
+  function automatic logic [1:0] luma_match(input logic valid, input logic [5:0] id, input logic [11:0] wr_ids);
+    logic from_p;
+    from_p = valid & (id == wr_ids[11:6]);
+    return {valid & !from_p & (id == wr_ids[5:0]), from_p};
+  endfunction
+
+  function automatic logic [3:0] chroma_match(input logic valid, input logic [6:0] id, input logic [27:0] wr_ids);
+    logic [3:0] match;
+    match = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (valid & (id == wr_ids[27-7*i -: 7])) begin
+        match = 4'd1 << i;
+      end
+    end
+    return match;
+  endfunction
+
+  logic [11:0] is_luma_ids;
+  logic [11:0] next_luma_ids;
+  logic        next_luma_valid;
+  logic [1:0]  is_luma_p_match;
+  logic [1:0]  is_luma_q_match;
+  logic [27:0] is_chroma_ids;
+  logic [27:0] next_chroma_ids;
+  logic        next_chroma_valid;
+  logic [3:0]  is_chroma_match [4];
+
+  assign is_luma_ids = luma_slot_ids(is_luma_slot, is_luma_column);
+  assign next_luma_ids = luma_slot_ids(luma_out_tag[5:2], luma_out_tag[1:0]);
+  assign next_luma_valid = rst_n & !picture_start & luma_out_valid;
+  assign is_luma_p_match = luma_match(next_luma_valid, is_luma_ids[11:6], next_luma_ids);
+  assign is_luma_q_match = luma_match(next_luma_valid, is_luma_ids[5:0], next_luma_ids);
+
+  assign is_chroma_ids = chroma_slot_ids(is_chroma_slot, is_chroma_column, is_chroma_cr);
+  assign next_chroma_ids = chroma_slot_ids(chroma_out_tag[5:2], chroma_out_tag[1], chroma_out_tag[0]);
+  assign next_chroma_valid = rst_n & !picture_start & chroma_out_valid;
+
+  for (genvar i = 0; i < 4; i++) begin : g_chroma_match
+    assign is_chroma_match[i] = chroma_match(next_chroma_valid, is_chroma_ids[27-7*i -: 7], next_chroma_ids);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (is_luma_issue) begin
+      luma_p_write_hit <= is_luma_p_match;
+      luma_q_write_hit <= is_luma_q_match;
+      luma_p_select <= (is_luma_p_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[11:6];
+      luma_q_select <= (is_luma_q_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[5:0];
+      luma_horizontal <= is_luma_slot >= 4'd4;
+    end
+    if (is_chroma_issue) begin
+      for (int i = 0; i < 4; i++) begin
+        chroma_write_hit[i] <= is_chroma_match[i];
+        chroma_select[i] <= (is_chroma_match[i] != 4'd0) ? 108'd0 : 108'd1 << is_chroma_ids[27-7*i -: 7];
+      end
+      chroma_horizontal <= is_chroma_slot >= 4'd4;
+    end
+  end
+
   // write register
   logic         wr_luma_valid;
   logic [5:0]   wr_luma_p_id;
@@ -462,8 +491,7 @@ module dbf_context (
     end
   end
 
-  // write-back bypass: a register that WR writes in this cycle is read from
-  // the write register
+  // RD read multiplexers
   logic [39:0] wr_chroma_quarters [4];
 
   assign wr_chroma_quarters[0] = wr_chroma_p[39:0];
@@ -492,10 +520,31 @@ module dbf_context (
     return value;
   endfunction
 
-  assign luma_p_block = luma_bypass(rd_luma_p_id, luma_p_stored);
-  assign luma_q_block = luma_bypass(rd_luma_q_id, luma_q_stored);
-  assign chroma_p_pair = {chroma_bypass(rd_chroma_ids[1], chroma_p_stored[79:40]), chroma_bypass(rd_chroma_ids[0], chroma_p_stored[39:0])};
-  assign chroma_q_pair = {chroma_bypass(rd_chroma_ids[3], chroma_q_stored[79:40]), chroma_bypass(rd_chroma_ids[2], chroma_q_stored[39:0])};
+  logic [39:0] chroma_quarter [4];
+
+  always_comb begin
+    luma_p_block = ({160{luma_p_write_hit[0]}} & wr_luma_p) | ({160{luma_p_write_hit[1]}} & wr_luma_q);
+    luma_q_block = ({160{luma_q_write_hit[0]}} & wr_luma_p) | ({160{luma_q_write_hit[1]}} & wr_luma_q);
+    for (int i = 0; i < 51; i++) begin
+      luma_p_block = luma_p_block | ({160{luma_p_select[i]}} & luma_source[i]);
+      luma_q_block = luma_q_block | ({160{luma_q_select[i]}} & luma_source[i]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      chroma_quarter[j] = '0;
+      for (int i = 0; i < 4; i++) begin
+        chroma_quarter[j] = chroma_quarter[j] | ({40{chroma_write_hit[j][i]}} & wr_chroma_quarters[i]);
+      end
+      for (int i = 0; i < 108; i++) begin
+        chroma_quarter[j] = chroma_quarter[j] | ({40{chroma_select[j][i]}} & chroma_source[i]);
+      end
+    end
+  end
+
+  assign chroma_p_pair = {chroma_quarter[1], chroma_quarter[0]};
+  assign chroma_q_pair = {chroma_quarter[3], chroma_quarter[2]};
 
   // copy commands
   logic [3:0] copy_kind [2];

@@ -37,7 +37,10 @@ module dbf_schedule (
   input  logic [2:0]   lb_qp_store_column,
   output logic [6:0]   lb_qp_store_value,
 
-  // luma slot in RD
+  // luma slot in IS and RD
+  output logic         is_luma_issue,
+  output logic [3:0]   is_luma_slot,
+  output logic [1:0]   is_luma_column,
   output logic         rd_luma_active,
   output logic [3:0]   rd_luma_slot,
   output logic [1:0]   rd_luma_column,
@@ -45,7 +48,11 @@ module dbf_schedule (
   output logic [6:0]   rd_luma_tc,
   output logic         rd_luma_filter_on,
 
-  // chroma slot in RD
+  // chroma slot in IS and RD
+  output logic         is_chroma_issue,
+  output logic [3:0]   is_chroma_slot,
+  output logic         is_chroma_column,
+  output logic         is_chroma_cr,
   output logic         rd_chroma_active,
   output logic [3:0]   rd_chroma_slot,
   output logic         rd_chroma_column,
@@ -805,6 +812,14 @@ module dbf_schedule (
       rd_cr <= head[1].comp[1];
     end
   end
+
+  assign is_luma_issue = issue[0];
+  assign is_luma_slot = slot_pointer[0];
+  assign is_luma_column = head[0].column;
+  assign is_chroma_issue = issue[1];
+  assign is_chroma_slot = slot_pointer[1];
+  assign is_chroma_column = head[1].column[0];
+  assign is_chroma_cr = head[1].comp[1];
 
   assign rd_luma_active = stage_valid[0][0] & rd_active[0];
   assign rd_luma_slot = rd_slot[0];

@@ -105,12 +105,19 @@ module modra_dbf (
 
   // segment schedule
   logic [6:0]  lb_qp_store_value;
+  logic        is_luma_issue;
+  logic [3:0]  is_luma_slot;
+  logic [1:0]  is_luma_column;
   logic        rd_luma_active;
   logic [3:0]  rd_luma_slot;
   logic [1:0]  rd_luma_column;
   logic [8:0]  rd_luma_beta;
   logic [6:0]  rd_luma_tc;
   logic        rd_luma_filter_on;
+  logic        is_chroma_issue;
+  logic [3:0]  is_chroma_slot;
+  logic        is_chroma_column;
+  logic        is_chroma_cr;
   logic        rd_chroma_active;
   logic [3:0]  rd_chroma_slot;
   logic        rd_chroma_column;
@@ -386,12 +393,19 @@ module modra_dbf (
     .lb_qp_store_left     (lb_store_left),
     .lb_qp_store_column   (lb_store_word[3:1]),
     .lb_qp_store_value    (lb_qp_store_value),
+    .is_luma_issue        (is_luma_issue),
+    .is_luma_slot         (is_luma_slot),
+    .is_luma_column       (is_luma_column),
     .rd_luma_active       (rd_luma_active),
     .rd_luma_slot         (rd_luma_slot),
     .rd_luma_column       (rd_luma_column),
     .rd_luma_beta         (rd_luma_beta),
     .rd_luma_tc           (rd_luma_tc),
     .rd_luma_filter_on    (rd_luma_filter_on),
+    .is_chroma_issue      (is_chroma_issue),
+    .is_chroma_slot       (is_chroma_slot),
+    .is_chroma_column     (is_chroma_column),
+    .is_chroma_cr         (is_chroma_cr),
     .rd_chroma_active     (rd_chroma_active),
     .rd_chroma_slot       (rd_chroma_slot),
     .rd_chroma_column     (rd_chroma_column),
@@ -422,12 +436,19 @@ module modra_dbf (
     .beat_comp          (beat_comp),
     .beat_column        (beat_column),
     .beat_block         (beat_block),
+    .is_luma_issue      (is_luma_issue),
+    .is_luma_slot       (is_luma_slot),
+    .is_luma_column     (is_luma_column),
     .rd_luma_active     (rd_luma_active),
     .rd_luma_slot       (rd_luma_slot),
     .rd_luma_column     (rd_luma_column),
     .rd_luma_beta       (rd_luma_beta),
     .rd_luma_tc         (rd_luma_tc),
     .rd_luma_filter_on  (rd_luma_filter_on),
+    .is_chroma_issue    (is_chroma_issue),
+    .is_chroma_slot     (is_chroma_slot),
+    .is_chroma_column   (is_chroma_column),
+    .is_chroma_cr       (is_chroma_cr),
     .rd_chroma_active   (rd_chroma_active),
     .rd_chroma_slot     (rd_chroma_slot),
     .rd_chroma_column   (rd_chroma_column),

@@ -158,6 +158,16 @@ blocks while it is in flight, so a write-back never replaces a newer value.
 The hand-off register also loads next-state values, so a tile can leave in
 the cycle after its last write-back.
 
+The read multiplexers of RD are AND-OR trees with one-hot selects, one
+select bit for each context register. The selects are decoded from the slot
+in IS and registered when the slot issues, so the schedule passes its IS
+values to the context as well (``is_luma_issue``, ``is_luma_slot``,
+``is_luma_column`` and the chroma equivalents with ``is_chroma_cr``). The
+bypass match is registered in the same cycle. It compares the issued slot
+with the slot that leaves S3, because that slot is in WR when the issued one
+reaches RD. A matched operand has its register select cleared and the
+write-register select set instead.
+
 Context
 -------
 
