@@ -52,8 +52,6 @@ module dbf_compress (
   logic [15:0]  s2_widths;
   logic [159:0] s2_samples;
 
-  logic [21:0]  tile_offset;
-
   // clock gate
   logic busy;
 
@@ -75,7 +73,7 @@ module dbf_compress (
   assign accept = tile_valid & tile_ready;
   assign feed = advance & (accept | !store_empty);
 
-  // A tile that arrives while the pipeline is held waits whole in the store,
+  // a tile that arrives while the pipeline is held waits whole in the store,
   // and its first chunk is then read from there. The row selects are flops
   // because they fan out to every lane.
   assign next_chunk = accept ? {1'b0, advance} : chunk + 2'd1;
@@ -107,11 +105,10 @@ module dbf_compress (
   end
 
   // neighbour rows
-  // The row above is the chunk before in a luma tile and the chunk two before
-  // in a chroma tile, so it is taken from S1 or S2 rather than the store. A
-  // chroma row is two chunks long: lane 0 of chunk 1 or 3 has its left
-  // neighbour at the end of the chunk in S1, and in chunk 3 its upper-left
-  // neighbour at the end of chunk 0, which is then in S3.
+  // the row above is the chunk before in a luma tile and the chunk two before
+  // in a chroma tile, so it is read from S1 or S2 instead of the store. Lane 0
+  // of chroma chunks 1 and 3 finds its left neighbour at the end of S1, and in
+  // chunk 3 its upper-left neighbour at the end of S3.
   logic [159:0] current_row;
   logic [159:0] above_row;
   logic         luma;
@@ -141,15 +138,15 @@ module dbf_compress (
   assign left_row = {current_row, s1_samples[159:150]};
   assign corner_row = {above_row, chunk_samples[159:150]};
 
-  // The median of a, b and a + b - c needs only the signs of c - a, c - b and
-  // a - b, and a + b - c is taken as a - (c - b).
+  // the median of a, b and a + b - c follows from the signs of c - a, c - b
+  // and a - b, and a + b - c is formed as a - (c - b).
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       logic [9:0]  left;
       logic [9:0]  above;
       logic [9:0]  corner;
       logic [9:0]  gradient;
-      logic [10:0] corner_left;
+      logic        corner_below_left;
       logic [10:0] corner_above;
       logic        left_above;
       logic        mixed;
@@ -164,12 +161,12 @@ module dbf_compress (
       above = above_row[10 * lane +: 10];
       corner = corner_row[10 * lane +: 10];
 
-      corner_left = {1'b0, corner} - {1'b0, left};
+      corner_below_left = 1'(({1'b0, corner} - {1'b0, left}) >> 10);
       corner_above = {1'b0, corner} - {1'b0, above};
       gradient = left - corner_above[9:0];
       left_above = left >= above;
-      mixed = corner_left[10] ^ corner_above[10];
-      pick_above = left_above ~^ !corner_left[10];
+      mixed = corner_below_left ^ corner_above[10];
+      pick_above = left_above ~^ !corner_below_left;
 
       edge_lane = first_column & (lane == 0);
       use_start = first_row & edge_lane;
@@ -246,24 +243,30 @@ module dbf_compress (
   end
 
   // group codes
-  // Every value of a group is below 2 to the power w, so field k of width w
-  // is bit k % w of value k / w, selected by the decoded width.
+  // every value of a group is below 2^w, so the code data is the low w bits
+  // of the four values side by side, selected by the decoded width
   logic [191:0] codes;
 
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      logic [3:0]  width;
-      logic [43:0] fields;
-      width = s2_widths[4 * group +: 4];
+  for (genvar group = 0; group < 4; group++) begin : g_code
+    logic [3:0]  width;
+    logic [43:0] packed_values [1:11];
+    logic [43:0] fields;
+
+    assign width = s2_widths[4 * group +: 4];
+
+    for (genvar size = 1; size <= 11; size++) begin : g_size
+      assign packed_values[size] = 44'({s2_mapped[44 * group + 33 +: size], s2_mapped[44 * group + 22 +: size],
+                                        s2_mapped[44 * group + 11 +: size], s2_mapped[44 * group +: size]});
+    end
+
+    always_comb begin
       fields = 44'd0;
       for (int size = 1; size <= 11; size++) begin
-        for (int position = 0; position < 4 * size; position++) begin
-          fields[position] = fields[position]
-                           | ((width == 4'(size)) & s2_mapped[44 * group + 11 * (position / size) + position % size]);
-        end
+        fields = fields | ({44{width == 4'(size)}} & packed_values[size]);
       end
-      codes[48 * group +: 48] = {fields, width};
     end
+
+    assign codes[48 * group +: 48] = {fields, width};
   end
 
   // group offsets in nibbles
@@ -307,20 +310,20 @@ module dbf_compress (
   end
 
   // tile fields
-  // The fields are kept once a tile, taken from the store when chunk 3 leaves
-  // it. The packer reads them only with chunk 3, which is written before the
-  // next tile's chunk 3 leaves the store.
+  // the fields are kept once a tile, loaded when chunk 3 leaves the store. The
+  // packer reads them with chunk 3, which it writes before the next tile's
+  // chunk 3 leaves the store.
   always_ff @(posedge gated_clk) begin
     if (feed & (chunk == 2'd3)) begin
       chunk_index <= stored_index;
       chunk_ctu <= stored_ctu;
       chunk_slot <= stored_slot;
       chunk_closes_ctu <= stored_closes_ctu;
-      tile_offset <= 22'({stored_ctu, 8'd0}) + 22'({stored_ctu, 5'd0}) + 22'({stored_index, 1'b0}) + 22'(stored_index);
     end
   end
 
-  assign chunk_address = tile_base + 32'(tile_offset);
+  assign chunk_address = tile_base + 32'({chunk_ctu, 8'd0}) + 32'({chunk_ctu, 5'd0})
+                       + 32'({chunk_index, 1'b0}) + 32'(chunk_index);
 
   assign compress_idle = !tile_valid & !busy;
 

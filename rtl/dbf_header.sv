@@ -82,7 +82,6 @@ module dbf_header (
 
   assign merge_ready = !count[2];
 
-  // the pointers are one-hot, so the head is read through an AND-OR
   always_comb begin
     head_index = 7'd0;
     head_ctu = 13'd0;
@@ -194,10 +193,9 @@ module dbf_header (
   end
 
   // header word update
-  // Every merge reads the word first, because the first merge of a slot is
+  // every merge reads the word first, because the first merge of a slot is
   // only known once the flag has been looked up, off the memory's input path.
-  // The same data path writes the zeros of the other word, with no header
-  // inserted.
+  // The same path writes the zeros of the other word, with no header inserted.
   logic [255:0] merged_word;
   logic         insert;
   logic         keep;
@@ -292,9 +290,9 @@ module dbf_header (
   end
 
   // header sectors
-  // The chroma word has zeros in bits 255 to 128 from the first merge of its
-  // slot on, and HEADER_BASE + 2n + 1 only sets bit 0 of 2n, so both sectors
-  // come straight from the read register and the queue head.
+  // bits 255 to 128 of the chroma word are zero from the first merge of its
+  // slot on, so both sectors are sent as read. 2n is even, so sector h is at
+  // HEADER_BASE + {n, h}.
   assign header_sector_valid = (state == DUMP_SEND0) | (state == DUMP_SEND1);
   assign header_sector_data = read_word;
   assign header_sector_address = header_base + {18'd0, head_ctu, state == DUMP_SEND1};

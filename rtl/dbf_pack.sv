@@ -51,8 +51,8 @@ module dbf_pack (
   );
 
   // hazards against the finished tile
-  // A chunk may overwrite only sectors of the finished tile that the writer
-  // has taken or takes in this cycle. Chunk 0 stays in sector 0, and the other
+  // a chunk may overwrite only sectors of the finished tile that the writer
+  // has taken or takes in this cycle. Chunk 0 stays in sector 0 and the other
   // chunks write up to nibble 127, which fixes the sector that each waits for.
   logic take;
   logic final_sector;
@@ -82,10 +82,10 @@ module dbf_pack (
   assign write = chunk_valid & !blocked;
 
   // group placement
-  // A chunk spans at most 48 nibbles, so each group code is rotated into a
-  // ring of 64 nibbles by the low six bits of its offset, in two steps of
-  // eight positions, and each half of the buffer takes its nibbles from the
-  // ring.
+  // a chunk spans at most 48 nibbles, so each group code is rotated into a
+  // 64-nibble ring by the low six bits of its offset, first by 0 to 7 nibbles
+  // and then by 0 to 7 steps of 8. Both halves of the buffer are written from
+  // the ring.
   logic [255:0] ring;
 
   always_comb begin
@@ -101,17 +101,15 @@ module dbf_pack (
       end
       turned = 256'd0;
       for (int step = 0; step < 8; step++) begin
-        logic [511:0] doubled;
-        doubled = {fine, fine} << (32 * step);
-        turned = turned | ({256{amount[5:3] == 3'(step)}} & doubled[511:256]);
+        turned = turned | ({256{amount[5:3] == 3'(step)}} & ((fine << (32 * step)) | (fine >> (256 - 32 * step))));
       end
       ring = ring | turned;
     end
   end
 
-  // Every chunk writes from its first nibble to the end of the buffer with
-  // zeros after its code, and the next chunk writes over those. Chunk 0 stops
-  // at nibble 63 because sector 1 of the finished tile can still be waiting.
+  // every chunk writes from its first nibble to nibble 127, zeros after its
+  // code, and the next chunk writes over the zeros. Chunk 0 stops at nibble 63
+  // because sector 1 of the finished tile can still be waiting.
   logic [127:0] from_base;
 
   always_comb begin

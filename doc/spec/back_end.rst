@@ -13,7 +13,7 @@ the write stream. It is made of four modules:
      - Contents
    * - ``dbf_compress``
      - tile store, median-edge prediction, zig-zag mapping, group widths,
-       group codes and their offsets by prefix sum, tile address
+       group codes and their offsets by prefix sum, tile fields and address
    * - ``dbf_pack``
      - 512-bit pack buffer, raw copy, finished tile and its sector output,
        hazards against the writer, header merge request
@@ -51,6 +51,12 @@ still taken into the store and all four chunks come from there once the hold
 ends. The row selects of the store are one-hot flops, updated with the chunk
 counter, because they fan out to all 16 lanes.
 
+The store is read only for the current row. The chunks of a tile follow each
+other through the stages without a gap, so when chunk ``c`` is predicted,
+chunk ``c - 1`` is in S1, chunk ``c - 2`` in S2 and chunk ``c - 3`` in S3.
+The row above is therefore the S1 samples in a luma tile and the S2 samples
+in a chroma tile, whose rows are two chunks long.
+
 Stages
 ~~~~~~
 
@@ -63,36 +69,50 @@ Stages
      - Register contents
    * - S1
      - row select from the store or the bus, neighbours ``a``, ``b`` and
-       ``c`` of every lane, median edge prediction, ``96n + t``
-     - 16 samples, 16 predictions, tile number, tile fields
+       ``c`` of every lane, median edge prediction
+     - 16 samples, 16 predictions
    * - S2
      - residual ``x - prediction`` in 11 bits, zig-zag mapping, width of
-       each of the four groups, ``3 (96n + t)``
-     - 16 mapped residuals, 4 widths, 16 samples, tile offset
+       each of the four groups
+     - 16 mapped residuals, 4 widths, 16 samples
    * - S3
-     - group codes, group offsets by prefix sum, ``TILE_BASE + 3 (96n + t)``
-     - 4 group codes of 48 bits, 4 offsets, end offset, 16 samples, tile
-       address, tile fields
+     - group codes, group offsets by prefix sum
+     - 4 group codes of 48 bits, 4 offsets, end offset, 16 samples
 
-Lane 0 needs neighbours outside its chunk in a chroma tile: its left
-neighbour in chunks 1 and 3 is sample 15 or 47, and its upper-left neighbour
-in chunk 3 is sample 15. The residual is taken modulo 2\ :sup:`11` and
-mapped as ``{d[9:0], 0} xor (11 copies of d[10])``, which equals the mapping
-of the specification for -1,023 to 1,023.
+Lane 0 needs neighbours outside its chunk in a chroma tile. Its left
+neighbour in chunks 1 and 3 is sample 15 or 47, the last sample in S1, and
+its upper-left neighbour in chunk 3 is sample 15, the last sample in S3.
+
+The prediction is the median of ``a``, ``b`` and ``a + b - c``, which equals
+the rule of the specification, ties included. It is chosen from the signs of
+``c - a``, ``c - b`` and ``a - b``. When exactly one of ``c >= a`` and
+``c >= b`` holds, the prediction is ``a + b - c``, formed as ``a - (c - b)``
+in 10 bits, which is exact in that case. Otherwise it is ``a`` or ``b``.
+
+The residual is taken modulo 2\ :sup:`11` and mapped as ``{d[9:0], 0} xor
+(11 copies of d[10])``, which equals the mapping of the specification for
+-1,023 to 1,023.
+
+The tile fields (``t``, ``n``, slot and closing flag) are kept once a tile.
+They are loaded from the store when chunk 3 leaves it, and the packer reads
+them when it writes chunk 3, before the next tile's chunk 3 leaves the
+store. ``chunk_address`` is summed from them as
+``TILE_BASE + 256n + 32n + 2t + t``.
 
 Group codes and offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every field of a code is a multiple of four bits long, since a group takes
-``4 + 4w`` bits, so offsets are counted in nibbles. A group takes ``w + 1``
-nibbles, at most 12, and a whole tile at most 192, which fits 8 bits. S3
-builds each group code by placing the second residual after the first with
-a shift by ``w``, the fourth after the third likewise, and the second pair
-after the first with a shift by ``2w``. In parallel it adds the sizes of the
-chunk's groups in 6 bits and adds the chunk's base, which is 0 for chunk 0
-and the end offset of the chunk before otherwise. That end offset is still in
-the S3 register when the next chunk is in S2, so the running position is a
-register and the packer has no running add.
+A group takes ``4 + 4w`` bits, which is ``w + 1`` nibbles and at most 12, so
+offsets are counted in nibbles. A whole tile takes at most 192 nibbles, which
+fits 8 bits. Every value of a group is below 2\ :sup:`w`, so data bit ``k``
+of a group code is bit ``k mod w`` of value ``k div w``. S3 builds each code
+by selecting its 44 data bits with the decoded width, behind the 4-bit
+width.
+In parallel it adds the sizes of the chunk's groups in 6 bits and adds the
+chunk's base, which is 0 for chunk 0 and the end offset of the chunk before
+otherwise. That end offset is still in the S3 register when the next chunk
+is in S2, so the running position is a register and the packer has no
+running add.
 
 The end offset of chunk 3 is the length of the whole code. At most 64
 nibbles give one sector (header 1), at most 128 two (header 2), and a longer
@@ -113,10 +133,14 @@ Pack buffer
 ~~~~~~~~~~~
 
 The pack buffer is 512 bits of flops, 128 nibbles, and holds the packed code
-of one tile. Each of the four group codes of a chunk is shifted to its
-absolute nibble offset, and the nibbles of the chunk's range are written. A
-code that starts at or beyond nibble 128 belongs to a raw tile and is lost
-from the buffer, which is not read for raw tiles.
+of one tile. A chunk spans at most 48 nibbles, so its group codes are placed
+in a ring of 64 nibbles. Each group code is rotated by the low six bits of
+its offset, first by 0 to 7 nibbles and then by 0 to 7 steps of 8 nibbles,
+each step an AND-OR with a decoded select, and the four rotated codes are
+ORed. Nibble ``k`` of the lower half takes ring nibble ``k``. Nibble
+``64 + k`` of the upper half takes ring nibble ``k`` if ``k`` is below the
+chunk's base and 0 otherwise, since it then lies 64 or more nibbles past the
+base. Outside the chunk's code the ring holds zeros.
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +150,29 @@ from the buffer, which is not read for raw tiles.
      - Nibbles written
      - Bits of the raw copy written
    * - 0
-     - 0 to the chunk's end (below 48)
+     - 0 to 63, zeros after the code
      - 0 to 159
    * - 1
-     - its base to its end (below 96)
+     - its base to 127, zeros after the code
      - 160 to 319
    * - 2
-     - its base to its end
+     - its base to 127, zeros after the code
      - 320 to 479
    * - 3
      - its base to 127, zeros after the code
      - 480 to 639
 
-Chunk 3 clears everything above the code, so no nibble of an earlier tile is
-left in a sector that is written. The raw copy keeps the 64 samples of the
-tile in order, sample ``s`` at bits ``10s + 9 : 10s``, which is the raw form
-of the specification.
+Each chunk writes over the zeros of the chunk before, and chunk 3 leaves
+zeros above the code, so no nibble of an earlier tile is left in a sector
+that is written. A chunk whose base is at or beyond nibble 128 belongs to a
+raw tile and writes nothing, and the buffer is not read for raw tiles.
+
+The raw copy keeps the 64 samples of the tile in order, sample ``s`` at bits
+``10s + 9 : 10s``, which is the raw form of the specification. It is written
+chunk by chunk with the pack buffer, from the samples carried through S1 to
+S3, and not from the tile store. The store takes the next tile four cycles
+after the one before, while a raw tile's sectors leave seven to nine cycles
+after its transfer, and later under backpressure.
 
 Finished tile
 ~~~~~~~~~~~~~
@@ -150,9 +181,10 @@ When chunk 3 is written, the tile becomes the finished tile: its sector
 count, a sector counter and the address of sector 0 are registered, and the
 packer offers sector 0 to the writer in the next cycle. Sector ``s`` is bits
 ``256s + 255 : 256s`` of the pack buffer, or of the raw copy for a raw tile,
-whose sector 2 is bits 639 to 512 followed by zeros. The address is
-incremented for each sector, so the sectors of a tile leave in ascending
-order.
+whose sector 2 is bits 639 to 512 followed by zeros. The five sources are
+selected by an AND-OR decoded from the sector counter and the raw flag. The
+address is incremented for each sector, so the sectors of a tile leave in
+ascending order.
 
 The next tile's chunks are already arriving while the finished tile is
 written, and each one may only overwrite sectors that the writer has taken.
@@ -172,6 +204,10 @@ is high is taken in that cycle, and the check below looks only at flops.
    * - 3
      - is gone, or its last sector is taken in this cycle, and the merge
        queue has room
+
+Chunks 1 and 2 write up to nibble 127, into sector 1, which their check
+covers. Chunk 0 stops at nibble 63 because sector 1 of the finished tile can
+still be waiting when it is written.
 
 Without backpressure a tile accepted four cycles after the one before
 reaches each check in the cycle in which the sector it waits for is taken,
@@ -207,8 +243,9 @@ second CTU row cut short by the picture bottom.
 Sequencer
 ~~~~~~~~~
 
-Merge requests wait in a queue of four entries and are served in order. The
-SRAM has no write mask, so every merge reads the word first and writes it
+Merge requests wait in a queue of four entries and are served in order. Its
+write and read pointers are one-hot, so the head is read through an AND-OR.
+The SRAM has no write mask, so every merge reads the word first and writes it
 back with one nibble replaced. The flag is looked up while the read data is
 registered, to keep the flag multiplexer off the SRAM input path, so the
 first merge of a slot also starts with a read. It then writes the word with
@@ -237,21 +274,19 @@ slot.
      - write zeros to the other word
      - DUMP_READ0 if the tile closes its CTU, else IDLE
    * - DUMP_READ0
-     - read word 0, register ``HEADER_BASE + 2n``
+     - read word 0
      - DUMP_WAIT0
    * - DUMP_WAIT0
      - register the read word
      - DUMP_SEND0
    * - DUMP_SEND0
-     - offer header sector 0; when taken, read word 1 and add 1 to the
-       address
+     - offer header sector 0; when taken, read word 1
      - DUMP_WAIT1 when taken
    * - DUMP_WAIT1
      - register the read word
      - DUMP_SEND1
    * - DUMP_SEND1
-     - offer header sector 1 (bits 255 to 128 forced to 0); when taken,
-       clear the slot's flag
+     - offer header sector 1; when taken, clear the slot's flag
      - IDLE when taken
 
 A merge takes three cycles, the first merge of a slot four, and the queue
@@ -263,7 +298,13 @@ order also keeps a slot's write-out ahead of any merge of the CTU that
 reuses it.
 
 Tiles outside the picture are never handed over, so their fields keep the
-zeros of the first merge and are written as header 0.
+zeros of the first merge and are written as header 0. Bits 255 to 128 of
+the chroma word are zero whenever it is written out, because the first merge
+of the slot in the picture writes zeros there and a merge of a chroma tile
+replaces only a nibble below 32. Both header sectors are therefore sent
+exactly as read. Header sector ``h`` of CTU ``n`` is at
+``HEADER_BASE + {n, h}``, added from the queue head while the sector is
+offered, since ``2n`` is even.
 
 Writer
 ------
@@ -289,18 +330,13 @@ Addresses
 
    * - Step
      - Computed
-   * - S1
-     - ``96n + t`` as ``64n + 32n + t`` in 20 bits
-   * - S2
-     - ``3 (96n + t)`` as a sum of the value and its double, in 22 bits
-   * - S3
-     - ``TILE_BASE`` plus that, modulo 2\ :sup:`32`
+   * - chunk 3 written
+     - ``TILE_BASE + 256n + 32n + 2t + t``, modulo 2\ :sup:`32`, from the
+       tile fields, registered as the finished tile's address
    * - each tile sector taken
      - the finished tile's address plus 1
-   * - DUMP_READ0
-     - ``HEADER_BASE + 2n``, modulo 2\ :sup:`32`
-   * - header sector 0 taken
-     - that address plus 1
+   * - DUMP_SEND0 and DUMP_SEND1
+     - ``HEADER_BASE + {n, h}``, modulo 2\ :sup:`32`
 
 Idle
 ~~~~
@@ -409,11 +445,11 @@ back end's own buses are listed here.
    * - ``chunk_address``
      - 32
      - ``dbf_compress``
-     - address of the tile's sector 0
+     - address of the tile's sector 0, valid with chunk 3
    * - ``chunk_index``, ``chunk_ctu``, ``chunk_slot``, ``chunk_closes_ctu``
      - 7, 13, 7, 1
      - ``dbf_compress``
-     - tile fields carried from the tile bus
+     - tile fields from the tile bus, valid with chunk 3
    * - ``advance``
      - 1
      - ``dbf_pack``
@@ -530,10 +566,10 @@ which only a four-state simulator can show.
    * - small
      - as small, on the slots left by the reset
 
-The run takes 116,000 cycles (2 seconds of Verilator) and ends with
+The run takes 116,000 cycles (1 second of Verilator) and ends with
 ``BENCH PASS``. It also passes on Icarus Verilog 13 (``iverilog -g2012``,
-the same files), where the whole run takes about two minutes and ``+short``
-leaves out both ring runs.
+the same files), where the whole run takes about four minutes and
+``+short`` leaves out both ring runs.
 Results of the Verilator run with ``+seed=1``:
 
 .. list-table::
@@ -554,17 +590,26 @@ Results of the Verilator run with ``+seed=1``:
 Seeds 2 to 12 pass as well. ``+corrupt=17`` alters one expected sector of
 the first case, and the run then fails on that address. Under Icarus a copy
 of ``dbf_pack`` whose ``finished_valid`` has no reset fails the check for
-unknown outputs from the first cycle after reset. The bench was also run against altered copies of
-the RTL. It failed on each of these: no re-arm at write-out, no clear of the
-other word, no first-merge detection, the chunk 0 check removed, the chunk 1
-check without the same-cycle take, the merge queue check removed, a raw
-threshold of fewer than 128 nibbles, header sectors winning over tile
-sectors, an output register that ignores ``wr_ready``, a swapped median, a
-wrong chroma left neighbour, an address of ``95n + t``, ``back_idle`` that
-ignores the output register, widths capped at 10, and a chunk 3 that leaves
-old nibbles. Removing the flag clear on ``picture_start`` is not detected
-and cannot be: a finished picture has re-armed every flag it set, and a
-reset clears them all.
+unknown outputs from the first cycle after reset. The bench was also run
+against altered copies of the RTL and failed on each of these:
+
+- no re-arm at write-out, no clear of the other word, no first-merge
+  detection
+- the chunk 0 check removed, the chunk 1 check without the same-cycle take,
+  the merge queue check removed, chunk 0 writing past nibble 63
+- a raw threshold of fewer than 128 nibbles, widths capped at 10
+- header sectors winning over tile sectors, an output register that ignores
+  ``wr_ready``, ``back_idle`` that ignores the output register
+- a swapped median, a wrong chroma left neighbour, a wrong chroma upper-left
+  neighbour
+- an address of ``95n + t``, tile fields loaded when chunk 1 leaves the
+  store
+- upper-half nibbles 64 or more past the base left unzeroed, a coarse
+  rotation step one nibble long
+
+Removing the flag clear on ``picture_start`` is not detected and cannot be:
+a finished picture has re-armed every flag it set, and a reset clears them
+all.
 
 The bench needs simulation models of ``fakeram7_256x256`` and
 ``ICGx2_ASAP7_75t_L``, which are copied from the PDK into ``build/back/`` at
@@ -591,51 +636,68 @@ model with its latch primitive, renamed. From the repository root:
 Synthesis estimate
 ------------------
 
-Each module was mapped alone with Yosys (``read_slang``, ``synth``, ABC
-with a 1,000 ps target) to the ASAP7 LVT cells at the SS corner, without the
-flow's own script, so the figures are estimates. Flops are counted as
-mapped, without scan.
+Each module was mapped alone with Yosys to the ASAP7 LVT cells at the SS
+corner, in two ways, so the figures are estimates. The first is ``read_slang``,
+``synth`` and ABC with a 1,000 ps target, which maps every register enable
+to a multiplexer in front of the flop. The second follows the flow's script:
+Kogge-Stone adders, ``clockgate`` for every enable of four or more flops, and
+ABC with the speed script. Flops are counted as mapped, without scan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 16 34
+   :widths: 18 12 10 12 14 34
 
    * - Module
      - Cells
      - Flops
      - Area (um2)
+     - Cells, flow script
      - Largest parts
    * - ``dbf_compress``
-     - 12,658
-     - 1,904
-     - 1,809
+     - 9,886
+     - 1,776
+     - 1,515
+     - 8,545
      - tile store, S1 to S3 registers, prediction
    * - ``dbf_pack``
-     - 10,579
+     - 6,984
      - 1,189
-     - 1,329
-     - four 48-to-512-bit nibble shifters, pack buffer, raw copy
+     - 1,075
+     - 6,856
+     - raw copy, pack buffer, group rotation
    * - ``dbf_header``
-     - 2,946
-     - 544
-     - 428
+     - 2,495
+     - 514
+     - 374
+     - 2,059
      - read register, 122 flags (SRAM not counted)
    * - ``dbf_writer``
      - 2,613
      - 578
      - 406
+     - 1,875
      - output register, skid buffer
    * - total
-     - 28,796
-     - 4,215
-     - 3,972
+     - 21,978
+     - 4,057
+     - 3,370
+     - 19,335
      -
 
-Placed alone with OpenROAD (global placement, ``repair_design``,
-``repair_timing``, ideal clocks, no uncertainty), each module meets a 900 ps
-period except one 32-bit ``TILE_BASE`` add in S3 of ``dbf_compress``, which
-ABC built as a ripple adder and which misses 900 ps by 5 ps and meets
-1,000 ps. The longest path inside the compressor is the S1 prediction, from
-the row select flops through the comparators to the prediction register.
-These runs are no sign-off: the full flow times the module in place, with
-the clock tree, parasitics and the 30 ps uncertainty.
+Most of the flops hold samples. A tile is in the store from its transfer
+until the next tile arrives, four cycles later at the earliest, and its
+samples must stay until its raw sectors are taken, seven to nine cycles
+after the transfer. The samples in S1 to S3 and the raw copy carry them over
+that gap, and the pack buffer holds the code until the raw decision at
+chunk 3.
+
+The netlists of the flow script were placed alone with OpenROAD (global
+placement, ``repair_design``, ``repair_timing``, ideal clocks, no
+uncertainty, 150 ps on ports). Each module meets a 900 ps period. The longest
+paths in ``dbf_compress`` are the S1 prediction, from the row and shape
+selects to the prediction register, and the ``chunk_address`` sum. The
+packer's longest path, through the group rotation into the pack buffer, has
+about 250 ps left at 900 ps, and the header unit's, through the queue head
+and the header address sum, about 230 ps. These runs are no sign-off: the full flow
+times the module in place, with the clock tree, parasitics and the 30 ps
+uncertainty.
