@@ -55,7 +55,7 @@ module dbf_context (
   input  logic [6:0]   flush_copy,
 
   // tile and edge read ports
-  input  logic [4:0]   tile_select,
+  input  logic [17:0]  tile_select,
   output logic [639:0] tile_data,
   input  logic [3:0]   edge_select,
   output logic [159:0] edge_data
@@ -493,6 +493,9 @@ module dbf_context (
 
   // RD read multiplexers
   logic [39:0] wr_chroma_quarters [4];
+  logic [27:0] wr_chroma_id_list;
+
+  assign wr_chroma_id_list = {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]};
 
   assign wr_chroma_quarters[0] = wr_chroma_p[39:0];
   assign wr_chroma_quarters[1] = wr_chroma_p[79:40];
@@ -740,51 +743,70 @@ module dbf_context (
   // tile read port: 0 to 3 luma above, 4 to 7 upper halves, 8 to 11 lower
   // halves, 12 and 13 chroma above, 14 to 17 chroma rows, read as early as
   // the cycle its last result is in WR
+  // The select is one-hot and meets only the final AND-OR of each block, and
+  // the bypass matches are made for every source from registers alone.
+  logic [159:0] tile_block_stored [4];
+  logic [1:0]   tile_block_hit [4];
+  logic [39:0]  tile_quarter_stored [16];
+  logic [3:0]   tile_quarter_hit [16];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      tile_block_stored[m] = '0;
+      tile_block_hit[m] = 2'd0;
+      for (int g = 0; g < 4; g++) begin
+        tile_block_stored[m] = tile_block_stored[m]
+                             | ({160{tile_select[g]}} & luma_above[g][m])
+                             | ({160{tile_select[4 + g]}} & luma_unit[g][2 * m])
+                             | ({160{tile_select[8 + g]}} & luma_unit[g][2 * m + 1]);
+        tile_block_hit[m] = tile_block_hit[m]
+                          | ({2{tile_select[g]}} & luma_match(wr_luma_valid, luma_above_id(2'(g), 2'(m)), {wr_luma_p_id, wr_luma_q_id}))
+                          | ({2{tile_select[4 + g]}} & luma_match(wr_luma_valid, luma_unit_id(2'(g), 3'(2 * m)), {wr_luma_p_id, wr_luma_q_id}))
+                          | ({2{tile_select[8 + g]}} & luma_match(wr_luma_valid, luma_unit_id(2'(g), 3'(2 * m + 1)), {wr_luma_p_id, wr_luma_q_id}));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      tile_quarter_stored[q] = '0;
+      tile_quarter_hit[q] = 4'd0;
+      for (int k = 0; k < 2; k++) begin
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[12 + k]}} & chroma_above[k][q]);
+        tile_quarter_hit[q] = tile_quarter_hit[q]
+                            | ({4{tile_select[12 + k]}} & chroma_match(wr_chroma_valid, 7'(64 + 16 * k + q), wr_chroma_id_list));
+      end
+      for (int t = 0; t < 4; t++) begin
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[14 + t]}} & chroma_rows[t][q]);
+        tile_quarter_hit[q] = tile_quarter_hit[q]
+                            | ({4{tile_select[14 + t]}} & chroma_match(wr_chroma_valid, 7'(16 * t + q), wr_chroma_id_list));
+      end
+    end
+  end
+
+  // a source of the other component reads as zero, so both halves are ORed
   always_comb begin
     tile_data = '0;
-    if (tile_select < 5'd12) begin
-      for (int m = 0; m < 4; m++) begin
-        logic [159:0] block;
-        logic [5:0]   id;
-        case (tile_select[3:2])
-          2'd0: begin
-            block = luma_above[tile_select[1:0]][m];
-            id = luma_above_id(tile_select[1:0], 2'(m));
-          end
-          2'd1: begin
-            block = luma_unit[tile_select[1:0]][2 * m];
-            id = luma_unit_id(tile_select[1:0], 3'(2 * m));
-          end
-          default: begin
-            block = luma_unit[tile_select[1:0]][2 * m + 1];
-            id = luma_unit_id(tile_select[1:0], 3'(2 * m + 1));
-          end
-        endcase
-        block = luma_bypass(id, block);
-        for (int r = 0; r < 4; r++) begin
-          for (int c = 0; c < 4; c++) begin
-            tile_data[10 * (16 * r + 4 * m + c) +: 10] = block[10 * (4 * r + c) +: 10];
-          end
+    for (int m = 0; m < 4; m++) begin
+      logic [159:0] block;
+      block = tile_block_hit[m][0] ? wr_luma_p : (tile_block_hit[m][1] ? wr_luma_q : tile_block_stored[m]);
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          tile_data[10 * (16 * r + 4 * m + c) +: 10] = block[10 * (4 * r + c) +: 10];
         end
       end
-    end else begin
-      for (int q = 0; q < 16; q++) begin
-        logic [39:0] quarter;
-        logic [6:0]  id;
-        case (tile_select)
-          5'd12: quarter = chroma_above[0][q];
-          5'd13: quarter = chroma_above[1][q];
-          5'd14: quarter = chroma_rows[0][q];
-          5'd15: quarter = chroma_rows[1][q];
-          5'd16: quarter = chroma_rows[2][q];
-          default: quarter = chroma_rows[3][q];
-        endcase
-        id = (tile_select < 5'd14) ? 7'(64 + 16 * int'(5'(tile_select - 5'd12)) + q) : 7'(16 * int'(5'(tile_select - 5'd14)) + q);
-        quarter = chroma_bypass(id, quarter);
-        for (int r = 0; r < 2; r++) begin
-          for (int c = 0; c < 2; c++) begin
-            tile_data[10 * (32 * r + 2 * q + c) +: 10] = quarter[10 * (2 * r + c) +: 10];
-          end
+    end
+    for (int q = 0; q < 16; q++) begin
+      logic [39:0] quarter;
+      quarter = tile_quarter_stored[q];
+      for (int i = 0; i < 4; i++) begin
+        if (tile_quarter_hit[q][i]) begin
+          quarter = wr_chroma_quarters[i];
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int c = 0; c < 2; c++) begin
+          tile_data[10 * (32 * r + 2 * q + c) +: 10] = tile_data[10 * (32 * r + 2 * q + c) +: 10] | quarter[10 * (2 * r + c) +: 10];
         end
       end
     end

@@ -16,7 +16,7 @@ module dbf_edge_store (
 
   // tile read port of the context, through the hand-off queue
   output logic         flush_port_request,
-  output logic [4:0]   flush_port_select,
+  output logic [17:0]  flush_port_select,
   input  logic         flush_port_grant,
   input  logic [639:0] tile_data,
 
@@ -570,10 +570,10 @@ module dbf_edge_store (
 
   // the context's tile mux takes its select from a register, so a flushed
   // tile waits one cycle when a new record reaches the head
-  logic [4:0] flush_source;
-  logic       flush_chroma;
-  logic       flush_settled;
-  logic       read_wanted;
+  logic [17:0] flush_source;
+  logic        flush_chroma;
+  logic        flush_settled;
+  logic        read_wanted;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -585,10 +585,10 @@ module dbf_edge_store (
 
   always_ff @(posedge gated_clk) begin
     if (flush_advance & !flush_last_action) begin
-      flush_source <= following_source;
+      flush_source <= 18'd1 << following_source;
       flush_chroma <= following_chroma;
     end else begin
-      flush_source <= flush_current.source;
+      flush_source <= 18'd1 << flush_current.source;
       flush_chroma <= flush_current.chroma;
     end
   end

@@ -14,14 +14,14 @@ module dbf_tile_collect (
   input  logic [32:0]  chroma_hand_off,
 
   // context read ports
-  output logic [4:0]   tile_select,
+  output logic [17:0]  tile_select,
   input  logic [639:0] tile_data,
   output logic [3:0]   edge_select,
   input  logic [159:0] edge_data,
 
   // flush access to the tile read port
   input  logic         flush_port_request,
-  input  logic [4:0]   flush_port_select,
+  input  logic [17:0]  flush_port_select,
   output logic         flush_port_grant,
 
   // read-ahead buffers of held tiles
@@ -463,25 +463,35 @@ module dbf_tile_collect (
 
   assign act_valid = act.applies;
 
+  // tile port select, one-hot
+  logic [17:0] act_select;
+  logic        act_port;
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       act <= '0;
+      act_port <= 1'b0;
     end else if (!act_valid | done) begin
       if (next_from_work) begin
         act <= following;
         act_step <= following_step;
+        act_port <= following.applies & following.emit & !following.held;
+        act_select <= 18'd1 << following.source;
       end else if (head_valid) begin
         act <= first;
         act_step <= first_step;
         work <= head;
+        act_port <= first.applies & first.emit & !first.held;
+        act_select <= 18'd1 << first.source;
       end else begin
         act.applies <= 1'b0;
+        act_port <= 1'b0;
       end
     end
   end
 
-  assign tile_select = (act_valid & act.emit & !act.held) ? act.source : flush_port_select;
-  assign flush_port_grant = flush_port_request & !(act_valid & act.emit & !act.held);
+  assign tile_select = act_port ? act_select : flush_port_select;
+  assign flush_port_grant = flush_port_request & !act_port;
   assign edge_select = act.edge_source;
   assign staging_select = act.staging;
 

@@ -152,7 +152,7 @@ module modra_dbf (
 
   // right-edge tile store
   logic         flush_port_request;
-  logic [4:0]   flush_port_select;
+  logic [17:0]  flush_port_select;
   logic [639:0] staging_data;
   logic [3:0]   staging_valid;
   logic         edge_load_valid;
@@ -165,7 +165,7 @@ module modra_dbf (
   logic         flush_idle;
 
   // tile collection
-  logic [4:0]   tile_select;
+  logic [17:0]  tile_select;
   logic [3:0]   edge_select;
   logic         flush_port_grant;
   logic [1:0]   staging_select;

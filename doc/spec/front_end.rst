@@ -350,6 +350,15 @@ priority over flush writes on the store's single port. The select of the
 tile port for a flush is taken from a register, which is loaded with the
 record's next action while the current one finishes. A record that reaches
 the head of the flush queue therefore waits one cycle before its first word.
+
+The tile port select (``tile_select``) is one-hot over the 18 sources of
+the port: luma above 0 to 3, upper halves 4 to 7, lower halves 8 to 11,
+chroma above 12 and 13, chroma rows 14 to 17. The flush select and the
+hand-off queue's own select are both kept one-hot in registers, and a
+registered owner flag of the hand-off action chooses between them. Each
+select bit gates only its source's AND-OR terms. The bypass matches of
+every source are computed from the write register alone, and the select
+picks them up with the samples.
 The copies that flush actions order reach the context one cycle after the
 action, also from a register. The release of the unit column or rows is not
 delayed, because the next samples for them are written three cycles after
