@@ -271,18 +271,19 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - not run, see above
      -
    * - ``scan-shift``
-     - the trial netlist after global placement
-     - 15 chains of 1,810 or 1,811 flops on core_clk and 195 on axi_clk,
+     - the flow's placed netlist of the design (``3_place.odb``)
+     - 15 chains of 1,755 or 1,756 flops on core_clk and 195 on axi_clk,
        every bit back, pass
    * - ``utilization``
      - the flow's floorplan of the design (``2_floorplan.odb``)
      - 55.2% (51,545 of 93,312 um2), miss
    * - ``slvt-share``
-     - the trial database after global placement
-     - 4.0%, pass
+     - the flow's placed database (``3_place.odb``)
+     - 7.9%, pass
    * - ``gated-flops``
      - the same database
-     - 27,342 of 27,351 flops (100.0%), pass
+     - 26,519 of 26,528 flops (100.0%), pass. Four flops sit behind a gate
+       whose enable is tied high
    * - ``power-ratios``
      - a trial of the method on the trial synthesis, without parasitics
        and without a clock tree, so not a sign-off figure
@@ -295,11 +296,14 @@ have run on its floorplan and on trial runs as far as the clock tree.
        beyond 50 ps (worst 185 ps), 4 registers unclocked, miss. axi_clk
        213 ps, 5 ps at worst, pass
 
-At this size the scan shift takes 19 minutes in Icarus. The power ratios
+At this size the scan shift takes about 20 minutes in Icarus. The power ratios
 take about 45 minutes to build the testbench on the netlist in Verilator and
 10 more to run the three tests and compute their power.
 
 The final utilization, the port clock skew and the power ratios need a
-routed database. Until then, those checks and every ``-bad`` target have run
-only on a small block with the same ports, taken through the same flow
-outside the repository, where each bad case was reported as a miss.
+routed database. Every check has also run on a small block with the same
+ports, taken through the same flow to a routed database outside the
+repository. Every ``-bad`` target has run there and reported its miss. The
+bad cases of the four-state simulation, utilization, SLVT share and gated
+flops have also been reported as misses on the design's own netlist and
+databases.
