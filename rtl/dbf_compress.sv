@@ -35,6 +35,7 @@ module dbf_compress (
   logic         store_empty;
   logic [1:0]   chunk;
   logic [4:0]   row_select;
+  logic [1:0]   above_select;
   logic [639:0] stored_samples;
   logic [6:0]   stored_index;
   logic [12:0]  stored_ctu;
@@ -68,6 +69,7 @@ module dbf_compress (
   logic       accept;
   logic       feed;
   logic [1:0] next_chunk;
+  logic       next_luma;
 
   assign tile_ready = store_empty & rst_n;
   assign accept = tile_valid & tile_ready;
@@ -77,12 +79,14 @@ module dbf_compress (
   // and its first chunk is then read from there. The row selects are flops
   // because they fan out to every lane.
   assign next_chunk = accept ? {1'b0, advance} : chunk + 2'd1;
+  assign next_luma = accept ? !tile_index[6] : !stored_index[6];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       store_empty <= 1'b1;
       chunk <= 2'd0;
       row_select <= 5'b10000;
+      above_select <= 2'b01;
     end else if (accept | feed) begin
       store_empty <= !accept & (chunk == 2'd3);
       chunk <= next_chunk;
@@ -91,6 +95,7 @@ module dbf_compress (
       end else begin
         row_select <= {1'b0, 4'b0001 << next_chunk};
       end
+      above_select <= {!next_luma, next_luma};
     end
   end
 
@@ -128,7 +133,7 @@ module dbf_compress (
     end
   end
 
-  assign above_row = luma ? s1_samples : s2_samples;
+  assign above_row = ({160{above_select[0]}} & s1_samples) | ({160{above_select[1]}} & s2_samples);
 
   // median edge prediction
   logic [169:0] left_row;

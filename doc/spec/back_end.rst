@@ -55,7 +55,8 @@ The store is read only for the current row. The chunks of a tile follow each
 other through the stages without a gap, so when chunk ``c`` is predicted,
 chunk ``c - 1`` is in S1, chunk ``c - 2`` in S2 and chunk ``c - 3`` in S3.
 The row above is therefore the S1 samples in a luma tile and the S2 samples
-in a chroma tile, whose rows are two chunks long.
+in a chroma tile, whose rows are two chunks long. A one-hot pair of flops,
+updated with the chunk counter like the row selects, chooses between them.
 
 Stages
 ~~~~~~
@@ -654,10 +655,10 @@ ABC with the speed script. Flops are counted as mapped, without scan.
      - Cells, flow script
      - Largest parts
    * - ``dbf_compress``
-     - 9,886
-     - 1,776
-     - 1,515
-     - 8,545
+     - 9,682
+     - 1,778
+     - 1,514
+     - 8,473
      - tile store, S1 to S3 registers, prediction
    * - ``dbf_pack``
      - 6,984
@@ -678,10 +679,10 @@ ABC with the speed script. Flops are counted as mapped, without scan.
      - 1,875
      - output register, skid buffer
    * - total
-     - 21,978
-     - 4,057
-     - 3,370
-     - 19,335
+     - 21,774
+     - 4,059
+     - 3,369
+     - 19,263
      -
 
 Most of the flops hold samples. A tile is in the store from its transfer
