@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: four_state_sim.sh NETLIST_OR_RTL...
 here=$(cd "$(dirname "$0")" && pwd)
 work=${CHECKS_DIR:-build/checks}/four_state
 . "$here/cell_models.sh"

@@ -1,5 +1,4 @@
 #!/bin/sh
-# inputs: FINAL_NETLIST FINAL_ODB SPEF SDC BENCH, output under CHECKS_DIR
 here=$(cd "$(dirname "$0")" && pwd)
 work=${CHECKS_DIR:-build/checks}/power
 . "$here/cell_models.sh"
