@@ -24,9 +24,10 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# whole sign-off
+# whole sign-off and the project's own checks
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks
 
 clean:
 	rm -rf build/flow build/signoff
