@@ -390,10 +390,10 @@ module dbf_context (
   );
 
   // RD selects
-  // The selects are one-hot registers loaded at the issue, and the write-back
-  // bypass is matched against the slot leaving S3, which is the slot in WR
-  // when this one reaches RD. The slot decode and the id compares are then
-  // out of the read multiplexers.
+  // one-hot selects and bypass matches are registered at the issue, which
+  // keeps the slot decode and the id compares out of the read multiplexers,
+  // and the match is made against the slot leaving S3 because that slot is
+  // in WR when this one reaches RD
   function automatic logic [1:0] luma_match(input logic valid, input logic [5:0] id, input logic [11:0] wr_ids);
     logic from_p;
     from_p = valid & (id == wr_ids[11:6]);
@@ -453,38 +453,33 @@ module dbf_context (
   end
 
   // write register
-  logic         wr_luma_valid;
-  logic [5:0]   wr_luma_p_id;
-  logic [5:0]   wr_luma_q_id;
   logic         luma_swap;
   logic [159:0] wr_luma_p;
   logic [159:0] wr_luma_q;
-  logic         wr_chroma_valid;
-  logic [6:0]   wr_chroma_ids [4];
   logic         chroma_vertical;
   logic [79:0]  wr_chroma_p;
   logic [79:0]  wr_chroma_q;
+  logic [50:0]  wr_luma_p_map;
+  logic [50:0]  wr_luma_q_map;
+  logic [107:0] wr_chroma_map [4];
 
+  // the write maps hold one bit for each register that WR writes, so the WR
+  // enables and the bypass of the tile and edge ports test one flop each
   always_ff @(posedge gated_clk) begin
-    if (!rst_n | picture_start) begin
-      wr_luma_valid <= 1'b0;
-      wr_chroma_valid <= 1'b0;
-    end else begin
-      wr_luma_valid <= luma_out_valid;
-      wr_chroma_valid <= chroma_out_valid;
+    wr_luma_p_map <= next_luma_valid ? 51'd1 << next_luma_ids[11:6] : 51'd0;
+    wr_luma_q_map <= next_luma_valid ? 51'd1 << next_luma_ids[5:0] : 51'd0;
+    for (int i = 0; i < 4; i++) begin
+      wr_chroma_map[i] <= next_chroma_valid ? 108'd1 << next_chroma_ids[27-7*i -: 7] : 108'd0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (luma_out_valid) begin
-      {wr_luma_p_id, wr_luma_q_id} <= luma_slot_ids(luma_out_tag[5:2], luma_out_tag[1:0]);
       luma_swap <= (luma_out_tag[5:2] == 4'd4) | (luma_out_tag[5:2] == 4'd6) | (luma_out_tag[5:2] == 4'd8);
       wr_luma_p <= luma_block_p(luma_p_out, luma_out_tag[5:2] >= 4'd4);
       wr_luma_q <= luma_block_q(luma_q_out, luma_out_tag[5:2] >= 4'd4);
     end
     if (chroma_out_valid) begin
-      {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]}
-        <= chroma_slot_ids(chroma_out_tag[5:2], chroma_out_tag[1], chroma_out_tag[0]);
       chroma_vertical <= chroma_out_tag[5:2] < 4'd4;
       wr_chroma_p <= chroma_pair_p(chroma_p_out, chroma_out_tag[5:2] >= 4'd4);
       wr_chroma_q <= chroma_pair_q(chroma_q_out, chroma_out_tag[5:2] >= 4'd4);
@@ -493,9 +488,6 @@ module dbf_context (
 
   // RD read multiplexers
   logic [39:0] wr_chroma_quarters [4];
-  logic [27:0] wr_chroma_id_list;
-
-  assign wr_chroma_id_list = {wr_chroma_ids[0], wr_chroma_ids[1], wr_chroma_ids[2], wr_chroma_ids[3]};
 
   assign wr_chroma_quarters[0] = wr_chroma_p[39:0];
   assign wr_chroma_quarters[1] = wr_chroma_p[79:40];
@@ -503,9 +495,9 @@ module dbf_context (
   assign wr_chroma_quarters[3] = wr_chroma_q[79:40];
 
   function automatic logic [159:0] luma_bypass(input logic [5:0] id, input logic [159:0] stored);
-    if (wr_luma_valid & (id == wr_luma_p_id)) begin
+    if (wr_luma_p_map[id]) begin
       return wr_luma_p;
-    end else if (wr_luma_valid & (id == wr_luma_q_id)) begin
+    end else if (wr_luma_q_map[id]) begin
       return wr_luma_q;
     end else begin
       return stored;
@@ -516,7 +508,7 @@ module dbf_context (
     logic [39:0] value;
     value = stored;
     for (int i = 0; i < 4; i++) begin
-      if (wr_chroma_valid & (id == wr_chroma_ids[i])) begin
+      if (wr_chroma_map[i][id]) begin
         value = wr_chroma_quarters[i];
       end
     end
@@ -586,7 +578,7 @@ module dbf_context (
       for (int b = 0; b < 8; b++) begin
         if (beat_valid & (beat_comp == 2'd0) & (beat_column == 2'(c)) & (beat_block == 3'(b))) begin
           luma_unit[c][b] <= beat_data;
-        end else if (wr_luma_valid & ((wr_luma_p_id == luma_unit_id(2'(c), 3'(b))) | (wr_luma_q_id == luma_unit_id(2'(c), 3'(b))))) begin
+        end else if (wr_luma_p_map[luma_unit_id(2'(c), 3'(b))] | wr_luma_q_map[luma_unit_id(2'(c), 3'(b))]) begin
           luma_unit[c][b] <= (b / 2 % 2 == 1) ? luma_bus_odd : luma_bus_even;
         end
       end
@@ -595,7 +587,7 @@ module dbf_context (
           luma_above[c][m] <= lb_load_data[159:0];
         end else if (lower_copy[c]) begin
           luma_above[c][m] <= luma_unit[c][2 * m + 1];
-        end else if (wr_luma_valid & (wr_luma_p_id == luma_above_id(2'(c), 2'(m)))) begin
+        end else if (wr_luma_p_map[luma_above_id(2'(c), 2'(m))]) begin
           luma_above[c][m] <= (m % 2 == 1) ? luma_bus_even : luma_bus_odd;
         end
       end
@@ -605,13 +597,13 @@ module dbf_context (
       edge_above <= lb_load_data[159:0];
     end else if (copy_is(0, COPY_EDGE_LUMA)) begin
       edge_above <= edge_lower;
-    end else if (wr_luma_valid & (wr_luma_p_id == LUMA_EA)) begin
+    end else if (wr_luma_p_map[LUMA_EA]) begin
       edge_above <= luma_bus_even;
     end
 
     if (edge_load_valid & (edge_load_target == 3'd0)) begin
       edge_upper <= edge_load_data;
-    end else if (wr_luma_valid & ((wr_luma_p_id == LUMA_EU) | (wr_luma_q_id == LUMA_EU))) begin
+    end else if (wr_luma_p_map[LUMA_EU] | wr_luma_q_map[LUMA_EU]) begin
       edge_upper <= luma_bus_odd;
     end
 
@@ -619,7 +611,7 @@ module dbf_context (
       edge_lower <= edge_load_data;
     end else if (copy_is(1, LOAD_CORNER_LUMA)) begin
       edge_lower <= corner_luma;
-    end else if (wr_luma_valid & (wr_luma_p_id == LUMA_EL)) begin
+    end else if (wr_luma_p_map[LUMA_EL]) begin
       edge_lower <= luma_bus_odd;
     end
 
@@ -644,9 +636,9 @@ module dbf_context (
     logic hit;
     hit = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      hit = hit | (id == wr_chroma_ids[i]);
+      hit = hit | wr_chroma_map[i][id];
     end
-    return wr_chroma_valid & hit;
+    return hit;
   endfunction
 
   // quarters of a beat: rows 0 and 1 left, right, then rows 2 and 3 left, right
@@ -743,8 +735,16 @@ module dbf_context (
   // tile read port: 0 to 3 luma above, 4 to 7 upper halves, 8 to 11 lower
   // halves, 12 and 13 chroma above, 14 to 17 chroma rows, read as early as
   // the cycle its last result is in WR
-  // The select is one-hot and meets only the final AND-OR of each block, and
-  // the bypass matches are made for every source from registers alone.
+  // the select is one-hot and meets only the final AND-OR of each block, and
+  // the bypass matches of every source come from the write maps
+  function automatic logic [1:0] map_match(input logic [5:0] id);
+    return {wr_luma_q_map[id] & !wr_luma_p_map[id], wr_luma_p_map[id]};
+  endfunction
+
+  function automatic logic [3:0] chroma_map_match(input logic [6:0] id);
+    return {wr_chroma_map[3][id], wr_chroma_map[2][id], wr_chroma_map[1][id], wr_chroma_map[0][id]};
+  endfunction
+
   logic [159:0] tile_block_stored [4];
   logic [1:0]   tile_block_hit [4];
   logic [39:0]  tile_quarter_stored [16];
@@ -760,9 +760,9 @@ module dbf_context (
                              | ({160{tile_select[4 + g]}} & luma_unit[g][2 * m])
                              | ({160{tile_select[8 + g]}} & luma_unit[g][2 * m + 1]);
         tile_block_hit[m] = tile_block_hit[m]
-                          | ({2{tile_select[g]}} & luma_match(wr_luma_valid, luma_above_id(2'(g), 2'(m)), {wr_luma_p_id, wr_luma_q_id}))
-                          | ({2{tile_select[4 + g]}} & luma_match(wr_luma_valid, luma_unit_id(2'(g), 3'(2 * m)), {wr_luma_p_id, wr_luma_q_id}))
-                          | ({2{tile_select[8 + g]}} & luma_match(wr_luma_valid, luma_unit_id(2'(g), 3'(2 * m + 1)), {wr_luma_p_id, wr_luma_q_id}));
+                          | ({2{tile_select[g]}} & map_match(luma_above_id(2'(g), 2'(m))))
+                          | ({2{tile_select[4 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m))))
+                          | ({2{tile_select[8 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m + 1))));
       end
     end
   end
@@ -774,12 +774,12 @@ module dbf_context (
       for (int k = 0; k < 2; k++) begin
         tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[12 + k]}} & chroma_above[k][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[12 + k]}} & chroma_match(wr_chroma_valid, 7'(64 + 16 * k + q), wr_chroma_id_list));
+                            | ({4{tile_select[12 + k]}} & chroma_map_match(7'(64 + 16 * k + q)));
       end
       for (int t = 0; t < 4; t++) begin
         tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[14 + t]}} & chroma_rows[t][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[14 + t]}} & chroma_match(wr_chroma_valid, 7'(16 * t + q), wr_chroma_id_list));
+                            | ({4{tile_select[14 + t]}} & chroma_map_match(7'(16 * t + q)));
       end
     end
   end

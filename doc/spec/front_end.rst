@@ -168,6 +168,13 @@ with the slot that leaves S3, because that slot is in WR when the issued one
 reaches RD. A matched operand has its register select cleared and the
 write-register select set instead.
 
+The register numbers that WR writes are kept as write maps, one-hot
+registers with a bit for every context register (one map for P and one for
+Q in luma, one for each quarter in chroma). They are decoded from the S3
+tag as the write register loads and are cleared when no result arrives, so
+every write enable and every bypass match of the tile and edge ports is a
+single map bit.
+
 Context
 -------
 
