@@ -54,4 +54,13 @@ standard-cell areas without the SRAMs.
      - -9.6
      - 15 gcells
      - not run
-     - 25,003
+     - 25,004
+   * - 05
+     - 1e9400f
+     - detailed placement
+     - -601
+     - -678.3
+     - -7.0
+     - 12
+     - not run
+     - 25,004

@@ -102,6 +102,15 @@ The band is 216 - 2 x 84 = 48 um high. The channels are 30 um wide
 (``LINE_BUFFER_CHANNEL``), which leaves about 25 um of rows between the
 keep-outs for each pair of facing SRAM columns.
 
+Each SRAM brings 523 signal pins (256 write data, 256 read data, 8 address
+bits, chip enable, write enable and clock) to its channel, so a channel
+takes 1,046 nets from its two columns, north and south. Across 30 um it
+offers 833 vertical tracks on M3 (36 nm pitch), 625 on M5 (48 nm) and 469
+on M7 (64 nm). The M5 and M7 straps block about 110 of them, which leaves
+about 1,800 tracks, or 58% use if every net ran the channel's full
+height. The band offers 1,333, 1,000 and 750 horizontal tracks on M2, M4
+and M6 for the 181 input nets and the read data on its way east.
+
 Macros
 ------
 
@@ -318,7 +327,10 @@ Scan
 
 After floorplanning, ``flow/scan_swap.tcl`` rebuilds every DFFHQN as the
 SDFH of the same drive and Vt under the same name, with SE on scan_en.
-``scan_replace`` is not used, because it crashes on this kit. The flops of the
+``scan_replace`` is not used, because it crashes on this kit. The same step
+removes any clock gate whose enable synthesis left tied high, and hands its
+registers the gate's input clock, because OpenSTA passes no edge through
+such a gate and its registers would go untimed. The flops of the
 two reset synchronizers (``SCAN_EXCLUDE``, ``*reset_sync*``) are not scanned,
 so no chain ends on a synchronizer's first stage.
 
@@ -360,8 +372,10 @@ stages after it.
    * - ``place``
      - through detailed placement, then ``timing`` and ``checks``
    * - ``timing``
-     - slow-corner setup report of the placed design, failing endpoints by
-       unit, and a global route for congestion
+     - slow-corner setup report of the placed design, failing endpoints
+       grouped by start and end register, and a global route for congestion
+   * - ``image``
+     - a small picture of the placed cells and macros
    * - ``checks``
      - ``check-floorplan``, then both SDCs read as sign-off reads them:
        unconstrained endpoints, unclocked registers, names that match
