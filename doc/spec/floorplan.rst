@@ -103,8 +103,9 @@ The band is 216 - 2 x 84 = 48 um high. The channels are 30 um wide
 keep-outs for each pair of facing SRAM columns.
 
 Each SRAM brings 523 signal pins (256 write data, 256 read data, 8 address
-bits, chip enable, write enable and clock) to its channel, so a channel
-takes 1,046 nets from its two columns, north and south. Across 30 um it
+bits, chip enable, write enable and clock) to its channel. The half of a
+channel north or south of the band therefore takes at most 1,046 nets from
+the two SRAMs that face it, fewer where they share the write data. Across 30 um it
 offers 833 vertical tracks on M3 (36 nm pitch), 625 on M5 (48 nm) and 469
 on M7 (64 nm). The M5 and M7 straps block about 110 of them, which leaves
 about 1,800 tracks, or 58% use if every net ran the channel's full
@@ -237,7 +238,9 @@ The M5, M6 and M7 straps run over the SRAMs too, and the SRAMs' VDD and VSS
 rails on M4 join the M5 straps there. Vias between M6 and M7 are arrayed at
 a cut pitch of 78 nm in both directions, because pdngen's default arrays
 stand 34 nm apart and the PDK's V6 rules want 45 nm. Nothing is drawn on M8
-or M9.
+or M9. Each net has an M7 strap every 10.8 um, so the SoC's M8 straps, at
+20 um or less, meet every M7 strap of their net at least once every 20 um
+along it. The grid's IR drop has not been analysed yet.
 
 Clocks and constraints
 ----------------------
