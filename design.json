@@ -46,7 +46,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=idle",
-      "+test=quarter"
+      "+test=quarter",
+      "+test=tall"
     ]
   },
   "spec": "doc/specification.rst",

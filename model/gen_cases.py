@@ -159,10 +159,10 @@ def slice_maps(height, width, slices):
     return [np.repeat(np.repeat(a.reshape(shape), 16, 0), 16, 1)[:height // 4] for a in (beta, tc)]
 
 
-def natural_picture(seed, width, height, slices, config, qp_base=30, qp_spread=4, intra=0.15,
-                    inter_edge=0.35, inter_tu=0.2, artefact=2.0):
+def natural_parts(seed, width, height, slices, qp_base=30, qp_spread=4, intra=0.15,
+                  inter_edge=0.35, inter_tu=0.2, artefact=2.0, texture=6.0, noise=1.0):
     rng = np.random.default_rng(seed)
-    planes = natural_content(rng, height, width)
+    planes = natural_content(rng, height, width, texture=texture, noise=noise)
 
     cu_map, units = partition(rng, planes[0], 24.0, 0.1)
     cu_intra = rng.random(len(units)) < intra
@@ -171,7 +171,77 @@ def natural_picture(seed, width, height, slices, config, qp_base=30, qp_spread=4
     bs_v, bs_h = edge_strengths(rng, cu_map, cu_intra, units, inter_edge, inter_tu)
     beta, tc = slice_maps(height, width, slices)
     planes = [to_samples(plane) for plane in planes]
-    return dbf.make_picture(*planes, bs_v, bs_h, cu_qp[cu_map], beta, tc, **config)
+    return planes, [bs_v, bs_h, cu_qp[cu_map], beta, tc]
+
+
+def natural_picture(seed, width, height, slices, config, **options):
+    planes, side = natural_parts(seed, width, height, slices, **options)
+    return dbf.make_picture(*planes, *side, **config)
+
+
+# tiles with groups of widths 8 to 11
+
+def residual_of(value):
+    return value // 2 if value % 2 == 0 else -(value + 1) // 2
+
+
+def place_group(samples, columns, group, values):
+    for position, value in enumerate(values):
+        s = 4 * group + position
+        sample = dbf.scalar_prediction(samples, s, columns) + residual_of(int(value))
+        if not 0 <= sample <= dbf.MAX_SAMPLE:
+            return False
+        samples[s] = sample
+    return True
+
+
+def group_bits(samples, shape):
+    """(group, width, value, bit, level) of every field bit in groups of widths 8 to 11."""
+    groups = dbf.mapped_residuals(np.array([samples]), shape).reshape(16, 4)
+    widths = dbf.bit_widths(groups.max(axis=1))
+    seen = set()
+    for group in range(16):
+        width = int(widths[group])
+        if width >= 8:
+            for value in range(4):
+                for bit in range(width):
+                    seen.add((group, width, value, bit, int(groups[group, value]) >> bit & 1))
+    return seen
+
+
+# Sample 0 is predicted as 512, so its mapped residual never reaches 1,024.
+UNREACHABLE_BITS = {(0, 11, 0, 10, 1)}
+
+
+def wide_group_tiles(rng, shape, attempts):
+    """Flat tiles with groups placed by their mapped residuals, until every field bit of every
+    group position at widths 8 to 11 has been 0 and 1 in a tile that still fits two sectors."""
+    columns = shape[1]
+    missing = {(g, w, k, b, v) for g in range(16) for w in range(8, 12)
+               for k in range(4) for b in range(w) for v in (0, 1)}
+    tiles = []
+    for _ in range(attempts):
+        samples = [int(rng.integers(64, 960))] * 64
+        for group in range(16):
+            wanted = sorted(item for item in missing if item[0] == group)
+            if not wanted:
+                continue
+            _, width, value, bit, level = wanted[rng.integers(len(wanted))]
+            values = rng.integers(0, 1 << width, 4)
+            values[value] = values[value] & ~(1 << bit) | (level << bit)
+            if values.max() < 1 << (width - 1):
+                others = [k for k in range(4) if not (k == value and bit == width - 1)]
+                values[others[rng.integers(len(others))]] |= 1 << (width - 1)
+            trial = list(samples)
+            if place_group(trial, columns, group, values) and dbf.code_length(trial, shape) <= 512:
+                samples = trial
+        found = group_bits(samples, shape) & missing
+        if found:
+            missing -= found
+            tiles.append(samples)
+        if not missing:
+            break
+    return tiles, missing
 
 
 def wide_picture():
@@ -256,6 +326,56 @@ def strength_picture():
                             tile_base=0x00001000, header_base=0xFFFFFFF8)
 
 
+def tall_picture():
+    """One CTU column of 1,032 rows, so the height needs bit 7 of HEIGHT_ROWS8_MINUS1 and the
+    line buffer is read for CTU rows 1 to 16, with flat tiles that carry groups of widths 8 to 11."""
+    width, height = 64, 1032
+    planes, side = natural_parts(8, width, height, [(0, 1, 0), (9, -2, 2)], qp_base=32,
+                                 texture=2.0, noise=0.5)
+    bs_v, bs_h = side[0], side[1]
+    rng = np.random.default_rng(9)
+
+    # CTU rows 6 to 9 and 16 keep natural content around the line-buffer reads
+    ctu_rows = [1, 2, 3, 4, 5, 10, 11, 12, 13, 14, 15]
+    flat = []
+
+    luma_tiles, missing = wide_group_tiles(rng, dbf.LUMA_TILE, 600)
+    if missing != UNREACHABLE_BITS:
+        raise AssertionError(f"luma groups not covered: {sorted(missing)}")
+    slots = [(row, index) for row in ctu_rows for index in range(64)]
+    for samples, pick in zip(luma_tiles, rng.choice(len(slots), len(luma_tiles), replace=False)):
+        row, index = slots[pick]
+        y, x = 64 * row + 4 * (index // 4), 16 * (index % 4)
+        planes[0][y:y + 4, x:x + 16] = np.reshape(samples, (4, 16))
+        bs_v[y // 4:y // 4 + 2, x // 4:x // 4 + 5] = 0
+        bs_h[y // 4:y // 4 + 2, x // 4:x // 4 + 5] = 0
+        flat.append((0, y, x, 4, 16))
+
+    chroma_tiles, missing = wide_group_tiles(rng, dbf.CHROMA_TILE, 600)
+    if missing != UNREACHABLE_BITS:
+        raise AssertionError(f"chroma groups not covered: {sorted(missing)}")
+    slots = [(row, index) for row in ctu_rows for index in range(32)]
+    for samples, pick in zip(chroma_tiles, rng.choice(len(slots), len(chroma_tiles), replace=False)):
+        row, index = slots[pick]
+        component, y = 1 + index // 16, 32 * row + 2 * (index % 16)
+        planes[component][y:y + 2, 0:32] = np.reshape(samples, (2, 32))
+        block_row = 2 * (y // 4)
+        bs_v[block_row:block_row + 3, 0:17] = 0
+        bs_h[block_row:block_row + 3, 0:17] = 0
+        flat.append((component, y, 0, 2, 32))
+
+    picture = dbf.make_picture(*planes, *side, cb_qp_offset=4, cr_qp_offset=-5,
+                               tile_base=0x0ABC0000, header_base=0x0ABBF000)
+
+    # the filter must leave the flat tiles as they are
+    filtered, _ = dbf.deblock(picture)
+    for component, y, x, rows, columns in flat:
+        if not np.array_equal(filtered[component][y:y + rows, x:x + columns],
+                              picture.planes[component][y:y + rows, x:x + columns]):
+            raise AssertionError(f"filter changed the flat tile at {component}, {y}, {x}")
+    return picture
+
+
 def build(name):
     if name == "natural":
         return natural_picture(1, 512, 128, [(0, 2, 1), (11, -1, -2)],
@@ -282,10 +402,12 @@ def build(name):
         return natural_picture(7, 256, 64, [(0, 1, 1), (2, 0, -1)],
                                dict(cb_qp_offset=3, cr_qp_offset=0,
                                     tile_base=0x20000000, header_base=0x2F000000))
+    if name == "tall":
+        return tall_picture()
     raise ValueError(f"no picture named {name}")
 
 
-PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset"]
+PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall"]
 
 
 def summary(name, picture, result, seconds):
