@@ -11,8 +11,11 @@ ci: bench flow-ci early
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
+# CI judges constraints, macros, supplies and the floorplan rules, not
+# placement quality, so its global placement skips the timing-driven and
+# routability-driven passes that take most of the stage's time
 flow-ci:
-	$(FLOW) ci
+	$(FLOW) ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
