@@ -64,3 +64,12 @@ standard-cell areas without the SRAMs.
      - 12
      - not run
      - 25,004
+   * - 06
+     - 62ec21d
+     - detailed placement
+     - -436
+     - -202.1
+     - -8.2
+     - not taken
+     - not run
+     - not taken
