@@ -50,6 +50,9 @@ export SKIP_REPORT_METRICS = 1
 
 # placement
 export PLACE_DENSITY = 0.55
+# Routability passes cost 12 minutes and left more overflow and slack
+# behind than plain timing-driven placement (runs/07_routability.rst).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MODRA_FLOW)/scan_stitch.tcl
 # Cells that repair adds get their supply pins here.
 export POST_RESIZE_TCL = $(MODRA_FLOW)/supplies.tcl

@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table. Figures
 are at the slow corner in func mode with ideal clocks unless a record says
-otherwise. Stage is the last stage that the run reached. Areas are
-standard-cell areas without the SRAMs.
+otherwise, and hold is the fast corner's. Stage is the last stage that the
+run reached. Areas are standard-cell areas without the SRAMs, at synthesis
+or at the stage reached, without taps and endcaps except in run 04, whose
+figure comes from ORFS's design area.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ standard-cell areas without the SRAMs.
      - -7.0
      - 12
      - not run
-     - 25,004
+     - 25,736
    * - 06
      - 62ec21d
      - detailed placement
@@ -73,3 +75,21 @@ standard-cell areas without the SRAMs.
      - not taken
      - not run
      - not taken
+   * - 07
+     - a4bdd1e, routability passes
+     - detailed placement
+     - -511
+     - -324.1
+     - -9.4
+     - 1
+     - not run
+     - 25,261
+   * - 07
+     - a4bdd1e, no routability passes
+     - detailed placement
+     - -419
+     - -276.8
+     - -9.8
+     - 0
+     - not run
+     - 25,214

@@ -391,6 +391,13 @@ stages after it.
    * - ``early``
      - ``signoff run --early`` on the placed database
 
+Global placement is timing-driven without routability passes, which on
+this design cost 12 minutes and left more overflow behind than they
+removed. On this machine, with 8 threads, synthesis takes 10 to 14
+minutes, the floorplan about 2, global placement 18 to 30 depending on the
+load, and the rest of placement 5. ``ci`` therefore runs for about 40
+minutes, twice the time that CI aims at.
+
 OpenSTA passes no clock edge through an ICG whose SE is held at 1. In shift
 mode every gated register therefore reads as unclocked in OpenROAD, and
 ``checks`` reads shift.sdc only for names that match nothing. Sign-off
