@@ -326,16 +326,36 @@ def strength_picture():
                             tile_base=0x00001000, header_base=0xFFFFFFF8)
 
 
+def filter_stress(rng, height, width):
+    """Luma of 8x8 ramps with random steps between blocks, noisy only at lines 1 and 2 and at
+    the two middle samples of each side, so lines 0 and 3 pass the decisions and the four lines
+    reach the weak filter's clips with spread values."""
+    blocks = (height // 8, width // 8)
+    level, slope_x, slope_y = (np.repeat(np.repeat(values, 8, 0), 8, 1) for values in (
+        rng.integers(150, 870, blocks), rng.integers(-6, 7, blocks), rng.integers(-6, 7, blocks)))
+    y, x = np.mgrid[0:height, 0:width]
+    luma = (level + slope_x * (x % 8) + slope_y * (y % 8)).astype(float)
+    middle = np.isin(x % 4, (1, 2)) & np.isin(y % 4, (1, 2))
+    luma += middle * rng.uniform(-24, 24, luma.shape) + rng.normal(0, 1.0, luma.shape)
+    return to_samples(luma)
+
+
 def tall_picture():
     """One CTU column of 1,032 rows, so the height needs bit 7 of HEIGHT_ROWS8_MINUS1 and the
     line buffer is read for CTU rows 1 to 16, with flat tiles that carry groups of widths 8 to 11."""
     width, height = 64, 1032
     planes, side = natural_parts(8, width, height, [(0, 1, 0), (9, -2, 2)], qp_base=32,
                                  texture=2.0, noise=0.5)
-    bs_v, bs_h = side[0], side[1]
+    bs_v, bs_h, qp8 = side[0], side[1], side[2]
     rng = np.random.default_rng(9)
 
-    # CTU rows 6 to 9 and 16 keep natural content around the line-buffer reads
+    # CTU rows 6 to 9 filter every 8x8 edge of their luma
+    planes[0][384:640] = filter_stress(rng, 256, width)
+    bs_v[96:160] = rng.integers(1, 3, (64, width // 4))
+    bs_h[96:160] = rng.integers(1, 3, (64, width // 4))
+    qp8[48:80] = rng.integers(28, 52, (32, width // 8))
+
+    # flat tiles go in the other CTU rows, all but the cut one
     ctu_rows = [1, 2, 3, 4, 5, 10, 11, 12, 13, 14, 15]
     flat = []
 
@@ -404,10 +424,15 @@ def build(name):
                                     tile_base=0x20000000, header_base=0x2F000000))
     if name == "tall":
         return tall_picture()
+    if name == "pair":
+        return natural_picture(10, 128, 16, [(0, 2, -1), (1, -2, 3)],
+                               dict(cb_qp_offset=6, cr_qp_offset=-1,
+                                    tile_base=0x00400000, header_base=0x003FFF00),
+                               qp_base=36, intra=0.4)
     raise ValueError(f"no picture named {name}")
 
 
-PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall"]
+PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall", "pair"]
 
 
 def summary(name, picture, result, seconds):

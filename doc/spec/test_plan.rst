@@ -68,7 +68,11 @@ Pictures
        HEIGHT_ROWS8_MINUS1 is 128 and the line buffer is read at the top of
        CTU rows 1 to 16. Natural content, with 107 luma and 135 chroma tiles
        of a flat level that carry groups of widths 8 to 11 and still fit two
-       sectors (see below).
+       sectors (see below). In CTU rows 6 to 9 every 8x8 luma edge has
+       strength 1 or 2 and QpY is random over 28 to 51 (see below).
+   * - pair
+     - 128 x 16
+     - natural content in two CTUs side by side, with one raw tile
 
 The flat tiles of ``tall`` are built group by group from the mapped
 residuals that each group must hold, and the strengths around them are 0,
@@ -79,6 +83,13 @@ the first value of group 0, because that sample is predicted as 512 and
 no 10-bit sample lies 512 or more above or 513 or more below it. The
 generator stops with an error if a bit is missing or the filter changes a
 flat tile.
+
+The luma of CTU rows 6 to 9 in ``tall`` is made of 8x8 ramps with random
+steps between them. Noise of up to 24 is added only where lines 1 and 2 of
+a segment meet the two middle samples of each side, so lines 0 and 3 pass
+the decisions and the weak filter sees spread values, and its clips at tC
+and tC/2 are reached, on all four lines. Of the picture's 997 luma segments
+with a strength above 0, 130 take the strong filter and 865 the weak one.
 
 Runs
 ~~~~
@@ -164,8 +175,11 @@ while the picture is sent.
      - passed
    * - ``tall``
      - tall, back to back. Prints ``tall_ctu_cycles`` and
-       ``tall_tile_latency``. Then partial with a gap of 200 cycles in the
-       input before a quarter of its units, each checked for ``in_ready``.
+       ``tall_tile_latency``. Then pair, whose last right-edge flush is that
+       of CTU 0, so a flush state left over from it would let CTU 1 of the
+       next picture read the tile store too early. Then partial with a gap
+       of 200 cycles in the input before a quarter of its units, each
+       checked for ``in_ready``.
      - none
      - passed
 
