@@ -394,9 +394,10 @@ stages after it.
 Global placement is timing-driven without routability passes, which on
 this design cost 12 minutes and left more overflow behind than they
 removed. On this machine, with 8 threads, synthesis takes 10 to 14
-minutes, the floorplan about 2, global placement 18 to 30 depending on the
-load, and the rest of placement 5. ``ci`` therefore runs for about 40
-minutes, twice the time that CI aims at.
+minutes, the floorplan about 2, global placement 16 to 30 depending on the
+load, and the rest of placement 5. A run of ``ci`` from a clean clone took
+35 minutes (synthesis 9.5, floorplan 2.5, global placement 16.5, checks
+6), which is beyond the 20 minutes that CI aims at.
 
 OpenSTA passes no clock edge through an ICG whose SE is held at 1. In shift
 mode every gated register therefore reads as unclocked in OpenROAD, and
