@@ -167,6 +167,9 @@ before the macro placer runs, so the placer leaves them alone.
 Rows are cut 2.16 um to the side of every SRAM and 1.08 um above and below
 it (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``). The side keep-out gives the
 router room to reach the M4 pins, which all lie on one edge of each SRAM.
+The channels carry no placement blockage. The placer leaves them sparsely
+filled, and global routing of the placed design found no overflow at
+their mouths.
 
 Pins
 ----
