@@ -238,12 +238,41 @@ progress watchdog reports (``+test=stalls +picture=strength
 these loads until the design is corrected, because the mutant check needs
 every run to pass.
 
-Mutant survivors
-~~~~~~~~~~~~~~~~
+Mutant check
+~~~~~~~~~~~~
 
 The sign-off command's mutant check draws its mutants from the RTL as
-Yosys reads it. Three survivors of the default draw change no output under
-any input, so no test is written for them:
+Yosys reads it. On the present RTL, the bench before and after the
+``tall`` run and its checks were added catches these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - default, all modules
+     - 26 of 30
+     - 27
+     - 29
+   * - default, control logic
+     - 14 of 20
+     - 17
+     - 18
+   * - seed 2, all modules
+     - 26 of 30
+     - 25
+     - 27
+   * - seed 2, control logic
+     - 14 of 20
+     - 18
+     - 18
+
+No test is written for the survivors below. Two are proved equivalent,
+and for the others the table gives the argument that they cannot change
+an output.
 
 .. list-table::
    :header-rows: 1
@@ -252,26 +281,42 @@ any input, so no test is written for them:
    * - Mutant
      - Reason
    * - ``slope_wide[0]`` inverted in the sum that forms ``low_margin`` of
-       line 3 of the chroma filter
+       line 3 of the chroma filter (default draw)
      - The other terms of that sum (four times the step, eight times tC
        and 4) have bit 0 clear, so the inversion changes bit 0 of
        ``low_margin`` alone, and only bit 13 is read. Yosys proves the
-       mutated filter equivalent to the original (``equiv_make``,
-       ``equiv_simple``, ``equiv_induct``).
-   * - reset value of ``program_comp`` bit 1 in the edge store (2 in
-       place of 0 at a picture start)
+       mutated filter equivalent to the original (``equiv_make`` with the
+       mutated net left unpaired, ``equiv_simple``, ``equiv_induct``).
+   * - bit 2 of the partial sum in ``q1_mid_high`` of line 3 of the luma
+       filter stuck at 1 (seed 2)
+     - The clip decision moves only for a sum of 32 times tC/2 plus 24,
+       where the unclipped result already equals tC/2. Proved equivalent
+       in the same way.
+   * - reset value of ``program_comp`` bit 1 in the edge store, 2 in place
+       of 0 at a picture start (default draw)
      - Programs of CTU column 0 only step their counters. The mutant skips
        the luma and Cb steps of CTU 0, and both versions then wait in the
        same state for CTU 0's flush, which cannot come before CTU 0's last
        beat. A picture one CTU wide never leaves column 0.
-   * - ``act.chroma_edges`` stuck at 1 in the tile collector, which
-       releases the chroma edge registers at the end of every action
-     - The first edge step of every chroma program also needs a
-       read-ahead buffer (1, or 0 for a first unit row), and that buffer is
-       freed no earlier than the chroma edges, so the early release never
-       lets a program start sooner. This is an argument, not a proof. Over
-       1,890 stalled runs of seven pictures the mutant failed only where
-       the design itself fails (see above).
+   * - ``act.chroma_edges`` stuck at 1 in the tile collector (default
+       draw), ``edges_owned`` stuck at 1 and ``chroma_edges_busy``
+       inverted in the edge store (seed 2)
+     - Each of them changes only when the edge registers are taken to be
+       free. The
+       first edge step of every program also needs a read-ahead buffer
+       (1, or 0 for a first unit row), and that buffer is freed no earlier
+       than the edges, so no program starts sooner. Over 1,890 stalled runs
+       of seven pictures the first mutant failed only where the design
+       itself fails, and over 210 such runs neither did the other two.
+   * - the reset of the collector's action no longer clears its edge
+       select (seed 2)
+     - Every action that applies loads its own edge select, and the edge
+       data is read only while a held tile is emitted.
+
+One survivor of seed 2 is open: bit 42 stuck at 0 in the accumulated
+select of ``luma_p_block`` in the context. It was not caught by any
+picture with or without stalls, and no argument for its equivalence has
+been made.
 
 The two unit benches were run with the commands given in the control and
 back-end sections and ended with ``BENCH PASS``. The results of the checks
