@@ -64,12 +64,7 @@ proc worst_slack {paths} {
   return $worst
 }
 
-# delay buffer trim
-# The builder pads the shallower gated branches with chains of delay
-# buffers, but its delay model is short of the timer's, so a padded branch
-# lands up to 100 ps after the branches it was padded to. Each chain is cut
-# back, from the root down, while that brings the mean arrival of its
-# registers closer to the mean of the unpadded registers.
+# Delay buffers between a register and the root, root first.
 proc delay_buffers_above {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -93,6 +88,12 @@ proc delay_buffers_above {iterm} {
   return $found
 }
 
+# delay buffer trim
+# The builder pads the shallower gated branches with chains of delay
+# buffers, but its delay model is short of the timer's, so a padded branch
+# lands up to 100 ps after the branches it was padded to. Each chain is cut
+# back, from the root down, while that brings the mean arrival of its
+# registers closer to the mean of the unpadded registers.
 set removed {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set reference {}
@@ -322,8 +323,18 @@ source $::env(MODRA_SDC_FILE)
 estimate_parasitics -placement
 repair_design
 
+# hold cells
+# The platform bars every *xp* cell, the HB delay cells among them. Without
+# them hold repair stalled at a hold TNS of -21 ns after 17,500 BUFx2, and
+# with the LVT and RVT ones it came down to -0.5 ns with 7,850 cells.
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+
 # repair at both corners
-repair_timing_helper
+# MODRA_CTS_REPAIR can name hold alone for a trial on an RTL that still
+# misses setup by hundreds of ps, where setup repair runs for hours.
+foreach kind $::env(MODRA_CTS_REPAIR) {
+  repair_timing_helper -$kind
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,6 +9,13 @@ export MODRA_SDC_FILE = $(MODRA_ROOT)/constraints/func.sdc
 
 # timing repair, both corners
 export HOLD_SLACK_MARGIN = 10
+export MODRA_CTS_REPAIR ?= setup hold
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/clock_report.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(MODRA_FLOW)/fill.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(MODRA_FLOW)/final_timing.tcl

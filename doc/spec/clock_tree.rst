@@ -1,0 +1,231 @@
+Clock tree and routing
+======================
+
+Modra-DBF has two clocks, both entering on the south edge. core_clk drives
+about 26,300 registers and the ten SRAMs, axi_clk the 200 or so registers of
+``dbf_regs`` and the AXI reset synchronizer. Paths between the two clocks are
+timed as synchronous, so both trees end at the same mean register arrival.
+The tree is built in the ORFS clock tree stage with the hooks
+``flow/cts.tcl`` (before the builder) and ``flow/post_cts.tcl`` (after it).
+The builder's settings and those of the later stages are in
+``flow/route.mk``, which the flow's configuration includes.
+
+Structure
+---------
+
+Every register of the datapath sits behind two clock gates: the coarse gate
+of its unit, instantiated in the RTL through ``dbf_clock_gate``, and a fine
+gate that synthesis puts on a register enable. The SRAMs have a gate of
+their own in ``dbf_sram_256x256`` and ``dbf_sram_256x128``, directly on the
+ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Level
+     - Cells
+     - Placement
+   * - root buffer
+     - BUFx16f_ASAP7_75t_L
+     - at the clock pin, inserted after the tree is built
+   * - ungated tree
+     - BUFx16f root, BUFx12f
+     - H-tree from the logic region to the coarse gates
+   * - coarse gates (13 on core_clk, one on axi_clk)
+     - ICGx4_ASAP7_75t_L
+     - at the root of their unit tree
+   * - unit trees
+     - BUFx12f, BUFx16f, delay buffers
+     - one tree for the fine gates and one for the registers of each unit
+   * - fine gates (493)
+     - ICGx1_ASAP7_75t_L
+     - at the root of their leaf tree
+   * - leaf trees
+     - BUFx12f, BUFx16f
+     - clusters of up to about 20 registers
+   * - SRAM gates (10)
+     - ICGx5_ASAP7_75t_L
+     - at the SRAM clock pin, fed from the ungated tree through delay
+       buffers (BUFx4f)
+   * - axi_clk delay chain
+     - BUFx4f
+     - after the axi_clk root buffer
+
+All clock cells are LVT. The builder characterizes BUFx12f only and uses
+BUFx16f at the roots of its trees. The platform estimates clock wires at
+51 ohm/um, three times what M5 gives (19 ohm/um and 0.17 fF/um), so
+``flow/cts.tcl`` sets the M5 values for the builder and for timing until
+global routing replaces the estimate.
+
+Clock gates
+-----------
+
+The builder places every clock gate that heads a tree at the root of that
+tree, near the middle of its registers, wherever placement left it. On the
+placement of the integrated RTL it moved 139 of the 517 gates by more than
+50 um, the farthest by 185 um, and the coarse gate of ``dbf_schedule``
+125 um from its enable logic. The enable nets stay stretched until
+``repair_design`` after the tree rebuffers them. A coarse gate's clock pin
+is among the earliest in the tree, so its enable has the least time of any
+path, and every enable also carries the domain's reset. Before that repair
+the ``dbf_schedule`` enable missed the gating check by 726 ps, 560 ps of it
+in a chain of 13 BUFx2 across the move. After it, the coarse enables lay
+between -217 and +313 ps at the slow corner, before setup repair.
+
+The RTL instantiates ICGx2 for every gate. An SRAM clock pin loads its gate
+with 25 fF, and each coarse gate drives two tree roots across its unit,
+which gave 120 to 160 ps of slew at the slow corner. SRAM gates are
+therefore sized to ICGx5 and coarse gates to ICGx4 before the tree is built.
+
+Balancing
+---------
+
+The builder balances each unit tree against the others by padding the
+shallower branches with chains of delay buffers (BUFx16f). Its delay model
+gives a delay buffer less than the timer does, so a padded branch arrives
+after the branches it was padded to. On the first tree the registers of
+``dbf_context``, half of the design and mostly unpadded, had a mean arrival
+of 558 ps at the slow corner, and padded units up to 661 ps.
+
+``flow/post_cts.tcl`` therefore walks from every register to the root and
+collects the delay buffers on the way. The registers behind no delay buffer
+set the target, their mean arrival at the slow corner. Each delay buffer is
+then visited from the root down, and it is removed if the mean arrival of
+the registers behind it, less what was already removed above them, exceeds
+the target by more than half the buffer's own delay. Buffers are only
+removed, so no branch ends earlier than its unpadded part allows.
+
+The SDC drives the clock ports with a BUFx2, which cannot carry the wire to
+the root of the tree (90 ps at the slow corner on the first tree). A BUFx16f
+goes in at each clock pin after the tree is built, because the builder does
+not look past a buffer on the port's net and builds no tree behind one.
+
+SRAM clocks
+-----------
+
+The SRAM views are typical only, with 50 ps of setup and hold on every input
+and 218 ps from clock to read data at both corners (derated by 10%, 196 ps
+early and 240 ps late). The registers around them speed up from the slow to
+the fast corner, the SRAMs do not. The SRAM clock therefore has a window at
+each corner, with hold slack at the SRAM inputs bounding it from late and
+hold slack on the read data bounding it from early:
+
+* At the fast corner the inputs need the SRAM clock to lead the launching
+  registers by about 36 ps (58 ps of hold and uncertainty against about
+  22 ps of clock to output).
+* At the slow corner the read data needs it to lead the capturing registers
+  by no more than about 185 ps, and the read path has most of the cycle.
+
+The builder would put the SRAMs on the same footing as the registers, so
+their gates are taken off the tree before it is built. Afterwards each gate
+is hung on the nearest buffer of the ungated tree, other than a delay
+buffer, and ``repair_clock_nets`` buffers the long wires. The gate then gets
+BUFx4f delay buffers in front of it, one at a time, for as long as each
+raises the worst hold slack of its inputs and read data, at either corner,
+up to the hold margin, and after that for as long as each raises the worse
+of its input and read setup slacks at the slow corner without taking hold
+below the margin. A buffer that fails the test is taken out again.
+
+The tap is never inside a unit's tree, because the unit's gate would then
+gate the SRAM's clock as well.
+
+axi_clk
+-------
+
+axi_clk has a few hundred registers next to its pin, so its own tree is a
+fraction of core_clk's. Its rising edges coincide with every second core_clk
+edge, and the crossing paths are timed as synchronous, so the axi_clk tree
+is lengthened by BUFx4f buffers after its root buffer. Buffers are added
+while they reduce the difference in mean register arrival, summed over both
+corners. A BUFx4f adds about 25 ps at the slow corner and 13 ps at the fast
+one, against 1.6 times as much for the core_clk tree, so the match can be
+exact at one corner only and is left about even between the two.
+
+Timing repair
+-------------
+
+Port budgets count from the mean register arrival, which exists only once
+the tree is built. After the SRAM and axi_clk steps, ``flow/post_cts.tcl``
+sets ``::clock_tree_built`` and sources ``constraints/func.sdc`` again
+(``MODRA_SDC_FILE``, since ORFS unsets ``SDC_FILE`` by then), repairs
+design rules, then setup and hold at the slow and fast corners together,
+and legalizes. ``SKIP_CTS_REPAIR_TIMING`` keeps the stock repair, which
+would run before the SDC is read again, out of the stage.
+
+The hold margin is 10 ps. A block timed flat in its top reads hold 4 to
+6 ps worse than alone, and the estimate at this stage is a few ps from the
+extracted figure.
+
+Most hold endpoints are scan inputs, where a flop's QN drives the next
+flop's SI directly and the chain crosses between branches of the tree.
+The platform bars every ``*xp*`` cell, the HB delay cells among them, and
+with BUFx2 alone hold repair stalled at a hold TNS of -21 ns. The stage
+therefore allows the LVT and RVT HB cells for its repair. Later stages read
+the dont-use list afresh and repair with BUFx2.
+
+``MODRA_CTS_REPAIR`` names the repairs (``setup hold`` by default). A trial
+on an RTL that still misses setup by hundreds of ps can name ``hold``
+alone, since setup repair then runs for hours without closing.
+
+Routing and finishing
+---------------------
+
+Global routing uses M2 to M7 with the platform's 0.25 capacity adjustment
+and repairs design rules and timing on its parasitics. Congestion and
+timing are judged at this stage. Filler and decap cells are placed before
+detailed routing (``flow/fill.tcl``), because decap cells placed after
+routing can stand too close to the wires. ASAP7 has no antenna rules, so
+antenna repair finds nothing. The final report reads the extracted
+parasitics once for each corner (``flow/final_timing.tcl``), since the
+stock report reads them once for both and leaves the fast corner's hold a
+few ps off sign-off. Each stage writes its database and SDC.
+
+``flow/clock_report.tcl`` prints the register arrivals by clock and corner,
+each SRAM's clock arrival and slacks, the clock and repair cells, and the
+setup and hold slack at both corners. It runs at the end of the clock tree
+stage, after global routing and after the final extraction.
+
+Figures
+-------
+
+The stage was run on the placement of the integrated RTL, which misses
+setup by about 500 ps, with hold repair alone. Arrivals are taken at the
+clock pins, midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Arrival (ps)
+     - Slow
+     - Fast
+   * - core_clk registers, mean
+     - 498
+     - 316
+   * - core_clk registers, earliest to latest
+     - 459 to 552
+     - 290 to 374
+   * - axi_clk registers, mean
+     - 506
+     - 294
+   * - SRAM clock pins
+     - 388 to 470
+     - 253 to 302
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cells
+     - Count
+   * - tree buffers
+     - 4,405
+   * - builder's delay buffers after the trim
+     - 257
+   * - SRAM delay buffers
+     - 71
+   * - axi_clk delay buffers
+     - 17
+   * - hold buffers (3.2% of cell area)
+     - 16,788
