@@ -275,6 +275,7 @@ The structure that meets these rules is described in the following chapters.
    spec/back_end
    spec/control
    spec/floorplan
+   spec/clock_tree
    spec/model
    spec/test_plan
    spec/checks

@@ -1,6 +1,6 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-WORK := $(ROOT)/build/flow
+WORK ?= $(ROOT)/build/flow
 RESULTS := $(WORK)/results/asap7/modra_dbf/base
 LOGS := $(WORK)/logs/asap7/modra_dbf/base
 THREADS ?= 8
@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place ci place timing checks check-floorplan \
-  check-floorplan-bad image early clean
+  check-floorplan-bad image early clean cts global-route detailed-route final gds all
 
 synth:
 	$(ORFS) synth
@@ -37,6 +37,27 @@ place: global-place
 
 timing:
 	ODB_FILE=$(RESULTS)/3_place.odb $(call ORFS_RUN,flow/report_place.tcl,3_6_place_timing)
+
+# later stages, each from the database of the stage before, so that a change
+# restarts from its own stage
+cts:
+	$(ORFS) do-cts
+
+global-route:
+	$(ORFS) do-grt
+
+detailed-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(ORFS) do-finish
+
+gds:
+	$(ORFS) do-gds
+
+# every stage from the sources, as far as stale results need
+all:
+	$(ORFS) finish
 
 STAGE_ODB ?= $(RESULTS)/3_place.odb
 CHECK_LEGAL ?= 1

@@ -60,3 +60,5 @@ export POST_RESIZE_TCL = $(MODRA_FLOW)/supplies.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(MODRA_FLOW)/route.mk

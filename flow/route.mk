@@ -1,6 +1,9 @@
 # clock tree
+# The builder's double spacing on 1,314 clock nets could not be routed over
+# the SRAM bank. Global route then took the rule off one net at a time and
+# started its iterations again for each, so no rule is applied.
 export PRE_CTS_TCL = $(MODRA_FLOW)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(MODRA_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -8,10 +11,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MODRA_SDC_FILE = $(MODRA_ROOT)/constraints/func.sdc
 
 # timing repair, both corners
+# While the RTL misses setup by hundreds of ps, setup repair after the tree
+# works on the worst fifth of the failing endpoints only, where it gains the
+# most, and the rest is left to the RTL.
 export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT ?= 20
 export MODRA_CTS_REPAIR ?= setup hold
 
 # global route
+# Repair after global routing is skipped while setup is missed by far, since
+# it then leaves the detailed router unable to finish (DRT-9419).
+export SKIP_INCREMENTAL_REPAIR ?= 1
+export PRE_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/clock_report.tcl
 
 # detailed route

@@ -58,6 +58,12 @@ BUFx16f at the roots of its trees. The platform estimates clock wires at
 ``flow/cts.tcl`` sets the M5 values for the builder and for timing until
 global routing replaces the estimate.
 
+The clock nets carry no non-default rule (``-apply_ndr none``). The
+builder's default, double spacing on the root nets of every tree, put a
+rule on 1,314 nets. The SRAMs block M1 to M4, so a horizontal wire over the
+bank has only M6, and global routing took the rule off one net at a time,
+starting its iterations again for each.
+
 Clock gates
 -----------
 

@@ -1,0 +1,8 @@
+# layer adjustments
+# The SRAMs block M1 to M4, so wires that leave the line-buffer channels
+# cross the bank on M6 only. The upper layers carry no pin access, so they
+# keep less in reserve than the platform's 0.25.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M7 0.15
