@@ -410,6 +410,42 @@ class Cases(unittest.TestCase):
             with self.subTest(case=name):
                 self.assertEqual(check_case(case_folder(name)), [])
 
+    def test_tall_case(self):
+        folder = case_folder("tall")
+        self.assertEqual(check_case(folder), [])
+        picture = case_files.read_case(folder)[0]
+        self.assertEqual((picture.ctu_columns, picture.ctu_rows, picture.height), (1, 17, 1032))
+        result = dbf.run(picture)
+
+        # field bits of the tiles that fit two sectors
+        every_bit = {(g, w, k, b, v) for g in range(16) for w in range(8, 12)
+                     for k in range(4) for b in range(w) for v in (0, 1)}
+        for shape, indices in ((dbf.LUMA_TILE, range(64)), (dbf.CHROMA_TILE, range(64, 96))):
+            seen = set()
+            for tile in result.tiles:
+                if tile.index in indices and tile.header <= 2:
+                    seen |= gen_cases.group_bits(tile.samples.ravel().tolist(), shape)
+            self.assertEqual(every_bit - seen, gen_cases.UNREACHABLE_BITS, shape)
+
+        # ramps of CTU rows 6 to 9
+        decisions = np.concatenate([result.decisions[0, "v"], result.decisions[0, "h"]])
+        self.assertEqual((np.sum(decisions == 2), np.sum(decisions == 1)), (130, 865))
+
+    def test_pair_case(self):
+        folder = case_folder("pair")
+        self.assertEqual(check_case(folder), [])
+        picture = case_files.read_case(folder)[0]
+        self.assertEqual((picture.ctu_columns, picture.ctu_rows), (2, 1))
+        result = dbf.run(picture)
+        self.assertEqual([(tile.ctu, tile.index) for tile in result.tiles if tile.header == 3], [(0, 2)])
+
+        # CTU 0 flushes its right edge in CTU 1, which flushes nothing
+        second = 48 * picture.height // 8
+        late = {tile.index for tile in result.tiles if tile.ctu == 0 and tile.completion_beat >= second}
+        self.assertTrue({3, 7, 11, 15} <= late, sorted(late))
+        self.assertTrue(all(second <= tile.completion_beat < 2 * second
+                            for tile in result.tiles if tile.ctu == 1))
+
     def test_generator_matches_files(self):
         with tempfile.TemporaryDirectory() as folder:
             for name in ("strength", "partial"):
