@@ -84,8 +84,7 @@ module dbf_luma_filter #(
   assign beta_side = 6'(({1'b0, s1_beta} + {2'b00, s1_beta[8:1]}) >> 3);
 
   // S1 line terms
-  logic [13:0]        weight_q [4];
-  logic [13:0]        weight_p [4];
+  logic signed [10:0] delta_raw [4];
   logic signed [10:0] p1_base [4];
   logic signed [10:0] q1_base [4];
   logic [11:0]        inner_p [4];
@@ -106,6 +105,7 @@ module dbf_luma_filter #(
     logic [13:0]        q3;
     logic signed [13:0] p1_twice_base;
     logic signed [13:0] q1_twice_base;
+    logic signed [14:0] delta_sum;
 
     assign p0 = 14'(s1_p[l][0]);
     assign p1 = 14'(s1_p[l][1]);
@@ -116,9 +116,10 @@ module dbf_luma_filter #(
     assign q2 = 14'(s1_q[l][2]);
     assign q3 = 14'(s1_q[l][3]);
 
-    // weak filter weights, delta = (weight_q - weight_p + 8) >> 4
-    assign weight_q[l] = (q0 << 3) + q0 + (p1 << 1) + p1;
-    assign weight_p[l] = (p0 << 3) + p0 + (q1 << 1) + q1;
+    // weak filter delta before its clip
+    assign delta_sum = signed'(15'(q0 << 3) + 15'(q0) + 15'(p1 << 1) + 15'(p1)
+                              - 15'(p0 << 3) - 15'(p0) - 15'(q1 << 1) - 15'(q1) + 15'd8);
+    assign delta_raw[l] = 11'(delta_sum >>> 4);
 
     // second-sample base ((p2 + p0 + 1) >> 1) - p1
     assign p1_twice_base = signed'(p2 + p0 + 14'd1 - (p1 << 1));
@@ -165,8 +166,7 @@ module dbf_luma_filter #(
   // S2 registers
   logic [9:0]           s2_p [4][4];
   logic [9:0]           s2_q [4][4];
-  logic [13:0]          s2_weight_q [4];
-  logic [13:0]          s2_weight_p [4];
+  logic signed [10:0]   s2_delta_raw [4];
   logic signed [10:0]   s2_p1_base [4];
   logic signed [10:0]   s2_q1_base [4];
   logic [11:0]          s2_inner_p [4];
@@ -196,8 +196,7 @@ module dbf_luma_filter #(
           s2_p[l][k] <= s1_p[l][k];
           s2_q[l][k] <= s1_q[l][k];
         end
-        s2_weight_q[l] <= weight_q[l];
-        s2_weight_p[l] <= weight_p[l];
+        s2_delta_raw[l] <= delta_raw[l];
         s2_p1_base[l] <= p1_base[l];
         s2_q1_base[l] <= q1_base[l];
         s2_inner_p[l] <= inner_p[l];
@@ -251,7 +250,7 @@ module dbf_luma_filter #(
   assign side_p = side_p_margin[12];
   assign side_q = side_q_margin[12];
 
-  // S2 weak and strong deltas of every line
+  // S2 weak and strong changes of every line
   logic signed [7:0] weak_delta [4];
   logic              weak_line [4];
   logic signed [6:0] p1_delta [4];
@@ -260,47 +259,31 @@ module dbf_luma_filter #(
   logic signed [8:0] strong_delta_q [4][3];
 
   for (genvar l = 0; l < 4; l++) begin : g_s2_line
-    logic signed [15:0] wide_weight_q;
-    logic signed [15:0] wide_weight_p;
-    logic signed [15:0] tc_scaled;
-    logic signed [15:0] tc_ten_scaled;
-    logic signed [15:0] delta_sum;
-    logic signed [15:0] above_tc_margin;
-    logic signed [15:0] below_tc_margin;
-    logic signed [15:0] inside_high_margin;
-    logic signed [15:0] inside_low_margin;
+    logic signed [11:0] delta;
+    logic signed [11:0] tc_wide;
+    logic signed [11:0] tc_ten_wide;
     logic               above_tc;
     logic               below_tc;
 
-    assign wide_weight_q = 16'(s2_weight_q[l]);
-    assign wide_weight_p = 16'(s2_weight_p[l]);
-    assign tc_scaled = 16'({s2_tc, 4'b0000});
-    assign tc_ten_scaled = 16'({s2_tc_ten, 4'b0000});
+    assign delta = 12'(s2_delta_raw[l]);
+    assign tc_wide = 12'(s2_tc);
+    assign tc_ten_wide = 12'(s2_tc_ten);
 
-    // delta and its range tests, each as one sum of the registered weights
-    assign delta_sum = wide_weight_q - wide_weight_p + 16'sd8;
-    assign above_tc_margin = wide_weight_q - wide_weight_p - tc_scaled - 16'sd8;
-    assign below_tc_margin = wide_weight_q - wide_weight_p + tc_scaled + 16'sd8;
-    assign inside_high_margin = wide_weight_q - wide_weight_p - tc_ten_scaled + 16'sd8;
-    assign inside_low_margin = wide_weight_q - wide_weight_p + tc_ten_scaled - 16'sd8;
-    assign above_tc = !above_tc_margin[15];
-    assign below_tc = below_tc_margin[15];
-    assign weak_line[l] = inside_high_margin[15] & !inside_low_margin[15];
+    assign above_tc = delta > tc_wide;
+    assign below_tc = delta < -tc_wide;
+    assign weak_line[l] = (delta < tc_ten_wide) & (delta > -tc_ten_wide);
 
-    assign weak_delta[l] = above_tc ? 8'(s2_tc) : (below_tc ? s2_tc_negative : 8'(delta_sum >>> 4));
+    assign weak_delta[l] = above_tc ? 8'(s2_tc) : (below_tc ? s2_tc_negative : 8'(delta));
 
-    // second samples with delta inside tc, (base + delta) >> 1 folded into one sum
+    // second samples with delta inside tc
     logic signed [6:0]  half_tc;
     logic signed [6:0]  half_tc_negative;
-    logic signed [16:0] half_tc_scaled;
-    logic signed [16:0] p1_base_scaled;
-    logic signed [16:0] q1_base_scaled;
-    logic signed [16:0] p1_mid_sum;
-    logic signed [16:0] p1_mid_high;
-    logic signed [16:0] p1_mid_low;
-    logic signed [16:0] q1_mid_sum;
-    logic signed [16:0] q1_mid_high;
-    logic signed [16:0] q1_mid_low;
+    logic signed [11:0] p1_mid_sum;
+    logic signed [11:0] p1_mid_high;
+    logic signed [11:0] p1_mid_low;
+    logic signed [11:0] q1_mid_sum;
+    logic signed [11:0] q1_mid_high;
+    logic signed [11:0] q1_mid_low;
     logic signed [6:0]  p1_mid;
     logic signed [6:0]  q1_mid;
     logic signed [6:0]  p1_plus;
@@ -310,19 +293,16 @@ module dbf_luma_filter #(
 
     assign half_tc = 7'(s2_tc[6:1]);
     assign half_tc_negative = 7'(s2_tc_negative >>> 1);
-    assign half_tc_scaled = 17'({s2_tc[6:1], 5'b00000});
-    assign p1_base_scaled = 17'(s2_p1_base[l]) <<< 4;
-    assign q1_base_scaled = 17'(s2_q1_base[l]) <<< 4;
-    assign p1_mid_sum = p1_base_scaled + 17'(wide_weight_q) - 17'(wide_weight_p) + 17'sd8;
-    assign p1_mid_high = p1_base_scaled + 17'(wide_weight_q) - 17'(wide_weight_p) - half_tc_scaled - 17'sd24;
-    assign p1_mid_low = p1_base_scaled + 17'(wide_weight_q) - 17'(wide_weight_p) + half_tc_scaled + 17'sd8;
-    assign q1_mid_sum = q1_base_scaled - 17'(wide_weight_q) + 17'(wide_weight_p) + 17'sd7;
-    assign q1_mid_high = q1_base_scaled - 17'(wide_weight_q) + 17'(wide_weight_p) - half_tc_scaled - 17'sd25;
-    assign q1_mid_low = q1_base_scaled - 17'(wide_weight_q) + 17'(wide_weight_p) + half_tc_scaled + 17'sd7;
+    assign p1_mid_sum = 12'(s2_p1_base[l]) + delta;
+    assign p1_mid_high = 12'(s2_p1_base[l]) + delta - tc_wide - 12'sd2;
+    assign p1_mid_low = 12'(s2_p1_base[l]) + delta + tc_wide;
+    assign q1_mid_sum = 12'(s2_q1_base[l]) - delta;
+    assign q1_mid_high = 12'(s2_q1_base[l]) - delta - tc_wide - 12'sd2;
+    assign q1_mid_low = 12'(s2_q1_base[l]) - delta + tc_wide;
 
-    assign p1_mid = !p1_mid_high[16] ? half_tc : (p1_mid_low[16] ? half_tc_negative : 7'(p1_mid_sum >>> 5));
+    assign p1_mid = !p1_mid_high[11] ? half_tc : (p1_mid_low[11] ? half_tc_negative : 7'(p1_mid_sum >>> 1));
 
-    assign q1_mid = !q1_mid_high[16] ? half_tc : (q1_mid_low[16] ? half_tc_negative : 7'(q1_mid_sum >>> 5));
+    assign q1_mid = !q1_mid_high[11] ? half_tc : (q1_mid_low[11] ? half_tc_negative : 7'(q1_mid_sum >>> 1));
 
     // second samples with delta clipped to +tc or -tc. With tc a multiple of
     // 4 the offset is (base >> 1) +- tc / 2, and its clip depends on base alone.
@@ -350,44 +330,37 @@ module dbf_luma_filter #(
     assign p1_delta[l] = above_tc ? p1_plus : (below_tc ? p1_minus : p1_mid);
     assign q1_delta[l] = above_tc ? q1_plus : (below_tc ? q1_minus : q1_mid);
 
-    // strong filter, each new value as a clipped offset from the old one
-    logic signed [15:0] sample_p [3];
-    logic signed [15:0] sample_q [3];
-    logic signed [15:0] offset_p [3];
-    logic signed [15:0] offset_q [3];
+    // strong filter, each move from the old value clipped to 2 tc
+    logic signed [14:0] offset_p [3];
+    logic signed [14:0] offset_q [3];
 
-    for (genvar k = 0; k < 3; k++) begin : g_sample
-      assign sample_p[k] = 16'(s2_p[l][k]);
-      assign sample_q[k] = 16'(s2_q[l][k]);
-    end
-
-    assign offset_p[0] = 16'(s2_cross_p[l]) + 16'({s2_inner_p[l], 1'b0}) + 16'sd4 - (sample_p[0] <<< 3);
-    assign offset_p[1] = sample_p[2] + 16'(s2_inner_p[l]) + 16'sd2 - (sample_p[1] <<< 2);
-    assign offset_p[2] = 16'(s2_outer_p[l]) + 16'(s2_inner_p[l]) + 16'sd4 - (sample_p[2] <<< 3);
-    assign offset_q[0] = 16'(s2_cross_q[l]) + 16'({s2_inner_q[l], 1'b0}) + 16'sd4 - (sample_q[0] <<< 3);
-    assign offset_q[1] = sample_q[2] + 16'(s2_inner_q[l]) + 16'sd2 - (sample_q[1] <<< 2);
-    assign offset_q[2] = 16'(s2_outer_q[l]) + 16'(s2_inner_q[l]) + 16'sd4 - (sample_q[2] <<< 3);
+    assign offset_p[0] = 15'(s2_cross_p[l]) + 15'({s2_inner_p[l], 1'b0}) + 15'sd4 - 15'({s2_p[l][0], 3'b000});
+    assign offset_p[1] = 15'(s2_p[l][2]) + 15'(s2_inner_p[l]) + 15'sd2 - 15'({s2_p[l][1], 2'b00});
+    assign offset_p[2] = 15'(s2_outer_p[l]) + 15'(s2_inner_p[l]) + 15'sd4 - 15'({s2_p[l][2], 3'b000});
+    assign offset_q[0] = 15'(s2_cross_q[l]) + 15'({s2_inner_q[l], 1'b0}) + 15'sd4 - 15'({s2_q[l][0], 3'b000});
+    assign offset_q[1] = 15'(s2_q[l][2]) + 15'(s2_inner_q[l]) + 15'sd2 - 15'({s2_q[l][1], 2'b00});
+    assign offset_q[2] = 15'(s2_outer_q[l]) + 15'(s2_inner_q[l]) + 15'sd4 - 15'({s2_q[l][2], 3'b000});
 
     for (genvar k = 0; k < 3; k++) begin : g_strong
       localparam int SHIFT = (k == 1) ? 2 : 3;
-      logic signed [15:0] limit;
-      logic signed [15:0] high_p;
-      logic signed [15:0] low_p;
-      logic signed [15:0] high_q;
-      logic signed [15:0] low_q;
 
-      // offset >> SHIFT against 2 tc
-      assign limit = 16'({s2_tc, 1'b0}) <<< SHIFT;
-      assign high_p = offset_p[k] - limit - (16'sd1 <<< SHIFT);
-      assign low_p = offset_p[k] + limit;
-      assign high_q = offset_q[k] - limit - (16'sd1 <<< SHIFT);
-      assign low_q = offset_q[k] + limit;
-
-      assign strong_delta_p[l][k] = !high_p[15] ? 9'({s2_tc, 1'b0}) : (low_p[15] ? {s2_tc_negative, 1'b0} : 9'(offset_p[k] >>> SHIFT));
-
-      assign strong_delta_q[l][k] = !high_q[15] ? 9'({s2_tc, 1'b0}) : (low_q[15] ? {s2_tc_negative, 1'b0} : 9'(offset_q[k] >>> SHIFT));
+      assign strong_delta_p[l][k] = clip_move(12'(offset_p[k] >>> SHIFT), s2_tc, s2_tc_negative);
+      assign strong_delta_q[l][k] = clip_move(12'(offset_q[k] >>> SHIFT), s2_tc, s2_tc_negative);
     end
   end
+
+  function automatic logic signed [8:0] clip_move(input logic signed [11:0] move, input logic [6:0] tc,
+                                                  input logic signed [7:0] tc_negative);
+    logic signed [11:0] limit;
+    limit = 12'({tc, 1'b0});
+    if (move > limit) begin
+      return 9'({tc, 1'b0});
+    end else if (move < -limit) begin
+      return {tc_negative, 1'b0};
+    end else begin
+      return 9'(move);
+    end
+  endfunction
 
   // limits holds {below, above}
   function automatic logic signed [6:0] clip_half(input logic signed [6:0] value, input logic [1:0] limits,

@@ -220,10 +220,11 @@ samples rely on it.
      - Work before the register
      - Register contents
    * - S1
-     - Every line has the weights ``9 q0 + 3 p1`` and ``9 p0 + 3 q1``, the
-       second-sample base ``b = ((p2 + p0 + 1) >> 1) - p1``, and the strong
-       sums ``p1 + p0 + q0``, ``p2 + q1`` and ``2 p3 + 3 p2``, each also for
-       q. Lines 0 and 3 have the second differences and
+     - Every line has the weak delta ``(9 (q0 - p0) - 3 (q1 - p1) + 8) >> 4``
+       before its clip, the second-sample base
+       ``b = ((p2 + p0 + 1) >> 1) - p1``, and the strong sums
+       ``p1 + p0 + q0``, ``p2 + q1`` and ``2 p3 + 3 p2``, each also for q.
+       Lines 0 and 3 have the second differences and
        ``|p3 - p0|``, ``|q0 - q3|`` and ``|p0 - q0|``. The thresholds are
        ``(5 tC + 1) >> 1``, ``10 tC``, ``(beta + (beta >> 1)) >> 3`` and
        ``-tC``.
@@ -242,39 +243,27 @@ samples rely on it.
        (``|delta| < 10 tC``), dEp and dEq select the results.
      - none (outputs)
 
-Every comparison is taken as the sign of one sum of registered values (a
-margin), so each test is a single carry chain that runs beside the value it
-tests. The weak delta is ``(wq - wp + 8) >> 4`` with the weights ``wq`` and
-``wp`` of S1:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Test
-     - Margin
-   * - delta above tC
-     - ``wq - wp - 16 tC - 8 >= 0``
-   * - delta below -tC
-     - ``wq - wp + 16 tC + 8 < 0``
-   * - delta below 10 tC
-     - ``wq - wp - 160 tC + 8 < 0``
-   * - delta above -10 tC
-     - ``wq - wp + 160 tC - 8 >= 0``
-
-The second-sample change ``(b + delta) >> 1`` takes one of three forms.
-With delta inside ``[-tC, tC]`` it is ``(16 b + wq - wp + 8) >> 5``, one sum
-without the shifted delta. With delta clipped to ``+tC`` or ``-tC`` it is
-``(b >> 1) + (tC >> 1)`` or ``(b >> 1) - (tC >> 1)``, exact because tC is a
-multiple of 4. The clip of the first to ``tC >> 1`` is then decided by
+The weak delta leaves S1 as one 11-bit value, so every test on it in S2 is
+a compare of 12 bits against tC, ``10 tC`` or ``-tC``, and the second-sample
+change ``(b + delta) >> 1`` is a sum of ``b`` and the registered delta. The
+change takes one of three forms. With delta inside ``[-tC, tC]`` it is
+``b + delta`` shifted, and its clip to ``tC >> 1`` is decided by the margins
+``b + delta - tC - 2 >= 0`` and ``b + delta + tC < 0``, each a single sum that
+runs beside the value it tests. With delta clipped to ``+tC`` or ``-tC`` it
+is ``(b >> 1) + (tC >> 1)`` or ``(b >> 1) - (tC >> 1)``, exact because tC is
+a multiple of 4. The clip of the first to ``tC >> 1`` is then decided by
 ``b >= 2`` and ``b < -2 tC`` alone, and that of the second by
 ``b >= 2 tC + 2`` and ``b < 0``. The q side uses ``-delta``. The change is
 computed from the clipped delta as in H.265, not from the delta before the
-clip as equation (30) of the paper reads.
+clip as equation (30) of the paper reads. ``10 tC`` and ``(5 tC + 1) >> 1``
+are kept to 10 and 8 bits, which holds every tC that the edge parameters
+give.
 
 A strong value is formed as the old value plus its move
-``clip3(-2 tC, 2 tC, average - old)``. The result lies between the old value
-and the average, so it needs no Clip1.
+``clip3(-2 tC, 2 tC, average - old)``. The move is one sum of the S1 terms,
+the rounding constant and the scaled old value, shifted right by 3 (by 2 for
+the second sample), and its clip is a compare of 12 bits with ``2 tC``. The
+result lies between the old value and the average, so it needs no Clip1.
 
 The filter has its own clock gate (``dbf_clock_gate``), enabled by
 ``in_valid``, any stage valid bit or a low ``rst_n``. The three valid bits
@@ -347,12 +336,12 @@ front end.
      - 605
      - 579
    * - ``dbf_luma_filter``
-     - 20,391
-     - 1,921
-     - 2,579
+     - 18,242
+     - 1,853
+     - 2,337
      - S1 / S2 / S3
-     - 811 / 888 / 568
-     - 646, 16 / 662, 16 / 568, 14
+     - 631 / 845 / 625
+     - not rerun
    * - ``dbf_chroma_filter``
      - 2,647
      - 643
@@ -361,15 +350,16 @@ front end.
      - 423 / 569 / 508
      - 423, 12 / 569, 11 / 508, 12
 
-The flop counts of the filters are for ``TAG_WIDTH`` 8. At 1,000 ps the
-repair leaves paths that meet timing, so the luma S1 and S2 figures there
-contain unbuffered selects with about 20 loads. At 600 ps the luma stages
-come out with S1 below S2. An ASAP7 gate at the slow corner takes 20 to
+The flop counts of the filters are for ``TAG_WIDTH`` 8. The luma row is
+for the present form of the filter, synthesized on the LVT, RVT and SLVT
+libraries that the flow maps to and placed with the outputs timed against
+150 ps of output delay. The same steps give 19,875 cells, 1,921 flops and
+632 / 975 / 645 ps for the previous form, in which the weak delta was left
+as two weights and every test was a 16-bit margin. The 600 ps column of
+that row has not been rerun. An ASAP7 gate at the slow corner takes 20 to
 45 ps, so the stages hold 15 to 20 gates rather than 10 to 12. The chroma
 edge parameters need inputs from flops or from a short mux to keep about
-400 ps of the cycle for wires, clock skew and the front end. With the area
-script the luma filter takes 23,461 cells (15% more) and reaches 579, 581
-and 596 ps for S1, S2 and S3 at 600 ps.
+400 ps of the cycle for wires, clock skew and the front end.
 
 Unit testbench
 --------------
