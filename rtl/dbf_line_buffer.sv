@@ -53,45 +53,13 @@ module dbf_line_buffer (
   // word 15 and 18 + i word i of the read CTU
   logic [5:0] entry;
   logic       running;
-  logic       entry_applies;
-  logic       entry_write;
-  logic       entry_left;
-  logic [3:0] entry_word;
-  logic [6:0] entry_column;
+  logic       finish;
+  logic [5:0] entry_next;
+  logic       running_next;
 
-  always_comb begin
-    entry_write = entry < 6'd17;
-    entry_applies = 1'b0;
-    entry_left = 1'b0;
-    entry_word = 4'd0;
-    entry_column = lb_write_column;
-    if (entry < 6'd16) begin
-      entry_word = entry[3:0];
-      entry_applies = lb_write & ((entry < 6'd15) | lb_write_last_column);
-    end else if (entry == 6'd16) begin
-      entry_word = 4'd15;
-      entry_left = 1'b1;
-      entry_column = lb_write_column - 7'd1;
-      entry_applies = lb_write & (lb_write_column != 7'd0);
-    end else if (entry == 6'd17) begin
-      // the read CTU's left neighbour's word 14 is not read, as its left
-      // neighbour has replaced it by now
-      entry_word = 4'd15;
-      entry_left = 1'b1;
-      entry_column = lb_read_column - 7'd1;
-      entry_applies = lb_read & (lb_read_column != 7'd0);
-    end else begin
-      entry_word = 4'(entry - 6'd18);
-      entry_column = lb_read_column;
-      entry_applies = lb_read & ((entry < 6'd33) | lb_read_last_column);
-    end
-  end
-
-  logic access;
-  logic finish;
-
-  assign access = running & entry_applies;
   assign finish = running & (entry == 6'd33);
+  assign running_next = lb_start | (running & !finish);
+  assign entry_next = lb_start ? 6'd0 : entry + 6'd1;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -108,31 +76,117 @@ module dbf_line_buffer (
     end
   end
 
-  // every access leaves from registers in the cycle after its entry, so the
-  // SRAM pins and their clock gates see flops only
-  logic [7:0]   access_banks;
-  logic         access_write;
-  logic [7:0]   access_address;
-  logic [255:0] write_register;
+  // the next entry is decoded a cycle ahead, so that the store selects and
+  // the access registers load from flops
+  logic       next_applies;
+  logic       next_write;
+  logic       next_left;
+  logic [3:0] next_word;
+  logic [6:0] next_column;
 
-  assign lb_store_left = entry_left;
-  assign lb_store_word = entry_word;
+  always_comb begin
+    next_write = entry_next < 6'd17;
+    next_applies = 1'b0;
+    next_left = 1'b0;
+    next_word = 4'd0;
+    next_column = lb_write_column;
+    if (entry_next < 6'd16) begin
+      next_word = entry_next[3:0];
+      next_applies = lb_write & ((entry_next < 6'd15) | lb_write_last_column);
+    end else if (entry_next == 6'd16) begin
+      next_word = 4'd15;
+      next_left = 1'b1;
+      next_column = lb_write_column - 7'd1;
+      next_applies = lb_write & (lb_write_column != 7'd0);
+    end else if (entry_next == 6'd17) begin
+      // the read CTU's left neighbour's word 14 is not read, as its left
+      // neighbour has replaced it by now
+      next_word = 4'd15;
+      next_left = 1'b1;
+      next_column = lb_read_column - 7'd1;
+      next_applies = lb_read & (lb_read_column != 7'd0);
+    end else begin
+      next_word = 4'(entry_next - 6'd18);
+      next_column = lb_read_column;
+      next_applies = lb_read & ((entry_next < 6'd33) | lb_read_last_column);
+    end
+  end
+
+  logic [7:0] entry_banks;
+  logic       entry_write;
+  logic       entry_left;
+  logic [3:0] entry_word;
+  logic [6:0] entry_column;
+  logic       access;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      entry_banks <= 8'd0;
+    end else begin
+      entry_banks <= (running_next & next_applies) ? (8'd1 << next_word[2:0]) : 8'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (running_next) begin
+      entry_write <= next_write;
+      entry_left <= next_left;
+      entry_word <= next_word;
+      entry_column <= next_column;
+    end
+  end
+
+  assign access = entry_banks != 8'd0;
+
+  // the words to write are read from the context a cycle ahead, into a
+  // register of their own, so the store selects run one entry ahead of
+  // the program and rest on word 0 between programs
+  logic [5:0]   store_entry;
+  logic [255:0] store_register;
+
+  assign store_entry = lb_start ? 6'd1 : ((running & !finish) ? entry + 6'd2 : 6'd0);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      lb_store_left <= 1'b0;
+      lb_store_word <= 4'd0;
+    end else begin
+      lb_store_left <= store_entry == 6'd16;
+      lb_store_word <= (store_entry < 6'd16) ? store_entry[3:0] : 4'd15;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lb_start | running) begin
+      store_register <= {9'd0, lb_qp_store_value, lb_store_data};
+    end
+  end
+
+  // every access leaves from registers in the cycle after its entry, and
+  // each SRAM has its own enable, write and address flops, so its pins see a
+  // flop that can sit beside it
+  logic [7:0]   access_banks;
+  logic [7:0]   access_write;
+  logic [7:0]   access_address [8];
+  logic [255:0] write_register;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       access_banks <= 8'd0;
     end else begin
-      access_banks <= access ? (8'd1 << entry_word[2:0]) : 8'd0;
+      access_banks <= entry_banks;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (access) begin
-      access_write <= entry_write;
-      access_address <= {entry_column, entry_word[3]};
+    for (int b = 0; b < 8; b++) begin
+      if (entry_banks[b]) begin
+        access_write[b] <= entry_write;
+        access_address[b] <= {entry_column, entry_word[3]};
+      end
     end
     if (access & entry_write) begin
-      write_register <= {9'd0, lb_qp_store_value, lb_store_data};
+      write_register <= store_register;
     end
   end
 
@@ -143,8 +197,8 @@ module dbf_line_buffer (
       .clk         (clk),
       .test_enable (test_mode),
       .chip_enable (access_banks[b]),
-      .write_enable(access_write),
-      .address     (access_address),
+      .write_enable(access_write[b]),
+      .address     (access_address[b]),
       .write_data  (write_register),
       .read_data   (bank_read_data[b])
     );
@@ -152,11 +206,11 @@ module dbf_line_buffer (
 
   // read path: access, then the bank's data is registered in the channel
   logic       read_access;
-  logic [2:0] read_access_bank;
+  logic [7:0] read_access_banks;
   logic       read_access_left;
   logic [3:0] read_access_word;
   logic       read_pending;
-  logic [2:0] read_pending_bank;
+  logic [7:0] read_pending_banks;
   logic       read_pending_left;
   logic [3:0] read_pending_word;
 
@@ -172,19 +226,28 @@ module dbf_line_buffer (
     end
   end
 
+  logic [255:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_data = read_data | (bank_read_data[b] & {256{read_pending_banks[b]}});
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (access & !entry_write) begin
-      read_access_bank <= entry_word[2:0];
+      read_access_banks <= entry_banks;
       read_access_left <= entry_left;
       read_access_word <= entry_word;
     end
     if (read_access) begin
-      read_pending_bank <= read_access_bank;
+      read_pending_banks <= read_access_banks;
       read_pending_left <= read_access_left;
       read_pending_word <= read_access_word;
     end
     if (read_pending) begin
-      lb_load_data <= bank_read_data[read_pending_bank];
+      lb_load_data <= read_data;
       lb_load_left <= read_pending_left;
       lb_load_word <= read_pending_word;
     end
