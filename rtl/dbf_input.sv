@@ -127,6 +127,13 @@ module dbf_input (
   assign block = cut ? {arrival[1:0], 1'b0} : arrival;
 
   // beat acceptance
+  // The CTU step of the position (column, row, rows of 8, CTU number and
+  // slot) lands a cycle after the CTU's last block, to keep in_valid off
+  // those counters. in_ready is low in that cycle, because the next CTU
+  // waits for the line-buffer program.
+  logic ctu_advance;
+  logic boundary_advance;
+  logic boundary_leave;
   logic ready;
   logic pending_boundary;
   logic boundary_started;
@@ -302,6 +309,13 @@ module dbf_input (
   logic   next_ctu_start;
   logic [1:0] next_column;
   logic [5:0] next_limit;
+  class_t step_class;
+
+  assign step_class = class_of(comp_step != 2'd0, unit_column_step == 2'd0, column_step == 7'd0,
+                               (unit_row_step == 3'd0) & (row_step == 7'd0),
+                               step_last_row & step_last_unit_row,
+                               (column_step == width_ctus_minus1) & (unit_column_step == ((comp_step == 2'd0) ? 2'd3 : 2'd1)),
+                               (comp_step != 2'd0) & step_rows8[0] & step_last_unit_row);
 
   always_ff @(posedge gated_clk) begin
     next_valid <= !(last_ctu & last_comp & last_unit_row & last_unit_column);
@@ -310,11 +324,7 @@ module dbf_input (
     next_held <= (unit_column_step == 2'd0) & (column_step != 7'd0);
     next_ctu_start <= ctu_step;
     next_column <= unit_column_step;
-    next_limit <= class_of(comp_step != 2'd0, unit_column_step == 2'd0, column_step == 7'd0,
-                           (unit_row_step == 3'd0) & (row_step == 7'd0),
-                           step_last_row & step_last_unit_row,
-                           (column_step == width_ctus_minus1) & (unit_column_step == ((comp_step == 2'd0) ? 2'd3 : 2'd1)),
-                           (comp_step != 2'd0) & step_rows8[0] & step_last_unit_row).limit;
+    next_limit <= step_class.limit;
   end
 
   // compressor backlog forecast, in cycles until the compressor can take a
@@ -384,7 +394,7 @@ module dbf_input (
   assign admit_if_hold = picture_open & ((arrival == 3'd0)
                                          ? (backlog_fits(unit_class.limit)
                                             & unit_fits(comp != 2'd0, unit_column, unit_column == 2'd0, held)
-                                            & (!pending_boundary | boundary_done | lb_done))
+                                            & (!pending_boundary | boundary_done | lb_done) & !boundary_advance)
                                          : !pause_here);
 
   // position and counters
@@ -401,6 +411,7 @@ module dbf_input (
       arrival <= 3'd0;
       ctu <= 13'd0;
       slot <= 7'd0;
+      ctu_advance <= 1'b0;
       backlog <= 6'd0;
       tiles_open <= 5'd0;
       update_pending <= 1'b0;
@@ -419,6 +430,7 @@ module dbf_input (
       arrival <= 3'd0;
       ctu <= 13'd0;
       slot <= 7'd0;
+      ctu_advance <= 1'b0;
       backlog <= 6'd0;
       tiles_open <= 5'd0;
       update_pending <= 1'b0;
@@ -428,23 +440,26 @@ module dbf_input (
     end else begin
       ready <= accepting ? admit_if_accept : admit_if_hold;
       gap <= gap_next;
-      held_ready <= held_count - ((unit_accept & held) ? 2'd1 : 2'd0);
+      held_ready <= (unit_accept & held) ? held_count - 2'd1 : held_count;
       update_pending <= unit_accept & (unit_class.tiles != 3'd0);
       backlog <= update_pending ? ((backlog + update_gain > update_floor) ? backlog + update_gain : update_floor)
                                 : backlog_less;
       tiles_open <= unit_accept ? tiles_open_accepted : tiles_open_held;
+      ctu_advance <= accepting & last_block & ctu_step;
+      if (ctu_advance) begin
+        column <= last_column ? 7'd0 : column + 7'd1;
+        if (last_column) begin
+          row <= row + 7'd1;
+        end
+        ctu <= ctu + 13'd1;
+        slot <= (slot == 7'd121) ? 7'd0 : slot + 7'd1;
+      end
       if (accepting) begin
         arrival <= last_block ? 3'd0 : arrival + 3'd1;
         if (last_block) begin
-          column <= column_step;
-          row <= row_step;
           comp <= comp_step;
           unit_row <= unit_row_step;
           unit_column <= unit_column_step;
-          if (ctu_step) begin
-            ctu <= ctu + 13'd1;
-            slot <= (slot == 7'd121) ? 7'd0 : slot + 7'd1;
-          end
           if (!next_valid) begin
             picture_open <= 1'b0;
             all_beats_accepted <= 1'b1;
@@ -470,9 +485,9 @@ module dbf_input (
     if (picture_start) begin
       rows8_left <= height_rows8_minus1 + 10'd1;
       rows8 <= (height_rows8_minus1 < 10'd8) ? 4'(height_rows8_minus1 + 10'd1) : 4'd8;
-    end else if (accepting & last_block & row_wrap) begin
+    end else if (ctu_advance & last_column) begin
       rows8_left <= rows8_left - 10'd8;
-      rows8 <= step_rows8;
+      rows8 <= (rows8_left - 10'd8 <= 10'd8) ? 4'(rows8_left - 10'd8) : 4'd8;
     end
   end
 
@@ -498,7 +513,9 @@ module dbf_input (
   end
 
   // CTU boundary: the previous CTU's rows 60 to 63 are written to the line
-  // buffer and the next CTU's rows above are read, before the next CTU starts
+  // buffer and the next CTU's rows above are read, before the next CTU starts.
+  // The boundary is opened and left a cycle after the beats that cause it,
+  // from registered flags, so in_valid stays off these registers.
   logic lb_needed;
   logic [6:0] previous_column;
   logic       previous_last_column;
@@ -509,10 +526,14 @@ module dbf_input (
       pending_boundary <= 1'b0;
       boundary_started <= 1'b0;
       boundary_done <= 1'b0;
+      boundary_advance <= 1'b0;
+      boundary_leave <= 1'b0;
       lb_start <= 1'b0;
     end else begin
       lb_start <= 1'b0;
-      if (accepting & last_block & ctu_step & next_valid) begin
+      boundary_advance <= accepting & last_block & ctu_step & next_valid;
+      boundary_leave <= accepting & (arrival == 3'd0) & pending_boundary;
+      if (boundary_advance) begin
         pending_boundary <= 1'b1;
         boundary_started <= 1'b0;
         boundary_done <= 1'b0;
@@ -529,7 +550,7 @@ module dbf_input (
       end else if (lb_done) begin
         boundary_done <= 1'b1;
       end
-      if (accepting & (arrival == 3'd0) & pending_boundary) begin
+      if (boundary_leave) begin
         pending_boundary <= 1'b0;
         boundary_done <= 1'b0;
       end
