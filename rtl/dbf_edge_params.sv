@@ -13,6 +13,29 @@ module dbf_edge_params (
   output logic       filter_on
 );
 
+  // the slot's side data is registered here and the tables work in the next
+  // cycle, because the schedule selects it through a multiplexer and the
+  // filters take beta and tC straight into their S1 registers
+  logic [1:0] held_bs;
+  logic [6:0] held_qp_p;
+  logic [6:0] held_qp_q;
+  logic [3:0] held_beta_offset;
+  logic [3:0] held_tc_offset;
+  logic       held_chroma;
+  logic [4:0] held_chroma_qp_offset;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      held_bs <= bs;
+      held_qp_p <= qp_p;
+      held_qp_q <= qp_q;
+      held_beta_offset <= beta_offset;
+      held_tc_offset <= tc_offset;
+      held_chroma <= chroma;
+      held_chroma_qp_offset <= chroma_qp_offset;
+    end
+  end
+
   logic signed [9:0] qp_p_wide;
   logic signed [9:0] qp_q_wide;
   logic signed [9:0] beta_term;
@@ -25,13 +48,13 @@ module dbf_edge_params (
 
   // every index is half of qp_p + qp_q + 1 plus even terms, so each index is
   // one sum of the inputs, halved at the end
-  assign qp_p_wide = 10'(signed'(qp_p));
-  assign qp_q_wide = 10'(signed'(qp_q));
-  assign beta_term = 10'(signed'({beta_offset, 2'b00}));
-  assign tc_term = 10'(signed'({tc_offset, 2'b00}));
-  assign chroma_term = 10'(signed'({chroma_qp_offset, 1'b0}));
+  assign qp_p_wide = 10'(signed'(held_qp_p));
+  assign qp_q_wide = 10'(signed'(held_qp_q));
+  assign beta_term = 10'(signed'({held_beta_offset, 2'b00}));
+  assign tc_term = 10'(signed'({held_tc_offset, 2'b00}));
+  assign chroma_term = 10'(signed'({held_chroma_qp_offset, 1'b0}));
   assign beta_sum = qp_p_wide + qp_q_wide + beta_term + 10'sd1;
-  assign luma_tc_sum = qp_p_wide + qp_q_wide + tc_term + (bs[1] ? 10'sd5 : 10'sd1);
+  assign luma_tc_sum = qp_p_wide + qp_q_wide + tc_term + (held_bs[1] ? 10'sd5 : 10'sd1);
   assign beta_index = 8'(beta_sum >>> 1);
   assign luma_tc_index = 8'(luma_tc_sum >>> 1);
 
@@ -126,7 +149,7 @@ module dbf_edge_params (
   logic signed [7:0] tc_index;
   logic [4:0]        tc_prime;
 
-  assign tc_index = chroma ? chroma_tc_index : luma_tc_index;
+  assign tc_index = held_chroma ? chroma_tc_index : luma_tc_index;
 
   always_comb begin
     if (tc_index > 8'sd53) begin
@@ -156,13 +179,9 @@ module dbf_edge_params (
     end
   end
 
-  // output register, 10-bit scaling by 4
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      beta <= {beta_prime, 2'b00};
-      tc <= {tc_prime, 2'b00};
-      filter_on <= chroma ? bs[1] : (bs != 2'd0);
-    end
-  end
+  // outputs, 10-bit scaling by 4
+  assign beta = {beta_prime, 2'b00};
+  assign tc = {tc_prime, 2'b00};
+  assign filter_on = held_chroma ? held_bs[1] : (held_bs != 2'd0);
 
 endmodule

@@ -154,6 +154,8 @@ module dbf_schedule (
   // slot readiness of each lane's head unit
   unit_t      head [2];
   unit_t      queued_head [2];
+  logic [1:0] head_column [2];
+  logic       head_cr [2];
   logic [7:0] head_arrived [2];
   logic       head_valid [2];
   logic       slot_ready [2];
@@ -170,40 +172,35 @@ module dbf_schedule (
     // an empty lane takes a unit as its head in the cycle its first block is
     // written, so that V0 can issue one cycle after block (0,0) is accepted
     unit_t incoming;
-    assign incoming.comp = beat_comp;
-    assign incoming.column = beat_column;
-    assign incoming.row = beat_row;
-    assign incoming.first_column = beat_first_column;
-    assign incoming.last_column = beat_last_column;
-    assign incoming.first_row = beat_first_row;
-    assign incoming.bottom = beat_bottom;
-    assign incoming.cut = beat_cut;
-    assign incoming.ctu_last_row = beat_ctu_last_row;
+    assign incoming = {beat_comp, beat_column, beat_row, beat_first_column, beat_last_column,
+                       beat_first_row, beat_bottom, beat_cut, beat_ctu_last_row};
 
-    assign head[lane] = (unit_count[lane] == 2'd0) ? incoming : queued_head[lane];
+    unit_t current;
+    assign current = (unit_count[lane] == 2'd0) ? incoming : queued_head[lane];
+    assign head[lane] = current;
     assign head_valid[lane] = (unit_count[lane] != 2'd0) | beat_push[lane];
     assign beat_in_head = beat_mark[lane] & !beat_push[lane] & (unit_count[lane] == 2'd1);
     assign beat_bit = 8'd1 << beat_block;
     assign head_arrived[lane] = (unit_count[lane] == 2'd0) ? 8'd0 : arrived[lane][head_index[lane]];
     assign present = head_arrived[lane] | ((beat_in_head | (beat_push[lane] & (unit_count[lane] == 2'd0))) ? beat_bit : 8'd0);
-    assign head_row_end[lane] = head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
-    assign head_row_end_flush[lane] = !head[lane].last_column & (head[lane].column == ((lane == 0) ? 2'd3 : 2'd1));
+    assign head_row_end[lane] = current.last_column & (current.column == ((lane == 0) ? 2'd3 : 2'd1));
+    assign head_row_end_flush[lane] = !current.last_column & (current.column == ((lane == 0) ? 2'd3 : 2'd1));
 
     always_comb begin
       case (slot_pointer[lane])
         4'd0: slot_ready[lane] = present[0];
-        4'd1: slot_ready[lane] = head[lane].cut | present[1];
-        4'd2: slot_ready[lane] = head[lane].cut
+        4'd1: slot_ready[lane] = current.cut | present[1];
+        4'd2: slot_ready[lane] = current.cut
                                  ? (present[2] & present[4] & (!(lane == 1 && head_row_end[lane]) | present[6]))
                                  : (present[2] & present[4]);
-        4'd3: slot_ready[lane] = head[lane].cut
+        4'd3: slot_ready[lane] = current.cut
                                  | (present[3] & present[5] & (!(lane == 1 && head_row_end[lane]) | present[6]));
         4'd4: slot_ready[lane] = 1'b1;
         4'd5: slot_ready[lane] = present[0];
         4'd6: slot_ready[lane] = present[2];
         // the last unit's H8 flushes tiles that hold blocks (3,0) and (3,1)
-        4'd7: slot_ready[lane] = present[4] & (!head_row_end_flush[lane] | (present[6] & (head[lane].cut | present[7])));
-        default: slot_ready[lane] = present[6] & (head[lane].cut | present[7]);
+        4'd7: slot_ready[lane] = present[4] & (!head_row_end_flush[lane] | (present[6] & (current.cut | present[7])));
+        default: slot_ready[lane] = present[6] & (current.cut | present[7]);
       endcase
     end
 
@@ -252,15 +249,8 @@ module dbf_schedule (
       if (beat_push[lane]) begin
         logic slot_index;
         slot_index = (unit_count[lane] == 2'd0) ? head_index[lane] : !head_index[lane];
-        units[lane][slot_index].comp <= beat_comp;
-        units[lane][slot_index].column <= beat_column;
-        units[lane][slot_index].row <= beat_row;
-        units[lane][slot_index].first_column <= beat_first_column;
-        units[lane][slot_index].last_column <= beat_last_column;
-        units[lane][slot_index].first_row <= beat_first_row;
-        units[lane][slot_index].bottom <= beat_bottom;
-        units[lane][slot_index].cut <= beat_cut;
-        units[lane][slot_index].ctu_last_row <= beat_ctu_last_row;
+        units[lane][slot_index] <= {beat_comp, beat_column, beat_row, beat_first_column, beat_last_column,
+                                    beat_first_row, beat_bottom, beat_cut, beat_ctu_last_row};
         arrived[lane][slot_index] <= 8'd1 << beat_block;
       end else if (beat_mark[lane]) begin
         arrived[lane][tail_index[lane]] <= arrived[lane][tail_index[lane]] | (8'd1 << beat_block);
@@ -347,8 +337,14 @@ module dbf_schedule (
     logic [7:0] offsets;
   } deferred_t;
 
-  deferred_t  luma_deferred [8];
-  deferred_t  chroma_deferred [2][4];
+  logic [6:0] luma_deferred_qp_upper [8];
+  logic [6:0] luma_deferred_qp_lower [8];
+  logic [1:0] luma_deferred_bs_h [8];
+  logic [7:0] luma_deferred_offsets [8];
+  logic [6:0] chroma_deferred_qp_upper [2][4];
+  logic [6:0] chroma_deferred_qp_lower [2][4];
+  logic [1:0] chroma_deferred_bs_h [2][4];
+  logic [7:0] chroma_deferred_offsets [2][4];
   logic [6:0] deferred_above_use [2];
   logic [6:0] deferred_above_next [2];
 
@@ -390,36 +386,36 @@ module dbf_schedule (
     // deferred side data from the last unit of each unit row
     if (beat_valid & !beat_lane & (beat_column == 2'd3)) begin
       if (beat_block == 3'd6) begin
-        luma_deferred[beat_row].qp_upper <= beat_qp;
-        luma_deferred[beat_row].bs_h <= beat_bs_h;
-        luma_deferred[beat_row].offsets <= beat_offsets;
+        luma_deferred_qp_upper[beat_row] <= beat_qp;
+        luma_deferred_bs_h[beat_row] <= beat_bs_h;
+        luma_deferred_offsets[beat_row] <= beat_offsets;
         if (beat_row == 3'd7) begin
-          corner_qp <= luma_deferred[7].qp_upper;
+          corner_qp <= luma_deferred_qp_upper[7];
         end
       end
       if (beat_block == 3'd7) begin
-        luma_deferred[beat_row].qp_lower <= beat_qp;
+        luma_deferred_qp_lower[beat_row] <= beat_qp;
       end
     end
     if (beat_valid & beat_lane & (beat_column == 2'd1)) begin
       if (beat_block == 3'd6) begin
-        chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_upper <= beat_qp;
-        chroma_deferred[beat_comp[1]][beat_row[1:0]].bs_h <= beat_bs_h;
-        chroma_deferred[beat_comp[1]][beat_row[1:0]].offsets <= beat_offsets;
+        chroma_deferred_qp_upper[beat_comp[1]][beat_row[1:0]] <= beat_qp;
+        chroma_deferred_bs_h[beat_comp[1]][beat_row[1:0]] <= beat_bs_h;
+        chroma_deferred_offsets[beat_comp[1]][beat_row[1:0]] <= beat_offsets;
       end
       if (beat_block == 3'd7) begin
-        chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_lower <= beat_qp;
+        chroma_deferred_qp_lower[beat_comp[1]][beat_row[1:0]] <= beat_qp;
       end
     end
 
     // QpY above the deferred segment, kept before the entry is replaced
     if (beat_push[0] & (beat_column == 2'd0)) begin
       deferred_above_use[0] <= (beat_row == 3'd0) ? above_left_qp : deferred_above_next[0];
-      deferred_above_next[0] <= luma_deferred[beat_row].qp_lower;
+      deferred_above_next[0] <= luma_deferred_qp_lower[beat_row];
     end
     if (beat_push[1] & (beat_column == 2'd0)) begin
       deferred_above_use[1] <= (beat_row == 3'd0) ? above_left_qp : deferred_above_next[1];
-      deferred_above_next[1] <= chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_lower;
+      deferred_above_next[1] <= chroma_deferred_qp_lower[beat_comp[1]][beat_row[1:0]];
     end
 
     // line buffer loads
@@ -476,6 +472,12 @@ module dbf_schedule (
   assign issue_active[1] = chroma_issue_active;
   assign issue_kind[1] = chroma_issue_kind;
 
+  unit_t luma_queued;
+  unit_t chroma_queued;
+
+  assign luma_queued = queued_head[0];
+  assign chroma_queued = queued_head[1];
+
   // each slot names one block for its Q-side fields and one source for QpP,
   // and the arrays are read once, to keep the bypass of the input register
   // short in front of the edge parameters
@@ -501,10 +503,10 @@ module dbf_schedule (
     logic       left_edge;
     logic       top_edge;
     logic [1:0] m;
-    g = queued_head[0].column;
+    g = luma_queued.column;
     left = g - 2'd1;
-    left_edge = (g == 2'd0) & queued_head[0].first_column;
-    top_edge = (queued_head[0].row == 3'd0) & queued_head[0].first_row;
+    left_edge = (g == 2'd0) & luma_queued.first_column;
+    top_edge = (luma_queued.row == 3'd0) & luma_queued.first_row;
     m = 2'(slot_pointer[0] - 4'd5);
     luma_q_column = g;
     luma_q_block = 3'd0;
@@ -527,7 +529,7 @@ module dbf_schedule (
           luma_p_source = slot_pointer[0][0] ? SOURCE_LOWER : SOURCE_UPPER;
         end
         luma_issue_exists = !left_edge;
-        if (slot_pointer[0] == 4'd1 && queued_head[0].bottom && !left_edge) begin
+        if (slot_pointer[0] == 4'd1 && luma_queued.bottom && !left_edge) begin
           luma_issue_kind = KIND_LUMA_LOWER;
         end
       end
@@ -552,7 +554,7 @@ module dbf_schedule (
         luma_q_block = {m, 1'b0};
         luma_p_source = SOURCE_ABOVE;
         luma_issue_exists = !top_edge;
-        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !queued_head[0].last_column) begin
+        if (slot_pointer[0] == 4'd7 && g == 2'd3 && !luma_queued.last_column) begin
           luma_issue_kind = KIND_LUMA_FLUSH;
         end
         if (slot_pointer[0] == 4'd8) begin
@@ -568,7 +570,8 @@ module dbf_schedule (
 
   always_comb begin
     deferred_t deferred;
-    deferred = luma_deferred[queued_head[0].row];
+    deferred = {luma_deferred_qp_upper[luma_queued.row], luma_deferred_qp_lower[luma_queued.row],
+                luma_deferred_bs_h[luma_queued.row], luma_deferred_offsets[luma_queued.row]};
     if (luma_q_deferred) begin
       luma_issue_bs = deferred.bs_h;
       luma_issue_qp_q = deferred.qp_upper;
@@ -591,7 +594,7 @@ module dbf_schedule (
       luma_issue_bs = beat_bs_v;
       luma_issue_qp_q = beat_qp;
       luma_issue_offsets = beat_offsets;
-      luma_issue_qp_p = (beat_column == 2'd0) ? luma_deferred[beat_row].qp_upper : luma_qp[beat_column - 2'd1][1];
+      luma_issue_qp_p = (beat_column == 2'd0) ? luma_deferred_qp_upper[beat_row] : luma_qp[beat_column - 2'd1][1];
     end
     luma_issue_active = luma_issue_exists & (luma_issue_bs != 2'd0);
   end
@@ -611,9 +614,9 @@ module dbf_schedule (
     logic       left_edge;
     logic       top_edge;
     logic [1:0] m;
-    g = queued_head[1].column[0];
-    left_edge = !g & queued_head[1].first_column;
-    top_edge = (queued_head[1].row == 3'd0) & queued_head[1].first_row;
+    g = chroma_queued.column[0];
+    left_edge = !g & chroma_queued.first_column;
+    top_edge = (chroma_queued.row == 3'd0) & chroma_queued.first_row;
     m = 2'(slot_pointer[1] - 4'd5);
     chroma_q_column = g;
     chroma_q_block = 3'd0;
@@ -635,11 +638,11 @@ module dbf_schedule (
         if (!g) begin
           chroma_p_source = slot_pointer[1][0] ? SOURCE_LOWER : SOURCE_UPPER;
         end
-        chroma_issue_exists = !left_edge & !(slot_pointer[1] == 4'd1 && queued_head[1].cut);
-        if (!g && !queued_head[1].first_column && slot_pointer[1] == 4'd0) begin
+        chroma_issue_exists = !left_edge & !(slot_pointer[1] == 4'd1 && chroma_queued.cut);
+        if (!g && !chroma_queued.first_column && slot_pointer[1] == 4'd0) begin
           chroma_issue_kind = KIND_CHROMA_HELD_1;
         end
-        if (!g && !queued_head[1].first_column && slot_pointer[1] == 4'd1 && !queued_head[1].cut) begin
+        if (!g && !chroma_queued.first_column && slot_pointer[1] == 4'd1 && !chroma_queued.cut) begin
           chroma_issue_kind = KIND_CHROMA_HELD_2;
         end
       end
@@ -647,8 +650,8 @@ module dbf_schedule (
         chroma_q_block = {2'b10, slot_pointer[1][0]};
         chroma_q_vertical = 1'b1;
         chroma_p_block = {2'b01, slot_pointer[1][0]};
-        chroma_issue_exists = !(slot_pointer[1] == 4'd3 && queued_head[1].cut);
-        if (g && queued_head[1].last_column && (slot_pointer[1] == (queued_head[1].cut ? 4'd2 : 4'd3))) begin
+        chroma_issue_exists = !(slot_pointer[1] == 4'd3 && chroma_queued.cut);
+        if (g && chroma_queued.last_column && (slot_pointer[1] == (chroma_queued.cut ? 4'd2 : 4'd3))) begin
           chroma_issue_kind = KIND_CHROMA_ROW_END_1;
         end
       end
@@ -668,7 +671,7 @@ module dbf_schedule (
         chroma_q_block = {m, 1'b0};
         chroma_p_source = SOURCE_ABOVE;
         chroma_issue_exists = !top_edge;
-        if (slot_pointer[1] == 4'd7 && g && !queued_head[1].last_column) begin
+        if (slot_pointer[1] == 4'd7 && g && !chroma_queued.last_column) begin
           chroma_issue_kind = KIND_CHROMA_FLUSH;
         end
         if (slot_pointer[1] == 4'd8) begin
@@ -684,7 +687,10 @@ module dbf_schedule (
 
   always_comb begin
     deferred_t deferred;
-    deferred = chroma_deferred[queued_head[1].comp[1]][queued_head[1].row[1:0]];
+    deferred = {chroma_deferred_qp_upper[chroma_queued.comp[1]][chroma_queued.row[1:0]],
+                chroma_deferred_qp_lower[chroma_queued.comp[1]][chroma_queued.row[1:0]],
+                chroma_deferred_bs_h[chroma_queued.comp[1]][chroma_queued.row[1:0]],
+                chroma_deferred_offsets[chroma_queued.comp[1]][chroma_queued.row[1:0]]};
     if (chroma_q_deferred) begin
       chroma_issue_bs = deferred.bs_h;
       chroma_issue_qp_q = deferred.qp_upper;
@@ -707,7 +713,7 @@ module dbf_schedule (
       chroma_issue_bs = beat_bs_v;
       chroma_issue_qp_q = beat_qp;
       chroma_issue_offsets = beat_offsets;
-      chroma_issue_qp_p = beat_column[0] ? chroma_qp[0][6] : chroma_deferred[beat_comp[1]][beat_row[1:0]].qp_upper;
+      chroma_issue_qp_p = beat_column[0] ? chroma_qp[0][6] : chroma_deferred_qp_upper[beat_comp[1]][beat_row[1:0]];
     end
     chroma_issue_active = chroma_issue_exists & chroma_issue_bs[1];
   end
@@ -739,7 +745,7 @@ module dbf_schedule (
     .beta_offset     (issue_offsets[1][7:4]),
     .tc_offset       (issue_offsets[1][3:0]),
     .chroma          (1'b1),
-    .chroma_qp_offset(head[1].comp[1] ? cr_qp_offset : cb_qp_offset),
+    .chroma_qp_offset(head_cr[1] ? cr_qp_offset : cb_qp_offset),
     .beta            (),
     .tc              (rd_chroma_tc),
     .filter_on       (rd_chroma_filter_on)
@@ -767,14 +773,13 @@ module dbf_schedule (
   logic       rd_cr;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane_record
-    assign issue_record[lane].kind = issue_kind[lane];
-    assign issue_record[lane].comp = head[lane].comp;
-    assign issue_record[lane].column = head[lane].column;
-    assign issue_record[lane].row = head[lane].row;
-    assign issue_record[lane].above = (head[lane].row != 3'd0) | !head[lane].first_row;
-    assign issue_record[lane].bottom = head[lane].bottom;
-    assign issue_record[lane].cut = head[lane].cut;
-    assign issue_record[lane].ctu_last_row = head[lane].ctu_last_row;
+    unit_t unit;
+    assign unit = head[lane];
+    assign head_column[lane] = unit.column;
+    assign head_cr[lane] = unit.comp[1];
+    assign issue_record[lane] = {issue_kind[lane], unit.comp, unit.column, unit.row,
+                                 (unit.row != 3'd0) | !unit.first_row,
+                                 unit.bottom, unit.cut, unit.ctu_last_row};
   end
 
   always_ff @(posedge gated_clk) begin
@@ -799,7 +804,7 @@ module dbf_schedule (
       if (issue[lane]) begin
         stage_record[lane][0] <= issue_record[lane];
         rd_slot[lane] <= slot_pointer[lane];
-        rd_column[lane] <= head[lane].column;
+        rd_column[lane] <= head_column[lane];
         rd_active[lane] <= issue_active[lane];
       end
       for (int s = 1; s < 4; s++) begin
@@ -809,17 +814,17 @@ module dbf_schedule (
       end
     end
     if (issue[1]) begin
-      rd_cr <= head[1].comp[1];
+      rd_cr <= head_cr[1];
     end
   end
 
   assign is_luma_issue = issue[0];
   assign is_luma_slot = slot_pointer[0];
-  assign is_luma_column = head[0].column;
+  assign is_luma_column = head_column[0];
   assign is_chroma_issue = issue[1];
   assign is_chroma_slot = slot_pointer[1];
-  assign is_chroma_column = head[1].column[0];
-  assign is_chroma_cr = head[1].comp[1];
+  assign is_chroma_column = head_column[1][0];
+  assign is_chroma_cr = head_cr[1];
 
   assign rd_luma_active = stage_valid[0][0] & rd_active[0];
   assign rd_luma_slot = rd_slot[0];

@@ -13,8 +13,8 @@ once for luma and once for chroma by the front end:
    * - Module
      - Contents
    * - ``dbf_edge_params``
-     - qPL, chroma QP mapping, beta and tC tables, 10-bit scaling, one
-       register stage
+     - input register, qPL, chroma QP mapping, beta and tC tables, 10-bit
+       scaling
    * - ``dbf_luma_filter``
      - luma decisions (dE, dEp, dEq), strong and weak filters, stages S1 to S3
    * - ``dbf_chroma_filter``
@@ -22,8 +22,9 @@ once for luma and once for chroma by the front end:
 
 The stages follow the five-stage pipeline of "Five-Stage Pipeline Hardware
 Architecture Design for Deblocking Filter in HEVC" (section 3.3). RD and WR
-belong to the front end. ``dbf_edge_params`` works in the cycle before RD, so
-beta and tC reach the filter together with the samples. Inside the filters
+belong to the front end. ``dbf_edge_params`` registers the side data of a
+slot at the end of IS and works out beta and tC during RD, so they reach the
+filter's S1 registers together with the samples. Inside the filters
 the work is split differently from the paper. S1 forms sums of the raw
 samples, S2 takes every decision and every clipped change, and S3 applies the
 changes and selects the results. All candidate results (strong, weak with and
@@ -45,7 +46,7 @@ Edge parameters
      - core clock
    * - ``enable``
      - 1
-     - the outputs load the new values at the next edge
+     - the inputs are registered at the next edge
    * - ``bs``
      - 2
      - boundary strength, 3 is taken as 2
@@ -58,21 +59,25 @@ Edge parameters
        complement
    * - ``chroma``
      - 1
-     - 0 for luma, 1 for chroma
+     - 0 for luma, 1 for chroma, registered with the other inputs
    * - ``chroma_qp_offset``
      - 5
      - cQpPicOffset of the component, two's complement
    * - ``beta``
      - 9
-     - beta' times 4, registered
+     - beta' times 4, from the registered inputs
    * - ``tc``
      - 7
-     - tC' times 4, registered
+     - tC' times 4, from the registered inputs
    * - ``filter_on``
      - 1
-     - luma ``bs != 0``, chroma ``bs >= 2``, registered
+     - luma ``bs != 0``, chroma ``bs >= 2``, from the registered inputs
 
-The outputs hold while ``enable`` is low. The module has no reset. Every
+The outputs follow the inputs taken at the last edge with ``enable`` high, a
+cycle later, and hold while ``enable`` is low. The module has no reset. The
+register sits at the inputs because the front end selects the side data
+through a multiplexer, while the filters take beta and tC straight into
+their S1 registers, so the tables have the whole RD cycle. Every
 index is half of ``qp_p + qp_q + 1`` plus even terms, so each index is formed
 as one sum of the inputs and halved at the end:
 

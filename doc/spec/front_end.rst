@@ -105,10 +105,11 @@ Pipeline
      - Work
    * - IS
      - the lane picks its next slot from registered state and the block in
-       the input register; the slot's side data enters ``dbf_edge_params``
+       the input register; the slot's side data is registered in
+       ``dbf_edge_params``
    * - RD
-     - the P and Q blocks are read and oriented into filter lines; beta and
-       tC come from ``dbf_edge_params``
+     - the P and Q blocks are read and oriented into filter lines;
+       ``dbf_edge_params`` works out beta and tC from the registered side data
    * - S1, S2, S3
      - the filter's three stages
    * - WR
@@ -266,11 +267,21 @@ have just filtered. It then reads word 15 of the CTU above-left and the next
 CTU's words 0 to 14 (15 as well at a row end). Writes are skipped in the last
 CTU row and reads in the first. Word 14 of the CTU above-left has already
 been replaced by the left CTU's own word 14 at this point, so its chroma
-columns 28 and 29 come from the tile store instead (see below). Every
-access leaves from registers in the cycle after its program step, so the
-SRAM pins and the clock gates in the SRAM wrappers are driven by flops only.
-The program takes 37 cycles at most and the next CTU's first beat waits for
-it.
+columns 28 and 29 come from the tile store instead (see below). The
+steps are decoded a cycle ahead into registers, and every access leaves
+from registers in the cycle after its program step, so the SRAM pins and the
+clock gates in the SRAM wrappers are driven by flops only. Each SRAM has its
+own chip enable, write enable and address flops, which load only for its own
+accesses and can be placed beside it. The program takes 37 cycles at most
+and the next CTU's first beat waits for it.
+
+The words to write are read from the context one step ahead of the program.
+The store selects (``lb_store_word``, ``lb_store_left``) come from registers
+and name the word of the next step, and the selected word and its QpY are
+taken into a store register, which the write register copies at the step.
+Between programs the selects rest on word 0, so the first word is read in
+the cycle of ``lb_start``. The previous CTU has no slot, record, hand-off or
+flush left by then, so its words are final.
 
 Right-edge tile store
 ---------------------
@@ -423,7 +434,12 @@ Admission
 
 ``in_ready`` is registered and is forced low while ``rst_n`` is low. It is
 computed for both outcomes of the current cycle, with and without an
-accepted beat, and ``in_valid`` only selects between them. A beat that starts
+accepted beat, and ``in_valid`` only selects between them. The CTU step of the
+position (column, row, rows of 8, CTU number and slot) and the opening and
+leaving of the CTU boundary take effect a cycle after the beat that causes
+them, from registered flags, so that ``in_valid`` reaches few registers.
+``in_ready`` is low in the cycle after a CTU's last block in any case,
+because the next CTU waits for the line-buffer program. A beat that starts
 a unit is admitted when all of the following hold:
 
 * the lane can take the unit,
