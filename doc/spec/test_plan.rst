@@ -238,6 +238,107 @@ progress watchdog reports (``+test=stalls +picture=strength
 these loads until the design is corrected, because the mutant check needs
 every run to pass.
 
+Coverage
+~~~~~~~~
+
+Line and branch coverage is taken by the sign-off command's coverage check
+over all twelve runs (``signoff run signoff/modra_dbf.toml --only
+coverage``). The bar is 90% of the lines and 90% of the branches, and the
+instances of a module are counted once. Points that constants switch off are
+not counted. On the present RTL the runs reach these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - File
+     - Lines
+     - Branches
+   * - ``dbf_chroma_filter.sv``
+     - 39 of 39
+     - 16 of 16
+   * - ``dbf_compress.sv``
+     - 118 of 118
+     - 36 of 36
+   * - ``dbf_config.sv``
+     - 30 of 30
+     - 13 of 13
+   * - ``dbf_context.sv``
+     - 353 of 353
+     - 153 of 155
+   * - ``dbf_edge_params.sv``
+     - 81 of 81
+     - 70 of 70
+   * - ``dbf_edge_store.sv``
+     - 385 of 386
+     - 168 of 169
+   * - ``dbf_header.sv``
+     - 116 of 120
+     - 44 of 46
+   * - ``dbf_input.sv``
+     - 267 of 267
+     - 188 of 192
+   * - ``dbf_line_buffer.sv``
+     - 79 of 79
+     - 30 of 30
+   * - ``dbf_luma_filter.sv``
+     - 90 of 90
+     - 58 of 58
+   * - ``dbf_pack.sv``
+     - 56 of 56
+     - 19 of 19
+   * - ``dbf_regs.sv``
+     - 110 of 110
+     - 77 of 77
+   * - ``dbf_reset_sync.sv``
+     - 3 of 3
+     - none
+   * - ``dbf_schedule.sv``
+     - 335 of 335
+     - 182 of 183
+   * - ``dbf_tile_collect.sv``
+     - 290 of 290
+     - 134 of 134
+   * - ``dbf_writer.sv``
+     - 20 of 20
+     - 17 of 17
+   * - total
+     - 2,372 of 2,377 (99.8%)
+     - 1,205 of 1,215 (99.2%)
+
+The points that no run reaches are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - ``default`` items of the header sequencer and of the edge store's
+       flush actions for chroma
+     - The state register holds only the nine listed states. The flush
+       actions are looked up for steps 0 to 6 alone, and the chroma case
+       has an item for each of them.
+   * - header sequencer in CLEAR_OTHER with the merge that closes its CTU
+     - CLEAR_OTHER follows only the first merge into a header slot. That
+       merge cannot close its CTU, because every CTU has at least 12 tiles
+       and the slot's flag is cleared only by the dump of that CTU.
+   * - forecast class of a cut chroma unit at the top of a CTU column other
+       than the first (``at_top`` arms of four lines in ``dbf_input.sv``)
+     - Only a picture of a single CTU row whose height is an odd multiple of
+       8 and which is more than one CTU wide reaches it, and no case picture
+       has that shape.
+   * - P-block bypass of a luma segment at its issue in the context, the
+       side-0 arm of the chroma edge loaded from bus B for odd units, and
+       the bypass of the current beat's chroma ``bs_h`` in the schedule
+     - Not reached by any run or stall case. No argument has been made
+       that they cannot be reached.
+
+No exclusion is written. The check matches an exclusion by module and line
+text, and the unreachable lines have the same text as lines that are reached
+(a second ``default`` item in both modules, ``else if (head_closes_ctu)``),
+so an exclusion would remove reached points too.
+
 Mutant check
 ~~~~~~~~~~~~
 
