@@ -593,8 +593,16 @@ module dbf_edge_store (
     end
   end
 
+  // in the picture's last unit row a chroma tile 4j+3 goes to the words that
+  // the program's last step has yet to read for the previous CTU, and that
+  // step waits for the tile bus, so the flush waits for the step
+  logic flush_behind_program;
+  assign flush_behind_program = flush_head.chroma & (flush_current_step == 3'd4)
+                              & (program_comp == {flush_head.cr, !flush_head.cr}) & (program_step == 3'd6);
+
   assign tile_stored = stored_order(tile_data, flush_chroma);
-  assign flush_port_request = flush_current_valid & flush_current.tile & flush_settled & !reading & !read_wanted;
+  assign flush_port_request = flush_current_valid & flush_current.tile & flush_settled & !reading & !read_wanted
+                            & !flush_behind_program;
   assign flush_port_select = flush_source;
   assign flush_take = flush_port_request & flush_port_grant;
   assign flush_advance = flush_current_valid & (flush_current.tile ? (flush_take & (flush_word == 3'd4)) : !corner_load);

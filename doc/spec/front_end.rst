@@ -362,12 +362,23 @@ waits for the count. Flushes come from the records of the last unit of each
 unit row and move the tiles of the current CTU into the store, one 128-bit
 word a cycle read from the context's tile port into a write register and
 written in the next cycle. A luma unit row flushes tiles 2j-1 and 2j of
-column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component. The
+column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component. In the
+picture's last unit row the tiles 2j+1 and 4j+3 are flushed as well. The
 registers of a flushed tile are released after its last word. Reads have
 priority over flush writes on the store's single port. The select of the
 tile port for a flush is taken from a register, which is loaded with the
 record's next action while the current one finishes. A record that reaches
 the head of the flush queue therefore waits one cycle before its first word.
+
+The flush of chroma tile 4j+3 in the picture's last unit row writes the
+words that the program's last step has yet to read for the previous CTU.
+That step waits for S2, which is freed only when held tile 4j+1 has been
+handed over, so a stall on ``tile_ready`` can hold it while the unit row's
+last unit runs. The flush therefore waits while the program of its
+component stands at that step. Without the wait the previous CTU's tile
+would be overwritten, and a Cr flush would also mark the current CTU as
+flushed, so the program would never again see its previous CTU flushed and
+would stop.
 
 The tile port select (``tile_select``) is one-hot over the 18 sources of
 the port: luma above 0 to 3, upper halves 4 to 7, lower halves 8 to 11,
@@ -662,8 +673,13 @@ the compressor.
 
 The default run takes small, full, partial, strength and natural back to
 back, then partial and strength with random gaps on ``in_valid`` and random
-stalls on ``tile_ready``, then a core reset 700 cycles into full, followed
-by full again. ``+picture=<name>`` runs one picture with and without stalls.
+stalls on ``tile_ready``, then strength and natural with ``tile_ready`` low
+80% of the time and no gaps, then a core reset 700 cycles into full,
+followed by full again. The two runs with 80% stalls start from seeds of
+their own (33 and 9), with which a long stall meets the last unit row of a
+chroma component. ``+picture=<name>`` runs one picture without stalls and
+then with the loads of ``+stall_percent`` and ``+gap_percent`` (30% each by
+default).
 
 .. list-table::
    :header-rows: 1
@@ -697,4 +713,7 @@ by full again. ``+picture=<name>`` runs one picture with and without stalls.
 Here the cycles a CTU run from ``picture_start`` to the last tile handed
 over. The runs with stalls and the run after the reset also match every
 tile. Note that the bench fails on a changed sample, a wrong CTU number, a
-short vector file and an unreadable line, each of which was tried once.
+short vector file and an unreadable line, each of which was tried once. On
+a tile store without the flush wait above, the two runs with 80% stalls
+fail, strength on the samples of Cb tile 15 of CTU 5 and natural with a
+stop at the start of CTU 11.

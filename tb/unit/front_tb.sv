@@ -6,6 +6,10 @@ module front_tb;
   localparam int MAX_TILES = 2048;
   // the back end takes up to 8 of the 28 cycles
   localparam int HAND_OFF_LIMIT = 20;
+  // seeds with which a long stall on tile_ready meets the picture's last
+  // chroma unit row, where the store reads a held tile after its count
+  localparam int STRENGTH_SEED = 33;
+  localparam int NATURAL_SEED = 9;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -477,6 +481,8 @@ module front_tb;
 
   // stream and back-end model
   bit     stalls = 0;
+  int     stall_percent = 0;
+  int     gap_percent = 0;
   bit     streaming = 0;
   int     beat = 0;
   int     gap_left = 0;
@@ -487,7 +493,7 @@ module front_tb;
   assign beat_line = beats[beat];
 
   always @(negedge clk) begin
-    if (stalls && in_valid && in_ready && $urandom_range(99) < 30)
+    if (stalls && in_valid && in_ready && $urandom_range(99) < gap_percent)
       gap_left = ($urandom_range(9) == 0) ? $urandom_range(40, 10) : $urandom_range(4, 1);
     if (gap_left > 0) begin
       gap_left--;
@@ -495,14 +501,14 @@ module front_tb;
     end else begin
       in_valid <= streaming && beat < beat_count;
     end
-    if (stall_left > 0) begin
+    if (stalls && stall_left > 0) begin
       stall_left--;
       tile_ready <= 1'b0;
     end else if (stalls && $urandom_range(99) < 2) begin
       stall_left = $urandom_range(80, 10);
       tile_ready <= 1'b0;
     end else begin
-      tile_ready <= busy == 0 && !(stalls && $urandom_range(99) < 30);
+      tile_ready <= busy == 0 && !(stalls && $urandom_range(99) < stall_percent);
     end
   end
 
@@ -598,12 +604,16 @@ module front_tb;
     streaming = 1'b1;
   endtask
 
-  task automatic run_picture(input string name, input bit with_stalls);
+  task automatic run_picture(input string name, input int stall, input int gap = 30, input int seed = 0);
     longint first;
     longint limit;
     int     ctus;
     string  mode;
-    stalls = with_stalls;
+    stalls = stall != 0;
+    stall_percent = stall;
+    gap_percent = gap;
+    if (seed != 0)
+      void'($urandom(seed));
     start_picture(name);
     first = cycle;
     limit = cycle + 40 * beat_count + 20000;
@@ -628,7 +638,7 @@ module front_tb;
       errors++;
     end
     ctus = (int'(width_ctus_minus1) + 1) * ((int'(height_rows8_minus1) + 8) / 8);
-    mode = with_stalls ? " with stalls" : "";
+    mode = stalls ? $sformatf(" with %0d%% stalls and %0d%% gaps", stall_percent, gap_percent) : "";
     $display("picture %s%s: %0d of %0d tiles, worst hand-off %0d cycles, %0d cycles a CTU", name, mode, handed,
              tile_count, worst_hand_off, int'(cycle - first - 20) / ctus);
   endtask
@@ -659,18 +669,24 @@ module front_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     if ($value$plusargs("picture=%s", only)) begin
-      run_picture(only, 1'b0);
-      run_picture(only, 1'b1);
+      int stall = 30;
+      int gap = 30;
+      void'($value$plusargs("stall_percent=%d", stall));
+      void'($value$plusargs("gap_percent=%d", gap));
+      run_picture(only, 0);
+      run_picture(only, stall, gap);
     end else begin
-      run_picture("small", 1'b0);
-      run_picture("full", 1'b0);
-      run_picture("partial", 1'b0);
-      run_picture("strength", 1'b0);
-      run_picture("natural", 1'b0);
-      run_picture("partial", 1'b1);
-      run_picture("strength", 1'b1);
+      run_picture("small", 0);
+      run_picture("full", 0);
+      run_picture("partial", 0);
+      run_picture("strength", 0);
+      run_picture("natural", 0);
+      run_picture("partial", 30);
+      run_picture("strength", 30);
+      run_picture("strength", 80, 0, STRENGTH_SEED);
+      run_picture("natural", 80, 0, NATURAL_SEED);
       reset_picture("full", 700);
-      run_picture("full", 1'b0);
+      run_picture("full", 0);
     end
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
