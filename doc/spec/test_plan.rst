@@ -127,13 +127,15 @@ while the picture is sent.
      - strength, back to back, compared bit for bit.
      - DR7, DR8
      - passed
-   * - ``stalls`` (seeds 1 and 2)
-     - natural with a random gap on ``in_valid`` after 30% of the beats
-       and ``wr_ready`` low in about 35% of the cycles. The design must hold
-       ``wr_*`` stable while stalled. ``+picture=``, ``+stall_percent=`` and
-       ``+gap_percent=`` choose another picture and load.
+   * - ``stalls`` (two runs)
+     - a list of stall cases given by ``+cases=`` (see below), each from a
+       reset of both domains. ``wr_ready`` is drawn low in the case's share
+       of the cycles and also falls for 10 to 80 cycles at a time, starting
+       in 2% of the cycles. A gap of 1 to 4 cycles, or of 10 to 40 in one
+       gap of ten, follows the case's share of the beats on ``in_valid``.
+       The design must hold ``wr_*`` stable while stalled.
      - DR7
-     - passed (other seeds and loads fail, see below)
+     - passed
    * - ``core_reset``
      - core reset alone while beats are accepted and writes are under way.
        ``in_ready`` and ``wr_valid`` stay low and no handshake occurs during
@@ -187,8 +189,8 @@ The three power windows give the activity for the power figures at full
 load, at 4K120 and at idle.
 
 The runs are made by ``make bench``, which calls the sign-off command's
-design and bench checks. All twelve runs pass on the RTL in 7.5 s together
-and print these figures:
+design and bench checks. All twelve runs pass on the RTL in 12 s together,
+of which the two stall runs take 4.1 s and 1.6 s, and print these figures:
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +225,49 @@ and print these figures:
      - 28
      - 28
 
-Heavier stalls break the design, and these cases are open misses. Seeds
-26, 62, 209 and 261 of ``stalls`` (out of seeds 1 to 400) fail. In each,
-sector 0 of the last Cb tile (index 79) of CTU 8 or 9, the first CTUs of
-the bottom row, holds the body of the next CTU's tile 79 with its own last
-four columns. The same fault hits tile 79 of a bottom-row CTU in other
-pictures under heavier stalls (``+test=stalls +picture=strength
-+stall_percent=50 +seed=9`` and ``+test=stalls +picture=reset
-+stall_percent=80 +seed=21``). Under ``+stall_percent=80`` the design can
-also stop for good at the first beat of a CTU in the bottom row, which the
-progress watchdog reports (``+test=stalls +picture=strength
-+stall_percent=80 +seed=24`` and ``+test=stalls +picture=reset
-+stall_percent=80 +gap_percent=60 +seed=9``). No run of the list above uses
-these loads until the design is corrected, because the mutant check needs
-every run to pass.
+A stall case is written as picture, share of cycles with ``wr_ready``
+low in percent, share of beats followed by a gap in percent, and seed
+(``natural:35:30:26``). Before each case the bench resets both domains and
+applies the case's seed again while nothing draws random numbers, so the
+case repeats the single run ``+test=stalls +picture=natural
++stall_percent=35 +gap_percent=30 +seed=26`` cycle for cycle, wherever it
+stands in the list. The two runs hold these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Cases
+   * - first
+     - ``natural:35:30`` with seeds 1, 26, 62, 209 and 261,
+       ``natural:30:30:3``, ``natural:60:30:14``, ``natural:80:30:15``,
+       ``reset:80:30:21``, ``reset:80:60:9``
+   * - second
+     - ``natural:35:30:2``, ``strength:80:30:24``, ``strength:30:30:6``,
+       ``strength:60:30:5``, ``strength:50:30:9``, ``partial:30:30:8``,
+       ``partial:60:30:10``, ``partial:80:30:11``, ``partial:80:60:12``
+
+Eleven of the cases failed on the RTL before the tile store was corrected.
+Sector 0 of the last Cb tile (index 79) of a bottom-row CTU held the body
+of the next CTU's tile 79 in ``natural:35:30`` with seeds 26, 62, 209 and
+261, ``natural:60:30:14``, ``natural:80:30:15``, ``strength:50:30:9`` and
+``reset:80:30:21``. The design stopped for good at a bottom-row CTU in
+``strength:80:30:24``, ``strength:60:30:5`` and ``reset:80:60:9``, which the
+progress watchdog reported. The other eight passed. With the two lists on
+that RTL, the first run failed at ``natural:35:30:26``::
+
+  sector 0 of tile 847, whose first sector is 001009ed
+  ERROR stalls: wrong data in sector 001009ed (picture natural, core cycle 34093, 34093.2 ns)
+
+and the second at ``strength:80:30:24``::
+
+  ERROR stalls: watchdog: no beat taken and no sector written for 20000 cycles
+  (2688 of 3072 beats, 1002 of 1261 writes) (picture strength, core cycle 54531, 54531.2 ns)
+
+On the corrected RTL every case of both lists passes. The longest tile
+latency in a stall case is 458 cycles (``reset:80:60:9``), and the slowest
+case takes 2,172 cycles a CTU.
 
 Coverage
 ~~~~~~~~
