@@ -298,7 +298,7 @@ not counted. On the present RTL the runs reach these figures:
      - 353 of 353
      - 153 of 155
    * - ``dbf_edge_params.sv``
-     - 81 of 81
+     - 86 of 86
      - 70 of 70
    * - ``dbf_edge_store.sv``
      - 385 of 386
@@ -307,13 +307,13 @@ not counted. On the present RTL the runs reach these figures:
      - 116 of 120
      - 44 of 46
    * - ``dbf_input.sv``
-     - 267 of 267
-     - 188 of 192
+     - 271 of 271
+     - 196 of 200
    * - ``dbf_line_buffer.sv``
-     - 79 of 79
-     - 30 of 30
+     - 107 of 107
+     - 46 of 46
    * - ``dbf_luma_filter.sv``
-     - 90 of 90
+     - 87 of 87
      - 58 of 58
    * - ``dbf_pack.sv``
      - 56 of 56
@@ -325,7 +325,7 @@ not counted. On the present RTL the runs reach these figures:
      - 3 of 3
      - none
    * - ``dbf_schedule.sv``
-     - 335 of 335
+     - 332 of 332
      - 182 of 183
    * - ``dbf_tile_collect.sv``
      - 290 of 290
@@ -334,8 +334,8 @@ not counted. On the present RTL the runs reach these figures:
      - 20 of 20
      - 17 of 17
    * - total
-     - 2,372 of 2,377 (99.8%)
-     - 1,205 of 1,215 (99.2%)
+     - 2,403 of 2,408 (99.8%)
+     - 1,229 of 1,239 (99.2%)
 
 The points that no run reaches are these:
 
@@ -362,8 +362,8 @@ The points that no run reaches are these:
    * - P-block bypass of a luma segment at its issue in the context, the
        side-0 arm of the chroma edge loaded from bus B for odd units, and
        the bypass of the current beat's chroma ``bs_h`` in the schedule
-     - Not reached by any run or stall case. No argument has been made
-       that they cannot be reached.
+     - Not reached by any run, including every stall case of the two
+       lists. No argument has been made that they cannot be reached.
 
 No exclusion is written. The check matches an exclusion by module and line
 text, and the unreachable lines have the same text as lines that are reached
