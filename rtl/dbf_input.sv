@@ -335,19 +335,20 @@ module dbf_input (
   logic [4:0] tiles_open;
   logic [5:0] tiles_floor;
   logic       update_pending;
-  logic [5:0] update_gain;
-  logic [5:0] update_floor;
   logic [3:0] gap;
   logic       unit_accept;
 
   assign unit_accept = accepting & (arrival == 3'd0);
 
-  // both outcomes are formed first, because in_valid arrives late
+  // A unit's tiles, its backlog update and its use of a held read program
+  // are booked a cycle after its block (0,0), from update_pending and
+  // held_started, so that in_valid meets no adder. The unit's class is still
+  // in place then, and none of these counts is read again before the unit's
+  // last block.
   logic [4:0] tiles_open_held;
-  logic [4:0] tiles_open_accepted;
+  logic       held_started;
 
   assign tiles_open_held = tiles_open - (tile_taken ? 5'd1 : 5'd0);
-  assign tiles_open_accepted = tiles_open_held + 5'(unit_class.tiles);
   assign backlog_less = (backlog == 6'd0) ? 6'd0 : backlog - 6'd1;
 
   function automatic logic backlog_fits(input logic [5:0] limit);
@@ -415,6 +416,7 @@ module dbf_input (
       backlog <= 6'd0;
       tiles_open <= 5'd0;
       update_pending <= 1'b0;
+      held_started <= 1'b0;
       gap <= 4'd15;
       held_ready <= 2'd0;
       all_beats_accepted <= 1'b0;
@@ -434,17 +436,19 @@ module dbf_input (
       backlog <= 6'd0;
       tiles_open <= 5'd0;
       update_pending <= 1'b0;
+      held_started <= 1'b0;
       gap <= 4'd15;
       held_ready <= 2'd0;
       all_beats_accepted <= 1'b0;
     end else begin
       ready <= accepting ? admit_if_accept : admit_if_hold;
       gap <= gap_next;
-      held_ready <= (unit_accept & held) ? held_count - 2'd1 : held_count;
+      held_started <= unit_accept & held;
+      held_ready <= held_count - (held_started ? 2'd1 : 2'd0);
       update_pending <= unit_accept & (unit_class.tiles != 3'd0);
-      backlog <= update_pending ? ((backlog + update_gain > update_floor) ? backlog + update_gain : update_floor)
+      backlog <= update_pending ? ((backlog + unit_class.gain > unit_class.floor) ? backlog + unit_class.gain : unit_class.floor)
                                 : backlog_less;
-      tiles_open <= unit_accept ? tiles_open_accepted : tiles_open_held;
+      tiles_open <= update_pending ? tiles_open_held + 5'(unit_class.tiles) : tiles_open_held;
       ctu_advance <= accepting & last_block & ctu_step;
       if (ctu_advance) begin
         column <= last_column ? 7'd0 : column + 7'd1;
@@ -473,10 +477,6 @@ module dbf_input (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (unit_accept) begin
-      update_gain <= unit_class.gain;
-      update_floor <= unit_class.floor;
-    end
     tiles_floor <= (tiles_open == 5'd0) ? 6'd0 : 6'({tiles_open - 5'd1, 2'b00});
   end
 

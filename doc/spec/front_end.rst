@@ -445,13 +445,18 @@ Admission
 
 ``in_ready`` is registered and is forced low while ``rst_n`` is low. It is
 computed for both outcomes of the current cycle, with and without an
-accepted beat, and ``in_valid`` only selects between them. The CTU step of the
-position (column, row, rows of 8, CTU number and slot) and the opening and
-leaving of the CTU boundary take effect a cycle after the beat that causes
-them, from registered flags, so that ``in_valid`` reaches few registers.
-``in_ready`` is low in the cycle after a CTU's last block in any case,
-because the next CTU waits for the line-buffer program. A beat that starts
-a unit is admitted when all of the following hold:
+accepted beat, and ``in_valid`` only selects between them. Bookkeeping that
+is not read in the next cycle takes effect a cycle after the beat that
+causes it, from registered flags, so that ``in_valid`` reaches few registers
+and no adder:
+
+* the CTU step of the position (column, row, rows of 8, CTU number and
+  slot), and the opening and leaving of the CTU boundary, because
+  ``in_ready`` is low in the cycle after a CTU's last block,
+* a unit's tiles, its backlog update and its use of a held read program,
+  because they are read again at the unit's last block at the soonest.
+
+A beat that starts a unit is admitted when all of the following hold:
 
 * the lane can take the unit,
 * for a luma unit, its column's previous tiles have left and A has been
