@@ -3,10 +3,15 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 
-.PHONY: ci bench flow-ci early floorplan-check cases model-test signoff clean
+.PHONY: ci bench flow-ci flow-early early floorplan-check cases model-test signoff clean
 
 # continuous integration
-ci: bench flow-ci early
+# The bench and the flow share nothing, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench flow-early
+
+flow-early: flow-ci
+	$(MAKE) --no-print-directory early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench

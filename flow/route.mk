@@ -23,10 +23,15 @@ export MODRA_CTS_REPAIR ?= setup hold
 # it then leaves the detailed router unable to finish (DRT-9419).
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Each extra iteration against overflow takes about 8 minutes at this size,
+# so after five the detailed router is left to settle what remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/clock_report.tcl
 
 # detailed route
+# The first full pass must end within a working day, so the router stops
+# after 15 iterations and whatever violations remain are listed.
+export DETAILED_ROUTE_END_ITERATION ?= 15
 export PRE_DETAIL_ROUTE_TCL = $(MODRA_FLOW)/fill.tcl
 
 # final
