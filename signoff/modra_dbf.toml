@@ -1,5 +1,7 @@
 include = "signoff/modra_dbf.limits.toml"
 design = "design.json"
+# about 200,000 cells after the tree and repair, four times the planned size
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/modra_dbf/base/1_2_yosys.v"
