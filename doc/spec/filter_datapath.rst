@@ -311,9 +311,8 @@ slow corner (SS, 0.63 V, 100 C). It was then placed alone with random pins,
 repaired, and timed with placement parasitics and an ideal clock. The first
 column of delays is the worst path of each stage after repair at 1,000 ps,
 the second after repair at 600 ps, with the gates on that path (buffers and
-the launching flop excluded). The edge-parameter rows run from the inputs,
-taken at time 0, to the output register, with ``chroma`` tied as in the
-front end.
+the launching flop excluded). The edge-parameter rows run from the input
+register to the outputs, with ``chroma`` tied as in the front end.
 
 .. list-table::
    :header-rows: 1
@@ -327,19 +326,19 @@ front end.
      - At 1,000 ps (ps)
      - At 600 ps (ps, gates)
    * - ``dbf_edge_params``, luma
-     - 328
-     - 13
-     - 39
-     - inputs to register
-     - 449
-     - 449
+     - 255
+     - 24
+     - 36
+     - register to outputs
+     - 476
+     - not rerun
    * - ``dbf_edge_params``, chroma
-     - 359
-     - 6
-     - 42
-     - inputs to register
-     - 605
-     - 579
+     - 607
+     - 28
+     - 77
+     - register to outputs
+     - 614
+     - not rerun
    * - ``dbf_luma_filter``
      - 17,506
      - 1,845
@@ -364,9 +363,10 @@ weights, the strong moves were summed in S2 and every test was a 16-bit
 margin. The S3 logic is the same in both, so the change of its figure shows
 the spread of this method. The 600 ps column of that row has not been
 rerun. An ASAP7 gate at the slow corner takes 20 to 45 ps, so the stages
-hold 15 to 20 gates rather than 10 to 12. The chroma
-edge parameters need inputs from flops or from a short mux to keep about
-400 ps of the cycle for wires, clock skew and the front end.
+hold 15 to 20 gates rather than 10 to 12. The edge-parameter rows were
+synthesized on the LVT, RVT and SLVT libraries, with the same 150 ps of
+output delay. Their figure runs from the clock to the outputs, which leaves
+about 350 ps of the RD cycle for the wire to the filters' S1 registers.
 
 Unit testbench
 --------------
