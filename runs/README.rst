@@ -93,3 +93,21 @@ figure comes from ORFS's design area.
      - 0
      - not run
      - 25,214
+   * - 10
+     - 1e9400f, flow of 827c5b6
+     - clock tree
+     - -574
+     - -1,053.6
+     - -33.4
+     - not run
+     - not run
+     - not taken
+   * - 11
+     - 1e9400f, flow of 827c5b6
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 862 gcells
+     - not run
+     - not taken
