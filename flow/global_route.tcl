@@ -7,14 +7,18 @@ set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.1
 set_global_routing_layer_adjustment M7 0.15
 
-# congestion left after the first route
-# The stage closes each incremental update without -allow_congestion, so
-# overflow that the first route accepted would stop the stage there. The
-# detailed router settles what remains.
-rename ::global_route ::modra_global_route
-proc ::global_route {args} {
-  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-    lappend args -allow_congestion
+# incremental updates
+# With repair after global routing skipped and no power recovery, the stage
+# opens and closes an incremental update with nothing changed in between.
+# Closed on a route that kept some overflow, the update stops the stage
+# (GRT-0116), and with -allow_congestion it drops the route (EST-0005
+# follows), so the empty pair is left out.
+if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+  rename ::global_route ::modra_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      return
+    }
+    ::modra_global_route {*}$args
   }
-  ::modra_global_route {*}$args
 }
