@@ -15,9 +15,8 @@ module dbf_edge_store (
   input  logic [21:0]  chroma_flush,
 
   // tile read port of the context, through the hand-off queue
-  output logic         flush_port_request,
   output logic [17:0]  flush_port_select,
-  input  logic         flush_port_grant,
+  input  logic         tile_port_claim,
   input  logic [639:0] tile_data,
 
   // read-ahead buffers
@@ -569,11 +568,16 @@ module dbf_edge_store (
   endfunction
 
   // the context's tile mux takes its select from a register, so a flushed
-  // tile waits one cycle when a new record reaches the head
+  // tile waits one cycle when a new record reaches the head. The register is
+  // cleared when the hand-off queue claims the port, and the port owner has
+  // its own flop here, so that neither reaches the write register from the
+  // tile collector.
   logic [17:0] flush_source;
   logic        flush_chroma;
+  logic        flush_owner;
   logic        flush_settled;
   logic        read_wanted;
+  logic        flush_port_request;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -584,11 +588,12 @@ module dbf_edge_store (
   end
 
   always_ff @(posedge gated_clk) begin
+    flush_owner <= !tile_port_claim;
     if (flush_advance & !flush_last_action) begin
-      flush_source <= 18'd1 << following_source;
+      flush_source <= tile_port_claim ? 18'd0 : 18'd1 << following_source;
       flush_chroma <= following_chroma;
     end else begin
-      flush_source <= 18'd1 << flush_current.source;
+      flush_source <= tile_port_claim ? 18'd0 : 18'd1 << flush_current.source;
       flush_chroma <= flush_current.chroma;
     end
   end
@@ -604,7 +609,7 @@ module dbf_edge_store (
   assign flush_port_request = flush_current_valid & flush_current.tile & flush_settled & !reading & !read_wanted
                             & !flush_behind_program;
   assign flush_port_select = flush_source;
-  assign flush_take = flush_port_request & flush_port_grant;
+  assign flush_take = flush_port_request & flush_owner;
   assign flush_advance = flush_current_valid & (flush_current.tile ? (flush_take & (flush_word == 3'd4)) : !corner_load);
   assign flush_pop = flush_head_valid & (!flush_current_valid | (flush_advance & flush_last_action));
 

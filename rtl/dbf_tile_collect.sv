@@ -20,9 +20,8 @@ module dbf_tile_collect (
   input  logic [159:0] edge_data,
 
   // flush access to the tile read port
-  input  logic         flush_port_request,
   input  logic [17:0]  flush_port_select,
-  output logic         flush_port_grant,
+  output logic         tile_port_claim,
 
   // read-ahead buffers of held tiles
   output logic [1:0]   staging_select,
@@ -463,35 +462,51 @@ module dbf_tile_collect (
 
   assign act_valid = act.applies;
 
-  // tile port select, one-hot
-  logic [17:0] act_select;
+  // tile port owner for the next cycle. Both select registers take the owner
+  // in, the store's from tile_port_claim, so the port select is an OR of two
+  // one-hot registers and no owner flag fans out to the 640 AND-OR terms.
   logic        act_port;
+  logic [17:0] act_select;
+
+  always_comb begin
+    tile_port_claim = act_port;
+    if (!rst_n | picture_start) begin
+      tile_port_claim = 1'b0;
+    end else if (!act_valid | done) begin
+      if (next_from_work) begin
+        tile_port_claim = following.applies & following.emit & !following.held;
+      end else if (head_valid) begin
+        tile_port_claim = first.applies & first.emit & !first.held;
+      end else begin
+        tile_port_claim = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       act <= '0;
       act_port <= 1'b0;
+      act_select <= 18'd0;
     end else if (!act_valid | done) begin
+      act_port <= tile_port_claim;
       if (next_from_work) begin
         act <= following;
         act_step <= following_step;
-        act_port <= following.applies & following.emit & !following.held;
-        act_select <= 18'd1 << following.source;
+        act_select <= (following.applies & following.emit & !following.held) ? 18'd1 << following.source : 18'd0;
       end else if (head_valid) begin
         act <= first;
         act_step <= first_step;
         work <= head;
-        act_port <= first.applies & first.emit & !first.held;
-        act_select <= 18'd1 << first.source;
+        act_select <= (first.applies & first.emit & !first.held) ? 18'd1 << first.source : 18'd0;
       end else begin
         act.applies <= 1'b0;
-        act_port <= 1'b0;
+        act_select <= 18'd0;
       end
     end
   end
 
-  assign tile_select = act_port ? act_select : flush_port_select;
-  assign flush_port_grant = flush_port_request & !act_port;
+  assign tile_select = act_select | flush_port_select;
   assign edge_select = act.edge_source;
   assign staging_select = act.staging;
 

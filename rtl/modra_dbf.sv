@@ -151,7 +151,6 @@ module modra_dbf (
   logic [255:0] lb_load_data;
 
   // right-edge tile store
-  logic         flush_port_request;
   logic [17:0]  flush_port_select;
   logic [639:0] staging_data;
   logic [3:0]   staging_valid;
@@ -167,7 +166,7 @@ module modra_dbf (
   // tile collection
   logic [17:0]  tile_select;
   logic [3:0]   edge_select;
-  logic         flush_port_grant;
+  logic         tile_port_claim;
   logic [1:0]   staging_select;
   logic [6:0]   collect_copy;
   logic [3:0]   collect_column_release;
@@ -509,9 +508,8 @@ module modra_dbf (
     .luma_flush          (luma_flush),
     .chroma_flush_valid  (chroma_flush_valid),
     .chroma_flush        (chroma_flush),
-    .flush_port_request  (flush_port_request),
     .flush_port_select   (flush_port_select),
-    .flush_port_grant    (flush_port_grant),
+    .tile_port_claim     (tile_port_claim),
     .tile_data           (tile_data),
     .staging_select      (staging_select),
     .staging_data        (staging_data),
@@ -544,9 +542,8 @@ module modra_dbf (
     .tile_data            (tile_data),
     .edge_select          (edge_select),
     .edge_data            (edge_data),
-    .flush_port_request   (flush_port_request),
     .flush_port_select    (flush_port_select),
-    .flush_port_grant     (flush_port_grant),
+    .tile_port_claim      (tile_port_claim),
     .staging_select       (staging_select),
     .staging_data         (staging_data),
     .staging_valid        (staging_valid),

@@ -382,12 +382,18 @@ would stop.
 
 The tile port select (``tile_select``) is one-hot over the 18 sources of
 the port: luma above 0 to 3, upper halves 4 to 7, lower halves 8 to 11,
-chroma above 12 and 13, chroma rows 14 to 17. The flush select and the
-hand-off queue's own select are both kept one-hot in registers, and a
-registered owner flag of the hand-off action chooses between them. Each
-select bit gates only its source's AND-OR terms. The bypass matches of
-every source are computed from the write register alone, and the select
-picks them up with the samples.
+chroma above 12 and 13, chroma rows 14 to 17. The hand-off queue owns the
+port for an emit action of a tile that is not held, and the flush gets it in
+every other cycle. The queue decides the owner of the next cycle
+(``tile_port_claim``) as it registers its next action. Its own select
+register and the flush select register in the tile store are both one-hot
+and hold zero while the other side owns the port, so ``tile_select`` is the
+OR of the two and no owner flag reaches the AND-OR terms. The tile store
+keeps a copy of the owner in a flop of its own, which enables its write
+register. Each select bit gates only its source's AND-OR terms. The bypass
+matches of every source are computed from the write register alone, and
+the select picks them up with the samples.
+
 The copies that flush actions order reach the context one cycle after the
 action, also from a register. The release of the unit column or rows is not
 delayed, because the next samples for them are written three cycles after

@@ -131,9 +131,8 @@ module front_tb;
   logic [639:0] tile_data;
   logic [3:0]   edge_select;
   logic [159:0] edge_data;
-  logic         flush_port_request;
   logic [17:0]  flush_port_select;
-  logic         flush_port_grant;
+  logic         tile_port_claim;
   logic [1:0]   staging_select;
   logic [639:0] staging_data;
   logic [3:0]   staging_valid;
@@ -347,9 +346,8 @@ module front_tb;
     .luma_flush          (luma_flush),
     .chroma_flush_valid  (chroma_flush_valid),
     .chroma_flush        (chroma_flush),
-    .flush_port_request  (flush_port_request),
     .flush_port_select   (flush_port_select),
-    .flush_port_grant    (flush_port_grant),
+    .tile_port_claim     (tile_port_claim),
     .tile_data           (tile_data),
     .staging_select      (staging_select),
     .staging_data        (staging_data),
@@ -382,9 +380,8 @@ module front_tb;
     .tile_data           (tile_data),
     .edge_select         (edge_select),
     .edge_data           (edge_data),
-    .flush_port_request  (flush_port_request),
     .flush_port_select   (flush_port_select),
-    .flush_port_grant    (flush_port_grant),
+    .tile_port_claim     (tile_port_claim),
     .staging_select      (staging_select),
     .staging_data        (staging_data),
     .staging_valid       (staging_valid),
