@@ -87,8 +87,12 @@ module dbf_luma_filter #(
   logic signed [10:0] delta_raw [4];
   logic signed [10:0] p1_base [4];
   logic signed [10:0] q1_base [4];
-  logic signed [10:0] move_p [4][3];
-  logic signed [10:0] move_q [4][3];
+  logic [11:0]        inner_p [4];
+  logic [11:0]        inner_q [4];
+  logic [10:0]        cross_p [4];
+  logic [10:0]        cross_q [4];
+  logic [12:0]        outer_p [4];
+  logic [12:0]        outer_q [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_s1_line
     logic [13:0]        p0;
@@ -123,19 +127,13 @@ module dbf_luma_filter #(
     assign p1_base[l] = 11'(p1_twice_base >>> 1);
     assign q1_base[l] = 11'(q1_twice_base >>> 1);
 
-    // strong filter moves from the old values before their clip
-    logic [11:0] inner_p;
-    logic [11:0] inner_q;
-
-    assign inner_p = 12'(p1 + p0 + q0);
-    assign inner_q = 12'(q1 + q0 + p0);
-
-    assign move_p[l][0] = 11'(signed'(15'(p2) + 15'(q1) + 15'({inner_p, 1'b0}) + 15'sd4 - 15'({p0, 3'b000})) >>> 3);
-    assign move_p[l][1] = 11'(signed'(15'(p2) + 15'(inner_p) + 15'sd2 - 15'({p1, 2'b00})) >>> 2);
-    assign move_p[l][2] = 11'(signed'(15'(p3 << 1) + 15'(inner_p) + 15'sd4 - 15'({p2, 2'b00}) - 15'(p2)) >>> 3);
-    assign move_q[l][0] = 11'(signed'(15'(q2) + 15'(p1) + 15'({inner_q, 1'b0}) + 15'sd4 - 15'({q0, 3'b000})) >>> 3);
-    assign move_q[l][1] = 11'(signed'(15'(q2) + 15'(inner_q) + 15'sd2 - 15'({q1, 2'b00})) >>> 2);
-    assign move_q[l][2] = 11'(signed'(15'(q3 << 1) + 15'(inner_q) + 15'sd4 - 15'({q2, 2'b00}) - 15'(q2)) >>> 3);
+    // strong filter sums
+    assign inner_p[l] = 12'(p1 + p0 + q0);
+    assign inner_q[l] = 12'(q1 + q0 + p0);
+    assign cross_p[l] = 11'(p2 + q1);
+    assign cross_q[l] = 11'(q2 + p1);
+    assign outer_p[l] = 13'((p3 << 1) + (p2 << 1) + p2);
+    assign outer_q[l] = 13'((q3 << 1) + (q2 << 1) + q2);
   end
 
   // S1 decision terms of lines 0 and 3
@@ -171,8 +169,12 @@ module dbf_luma_filter #(
   logic signed [10:0]   s2_delta_raw [4];
   logic signed [10:0]   s2_p1_base [4];
   logic signed [10:0]   s2_q1_base [4];
-  logic signed [10:0]   s2_move_p [4][3];
-  logic signed [10:0]   s2_move_q [4][3];
+  logic [11:0]          s2_inner_p [4];
+  logic [11:0]          s2_inner_q [4];
+  logic [10:0]          s2_cross_p [4];
+  logic [10:0]          s2_cross_q [4];
+  logic [12:0]          s2_outer_p [4];
+  logic [12:0]          s2_outer_q [4];
   logic [10:0]          s2_curve_p [2];
   logic [10:0]          s2_curve_q [2];
   logic [9:0]           s2_reach_p [2];
@@ -197,10 +199,12 @@ module dbf_luma_filter #(
         s2_delta_raw[l] <= delta_raw[l];
         s2_p1_base[l] <= p1_base[l];
         s2_q1_base[l] <= q1_base[l];
-        for (int k = 0; k < 3; k++) begin
-          s2_move_p[l][k] <= move_p[l][k];
-          s2_move_q[l][k] <= move_q[l][k];
-        end
+        s2_inner_p[l] <= inner_p[l];
+        s2_inner_q[l] <= inner_q[l];
+        s2_cross_p[l] <= cross_p[l];
+        s2_cross_q[l] <= cross_q[l];
+        s2_outer_p[l] <= outer_p[l];
+        s2_outer_q[l] <= outer_q[l];
       end
       for (int i = 0; i < 2; i++) begin
         s2_curve_p[i] <= curve_p[i];
@@ -326,10 +330,22 @@ module dbf_luma_filter #(
     assign p1_delta[l] = above_tc ? p1_plus : (below_tc ? p1_minus : p1_mid);
     assign q1_delta[l] = above_tc ? q1_plus : (below_tc ? q1_minus : q1_mid);
 
-    // strong moves clipped to 2 tc
+    // strong filter, each move from the old value clipped to 2 tc
+    logic signed [14:0] offset_p [3];
+    logic signed [14:0] offset_q [3];
+
+    assign offset_p[0] = 15'(s2_cross_p[l]) + 15'({s2_inner_p[l], 1'b0}) + 15'sd4 - 15'({s2_p[l][0], 3'b000});
+    assign offset_p[1] = 15'(s2_p[l][2]) + 15'(s2_inner_p[l]) + 15'sd2 - 15'({s2_p[l][1], 2'b00});
+    assign offset_p[2] = 15'(s2_outer_p[l]) + 15'(s2_inner_p[l]) + 15'sd4 - 15'({s2_p[l][2], 3'b000});
+    assign offset_q[0] = 15'(s2_cross_q[l]) + 15'({s2_inner_q[l], 1'b0}) + 15'sd4 - 15'({s2_q[l][0], 3'b000});
+    assign offset_q[1] = 15'(s2_q[l][2]) + 15'(s2_inner_q[l]) + 15'sd2 - 15'({s2_q[l][1], 2'b00});
+    assign offset_q[2] = 15'(s2_outer_q[l]) + 15'(s2_inner_q[l]) + 15'sd4 - 15'({s2_q[l][2], 3'b000});
+
     for (genvar k = 0; k < 3; k++) begin : g_strong
-      assign strong_delta_p[l][k] = clip_move(12'(s2_move_p[l][k]), s2_tc, s2_tc_negative);
-      assign strong_delta_q[l][k] = clip_move(12'(s2_move_q[l][k]), s2_tc, s2_tc_negative);
+      localparam int SHIFT = (k == 1) ? 2 : 3;
+
+      assign strong_delta_p[l][k] = clip_move(12'(offset_p[k] >>> SHIFT), s2_tc, s2_tc_negative);
+      assign strong_delta_q[l][k] = clip_move(12'(offset_q[k] >>> SHIFT), s2_tc, s2_tc_negative);
     end
   end
 

@@ -227,11 +227,12 @@ samples rely on it.
    * - S1
      - Every line has the weak delta ``(9 (q0 - p0) - 3 (q1 - p1) + 8) >> 4``
        before its clip, the second-sample base
-       ``b = ((p2 + p0 + 1) >> 1) - p1``, and the six strong moves
-       ``average - old`` before their clip. Lines 0 and 3 have the second
-       differences and ``|p3 - p0|``, ``|q0 - q3|`` and ``|p0 - q0|``. The
-       thresholds are ``(5 tC + 1) >> 1``, ``10 tC``,
-       ``(beta + (beta >> 1)) >> 3`` and ``-tC``.
+       ``b = ((p2 + p0 + 1) >> 1) - p1``, and the strong sums
+       ``p1 + p0 + q0``, ``p2 + q1`` and ``2 p3 + 3 p2``, each also for q.
+       Lines 0 and 3 have the second differences and ``|p3 - p0|``,
+       ``|q0 - q3|`` and ``|p0 - q0|``. The thresholds are
+       ``(5 tC + 1) >> 1``, ``10 tC``, ``(beta + (beta >> 1)) >> 3`` and
+       ``-tC``.
      - samples, line terms, decision terms, thresholds, tag
    * - S2
      - The decisions are ``d < beta``, dSam of lines 0 and 3, dEp and dEq.
@@ -264,10 +265,9 @@ are kept to 10 and 8 bits, which holds every tC that the edge parameters
 give.
 
 A strong value is formed as the old value plus its move
-``clip3(-2 tC, 2 tC, average - old)``. In S1 each move is one sum of the
-samples, the shared ``p1 + p0 + q0``, the rounding constant and the scaled
-old value, shifted right by 3 (by 2 for the second sample) and registered as
-11 bits. Its clip in S2 is a compare of 12 bits with ``2 tC``. The
+``clip3(-2 tC, 2 tC, average - old)``. The move is one sum of the S1 terms,
+the rounding constant and the scaled old value, shifted right by 3 (by 2 for
+the second sample), and its clip is a compare of 12 bits with ``2 tC``. The
 result lies between the old value and the average, so it needs no Clip1.
 
 The filter has its own clock gate (``dbf_clock_gate``), enabled by
@@ -340,11 +340,11 @@ register to the outputs, with ``chroma`` tied as in the front end.
      - 614
      - not rerun
    * - ``dbf_luma_filter``
-     - 17,506
-     - 1,845
-     - 2,251
+     - 18,242
+     - 1,853
+     - 2,337
      - S1 / S2 / S3
-     - 744 / 814 / 748
+     - 631 / 845 / 625
      - not rerun
    * - ``dbf_chroma_filter``
      - 2,647
@@ -359,10 +359,12 @@ for the present form of the filter, synthesized on the LVT, RVT and SLVT
 libraries that the flow maps to and placed with the outputs timed against
 150 ps of output delay. The same steps give 19,875 cells, 1,921 flops and
 632 / 975 / 645 ps for the form in which the weak delta was left as two
-weights, the strong moves were summed in S2 and every test was a 16-bit
-margin. The S3 logic is the same in both, so the change of its figure shows
-the spread of this method. The 600 ps column of that row has not been
-rerun. An ASAP7 gate at the slow corner takes 20 to 45 ps, so the stages
+weights and every test was a 16-bit margin. The 600 ps column of that row
+has not been rerun. Summing the six strong moves in S1 instead, from the
+samples, takes 683 fewer cells when the filter is synthesized alone but
+1,257 more in the flat synthesis of the whole design (the logic between the
+S1 and S3 registers), so the partial sums are kept. An ASAP7 gate at the
+slow corner takes 20 to 45 ps, so the stages
 hold 15 to 20 gates rather than 10 to 12. The edge-parameter rows were
 synthesized on the LVT, RVT and SLVT libraries, with the same 150 ps of
 output delay. Their figure runs from the clock to the outputs, which leaves
