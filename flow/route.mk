@@ -22,6 +22,10 @@ export MODRA_CTS_REPAIR ?= setup hold
 # Repair after global routing is skipped while setup is missed by far, since
 # it then leaves the detailed router unable to finish (DRT-9419).
 export SKIP_INCREMENTAL_REPAIR ?= 1
+# The kit has no antenna rules. Antenna repair on a route that kept some
+# overflow also drops the route, and the stage then stops (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route.tcl
 # Each extra iteration against overflow takes about 8 minutes at this size,
 # so after five the detailed router is left to settle what remains.
