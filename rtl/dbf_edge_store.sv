@@ -521,12 +521,14 @@ module dbf_edge_store (
   logic       following_chroma;
 
   always_comb begin
+    flush_action_t later;
     following_source = 5'd0;
     following_chroma = 1'b0;
     for (int s = 6; s >= 0; s--) begin
-      if (flush_action_of(flush_head[21:13], s).applies && 3'(s) > flush_current_step) begin
-        following_source = flush_action_of(flush_head[21:13], s).source;
-        following_chroma = flush_action_of(flush_head[21:13], s).chroma;
+      later = flush_action_of(flush_head[21:13], s);
+      if (later.applies && 3'(s) > flush_current_step) begin
+        following_source = later.source;
+        following_chroma = later.chroma;
       end
     end
   end

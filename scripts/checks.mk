@@ -12,9 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD := openroad -no_init -exit -threads 4
 BAD := $(CHECKS_DIR)/bad
 
-# Icarus cannot read dbf_input.sv (a member of a function's result), so the
-# RTL run stays out of checks
-CHECKS := four-state-sim scan-shift utilization slvt-share gated-flops port-clock-skew power-ratios
+CHECKS := four-state-sim four-state-sim-rtl scan-shift utilization slvt-share gated-flops port-clock-skew power-ratios
 
 .PHONY: checks checks-bad four-state-sim-rtl $(CHECKS) $(CHECKS:%=%-bad)
 
@@ -35,6 +33,9 @@ checks-bad:
 # four-state simulation
 four-state-sim:
 	CHECKS_DIR=$(CHECKS_DIR) sh scripts/four_state_sim.sh $(SYNTH_NETLIST)
+
+# the RTL run uses the same script, whose bad case is the one above
+four-state-sim-rtl-bad: four-state-sim-bad
 
 four-state-sim-rtl:
 	CHECKS_DIR=$(CHECKS_DIR)/rtl sh scripts/four_state_sim.sh $(RTL_FILES)

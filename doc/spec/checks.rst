@@ -94,9 +94,8 @@ at every falling edge of core_clk for the last 8 cycles of reset and for 32
 cycles after both resets are released together. Any sample that is X or Z
 is a miss, and the first one of each output is printed.
 
-The RTL run is not part of ``checks``, because Icarus 13 cannot parse
-``dbf_input.sv``, which selects a member of a function's result. It joins
-``checks`` once Icarus reads every file of ``design.json``.
+The RTL run is part of ``checks``. Icarus 13 cannot select a member of a
+function's result, so the RTL takes such a result into a variable first.
 
 Cells come from the kit's RVT models in ``platforms/asap7/verilog/stdcell``.
 LVT and SLVT copies are made under ``build/checks`` by renaming. The SRAM
@@ -268,8 +267,8 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - the flow's synthesis of the design (184,930 cells, 26,528 flops)
      - pass
    * - ``four-state-sim-rtl``
-     - not run, see above
-     -
+     - the RTL of commit 0cbbdb5 with the rewritten line of ``dbf_edge_store.sv``
+     - pass
    * - ``scan-shift``
      - the flow's placed netlist of the design (``3_place.odb``)
      - 15 chains of 1,755 or 1,756 flops on core_clk and 195 on axi_clk,
