@@ -14,7 +14,7 @@ flow-early: flow-ci
 	$(MAKE) --no-print-directory early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CI judges constraints, macros, supplies and the floorplan rules, not
 # placement quality, so its global placement skips the timing-driven and
@@ -32,10 +32,14 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# whole sign-off and the project's own checks
+# whole sign-off and the project's own checks, after every flow stage that
+# is out of date, from synthesis to GDS
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory -f scripts/checks.mk checks
+	$(FLOW) all
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
