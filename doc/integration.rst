@@ -185,6 +185,10 @@ scan_en and test_mode must be tied to 0 in functional operation. In shift
 mode both are 1 and both clocks run at 100 MHz. Chains 0 to 14 shift on
 core_clk and chain 15 on axi_clk.
 
+The block is one flat partition with no hardened block inside it, so its
+timing is one flat analysis of the final netlist, and no lower level needs
+to be timed flat against its own views.
+
 Streams and memory
 ------------------
 

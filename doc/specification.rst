@@ -261,6 +261,13 @@ samples that it reads (four a side for luma, two for chroma, on all four
 lines). Vertical segments are applied first, then horizontal ones. A tile's
 completing beat is the largest index over its samples.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8a3ac9f. A later change to ``rtl/`` must carry
+its reason in its commit message, taken from a timing or sign-off report,
+the design review or a failing test.
+
 Chapters
 --------
 

@@ -33,8 +33,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-export DIE_AREA = 0 0 436.32 220.32
-export CORE_AREA = 2.16 2.16 434.16 218.16
+# Core of 440.64 x 220.32 um, set from the synthesis of the frozen RTL for
+# 53% after the scan swap (runs/13_frozen_rtl.rst).
+export DIE_AREA = 0 0 444.96 224.64
+export CORE_AREA = 2.16 2.16 442.80 222.48
 export LINE_BUFFER_CHANNEL = 30
 export FOOTPRINT_TCL = $(MODRA_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MODRA_FLOW)/macros.tcl
