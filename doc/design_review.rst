@@ -119,9 +119,11 @@ trial or stand-in netlist, or not at all.
        which put the planned 366 x 183 um core at 55 to 58% utilization.
      - minor
      - About 14,000 bits and 11,000 um2 of cells, a core of about
-       376 x 188 um, and the outline set from the first synthesis.
-     - utilization script at the first floorplan
-     - outline set at 52.9%, check not yet run on it
+       376 x 188 um, and the outline set from the first synthesis and
+       again at the RTL freeze.
+     - utilization script on the floorplan
+     - starting figure passed (53.2% after the scan swap, run 13), final
+       figure needs the routed design
    * - DR10
      - The axi_clk domain has 200 to 700 flops against about 750 in a core
        chain, so sixteen near-equal chains cannot include one on axi_clk.
@@ -210,11 +212,13 @@ trial or stand-in netlist, or not at all.
        reset, START then refused).
      - passed
 
-The synthesis of the integrated RTL holds 26,528 flops and 184,920 cells,
-far above the figures of DR9 and the 50,000 cells of the plan. As DR9's fix
-requires, the outline follows that count (a core of 432 x 216 um at 52.9%),
-and the block is neither padded nor cut. It is to be derived again at RTL
-freeze.
+The synthesis of the RTL frozen at commit 8a3ac9f holds 27,384 flops and
+172,982 cells (run 13), far above the figures of DR9 and the 50,000 cells of
+the plan. As DR9's fix requires, the outline follows that count, and the
+block is neither padded nor cut. The first outline, 432 x 216 um, was set
+from the cells at synthesis alone and started at 55.2% after the scan swap
+(run 05). At the freeze it was derived again from the area after the scan
+swap (commit bc0726e), and the core of 440.64 x 220.32 um starts at 53.2%.
 
 Checked without a fault
 -----------------------

@@ -11,8 +11,9 @@ Outline
 -------
 
 The outline is a rectangle twice as wide as it is tall, sized for 53%
-utilization from the synthesis of the integrated RTL. The floorplan section
-derives it, and the result is summarized here.
+utilization after the scan swap from the synthesis of the RTL frozen at
+commit 8a3ac9f. The floorplan chapter of the specification (Outline) derives
+it, and the result is summarized here.
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +31,27 @@ derives it, and the result is summarized here.
    * - all SRAMs
      -
      - 26,542 um2
-   * - standard cells at synthesis (184,920 cells)
-     - from synthesis
-     - 22,812 um2
+   * - standard cells at synthesis (172,982 cells)
+     - from synthesis (run 13)
+     - 22,813 um2
+   * - SRAMs and cells after the scan swap
+     - from the floorplan (run 05)
+     - 51,545 um2
    * - core on the 2.16 um grid
-     - 49,353 / 0.53 at 2:1
-     - 432.00 x 216.00 um
+     - 51,545 / 0.53 at 2:1
+     - 440.64 x 220.32 um
    * - die, core inset by 2.16 um
      -
-     - 436.32 x 220.32 um
+     - 444.96 x 224.64 um
+   * - starting utilization
+     - 51,643 / 97,082 (run 13)
+     - 53.2%
 
 The plan had assumed about 11,000 um2 of cells and a core of 376 x 188 um.
-The synthesis holds almost four times the planned 50,000 cells, and the
-outline follows it.
+The synthesis holds about three and a half times the planned 50,000 cells,
+and the outline follows it. The first outline, 432 x 216 um, was set from
+the cells at synthesis alone and started at 55.2% after the scan swap
+(run 05), so it was derived again at the RTL freeze (commit bc0726e).
 
 Clocks
 ------
@@ -123,26 +132,27 @@ Pins
        in_beta_offset, in_tc_offset
      - 181
      - M4 and M6, in the band between the two rows of line-buffer SRAMs
-       (y 86.16 to 134.16 um)
+       (y 86.16 to 138.48 um)
    * - east
      - wr_valid, wr_ready, wr_addr, wr_data
      - 290
-     - M4 and M6, below the header store (y 2.16 to 134.16 um)
+     - M4 and M6, below the header store (y 2.16 to 138.48 um)
    * - south
      - s_axi_* (106), irq, scan_en, test_mode, scan_in, scan_out,
        core_clk, axi_clk, core_rst_n, axi_rst_n
      - 145
-     - M5, under the logic region (x 211.88 to 434.16 um), with core_clk
+     - M5, under the logic region (x 211.88 to 442.80 um), with core_clk
        under the logic's centre
    * - north
      - none
      - 0
      -
 
-The band is the 48 um left between the north and south SRAM rows
-(216 - 2 x 84 um). It holds 1,000 tracks on M4 (48 nm pitch) and 750 on M6
-(64 nm pitch), so the 181 west pins use about one track in ten. The 290 east
-pins share the 132 um below the header store (216 - 84 um) in the same way.
+The band is the 52.32 um left between the north and south SRAM rows
+(220.32 - 2 x 84 um). It holds 1,090 tracks on M4 (48 nm pitch) and 817 on
+M6 (64 nm pitch), so the 181 west pins use about one track in ten. The 290
+east pins share the 136.32 um below the header store (220.32 - 84 um) in the
+same way.
 
 Port timing
 -----------
@@ -228,9 +238,9 @@ repeat every 10.8 um for each net.
 
 The SoC must run its M8 straps of each net across the block at a pitch of
 20 um or less and connect them to every M7 strap of that net that they
-cross. An M8 strap then meets 40 M7 straps of its net across the 432 um
-width, and at least 10 M8 straps of each net cross the 216 um height, which
-gives each net at least 400 feed points. The block's IR analysis feeds each
+cross. An M8 strap then meets 41 M7 straps of its net across the 440.64 um
+width, and at least 11 M8 straps of each net cross the 220.32 um height,
+which gives each net at least 451 feed points. The block's IR analysis feeds each
 rail only at those crossings, so a wider pitch or a missing via invalidates
 it. The block's own drop, from the
 crossings to the cells, is held within 3% of the supply on each rail. The

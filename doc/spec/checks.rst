@@ -134,11 +134,12 @@ and must be 53% within 1 point. The final utilization is printed from
 ``6_final.odb`` and has no limit. The starting figure is judged even when
 the final database is missing, which fails the check.
 
-The core in ``flow/config.mk`` is 432 by 216 um (93,312 um2). The SRAMs fill
-26,542 um2 of it, 28.4 points, so at 53% the standard cells fill 24.6 points
-and one point is about 4% of their area. That covers the spread between
-synthesis runs and the cells that the floorplan adds (taps, ties and scan
-flops) without moving the outline. A larger error means that the cell count
+The core in ``flow/config.mk`` is 440.64 by 220.32 um (97,082 um2). The
+SRAMs fill 26,542 um2 of it, 27.3 points, so at 53% the standard cells and
+taps fill 25.7 points and one point is about 4% of their area. The outline
+is derived from the area after the scan swap, so the scan flops and taps are
+part of the target, and the point covers the spread between synthesis runs
+without moving the outline. A larger error means that the cell count
 behind the outline is wrong, which the design review treats as a fault
 (DR9), and the outline is then derived again.
 
