@@ -9,7 +9,10 @@ THREADS ?= 8
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own rules are not safe in parallel (a stage's SDC is made as a
+# side effect of its database), so it runs one job at a time even when the
+# caller runs several.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
