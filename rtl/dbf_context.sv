@@ -55,9 +55,9 @@ module dbf_context (
   input  logic [6:0]   flush_copy,
 
   // tile and edge read ports
-  input  logic [17:0]  tile_select,
+  input  logic [7:0][17:0] tile_select,
   output logic [639:0] tile_data,
-  input  logic [3:0]   edge_select,
+  input  logic [3:0][3:0]  edge_select,
   output logic [159:0] edge_data
 );
 
@@ -736,7 +736,9 @@ module dbf_context (
   // halves, 12 and 13 chroma above, 14 to 17 chroma rows, read as early as
   // the cycle its last result is in WR
   // the select is one-hot and meets only the final AND-OR of each block, and
-  // the bypass matches of every source come from the write maps
+  // the bypass matches of every source come from the write maps. Select copy
+  // k drives rows 2(k mod 2) and 2(k mod 2) + 1 of luma block k / 2 and chroma
+  // quarters 2k and 2k + 1, so each select bit meets 80 bits.
   function automatic logic [1:0] map_match(input logic [5:0] id);
     return {wr_luma_q_map[id] & !wr_luma_p_map[id], wr_luma_p_map[id]};
   endfunction
@@ -745,24 +747,28 @@ module dbf_context (
     return {wr_chroma_map[3][id], wr_chroma_map[2][id], wr_chroma_map[1][id], wr_chroma_map[0][id]};
   endfunction
 
-  logic [159:0] tile_block_stored [4];
-  logic [1:0]   tile_block_hit [4];
-  logic [39:0]  tile_quarter_stored [16];
-  logic [3:0]   tile_quarter_hit [16];
+  logic [79:0] tile_half_stored [8];
+  logic [1:0]  tile_half_hit [8];
+  logic [39:0] tile_quarter_stored [16];
+  logic [3:0]  tile_quarter_hit [16];
 
   always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      tile_block_stored[m] = '0;
-      tile_block_hit[m] = 2'd0;
+    for (int k = 0; k < 8; k++) begin
+      int m;
+      int h;
+      m = k / 2;
+      h = k % 2;
+      tile_half_stored[k] = '0;
+      tile_half_hit[k] = 2'd0;
       for (int g = 0; g < 4; g++) begin
-        tile_block_stored[m] = tile_block_stored[m]
-                             | ({160{tile_select[g]}} & luma_above[g][m])
-                             | ({160{tile_select[4 + g]}} & luma_unit[g][2 * m])
-                             | ({160{tile_select[8 + g]}} & luma_unit[g][2 * m + 1]);
-        tile_block_hit[m] = tile_block_hit[m]
-                          | ({2{tile_select[g]}} & map_match(luma_above_id(2'(g), 2'(m))))
-                          | ({2{tile_select[4 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m))))
-                          | ({2{tile_select[8 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m + 1))));
+        tile_half_stored[k] = tile_half_stored[k]
+                            | ({80{tile_select[k][g]}} & luma_above[g][m][80 * h +: 80])
+                            | ({80{tile_select[k][4 + g]}} & luma_unit[g][2 * m][80 * h +: 80])
+                            | ({80{tile_select[k][8 + g]}} & luma_unit[g][2 * m + 1][80 * h +: 80]);
+        tile_half_hit[k] = tile_half_hit[k]
+                         | ({2{tile_select[k][g]}} & map_match(luma_above_id(2'(g), 2'(m))))
+                         | ({2{tile_select[k][4 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m))))
+                         | ({2{tile_select[k][8 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m + 1))));
       end
     end
   end
@@ -772,14 +778,14 @@ module dbf_context (
       tile_quarter_stored[q] = '0;
       tile_quarter_hit[q] = 4'd0;
       for (int k = 0; k < 2; k++) begin
-        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[12 + k]}} & chroma_above[k][q]);
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[q / 2][12 + k]}} & chroma_above[k][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[12 + k]}} & chroma_map_match(7'(64 + 16 * k + q)));
+                            | ({4{tile_select[q / 2][12 + k]}} & chroma_map_match(7'(64 + 16 * k + q)));
       end
       for (int t = 0; t < 4; t++) begin
-        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[14 + t]}} & chroma_rows[t][q]);
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[q / 2][14 + t]}} & chroma_rows[t][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[14 + t]}} & chroma_map_match(7'(16 * t + q)));
+                            | ({4{tile_select[q / 2][14 + t]}} & chroma_map_match(7'(16 * t + q)));
       end
     end
   end
@@ -787,12 +793,17 @@ module dbf_context (
   // a source of the other component reads as zero, so both halves are ORed
   always_comb begin
     tile_data = '0;
-    for (int m = 0; m < 4; m++) begin
-      logic [159:0] block;
-      block = tile_block_hit[m][0] ? wr_luma_p : (tile_block_hit[m][1] ? wr_luma_q : tile_block_stored[m]);
-      for (int r = 0; r < 4; r++) begin
+    for (int k = 0; k < 8; k++) begin
+      int m;
+      int h;
+      logic [79:0] half;
+      m = k / 2;
+      h = k % 2;
+      half = tile_half_hit[k][0] ? wr_luma_p[80 * h +: 80]
+           : (tile_half_hit[k][1] ? wr_luma_q[80 * h +: 80] : tile_half_stored[k]);
+      for (int r = 0; r < 2; r++) begin
         for (int c = 0; c < 4; c++) begin
-          tile_data[10 * (16 * r + 4 * m + c) +: 10] = block[10 * (4 * r + c) +: 10];
+          tile_data[10 * (16 * (2 * h + r) + 4 * m + c) +: 10] = half[10 * (4 * r + c) +: 10];
         end
       end
     end
@@ -813,28 +824,39 @@ module dbf_context (
   end
 
   // edge read port: 0 EA, 1 EU, 2 EL, 3 and 4 chroma above edge, 5 to 8
-  // chroma edges, which come back as row 0 then row 1, four samples each
-  always_comb begin
-    logic [39:0] left_quarter;
-    logic [39:0] right_quarter;
-    edge_data = '0;
+  // chroma edges, which come back as row 0 then row 1, four samples each.
+  // Select copy e drives bits 40e to 40e + 39.
+  function automatic logic [159:0] edge_word(input logic [3:0] select);
+    logic [159:0] word;
+    logic [39:0]  left_quarter;
+    logic [39:0]  right_quarter;
+    word = '0;
     left_quarter = '0;
     right_quarter = '0;
-    case (edge_select)
-      4'd0: edge_data = luma_bypass(LUMA_EA, edge_above);
-      4'd1: edge_data = luma_bypass(LUMA_EU, edge_upper);
-      4'd2: edge_data = luma_bypass(LUMA_EL, edge_lower);
+    case (select)
+      4'd0: word = luma_bypass(LUMA_EA, edge_above);
+      4'd1: word = luma_bypass(LUMA_EU, edge_upper);
+      4'd2: word = luma_bypass(LUMA_EL, edge_lower);
       4'd3, 4'd4: begin
-        left_quarter = chroma_bypass(7'(104 + 2 * int'(edge_select == 4'd4)), chroma_edge_above[edge_select == 4'd4][0]);
-        right_quarter = chroma_bypass(7'(105 + 2 * int'(edge_select == 4'd4)), chroma_edge_above[edge_select == 4'd4][1]);
+        left_quarter = chroma_bypass(7'(104 + 2 * int'(select == 4'd4)), chroma_edge_above[select == 4'd4][0]);
+        right_quarter = chroma_bypass(7'(105 + 2 * int'(select == 4'd4)), chroma_edge_above[select == 4'd4][1]);
       end
       default: begin
-        left_quarter = chroma_bypass(7'(96 + 2 * int'(4'(edge_select - 4'd5))), chroma_edge[2'(edge_select - 4'd5)][0]);
-        right_quarter = chroma_bypass(7'(97 + 2 * int'(4'(edge_select - 4'd5))), chroma_edge[2'(edge_select - 4'd5)][1]);
+        left_quarter = chroma_bypass(7'(96 + 2 * int'(4'(select - 4'd5))), chroma_edge[2'(select - 4'd5)][0]);
+        right_quarter = chroma_bypass(7'(97 + 2 * int'(4'(select - 4'd5))), chroma_edge[2'(select - 4'd5)][1]);
       end
     endcase
-    if (edge_select >= 4'd3) begin
-      edge_data[79:0] = {right_quarter[39:20], left_quarter[39:20], right_quarter[19:0], left_quarter[19:0]};
+    if (select >= 4'd3) begin
+      word[79:0] = {right_quarter[39:20], left_quarter[39:20], right_quarter[19:0], left_quarter[19:0]};
+    end
+    return word;
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [159:0] word;
+      word = edge_word(edge_select[e]);
+      edge_data[40 * e +: 40] = word[40 * e +: 40];
     end
   end
 

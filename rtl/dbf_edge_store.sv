@@ -15,7 +15,7 @@ module dbf_edge_store (
   input  logic [21:0]  chroma_flush,
 
   // tile read port of the context, through the hand-off queue
-  output logic [17:0]  flush_port_select,
+  output logic [7:0][17:0] flush_port_select,
   input  logic         tile_port_claim,
   input  logic [639:0] tile_data,
 
@@ -573,8 +573,11 @@ module dbf_edge_store (
   // tile waits one cycle when a new record reaches the head. The register is
   // cleared when the hand-off queue claims the port, and the port owner has
   // its own flop here, so that neither reaches the write register from the
-  // tile collector.
-  logic [17:0] flush_source;
+  // tile collector. The select is kept as eight equal copies, one per slice
+  // of the tile mux, and their process carries the keep attribute, because
+  // synthesis merges equal registers otherwise.
+  logic [17:0] flush_next_source;
+  logic [7:0][17:0] flush_source;
   logic        flush_chroma;
   logic        flush_owner;
   logic        flush_settled;
@@ -589,13 +592,23 @@ module dbf_edge_store (
     end
   end
 
+  always_comb begin
+    if (flush_advance & !flush_last_action) begin
+      flush_next_source = tile_port_claim ? 18'd0 : 18'd1 << following_source;
+    end else begin
+      flush_next_source = tile_port_claim ? 18'd0 : 18'd1 << flush_current.source;
+    end
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    flush_source <= {8{flush_next_source}};
+  end
+
   always_ff @(posedge gated_clk) begin
     flush_owner <= !tile_port_claim;
     if (flush_advance & !flush_last_action) begin
-      flush_source <= tile_port_claim ? 18'd0 : 18'd1 << following_source;
       flush_chroma <= following_chroma;
     end else begin
-      flush_source <= tile_port_claim ? 18'd0 : 18'd1 << flush_current.source;
       flush_chroma <= flush_current.chroma;
     end
   end

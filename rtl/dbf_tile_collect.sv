@@ -14,13 +14,13 @@ module dbf_tile_collect (
   input  logic [32:0]  chroma_hand_off,
 
   // context read ports
-  output logic [17:0]  tile_select,
+  output logic [7:0][17:0] tile_select,
   input  logic [639:0] tile_data,
-  output logic [3:0]   edge_select,
+  output logic [3:0][3:0]  edge_select,
   input  logic [159:0] edge_data,
 
   // flush access to the tile read port
-  input  logic [17:0]  flush_port_select,
+  input  logic [7:0][17:0] flush_port_select,
   output logic         tile_port_claim,
 
   // read-ahead buffers of held tiles
@@ -465,8 +465,14 @@ module dbf_tile_collect (
   // tile port owner for the next cycle. Both select registers take the owner
   // in, the store's from tile_port_claim, so the port select is an OR of two
   // one-hot registers and no owner flag fans out to the 640 AND-OR terms.
+  // Each select is kept as eight equal copies, one per 80-bit slice of the
+  // context's tile mux, and the edge select as four, one per 40-bit slice of
+  // the edge port. Their process carries the keep attribute, because
+  // synthesis merges equal registers otherwise.
   logic        act_port;
-  logic [17:0] act_select;
+  logic [17:0] act_source;
+  logic [7:0][17:0] act_select;
+  logic [3:0][3:0]  act_edge_select;
 
   always_comb begin
     tile_port_claim = act_port;
@@ -483,31 +489,50 @@ module dbf_tile_collect (
     end
   end
 
+  always_comb begin
+    act_source = 18'd0;
+    if (next_from_work) begin
+      act_source = (following.applies & following.emit & !following.held) ? 18'd1 << following.source : 18'd0;
+    end else if (head_valid) begin
+      act_source = (first.applies & first.emit & !first.held) ? 18'd1 << first.source : 18'd0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       act <= '0;
       act_port <= 1'b0;
-      act_select <= 18'd0;
     end else if (!act_valid | done) begin
       act_port <= tile_port_claim;
       if (next_from_work) begin
         act <= following;
         act_step <= following_step;
-        act_select <= (following.applies & following.emit & !following.held) ? 18'd1 << following.source : 18'd0;
       end else if (head_valid) begin
         act <= first;
         act_step <= first_step;
         work <= head;
-        act_select <= (first.applies & first.emit & !first.held) ? 18'd1 << first.source : 18'd0;
       end else begin
         act.applies <= 1'b0;
-        act_select <= 18'd0;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    if (!rst_n | picture_start) begin
+      act_select <= '0;
+      act_edge_select <= '0;
+    end else if (!act_valid | done) begin
+      act_select <= {8{act_source}};
+      if (next_from_work) begin
+        act_edge_select <= {4{following.edge_source}};
+      end else if (head_valid) begin
+        act_edge_select <= {4{first.edge_source}};
       end
     end
   end
 
   assign tile_select = act_select | flush_port_select;
-  assign edge_select = act.edge_source;
+  assign edge_select = act_edge_select;
   assign staging_select = act.staging;
 
   // held tiles: body from the read-ahead buffer, last four columns from the

@@ -151,7 +151,7 @@ module modra_dbf (
   logic [255:0] lb_load_data;
 
   // right-edge tile store
-  logic [17:0]  flush_port_select;
+  logic [7:0][17:0] flush_port_select;
   logic [639:0] staging_data;
   logic [3:0]   staging_valid;
   logic         edge_load_valid;
@@ -164,8 +164,8 @@ module modra_dbf (
   logic         flush_idle;
 
   // tile collection
-  logic [17:0]  tile_select;
-  logic [3:0]   edge_select;
+  logic [7:0][17:0] tile_select;
+  logic [3:0][3:0]  edge_select;
   logic         tile_port_claim;
   logic [1:0]   staging_select;
   logic [6:0]   collect_copy;

@@ -394,6 +394,39 @@ register. Each select bit gates only its source's AND-OR terms. The bypass
 matches of every source are computed from the write register alone, and
 the select picks them up with the samples.
 
+Both select registers are kept as eight equal copies, loaded in the same
+cycle, and ``tile_select`` is the OR of the two registers copy by copy.
+Copy k drives one 80-bit slice of the port, which is rows 2(k mod 2) and
+2(k mod 2) + 1 of luma block k / 2 and chroma quarters 2k and 2k + 1, so a
+select bit meets 80 AND-OR terms instead of 640. The edge port select
+(``edge_select``) is kept as four copies in the same way, each driving 40 of
+the 160 bits of the edge port. A single register of each was placed with
+the select fanned out through a buffer chain to the whole port, and the
+tile port then missed the clock by up to 153 ps at the slow corner. The
+copies carry the keep attribute, because synthesis would otherwise merge
+equal registers. Their count can be checked in the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Register
+     - Module
+     - Copies
+     - Bits each
+   * - ``act_select``
+     - tile collector
+     - 8
+     - 18
+   * - ``flush_source``
+     - tile store
+     - 8
+     - 18
+   * - ``act_edge_select``
+     - tile collector
+     - 4
+     - 4
+
 The copies that flush actions order reach the context one cycle after the
 action, also from a register. The release of the unit column or rows is not
 delayed, because the next samples for them are written three cycles after
