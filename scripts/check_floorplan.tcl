@@ -39,44 +39,25 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
 # starting utilization
-# Synthesis counts the SRAMs by their Liberty area, so their LEF outlines
-# replace it here.
+# The scan flops are swapped in by the floorplan stage, so the cells, taps
+# and SRAM outlines of the checked database count, and fill does not.
 set utilization_target 53.0
 set utilization_tolerance 1.0
-set stat_file $::env(REPORTS_DIR)/synth_stat.txt
-set macro_area 0.0
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-if {[catch {open $stat_file} handle]} {
-  miss utilization "cannot read $stat_file"
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set utilization [expr {100.0 * $used_area / $core_area}]
+set text [format "%.1f%% of the core (%.0f of %.0f um2 of cells, taps and SRAMs; target %.0f +- %.0f)" \
+  $utilization $used_area $core_area $utilization_target $utilization_tolerance]
+if {[near $utilization $utilization_target $utilization_tolerance]} {
+  pass "utilization $text"
 } else {
-  set chip_area ""
-  set sram_synth_area 0.0
-  foreach line [split [read $handle] "\n"] {
-    regexp {Chip area for (?:top )?module .*: ([0-9.]+)} $line -> chip_area
-    if {[regexp {^\s+[0-9]+\s+([0-9.eE+-]+)\s+fakeram\S*$} $line -> area]} {
-      set sram_synth_area [expr {$sram_synth_area + $area}]
-    }
-  }
-  close $handle
-  if {$chip_area eq ""} {
-    miss utilization "no chip area in $stat_file"
-  } else {
-    set cell_area [expr {$chip_area - $sram_synth_area}]
-    set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set text [format "%.1f%% of the core (%.0f um2 of cells at synthesis, %.0f um2 of SRAM; target %.0f +- %.0f)" \
-      $utilization $cell_area $macro_area $utilization_target $utilization_tolerance]
-    if {[near $utilization $utilization_target $utilization_tolerance]} {
-      pass "utilization $text"
-    } else {
-      miss utilization $text
-    }
-  }
+  miss utilization $text
 }
 
 # outline

@@ -434,7 +434,7 @@ that it cannot read.
    * - Item
      - Rule
    * - utilization
-     - cells at synthesis and SRAM outlines over the core, 53% +- 1
+     - cells, taps and SRAM outlines of the checked database over the core, 53% +- 1
    * - outline
      - core width over height 2.00 +- 0.01
    * - macros
