@@ -268,6 +268,19 @@ The RTL is frozen at commit 8a3ac9f. A later change to ``rtl/`` must carry
 its reason in its commit message, taken from a timing or sign-off report,
 the design review or a failing test.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - bf459ca
+     - tile port and edge port selects kept as eight and four register
+       copies, each driving one slice
+     - run 13: every path that missed by more than 33 ps was the select
+       fan-out (worst -153 ps)
+
 Chapters
 --------
 
