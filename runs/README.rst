@@ -111,3 +111,30 @@ figure comes from ORFS's design area.
      - 862 gcells
      - not run
      - not taken
+   * - 12
+     - 62ec21d, flow of a858570 to 0cbbdb5
+     - detailed route, two iterations
+     - -233 at global route
+     - -131.0 at global route
+     - -76 at global route
+     - 327
+     - 37,986 router violations
+     - not taken
+   * - 13
+     - 8a3ac9f, flow of bc0726e
+     - detailed placement
+     - -153
+     - -12.4
+     - -12.0
+     - 228 (report's global route)
+     - not run
+     - 22,813 at synthesis
+   * - 14
+     - 4af1c33, select copies
+     - detailed placement
+     - -66
+     - -1.5
+     - -11.9
+     - not taken
+     - not run
+     - not taken

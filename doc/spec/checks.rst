@@ -268,22 +268,24 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - the flow's synthesis of the design (184,930 cells, 26,528 flops)
      - pass
    * - ``four-state-sim-rtl``
-     - the RTL of commit 0cbbdb5 with the rewritten line of ``dbf_edge_store.sv``
+     - the RTL of commit 8a3ac9f
      - pass
    * - ``scan-shift``
      - the flow's placed netlist of the design (``3_place.odb``)
      - 15 chains of 1,755 or 1,756 flops on core_clk and 195 on axi_clk,
        every bit back, pass
    * - ``utilization``
-     - the flow's floorplan of the design (``2_floorplan.odb``)
-     - 55.2% (51,545 of 93,312 um2), miss
+     - the floorplan of run 13 (``2_floorplan.odb``, RTL of 8a3ac9f), and
+       the final database of run 12 (RTL of 62ec21d, first outline)
+     - starting 53.2% (51,643 of 97,082 um2), pass; run 12 started at
+       55.3% on the first outline and ended at 59.9%
    * - ``slvt-share``
-     - the flow's placed database (``3_place.odb``)
-     - 7.9%, pass
+     - the final database of run 12 (``6_final.odb``, after two detailed-route
+       iterations)
+     - 9.3% (18,735 of 201,262 cells), pass
    * - ``gated-flops``
      - the same database
-     - 26,519 of 26,528 flops (100.0%), pass. Four flops sit behind a gate
-       whose enable is tied high
+     - 27,071 of 27,076 flops (100.0%), pass
    * - ``power-ratios``
      - a trial of the method on the trial synthesis, without parasitics
        and without a clock tree, so not a sign-off figure

@@ -1,0 +1,132 @@
+First route of the full design
+==============================
+
+The placed database of run 06 (RTL of commit 62ec21d, the same RTL as the
+bench of a858570) was taken through the clock tree, global and detailed
+routing, the final report and GDS with the flow of the commits named below,
+each stage restarted from the database of the stage before. The clock tree
+stage ran with 8 threads, global routing with 10 and 14, detailed routing
+with 14. The RTL still missed setup by about 440 ps at placement, so this
+run was made to see every later stage and every sign-off miss once, not to
+close.
+
+Clock tree (a858570)
+--------------------
+
+The tree was built without the double-spacing rule on its root nets (run
+11 had 1,237 clock nets among its overflowing gcells). Setup repair after
+the tree worked on the worst fifth of the failing endpoints and took 39
+minutes, hold repair 22 minutes.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2240 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 448 out of 2240 (20.00%) violating endpoints...
+   final | 39 | 7038 | 145 | 6 | 199 | +0.1% | -226.480 | -9492.4 | -124192.8 | 2168
+   [INFO RSZ-0046] Found 15804 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7297 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - After the tree
+     - After repair
+     - After global route
+   * - setup WNS, slow (ps)
+     - -517
+     - -229
+     - -233
+   * - setup TNS, slow (ns)
+     - -290.9
+     - -125.6
+     - -131.0
+   * - hold WNS, fast (ps)
+     - not taken
+     - -55
+     - -76
+   * - hold failing endpoints, fast
+     - 15,804
+     - 272
+     - 904
+   * - core_clk mean arrival, slow (ps)
+     - 540
+     - 541
+     - 553
+   * - core_clk spread, slow (ps)
+     - not taken
+     - 122
+     - 153
+
+Setup repair swapped 6,288 cells to a faster threshold voltage and resized
+750. The worst endpoints stayed on the tile store's write data, the path
+that commit 57d1c66 takes the owner flag out of. Hold repair stopped at
+``s_axi_bresp[0]/SE`` (-107 ps), a scan enable that no buffer in front of
+the flop can mend.
+
+Global route (a858570 to 0cbbdb5)
+---------------------------------
+
+With the layer adjustments of M5, M6 and M7 cut to 0.2, 0.1 and 0.15, the
+router found M6 with 2.03 million tracks where run 11 had 1.57 million, and
+five extra iterations left 327 of 11.9 million resources over:
+
+.. code-block:: text
+
+   M4             1848261        900046           48.70%             3 /  0 / 186
+   M6             2031229        846460           41.67%             3 /  0 / 113
+   Total         11928864       4766703           39.96%             8 /  1 / 327
+   [INFO GRT-0018] Total wirelength: 3198715 um
+
+The stage itself failed three times after the route. An incremental update
+closed without ``-allow_congestion`` stopped it (GRT-0116), and antenna
+repair dropped the route so that the parasitic estimate stopped it
+(EST-0005). The flow now leaves out the empty incremental update and the
+antenna repair, which the kit has no rules for. Each attempt cost 18
+minutes, of which pin access took 12.
+
+Detailed route (0cbbdb5)
+------------------------
+
+Pin access took 7 minutes and the first iteration 28 minutes with 14
+threads and up to 28.7 GB. It left 119,926 violations, three quarters of
+them on M2 and M3, where the cells' pins are reached:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 119926.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing     1413      0   3290      0   7301      0   1878      0    209      0    150      0     43
+   Short                0      1  12347    596   4461    100   3102    112    978     78   1379     16     43
+   eolKeepOut           0      0  32670      0   8619      0   7206      0    930      0    222      0     21
+   Total wire length = 2795713 um.
+   Total number of vias = 3006145.
+
+The flow's limit of 15 iterations would have taken the rest of the working
+day at this count, so the stage was run again with
+``DETAILED_ROUTE_END_ITERATION=1`` on the command line, which stops after
+the second iteration and keeps whatever remains, so that the later stages
+and the sign-off can read a routed database.
+
+The stage took 87 minutes. The second iteration brought the count to
+37,986, still mostly at the pins on M2 to M4:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37986.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing     1122    794      0   4404      0    943      0    138      0     33      0      3
+   Short                0   2414    143   1770     28   1570     33    204      5     97      1      2
+   eolKeepOut           0   7860      0   3497      0   4562      0    786      0    141      0      9
+   Total wire length = 2793769 um.
+   [INFO DRT-0267] cpu time = 06:03:01, elapsed time = 00:36:01, memory = 24267.92 (MB), peak = 29714.63 (MB)
+
+Global routing had left only 327 resources over, so the violations come from
+pin access in dense rows more than from a lack of tracks. The database holds
+201,262 instances after the tree, of which 173,204 came from synthesis and
+14,854 are hold buffers. Where the violations lie was not mapped in this
+run. The next route needs
+fewer hold buffers (scan chains ordered by clock-tree branch, since 90% of
+the hold endpoints were scan inputs in run 10), cell padding or a lower
+placement density in the channels, and more detailed-route iterations.
