@@ -125,8 +125,96 @@ The stage took 87 minutes. The second iteration brought the count to
 Global routing had left only 327 resources over, so the violations come from
 pin access in dense rows more than from a lack of tracks. The database holds
 201,262 instances after the tree, of which 173,204 came from synthesis and
-14,854 are hold buffers. Where the violations lie was not mapped in this
-run. The next route needs
+14,854 are hold buffers. In the final picture the router's markers (white
+crosses) lie in the band between the SRAM rows, along channel B and in the
+logic east of the bank, where the cells are densest. The next route needs
 fewer hold buffers (scan chains ordered by clock-tree branch, since 90% of
 the hold endpoints were scan inputs in run 10), cell padding or a lower
 placement density in the channels, and more detailed-route iterations.
+
+Final report and GDS (0cbbdb5)
+------------------------------
+
+.. image:: 12_routed.png
+
+The final stage extracted the routed database (202,364 nets) and read the
+parasitics at each corner. These figures rest on a route that still has
+violations, shorts among them, and on the SRAMs' abstract views, so they
+are estimates:
+
+.. code-block:: text
+
+   clock      corner  registers  min (ps)  mean (ps)  max (ps)  spread (ps)
+   core_clk   slow        26879     497.2      574.2     668.1        170.8
+   core_clk   fast        26879     313.2      375.8     463.9        150.6
+   axi_clk    slow          197     597.6      610.1     624.6         26.9
+   slow  setup worst   -299.0 ps  total     -405.5 ns  failing endpoints 5285
+   slow  hold worst   -105.9 ps  total       -2.2 ns  failing endpoints 106
+   fast  setup worst     78.0 ps  total        0.0 ns  failing endpoints 0
+   fast  hold worst   -100.1 ps  total      -19.6 ns  failing endpoints 1252
+
+The GDS was written in under a minute. The SRAMs have no layout in the
+kit, so their cells stay empty in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Time (s)
+     - Peak memory (MB)
+   * - clock tree
+     - 4,348
+     - 4,020
+   * - global route
+     - 1,055
+     - 7,804
+   * - detailed route
+     - 5,208
+     - 29,714
+   * - final report
+     - 1,244
+     - 10,437
+
+The project's checks on the final database: SLVT share 9.3% (18,735 of
+201,262 cells, pass), flops behind clock gates 100.0% (27,071 of 27,076,
+pass), utilization 55.3% at the start on the first outline and 59.9% at
+the end.
+
+Sign-off on the routed database
+-------------------------------
+
+The sign-off command was started on run 12's final database and GDS at
+06:12, in groups side by side (timing, layout and logic, 3 jobs each), with
+the configuration of a858570 and ``patience = 4``. The function, project
+and deck groups and the project's own scripts were not started, since the
+session ended first. Checks that had ended by then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Check
+     - Result
+     - Figure or reason
+   * - size
+     - miss
+     - 154,87x logic cells against 150,000 (RTL of 62ec21d)
+   * - structure
+     - pass
+     - no latch, loop, constant output, unread input or bad net
+   * - equiv
+     - pass
+     - final netlist equal to the synthesized one, with scan_en and
+       test_mode at 0
+   * - crossings
+     - miss
+     - 106 crossings between core_clk and axi_clk with no entry, because
+       the configuration did not declare the two clocks related
+       (``related_clocks`` is set since)
+   * - antenna
+     - pass
+     - the kit has no antenna rules
+   * - placement
+     - pass
+     - every instance placed legally, taps in reach

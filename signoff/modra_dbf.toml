@@ -2,6 +2,9 @@ include = "signoff/modra_dbf.limits.toml"
 design = "design.json"
 # about 200,000 cells after the tree and repair, four times the planned size
 patience = 4
+# axi_clk is core_clk divided by two in the SoC, rising with every second
+# core_clk edge, and the SDC times the two together
+related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/modra_dbf/base/1_2_yosys.v"
