@@ -199,7 +199,7 @@ session ended first. Checks that had ended by then:
      - Figure or reason
    * - size
      - miss
-     - 154,87x logic cells against 150,000 (RTL of 62ec21d)
+     - 154,866 logic cells against 150,000 (RTL of 62ec21d)
    * - structure
      - pass
      - no latch, loop, constant output, unread input or bad net
@@ -218,3 +218,6 @@ session ended first. Checks that had ended by then:
    * - placement
      - pass
      - every instance placed legally, taps in reach
+   * - grid
+     - pass
+     - every supply pin on its net, each supply net passes the grid check
