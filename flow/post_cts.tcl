@@ -314,6 +314,8 @@ while {$added < 40} {
 puts [format "axi_clk: %d delay buffers, %.1f ps from core_clk's mean arrival, summed over both corners." \
   $added $gap]
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # constraints with the built tree
 # The port budgets follow the mean register arrival, which only exists now.
 set ::clock_tree_built 1
