@@ -54,3 +54,84 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
   }
 }
+
+# gates split by the bank
+# A gate whose registers lie on both sides of a line-buffer SRAM gets its
+# tree's first buffer placed over the SRAM, where detailed placement cannot
+# legalize it (DPL-0036, run 15). Each group of registers beyond a gap of
+# more than 25 um gets its own copy of the gate, placed among them.
+set dbu [$block getDbUnitsPerMicron]
+set gap_limit [expr {25 * $dbu}]
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach sink $sinks {
+    if {$last_x ne "" && [lindex $sink 0] - $last_x > $gap_limit} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+    set last_x [lindex $sink 0]
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  # the gate keeps the group nearest to it
+  lassign [$inst getLocation] gate_x gate_y
+  set nearest 0
+  set best 1e12
+  set index 0
+  foreach group $groups {
+    set distance [expr {min(abs([lindex $group 0 0] - $gate_x), abs([lindex $group end 0] - $gate_x))}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+
+  set index 0
+  foreach group $groups {
+    if {$index != $nearest} {
+      set name [$inst getName]_copy$index
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      [$clone findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "Copied $clones clock gates for registers beyond an SRAM."
