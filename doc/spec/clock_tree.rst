@@ -84,6 +84,16 @@ with 25 fF, and each coarse gate drives two tree roots across its unit,
 which gave 120 to 160 ps of slew at the slow corner. SRAM gates are
 therefore sized to ICGx5 and coarse gates to ICGx4 before the tree is built.
 
+A fine gate whose registers lie on both sides of a line-buffer SRAM gets
+the first buffer of its tree placed at their centre, over the SRAM, where no
+row can take it. On the placement of run 14 the builder put four such
+buffers on the core's north edge above the bank, and detailed placement
+failed (DPL-0036). ``flow/cts.tcl`` therefore sorts each gate's registers
+from west to east and, wherever two neighbours lie more than 25 um apart,
+gives the group beyond the gap its own copy of the gate, with the same
+clock, enable and test enable, placed at the group's centre. The gate keeps
+the group nearest to it. Run 15 made 54 copies.
+
 Balancing
 ---------
 
@@ -165,6 +175,16 @@ extracted figure.
 
 Most hold endpoints are scan inputs, where a flop's QN drives the next
 flop's SI directly and the chain crosses between branches of the tree.
+The chains are stitched by location before the tree exists, and on run
+14's placement 21,211 of the 27,644 hops went between registers of
+different clock nets. Before the SDC is read again, ``flow/scan_order.tcl``
+therefore keeps each chain's flops but visits them one leaf clock net at a
+time, the leaves in the order of their mean position in the old chain and
+the flops of a leaf in their old order. Only the hops between leaves are
+left to hold repair. The scan data of each flop still leaves through the
+net that carried it before, so a buffer that placement put on a chain net
+stays in use. The new order is written to ``scan_chains_cts.txt`` beside
+``scan_chains.txt``.
 The platform bars every ``*xp*`` cell, the HB delay cells among them, and
 with BUFx2 alone hold repair stalled at a hold TNS of -21 ns. The stage
 therefore allows the LVT and RVT HB cells for its repair. Later stages read

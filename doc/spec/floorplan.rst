@@ -360,7 +360,9 @@ most one. Each chain runs north through the western half of its stripe and
 back south through the eastern half, so that it starts and ends near the
 south pins. The axi_clk flops form chain 15 in the same way. The last flop
 of each chain drives scan_out through the port's own buffer.
-``scan_chains.txt`` in the results folder lists every chain position.
+``scan_chains.txt`` in the results folder lists every chain position. The
+clock tree stage reorders each chain by leaf clock net (see the clock tree
+section) and lists the final order in ``scan_chains_cts.txt``.
 
 SDFH has only an inverted output, and SI of each flop is driven by QN of the
 one before it. Every stage therefore inverts: a bit shifted in at scan_in
