@@ -188,6 +188,40 @@ module dbf_context (
     return {p0, p1, q0, q1};
   endfunction
 
+  // registers that each operand can name, over every slot, column and
+  // component value, so unused select and map bits are left out
+  function automatic logic [50:0] luma_sources(input logic p_side);
+    logic [50:0] sources;
+    logic [11:0] ids;
+    sources = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int g = 0; g < 4; g++) begin
+        ids = luma_slot_ids(4'(slot), 2'(g));
+        sources[p_side ? ids[11:6] : ids[5:0]] = 1'b1;
+      end
+    end
+    return sources;
+  endfunction
+
+  function automatic logic [107:0] chroma_sources(input int quarter);
+    logic [107:0] sources;
+    logic [27:0]  ids;
+    sources = '0;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int cr = 0; cr < 2; cr++) begin
+          ids = chroma_slot_ids(4'(slot), 1'(g), 1'(cr));
+          sources[ids[27-7*quarter -: 7]] = 1'b1;
+        end
+      end
+    end
+    return sources;
+  endfunction
+
+  localparam logic [50:0] LUMA_P_SOURCES = luma_sources(1'b1);
+  localparam logic [50:0] LUMA_Q_SOURCES = luma_sources(1'b0);
+  localparam logic [431:0] CHROMA_SOURCES = {chroma_sources(3), chroma_sources(2), chroma_sources(1), chroma_sources(0)};
+
   // orientation between raster blocks and filter lines
   function automatic logic [159:0] luma_lines_p(input logic [159:0] block, input logic horizontal);
     logic [159:0] lines;
@@ -400,11 +434,13 @@ module dbf_context (
     return {valid & !from_p & (id == wr_ids[5:0]), from_p};
   endfunction
 
-  function automatic logic [3:0] chroma_match(input logic valid, input logic [6:0] id, input logic [27:0] wr_ids);
+  // a quarter is only compared with the result quarters that can name one
+  // of its own registers (6 of the 16 pairs)
+  function automatic logic [3:0] chroma_match(input logic valid, input int quarter, input logic [6:0] id, input logic [27:0] wr_ids);
     logic [3:0] match;
     match = 4'd0;
     for (int i = 0; i < 4; i++) begin
-      if (valid & (id == wr_ids[27-7*i -: 7])) begin
+      if (valid & ((CHROMA_SOURCES[108 * quarter +: 108] & CHROMA_SOURCES[108 * i +: 108]) != 108'd0) & (id == wr_ids[27-7*i -: 7])) begin
         match = 4'd1 << i;
       end
     end
@@ -432,21 +468,21 @@ module dbf_context (
   assign next_chroma_valid = rst_n & !picture_start & chroma_out_valid;
 
   for (genvar i = 0; i < 4; i++) begin : g_chroma_match
-    assign is_chroma_match[i] = chroma_match(next_chroma_valid, is_chroma_ids[27-7*i -: 7], next_chroma_ids);
+    assign is_chroma_match[i] = chroma_match(next_chroma_valid, i, is_chroma_ids[27-7*i -: 7], next_chroma_ids);
   end
 
   always_ff @(posedge gated_clk) begin
     if (is_luma_issue) begin
       luma_p_write_hit <= is_luma_p_match;
       luma_q_write_hit <= is_luma_q_match;
-      luma_p_select <= (is_luma_p_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[11:6];
-      luma_q_select <= (is_luma_q_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[5:0];
+      luma_p_select <= ((is_luma_p_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[11:6]) & LUMA_P_SOURCES;
+      luma_q_select <= ((is_luma_q_match != 2'd0) ? 51'd0 : 51'd1 << is_luma_ids[5:0]) & LUMA_Q_SOURCES;
       luma_horizontal <= is_luma_slot >= 4'd4;
     end
     if (is_chroma_issue) begin
       for (int i = 0; i < 4; i++) begin
         chroma_write_hit[i] <= is_chroma_match[i];
-        chroma_select[i] <= (is_chroma_match[i] != 4'd0) ? 108'd0 : 108'd1 << is_chroma_ids[27-7*i -: 7];
+        chroma_select[i] <= ((is_chroma_match[i] != 4'd0) ? 108'd0 : 108'd1 << is_chroma_ids[27-7*i -: 7]) & CHROMA_SOURCES[108*i +: 108];
       end
       chroma_horizontal <= is_chroma_slot >= 4'd4;
     end
@@ -465,11 +501,17 @@ module dbf_context (
 
   // the write maps hold one bit for each register that WR writes, so the WR
   // enables and the bypass of the tile and edge ports test one flop each
+  logic [50:0]  wr_luma_p_map_next;
+  logic [50:0]  wr_luma_q_map_next;
+
+  assign wr_luma_p_map_next = (next_luma_valid ? 51'd1 << next_luma_ids[11:6] : 51'd0) & LUMA_P_SOURCES;
+  assign wr_luma_q_map_next = (next_luma_valid ? 51'd1 << next_luma_ids[5:0] : 51'd0) & LUMA_Q_SOURCES;
+
   always_ff @(posedge gated_clk) begin
-    wr_luma_p_map <= next_luma_valid ? 51'd1 << next_luma_ids[11:6] : 51'd0;
-    wr_luma_q_map <= next_luma_valid ? 51'd1 << next_luma_ids[5:0] : 51'd0;
+    wr_luma_p_map <= wr_luma_p_map_next;
+    wr_luma_q_map <= wr_luma_q_map_next;
     for (int i = 0; i < 4; i++) begin
-      wr_chroma_map[i] <= next_chroma_valid ? 108'd1 << next_chroma_ids[27-7*i -: 7] : 108'd0;
+      wr_chroma_map[i] <= (next_chroma_valid ? 108'd1 << next_chroma_ids[27-7*i -: 7] : 108'd0) & CHROMA_SOURCES[108*i +: 108];
     end
   end
 
@@ -493,16 +535,6 @@ module dbf_context (
   assign wr_chroma_quarters[1] = wr_chroma_p[79:40];
   assign wr_chroma_quarters[2] = wr_chroma_q[39:0];
   assign wr_chroma_quarters[3] = wr_chroma_q[79:40];
-
-  function automatic logic [159:0] luma_bypass(input logic [5:0] id, input logic [159:0] stored);
-    if (wr_luma_p_map[id]) begin
-      return wr_luma_p;
-    end else if (wr_luma_q_map[id]) begin
-      return wr_luma_q;
-    end else begin
-      return stored;
-    end
-  endfunction
 
   function automatic logic [39:0] chroma_bypass(input logic [6:0] id, input logic [39:0] stored);
     logic [39:0] value;
@@ -752,40 +784,44 @@ module dbf_context (
   logic [39:0] tile_quarter_stored [16];
   logic [3:0]  tile_quarter_hit [16];
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      int m;
-      int h;
-      m = k / 2;
-      h = k % 2;
+  for (genvar k = 0; k < 8; k++) begin : g_tile_half
+    logic [17:0] select;
+
+    assign select = tile_select[k];
+
+    always_comb begin
       tile_half_stored[k] = '0;
       tile_half_hit[k] = 2'd0;
       for (int g = 0; g < 4; g++) begin
         tile_half_stored[k] = tile_half_stored[k]
-                            | ({80{tile_select[k][g]}} & luma_above[g][m][80 * h +: 80])
-                            | ({80{tile_select[k][4 + g]}} & luma_unit[g][2 * m][80 * h +: 80])
-                            | ({80{tile_select[k][8 + g]}} & luma_unit[g][2 * m + 1][80 * h +: 80]);
+                            | ({80{select[g]}} & luma_above[g][k / 2][80 * (k % 2) +: 80])
+                            | ({80{select[4 + g]}} & luma_unit[g][k / 2 * 2][80 * (k % 2) +: 80])
+                            | ({80{select[8 + g]}} & luma_unit[g][k / 2 * 2 + 1][80 * (k % 2) +: 80]);
         tile_half_hit[k] = tile_half_hit[k]
-                         | ({2{tile_select[k][g]}} & map_match(luma_above_id(2'(g), 2'(m))))
-                         | ({2{tile_select[k][4 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m))))
-                         | ({2{tile_select[k][8 + g]}} & map_match(luma_unit_id(2'(g), 3'(2 * m + 1))));
+                         | ({2{select[g]}} & map_match(luma_above_id(2'(g), 2'(k / 2))))
+                         | ({2{select[4 + g]}} & map_match(luma_unit_id(2'(g), 3'(k / 2 * 2))))
+                         | ({2{select[8 + g]}} & map_match(luma_unit_id(2'(g), 3'(k / 2 * 2 + 1))));
       end
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < 16; q++) begin
+  for (genvar q = 0; q < 16; q++) begin : g_tile_quarter
+    logic [17:0] select;
+
+    assign select = tile_select[q / 2];
+
+    always_comb begin
       tile_quarter_stored[q] = '0;
       tile_quarter_hit[q] = 4'd0;
       for (int k = 0; k < 2; k++) begin
-        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[q / 2][12 + k]}} & chroma_above[k][q]);
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{select[12 + k]}} & chroma_above[k][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[q / 2][12 + k]}} & chroma_map_match(7'(64 + 16 * k + q)));
+                            | ({4{select[12 + k]}} & chroma_map_match(7'(64 + 16 * k + q)));
       end
       for (int t = 0; t < 4; t++) begin
-        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{tile_select[q / 2][14 + t]}} & chroma_rows[t][q]);
+        tile_quarter_stored[q] = tile_quarter_stored[q] | ({40{select[14 + t]}} & chroma_rows[t][q]);
         tile_quarter_hit[q] = tile_quarter_hit[q]
-                            | ({4{tile_select[q / 2][14 + t]}} & chroma_map_match(7'(16 * t + q)));
+                            | ({4{select[14 + t]}} & chroma_map_match(7'(16 * t + q)));
       end
     end
   end
@@ -826,7 +862,20 @@ module dbf_context (
   // edge read port: 0 EA, 1 EU, 2 EL, 3 and 4 chroma above edge, 5 to 8
   // chroma edges, which come back as row 0 then row 1, four samples each.
   // Select copy e drives bits 40e to 40e + 39.
-  function automatic logic [159:0] edge_word(input logic [3:0] select);
+  // The map bits of EA, EU and EL are kept as four copies as well, one per
+  // slice, so that no map flop drives all 160 bits. Each copy is a 4-bit
+  // element (P of EA, EU and EL, Q of EU, since no Q operand names EA or EL),
+  // because synthesis merges equal bits of one vector in spite of the keep
+  // attribute.
+  logic [3:0][3:0] edge_map;
+
+  (* keep *) always_ff @(posedge gated_clk) begin
+    for (int e = 0; e < 4; e++) begin
+      edge_map[e] <= {wr_luma_q_map_next[LUMA_EU], wr_luma_p_map_next[LUMA_EL], wr_luma_p_map_next[LUMA_EU], wr_luma_p_map_next[LUMA_EA]};
+    end
+  end
+
+  function automatic logic [159:0] edge_word(input logic [3:0] select, input logic [3:0] map);
     logic [159:0] word;
     logic [39:0]  left_quarter;
     logic [39:0]  right_quarter;
@@ -834,9 +883,9 @@ module dbf_context (
     left_quarter = '0;
     right_quarter = '0;
     case (select)
-      4'd0: word = luma_bypass(LUMA_EA, edge_above);
-      4'd1: word = luma_bypass(LUMA_EU, edge_upper);
-      4'd2: word = luma_bypass(LUMA_EL, edge_lower);
+      4'd0: word = map[0] ? wr_luma_p : edge_above;
+      4'd1: word = map[1] ? wr_luma_p : (map[3] ? wr_luma_q : edge_upper);
+      4'd2: word = map[2] ? wr_luma_p : edge_lower;
       4'd3, 4'd4: begin
         left_quarter = chroma_bypass(7'(104 + 2 * int'(select == 4'd4)), chroma_edge_above[select == 4'd4][0]);
         right_quarter = chroma_bypass(7'(105 + 2 * int'(select == 4'd4)), chroma_edge_above[select == 4'd4][1]);
@@ -852,12 +901,11 @@ module dbf_context (
     return word;
   endfunction
 
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      logic [159:0] word;
-      word = edge_word(edge_select[e]);
-      edge_data[40 * e +: 40] = word[40 * e +: 40];
-    end
+  for (genvar e = 0; e < 4; e++) begin : g_edge_slice
+    logic [159:0] word;
+
+    assign word = edge_word(edge_select[e], edge_map[e]);
+    assign edge_data[40 * e +: 40] = word[40 * e +: 40];
   end
 
 endmodule

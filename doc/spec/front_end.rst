@@ -160,21 +160,35 @@ The hand-off register also loads next-state values, so a tile can leave in
 the cycle after its last write-back.
 
 The read multiplexers of RD are AND-OR trees with one-hot selects, one
-select bit for each context register. The selects are decoded from the slot
-in IS and registered when the slot issues, so the schedule passes its IS
-values to the context as well (``is_luma_issue``, ``is_luma_slot``,
+select bit for each context register that the operand can name. A luma P
+operand has 33 such registers and a Q operand 25, and the four chroma
+quarters have 26, 26, 13 and 17 of the 108 chroma registers. The sets are
+worked out from the slot decode itself, over every slot, column and
+component value. The selects are decoded from the slot in IS and
+registered when the slot issues, so the schedule passes its IS values to
+the context as well (``is_luma_issue``, ``is_luma_slot``,
 ``is_luma_column`` and the chroma equivalents with ``is_chroma_cr``). The
 bypass match is registered in the same cycle. It compares the issued slot
 with the slot that leaves S3, because that slot is in WR when the issued one
 reaches RD. A matched operand has its register select cleared and the
-write-register select set instead.
+write-register select set instead. A chroma quarter is compared only with
+the result quarters whose sets share a register with its own, which are 6
+of the 16 pairs.
 
 The register numbers that WR writes are kept as write maps, one-hot
-registers with a bit for every context register (one map for P and one for
-Q in luma, one for each quarter in chroma). They are decoded from the S3
-tag as the write register loads and are cleared when no result arrives, so
-every write enable and every bypass match of the tile and edge ports is a
-single map bit.
+registers with a bit for every register in the set of the operand (one map
+for P and one for Q in luma, one for each quarter in chroma). They are
+decoded from the S3 tag as the write register loads and are cleared when no
+result arrives, so every write enable and every bypass match of the tile
+and edge ports is a single map bit.
+
+The map bits of EA, EU and EL are kept as four more copies, one for each
+40-bit slice of the edge port, in the same way as the edge port select
+(copies of P for all three and of Q for EU, since no Q operand names EA or
+EL). With a single flop for each, the bypass of all 160 bits and the
+register's write enable were driven through a buffer chain, and the path
+into ``tile_samples`` missed the clock by 54 ps after placement (run 14).
+The original map bits keep only the write enables.
 
 Context
 -------
