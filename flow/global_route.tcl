@@ -22,3 +22,11 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
     ::modra_global_route {*}$args
   }
 }
+
+# design rules before routing
+# Hold repair ends the clock tree stage and can leave a slew miss behind. In
+# run 15 a hold buffer on the scan enable drove 40 SE pins at 365 ps against
+# the 320 ps limit, and repair after global routing is skipped.
+estimate_parasitics -placement
+repair_design
+detailed_placement
