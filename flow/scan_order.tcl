@@ -1,8 +1,8 @@
 # Chains are stitched by location before the tree exists, so a chain hops
 # between leaf clusters and clock gates every few flops, and each hop onto
 # a later clock needs hold cells. Once the tree is built, each chain keeps
-# its flops but visits them one leaf net at a time, in the order of the
-# leaf's mean position in the old chain, so only hops between leaves remain.
+# its flops but visits them one leaf net at a time, so only hops between
+# leaves remain.
 set block [ord::get_db_block]
 
 proc scan_data_sink {inst} {
@@ -11,6 +11,57 @@ proc scan_data_sink {inst} {
     set iterm [$inst findITerm A]
   }
   return $iterm
+}
+
+proc scan_walk {groups first} {
+  set left [dict create]
+  dict for {clock_net members} $groups {
+    set points {}
+    foreach member $members {
+      set inst [lindex $member 1]
+      lassign [$inst getLocation] x y
+      lappend points [list $inst $x $y]
+    }
+    dict set left $clock_net $points
+  }
+  lassign [$first getLocation] x y
+  set leaf [[$first findITerm CLK] getNet]
+  set order {}
+  while {[dict size $left]} {
+    if {![dict exists $left $leaf]} {
+      set best 1e18
+      dict for {clock_net points} $left {
+        foreach point $points {
+          set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            set leaf $clock_net
+          }
+        }
+      }
+    }
+    set points [dict get $left $leaf]
+    set best 1e18
+    set index 0
+    set chosen 0
+    foreach point $points {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set chosen $index
+      }
+      incr index
+    }
+    lassign [lindex $points $chosen] inst x y
+    lappend order $inst
+    set points [lreplace $points $chosen $chosen]
+    if {[llength $points]} {
+      dict set left $leaf $points
+    } else {
+      dict unset left $leaf
+    }
+  }
+  return $order
 }
 
 # old order
@@ -60,21 +111,11 @@ dict for {chain flops} $chains {
     incr position
   }
 
-  # leaves by mean position
-  set keyed {}
-  dict for {clock_net members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
-  }
-  set order {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    foreach member [lindex $entry 1] {
-      lappend order [lindex $member 1]
-    }
-  }
+  # walk
+  # From the flop nearest the chain's start, each step takes the nearest
+  # flop left on the same leaf, and once the leaf is used up, the nearest
+  # flop left on any leaf. Each leaf is then visited in one piece.
+  set order [scan_walk $groups [lindex $flops 0]]
 
   # restitch
   set previous $first_net
