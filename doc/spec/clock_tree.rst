@@ -179,9 +179,12 @@ The chains are stitched by location before the tree exists, and on run
 14's placement 21,211 of the 27,644 hops went between registers of
 different clock nets. Before the SDC is read again, ``flow/scan_order.tcl``
 therefore keeps each chain's flops but visits them one leaf clock net at a
-time, the leaves in the order of their mean position in the old chain and
-the flops of a leaf in their old order. Only the hops between leaves are
-left to hold repair. The scan data of each flop still leaves through the
+time. From the flop nearest the chain's start, each step takes the nearest
+flop left on the same leaf, and once the leaf is used up, the nearest flop
+left on any leaf. Only the hops between leaves are left to hold repair.
+Ordering the leaves by their mean position in the old chain instead gave
+351 mm of chain wire against 49 mm in placement's order, and the walk gives
+144 mm (run 15). The scan data of each flop still leaves through the
 net that carried it before, so a buffer that placement put on a chain net
 stays in use. The new order is written to ``scan_chains_cts.txt`` beside
 ``scan_chains.txt``.
