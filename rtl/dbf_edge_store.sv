@@ -536,14 +536,17 @@ module dbf_edge_store (
   logic corner_load;
   assign corner_load = step_corner & step_can_start;
 
-  // a flushed tile is read from the context one 128-bit word a cycle, in
-  // stored order, into the write register and written in the next cycle
+  // a flushed tile holds the context's port for one cycle a 128-bit word,
+  // in stored order, and each word is written in the cycle after its own
   logic [2:0]   flush_word;
   logic         flush_take;
   logic         flush_advance;
   logic         write_pending;
   logic [7:0]   write_address;
-  logic [127:0] write_register;
+  logic [2:0]   write_word;
+  logic [639:0] flush_tile;
+  logic         flush_tile_chroma;
+  logic         flush_capture;
   logic [639:0] tile_stored;
 
   // build both orders with constant indices and select at the end. An index
@@ -620,7 +623,6 @@ module dbf_edge_store (
   assign flush_behind_program = flush_head.chroma & (flush_current_step == 3'd4)
                               & (program_comp == {flush_head.cr, !flush_head.cr}) & (program_step == 3'd6);
 
-  assign tile_stored = stored_order(tile_data, flush_chroma);
   assign flush_port_request = flush_current_valid & flush_current.tile & flush_settled & !reading & !read_wanted
                             & !flush_behind_program;
   assign flush_port_select = flush_source;
@@ -646,12 +648,28 @@ module dbf_edge_store (
     end
   end
 
+  // the whole tile is taken from the port with its first word and the
+  // words are written from this register, so that the context's tile mux
+  // ends at a flop and not in a word multiplexer. The enable uses flops only
+  // and may also fire in waiting cycles, which is harmless because the
+  // register is never loaded between the first and the last word.
+  assign flush_capture = flush_owner & flush_settled & !reading & (flush_word == 3'd0);
+
+  always_ff @(posedge gated_clk) begin
+    if (flush_capture) begin
+      flush_tile <= tile_data;
+      flush_tile_chroma <= flush_chroma;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (flush_take) begin
-      write_register <= tile_stored[128 * flush_word +: 128];
+      write_word <= flush_word;
       write_address <= flush_current.base + 8'(flush_word);
     end
   end
+
+  assign tile_stored = stored_order(flush_tile, flush_tile_chroma);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
@@ -731,7 +749,7 @@ module dbf_edge_store (
   assign sram_enable = reading | write_pending;
   assign sram_write = write_pending;
   assign sram_address = write_pending ? write_address : read_address;
-  assign sram_write_data = write_register;
+  assign sram_write_data = tile_stored[128 * write_word +: 128];
 
   // read data: registered, then written into the buffer or the edge
   logic       read_valid_1;

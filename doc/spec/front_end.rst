@@ -373,9 +373,15 @@ buffer and for the edge registers to be free.
 
 The program is counted as done before that last step, and the admission
 waits for the count. Flushes come from the records of the last unit of each
-unit row and move the tiles of the current CTU into the store, one 128-bit
-word a cycle read from the context's tile port into a write register and
-written in the next cycle. A luma unit row flushes tiles 2j-1 and 2j of
+unit row and move the tiles of the current CTU into the store. A flushed
+tile holds the context's tile port for five cycles, one for each 128-bit
+word, and each word is written in the cycle after its own. The whole tile is
+taken into a 640-bit flush register in the cycle of its first word, and all
+five words are written from that register, because a word multiplexer
+behind the port's AND-OR tree missed the clock after placement. The flush
+register is loaded only while the flush owns the port and stands at its
+first word, so it never changes while a tile's words are being written.
+A luma unit row flushes tiles 2j-1 and 2j of
 column 3, and a chroma unit row tiles 4j-1 to 4j+2 of each component. In the
 picture's last unit row the tiles 2j+1 and 4j+3 are flushed as well. The
 registers of a flushed tile are released after its last word. Reads have
@@ -403,7 +409,7 @@ every other cycle. The queue decides the owner of the next cycle
 register and the flush select register in the tile store are both one-hot
 and hold zero while the other side owns the port, so ``tile_select`` is the
 OR of the two and no owner flag reaches the AND-OR terms. The tile store
-keeps a copy of the owner in a flop of its own, which enables its write
+keeps a copy of the owner in a flop of its own, which enables its flush
 register. Each select bit gates only its source's AND-OR terms. The bypass
 matches of every source are computed from the write register alone, and
 the select picks them up with the samples.
