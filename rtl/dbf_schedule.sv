@@ -478,18 +478,13 @@ module dbf_schedule (
   assign luma_queued = queued_head[0];
   assign chroma_queued = queued_head[1];
 
-  // each slot names one block for its Q-side fields and one source for QpP,
-  // and the arrays are read once, to keep the bypass of the input register
-  // short in front of the edge parameters
+  // each slot names one block for its Q-side fields, and chroma one source
+  // for QpP, and the arrays are read once, to keep the bypass of the input
+  // register short in front of the edge parameters
   logic [1:0] luma_q_column;
   logic [2:0] luma_q_block;
   logic       luma_q_vertical;
   logic       luma_q_deferred;
-  logic [1:0] luma_p_column;
-  logic [2:0] luma_p_block;
-  logic [2:0] luma_p_source;
-  logic [1:0] luma_above_column;
-  logic       luma_above_half;
 
   localparam logic [2:0] SOURCE_ARRAY = 3'd0;
   localparam logic [2:0] SOURCE_UPPER = 3'd1;
@@ -512,22 +507,12 @@ module dbf_schedule (
     luma_q_block = 3'd0;
     luma_q_vertical = 1'b0;
     luma_q_deferred = 1'b0;
-    luma_p_column = g;
-    luma_p_block = 3'd0;
-    luma_p_source = SOURCE_ARRAY;
-    luma_above_column = g;
-    luma_above_half = m[1];
     luma_issue_exists = 1'b1;
     luma_issue_kind = KIND_NONE;
     case (slot_pointer[0])
       4'd0, 4'd1: begin
         luma_q_block = {2'd0, slot_pointer[0][0]};
         luma_q_vertical = 1'b1;
-        luma_p_column = left;
-        luma_p_block = {2'b11, slot_pointer[0][0]};
-        if (g == 2'd0) begin
-          luma_p_source = slot_pointer[0][0] ? SOURCE_LOWER : SOURCE_UPPER;
-        end
         luma_issue_exists = !left_edge;
         if (slot_pointer[0] == 4'd1 && luma_queued.bottom && !left_edge) begin
           luma_issue_kind = KIND_LUMA_LOWER;
@@ -536,15 +521,11 @@ module dbf_schedule (
       4'd2, 4'd3: begin
         luma_q_block = {2'b10, slot_pointer[0][0]};
         luma_q_vertical = 1'b1;
-        luma_p_block = {2'b01, slot_pointer[0][0]};
       end
       4'd4: begin
         luma_q_column = left;
         luma_q_block = 3'd6;
-        luma_above_column = left;
-        luma_above_half = 1'b1;
         luma_q_deferred = g == 2'd0;
-        luma_p_source = (g == 2'd0) ? SOURCE_CORNER : SOURCE_ABOVE;
         luma_issue_exists = !left_edge & !top_edge;
         if (!left_edge) begin
           luma_issue_kind = KIND_LUMA_PAIR;
@@ -552,7 +533,6 @@ module dbf_schedule (
       end
       default: begin
         luma_q_block = {m, 1'b0};
-        luma_p_source = SOURCE_ABOVE;
         luma_issue_exists = !top_edge;
         if (slot_pointer[0] == 4'd7 && g == 2'd3 && !luma_queued.last_column) begin
           luma_issue_kind = KIND_LUMA_FLUSH;
@@ -568,10 +548,21 @@ module dbf_schedule (
     end
   end
 
+  // the luma QpP candidates come from the unit alone and the slot picks one
+  // at the end, which keeps the slot decode out of the array reads. QpP has
+  // no bypass of the input register, because every P-side block arrives
+  // before the last block that its slot waits for.
   always_comb begin
-    deferred_t deferred;
+    deferred_t  deferred;
+    logic [1:0] g;
+    logic [1:0] left;
+    logic [6:0] qp_vertical_outer;
+    logic [6:0] qp_vertical_inner;
+    logic [6:0] qp_corner;
     deferred = {luma_deferred_qp_upper[luma_queued.row], luma_deferred_qp_lower[luma_queued.row],
                 luma_deferred_bs_h[luma_queued.row], luma_deferred_offsets[luma_queued.row]};
+    g = luma_queued.column;
+    left = g - 2'd1;
     if (luma_q_deferred) begin
       luma_issue_bs = deferred.bs_h;
       luma_issue_qp_q = deferred.qp_upper;
@@ -581,12 +572,21 @@ module dbf_schedule (
       luma_issue_qp_q = luma_qp_at(luma_q_column, luma_q_block);
       luma_issue_offsets = luma_offsets_at(luma_q_column, luma_q_block);
     end
-    case (luma_p_source)
-      SOURCE_UPPER: luma_issue_qp_p = deferred.qp_upper;
-      SOURCE_LOWER: luma_issue_qp_p = deferred.qp_lower;
-      SOURCE_CORNER: luma_issue_qp_p = deferred_above_use[0];
-      SOURCE_ABOVE: luma_issue_qp_p = luma_qp_above[luma_above_column][luma_above_half];
-      default: luma_issue_qp_p = luma_qp_at(luma_p_column, luma_p_block);
+
+    if (g == 2'd0) begin
+      qp_vertical_outer = slot_pointer[0][0] ? deferred.qp_lower : deferred.qp_upper;
+      qp_corner = deferred_above_use[0];
+    end else begin
+      qp_vertical_outer = luma_qp[left][1];
+      qp_corner = luma_qp_above[left][1];
+    end
+    qp_vertical_inner = luma_qp[g][0];
+    case (slot_pointer[0])
+      4'd0, 4'd1: luma_issue_qp_p = qp_vertical_outer;
+      4'd2, 4'd3: luma_issue_qp_p = qp_vertical_inner;
+      4'd4: luma_issue_qp_p = qp_corner;
+      4'd5, 4'd6: luma_issue_qp_p = luma_qp_above[g][0];
+      default: luma_issue_qp_p = luma_qp_above[g][1];
     endcase
 
     // an empty lane issues V0 of the unit whose block (0,0) is in the input register
