@@ -513,6 +513,7 @@ module dbf_tile_collect (
         work <= head;
       end else begin
         act.applies <= 1'b0;
+        act.copy <= 7'd0;
       end
     end
   end
@@ -598,11 +599,11 @@ module dbf_tile_collect (
     end
   end
 
-  // copies and releases go out in the cycle the action completes
-  logic take;
-  assign take = done & !act.emit;
-
-  assign collect_copy = take ? act.copy : 7'd0;
+  // copies and releases go out in the cycle the action completes. The copy
+  // field is zero in emit actions and is cleared with the action, so it
+  // leaves without the completion logic, which missed timing on its way to
+  // the context's register files.
+  assign collect_copy = act.copy;
   assign column_release = done ? act.columns : 4'd0;
   assign rows_release = done & act.rows;
   assign staging_release = done ? act.stagings : 4'd0;
