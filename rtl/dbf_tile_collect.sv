@@ -131,29 +131,41 @@ module dbf_tile_collect (
   logic    head_valid;
   logic    pop;
   logic    take_incoming;
+  logic    leave [2];
+  logic [3:0] count_next [2];
 
-  assign queued = (queue_count[0] != 4'd0) | (queue_count[1] != 4'd0);
-  assign head_lane = queue_count[0] == 4'd0;
   assign head = queued ? queue[head_lane][queue_read[head_lane]] : (push[0] ? incoming[0] : incoming[1]);
   assign head_valid = queued | push[0] | push[1];
 
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic enter;
+      leave[lane] = pop & queued & (head_lane == 1'(lane));
+      enter = push[lane] & !(take_incoming & (lane == 0 || !push[0]));
+      count_next[lane] = queue_count[lane] + (enter ? 4'd1 : 4'd0) - (leave[lane] ? 4'd1 : 4'd0);
+    end
+  end
+
+  // the two queue flags are registered from the next counts, because the
+  // head multiplexer and the action decode behind them left too little of
+  // the cycle for the wire to the select registers
   always_ff @(posedge gated_clk) begin
     if (!rst_n | picture_start) begin
       for (int lane = 0; lane < 2; lane++) begin
         queue_read[lane] <= 3'd0;
         queue_count[lane] <= 4'd0;
       end
+      queued <= 1'b0;
+      head_lane <= 1'b1;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        logic leave;
-        logic enter;
-        leave = pop & queued & (head_lane == 1'(lane));
-        enter = push[lane] & !(take_incoming & (lane == 0 || !push[0]));
-        if (leave) begin
+        if (leave[lane]) begin
           queue_read[lane] <= queue_read[lane] + 3'd1;
         end
-        queue_count[lane] <= queue_count[lane] + (enter ? 4'd1 : 4'd0) - (leave ? 4'd1 : 4'd0);
+        queue_count[lane] <= count_next[lane];
       end
+      queued <= (count_next[0] != 4'd0) | (count_next[1] != 4'd0);
+      head_lane <= count_next[0] == 4'd0;
     end
   end
 
