@@ -280,6 +280,29 @@ the design review or a failing test.
        copies, each driving one slice
      - run 13: every path that missed by more than 33 ps was the select
        fan-out (worst -153 ps)
+   * - 2d414e4
+     - context selects and write maps only for the registers that their
+       operand can name, chroma bypass compares only for quarter pairs that
+       can meet, edge-port map bits kept as four copies
+     - run 14: the size check counted 156,136 logic cells against 150,000,
+       and the write map into tile_samples missed by 53.8 ps
+   * - 56fd911
+     - flushed tile taken whole into a flush register, and the tile store's
+       five words written from it
+     - run 14: the select into the tile store's write register missed by
+       66.5 ps (41 endpoints)
+   * - 18608b7
+     - luma QpP formed for each group of schedule slots from the unit alone,
+       one candidate picked by the slot
+     - run 14: is_luma_slot into held_qp_p missed by 50.4 ps
+   * - 8a4411d
+     - the tile collector's copy request taken straight from its action
+       register
+     - run 14: act_valid into the context's luma_above missed by 28.8 ps
+   * - 6267fb5
+     - the tile collector's queue flags registered from the next counts
+     - placement of 8a4411d: queue_count into act_select missed by 43.0 ps
+       (56 endpoints)
 
 Chapters
 --------
