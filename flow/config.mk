@@ -33,11 +33,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-# Core of 434.16 x 217.08 um (804 rows), set from the synthesis of the RTL
-# of commit 6267fb5 for 53% after the scan swap (runs/17_outline.rst); the
-# core of 440.64 x 220.32 um set from the frozen RTL gave 51.5% there.
-export DIE_AREA = 0 0 438.48 221.40
-export CORE_AREA = 2.16 2.16 436.32 219.24
+# Core of 434.16 x 216.00 um, set from the synthesis of the RTL of commit
+# 6267fb5 for 53% after the scan swap (runs/17_outline.rst); the core of
+# 440.64 x 220.32 um set from the frozen RTL gave 51.5% there.
+export DIE_AREA = 0 0 438.48 220.32
+export CORE_AREA = 2.16 2.16 436.32 218.16
 export LINE_BUFFER_CHANNEL = 30
 export FOOTPRINT_TCL = $(MODRA_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MODRA_FLOW)/macros.tcl

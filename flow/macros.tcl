@@ -28,6 +28,7 @@ proc place_sram {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set over [expr {[[$inst getBBox] yMax] - [[$block getCoreArea] yMax]}]
   if {$over > 0} {
+    $inst setPlacementStatus UNPLACED
     place_macro -macro_name $name -location [list $x [expr {$y - 2.0 * $over / $dbu}]] \
       -orientation $orientation
   }
