@@ -218,7 +218,10 @@ the plan. As DR9's fix requires, the outline follows that count, and the
 block is neither padded nor cut. The first outline, 432 x 216 um, was set
 from the cells at synthesis alone and started at 55.2% after the scan swap
 (run 05). At the freeze it was derived again from the area after the scan
-swap (commit bc0726e), and the core of 440.64 x 220.32 um starts at 53.2%.
+swap (commit bc0726e), and the core of 440.64 x 220.32 um started at 53.2%.
+The RTL changes after the freeze took about 12,000 logic cells out, and the
+core was set again from the RTL of 6267fb5 (commit 3bb6ace). The core of
+434.16 x 216.00 um starts at 53.0% (run 18).
 
 Checked without a fault
 -----------------------

@@ -31,21 +31,21 @@ it, and the result is summarized here.
    * - all SRAMs
      -
      - 26,542 um2
-   * - standard cells at synthesis (172,982 cells)
-     - from synthesis (run 13)
-     - 22,813 um2
+   * - standard cells at synthesis (157,651 cells)
+     - from synthesis (run 18)
+     - 20,461 um2
    * - SRAMs and cells after the scan swap
-     - from the floorplan (run 05)
-     - 51,545 um2
+     - from the floorplan (run 18)
+     - 49,677 um2
    * - core on the 2.16 um grid
-     - 51,545 / 0.53 at 2:1
-     - 440.64 x 220.32 um
+     - 49,677 / 0.53 at 2:1
+     - 434.16 x 216.00 um
    * - die, core inset by 2.16 um
      -
-     - 444.96 x 224.64 um
+     - 438.48 x 220.32 um
    * - starting utilization
-     - 51,643 / 97,082 (run 13)
-     - 53.2%
+     - 49,677 / 93,779 (run 18)
+     - 53.0%
 
 The plan had assumed about 11,000 um2 of cells and a core of 376 x 188 um.
 The synthesis holds about three and a half times the planned 50,000 cells,
@@ -132,26 +132,26 @@ Pins
        in_beta_offset, in_tc_offset
      - 181
      - M4 and M6, in the band between the two rows of line-buffer SRAMs
-       (y 86.16 to 138.48 um)
+       (y 86.16 to 134.16 um)
    * - east
      - wr_valid, wr_ready, wr_addr, wr_data
      - 290
-     - M4 and M6, below the header store (y 2.16 to 138.48 um)
+     - M4 and M6, below the header store (y 2.16 to 134.16 um)
    * - south
      - s_axi_* (106), irq, scan_en, test_mode, scan_in, scan_out,
        core_clk, axi_clk, core_rst_n, axi_rst_n
      - 145
-     - M5, under the logic region (x 211.88 to 442.80 um), with core_clk
+     - M5, under the logic region (x 211.88 to 436.32 um), with core_clk
        under the logic's centre
    * - north
      - none
      - 0
      -
 
-The band is the 52.32 um left between the north and south SRAM rows
-(220.32 - 2 x 84 um). It holds 1,090 tracks on M4 (48 nm pitch) and 817 on
+The band is the 48.00 um left between the north and south SRAM rows
+(216.00 - 2 x 84 um). It holds 1,000 tracks on M4 (48 nm pitch) and 750 on
 M6 (64 nm pitch), so the 181 west pins use about one track in ten. The 290
-east pins share the 136.32 um below the header store (220.32 - 84 um) in the
+east pins share the 132.00 um below the header store (216.00 - 84 um) in the
 same way.
 
 Port timing
@@ -238,12 +238,14 @@ repeat every 10.8 um for each net.
 
 The SoC must run its M8 straps of each net across the block at a pitch of
 20 um or less and connect them to every M7 strap of that net that they
-cross. An M8 strap then meets 41 M7 straps of its net across the 440.64 um
-width, and at least 11 M8 straps of each net cross the 220.32 um height,
-which gives each net at least 451 feed points. The block's IR analysis feeds each
-rail only at those crossings, so a wider pitch or a missing via invalidates
-it. The block's own drop, from the
-crossings to the cells, is held within 3% of the supply on each rail. The
+cross. An M8 strap then meets 40 M7 straps of its net across the 434.16 um
+width, and at least 10 M8 straps of each net cross the 216.00 um height,
+which gives each net at least 400 feed points. The block's IR analysis feeds
+each rail along the whole length of its M7 supply pins, so it holds the
+block's own drop, from the M7 straps to the cells, within 3% of the supply
+on each rail, and leaves out the drop along an M7 strap between two M8
+crossings. That part is not yet analysed, and a wider M8 pitch or a missing
+via makes it larger. The
 SoC's drop down to the crossings adds to it and must fit the SoC's own share
 of the budget. The analysis counts 3 mW for each of the nine 256x256 SRAMs
 and 2 mW for the 256x128, 29 mW in all. These SRAM figures are estimates.

@@ -221,3 +221,76 @@ session ended first. Checks that had ended by then:
    * - grid
      - pass
      - every supply pin on its net, each supply net passes the grid check
+
+Whole sign-off on the routed database, interrupted
+--------------------------------------------------
+
+The whole sign-off (``signoff run signoff/modra_dbf.toml --record -j 8``)
+was started again on run 12's final database and GDS with the
+configuration of commit 6eba9a3, and with the RTL, testbench, cases, model
+and ``design.json`` of commit 62ec21d, so that the RTL check compares the
+netlist with the RTL it came from. The machine was restarted before the
+run ended, so ``runs/signoff.csv`` was not written, and the ir, routing,
+macros, grid, record and goals checks had not reported. The timing group
+took 70 to 106 minutes, LVS 39 and DRC 47. Checks that had reported:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figure or reason
+   * - lock, design, bench, structure, coverage, equiv, placement, mutants
+     - pass
+     -
+   * - gatesim
+     - 22 of 23
+     - only its pending row fails
+   * - crossings
+     - 3 of 4
+     - passes with ``related_clocks``; only its pending row fails
+   * - power, parasitics, corners
+     - pass but for their pending rows
+     -
+   * - size
+     - miss
+     - 154,866 logic cells against 150,000 (RTL of 62ec21d)
+   * - lvs
+     - miss
+     - 2,365 shorts, from the router violations left after two iterations
+   * - drc
+     - miss
+     - 16 rules outside the stock set, among them M4.S.2 (718) and
+       M4.AUX.3 (492), in 203 of 1,012 windows; 125,542 markers of stock
+       rules
+   * - electrical
+     - miss
+     - 1,455 pins over the slew limit at the slow corner, worst a clock
+       gate's SE at 0.81 ns against 0.32 ns; scan_in[13] meets logic with
+       no port buffer
+   * - slack
+     - miss
+     - setup -299 ps at the slow corner (5,148 endpoints) and -26 ps at
+       the typical one (in_valid); hold -60 ps slow, -87 ps typical and
+       -100 ps fast, on scan-in paths, in func and shift mode alike
+   * - clocks
+     - miss
+     - core_clk port skew 77 ps against 50 ps (71 registers); clock slew
+       at the typical corner 204 ps against 60 ps (1,780 pins)
+   * - rtl
+     - miss
+     - one output (s_axi_rresp[1]) and 12,763 registers differ, and 335
+       RTL registers have no partner: the run 12 netlist was not made from
+       the RTL of 62ec21d alone, whose synthesis had changed during the
+       run (a858570 to 0cbbdb5)
+
+The project's own checks on the same database: scan_shift passes on all
+16 chains (27,072 flops) with the cell models of commit d81f20f, which
+give flop and latch outputs a 10 fs delay (before it, 8 chains returned
+about half of their bits wrong), and scan-shift-bad still fails on its
+planted faults; port_clock_skew misses at slow core_clk (77 ps, 71
+registers over 50 ps) and fast core_clk (2 registers) and passes on
+axi_clk; four_state_sim passes on the synthesized netlist. power_ratios
+was stopped after its Verilator build of the final netlist had taken more
+than 40 minutes and about 10 GB.

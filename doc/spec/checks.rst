@@ -134,9 +134,9 @@ and must be 53% within 1 point. The final utilization is printed from
 ``6_final.odb`` and has no limit. The starting figure is judged even when
 the final database is missing, which fails the check.
 
-The core in ``flow/config.mk`` is 440.64 by 220.32 um (97,082 um2). The
-SRAMs fill 26,542 um2 of it, 27.3 points, so at 53% the standard cells and
-taps fill 25.7 points and one point is about 4% of their area. The outline
+The core in ``flow/config.mk`` is 434.16 by 216.00 um (93,779 um2). The
+SRAMs fill 26,542 um2 of it, 28.3 points, so at 53% the standard cells and
+taps fill 24.7 points and one point is about 4% of their area. The outline
 is derived from the area after the scan swap, so the scan flops and taps are
 part of the target, and the point covers the spread between synthesis runs
 without moving the outline. A larger error means that the cell count
@@ -275,9 +275,9 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - 15 chains of 1,755 or 1,756 flops on core_clk and 195 on axi_clk,
        every bit back, pass
    * - ``utilization``
-     - the floorplan of run 13 (``2_floorplan.odb``, RTL of 8a3ac9f), and
+     - the floorplan of run 18 (``2_floorplan.odb``, RTL of 6267fb5), and
        the final database of run 12 (RTL of 62ec21d, first outline)
-     - starting 53.2% (51,643 of 97,082 um2), pass; run 12 started at
+     - starting 53.0% (49,677 of 93,779 um2), pass; run 12 started at
        55.3% on the first outline and ended at 59.9%
    * - ``slvt-share``
      - the final database of run 12 (``6_final.odb``, after two detailed-route

@@ -15,8 +15,8 @@ Outline
 
 The outline is a rectangle twice as wide as it is tall, sized for 53%
 utilization of the floorplan after the scan swap, from the synthesis of the
-RTL frozen at commit 8a3ac9f (LANES 16). It was set in commit bc0726e. The
-SRAMs count with their LEF outlines.
+RTL of commit 6267fb5 (LANES 16). It was set in commit 3bb6ace. The SRAMs
+count with their LEF outlines.
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +31,38 @@ SRAMs count with their LEF outlines.
    * - right-edge tile store (fakeram_256x128, 16.72 x 84 um)
      - 1 x 1,404.5 um2
      - 1,404.5 um2
-   * - standard cells at synthesis (run 13)
-     - 172,982 cells
-     - 22,813 um2
-   * - SRAMs and cells after the scan swap (run 05)
+   * - standard cells at synthesis (run 18)
+     - 157,651 cells
+     - 20,461 um2
+   * - SRAMs and cells after the scan swap (run 18)
      - scan flops and taps added
-     - 51,545 um2
+     - 49,677 um2
    * - core area at 53%
-     - 51,545 / 0.53
-     - 97,255 um2
+     - 49,677 / 0.53
+     - 93,730 um2
    * - core at 2:1
-     - height = sqrt(97,255 / 2)
-     - 441.0 x 220.5 um
+     - height = sqrt(93,730 / 2)
+     - 433.0 x 216.5 um
    * - core on the 2.16 um grid
-     - 204 x 2.16 by 102 x 2.16 um
-     - 440.64 x 220.32 um
-   * - starting utilization (run 13)
-     - 51,643 / 97,082
-     - 53.2%
+     - 201 x 2.16 by 100 x 2.16 um
+     - 434.16 x 216.00 um
+   * - starting utilization (run 18)
+     - 49,677 / 93,779
+     - 53.0%
 
 The target is set on the area after the scan swap, because the utilization
 check reads the floorplan database, which already holds the scan flops and
-the taps. The swap runs inside the floorplan stage, so the figure was taken
-from run 05, whose synthesis (commit 1e9400f) has the same area as that of
-the frozen RTL to within 2 um2. One grid step either side, a core of
-436.32 x 218.16 um or 444.96 x 222.48 um would start at 54.2% or 52.1%.
+the taps. One grid step smaller or larger on each edge, a core of
+432.00 x 213.84 um or 436.32 x 218.16 um would start at 53.8% or 52.2%.
 The first outline, 432 x 216 um, was set from the cells at synthesis alone
-and reached 55.2% after the scan swap (run 05).
+and reached 55.2% after the scan swap (run 05). The second, 440.64 x
+220.32 um, was set from the RTL frozen at commit 8a3ac9f and started at
+53.2% (run 13). The RTL changes after the freeze took about 12,000 logic
+cells out, and on that core the RTL of 6267fb5 started at 51.5% (run 17).
 
 The plan had assumed about 11,000 um2 of cells and a core of 376 x 188 um.
-The synthesis of the frozen RTL holds 27,384 flops against the planned
-14,000 bits and 172,982 cells (154,589 logic cells and 18,393 buffers and
+The synthesis of the RTL of 6267fb5 holds 27,647 flops against the planned
+14,000 bits and 157,651 cells (142,135 logic cells, the rest buffers and
 ties) against the planned 50,000. The outline follows the count, and the
 block is neither padded nor cut to meet the plan.
 
@@ -70,8 +71,8 @@ least common multiple of the row height (0.27 um) and the M4 track pitch
 (48 nm). ``place_macro`` moves an SRAM so that its M4 pins lie on tracks,
 and only on this grid can the north row of SRAMs sit flush with the core's
 top edge. The core is inset by 2.16 um from the die on every side, so the
-core runs from (2.16, 2.16) to (442.80, 222.48) and the die is
-444.96 x 224.64 um.
+core runs from (2.16, 2.16) to (436.32, 218.16) and the die is
+438.48 x 220.32 um.
 
 Regions
 -------
@@ -95,24 +96,24 @@ Regions
      - x 131.91 to 161.91
      - the same for columns 3 and 4
    * - band
-     - y 86.16 to 138.48, x 2.16 to 195.16
+     - y 86.16 to 134.16, x 2.16 to 195.16
      - input register and skid buffer, on the way from the west pins to the
        filter
    * - right-edge tile store
      - x 195.16 to 211.88, y 2.16 to 86.16
      - fakeram_256x128, pins east towards the filter
    * - logic
-     - x 211.88 to 442.80
+     - x 211.88 to 436.32
      - filter next to the bank, then tile collection, compressor and packer
    * - header store
-     - x 409.55 to 442.80, y 138.48 to 222.48
+     - x 403.07 to 436.32, y 134.16 to 218.16
      - fakeram7_256x256 in the north-east corner, pins west, with the
        writer's header read and merge logic at its south-west corner
    * - writer
      - east edge below the header store
      - writer and its output register
 
-The band is 220.32 - 2 x 84 = 52.32 um high. The channels are 30 um wide
+The band is 216.00 - 2 x 84 = 48.00 um high. The channels are 30 um wide
 (``LINE_BUFFER_CHANNEL``), which leaves about 25 um of rows between the
 keep-outs for each pair of facing SRAM columns.
 
@@ -170,7 +171,7 @@ north row and the last four to the south row.
      - east, logic
    * - header store
      - fakeram7_256x256
-     - x 409.55, north
+     - x 403.07, north
      - R0
      - west, logic
 
@@ -199,15 +200,15 @@ Pins
    * - west
      - in_* (181)
      - M4, M6
-     - the band, y 86.16 to 138.48
+     - the band, y 86.16 to 134.16
    * - east
      - wr_* (290)
      - M4, M6
-     - y 2.16 to 138.48, below the header store
+     - y 2.16 to 134.16, below the header store
    * - south
      - all others (145)
      - M5
-     - x 211.88 to 442.80, under the logic; core_clk alone at x 327.3,
+     - x 211.88 to 436.32, under the logic; core_clk alone at x 324.1,
        the centre of the logic region
    * - north
      - none
