@@ -138,3 +138,48 @@ figure comes from ORFS's design area.
      - not taken
      - not run
      - not taken
+   * - 15a
+     - 4af1c33, flow of ba86805, chains in placement order
+     - clock tree, stopped in hold repair
+     - -28.2 after the tree
+     - not taken
+     - TNS -2.7 ns when stopped
+     - not run
+     - not run
+     - not taken
+   * - 15b
+     - 4af1c33, flow of 7cff557, chains by leaf
+     - detailed route, stopped in iteration 0
+     - -202 at global route
+     - -51.2 at global route
+     - -66 at global route
+     - 5,255
+     - 156,121 router violations at 90% of iteration 0
+     - not taken
+   * - 16
+     - 4af1c33, flow of f5e485c, chains walked by leaf
+     - global route
+     - -22.1 after the tree
+     - -0.2 after the tree
+     - met after the tree
+     - 2,203
+     - not run
+     - not taken
+   * - 17
+     - 6267fb5, outline of the frozen RTL
+     - detailed placement
+     - 0 (worst slack +6.9)
+     - 0
+     - -12.4
+     - not taken
+     - not run
+     - 20,461 at synthesis
+   * - 18
+     - 6267fb5, outline of 3bb6ace
+     - detailed placement
+     - -77
+     - -0.3
+     - -12.0
+     - not taken
+     - not run
+     - 20,461 at synthesis
