@@ -34,7 +34,7 @@ set worst 0.0
 set over 0
 set drivers [dict create]
 foreach pin $pins {
-  set slew [sta::time_sta_ui [get_property $pin slew_max]]
+  set slew [get_property $pin slew_max]
   set worst [expr {max($worst, $slew)}]
   if {$slew > $limit} {
     incr over
