@@ -26,7 +26,7 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
 # port buffers
 # The chains are stitched after the flow has buffered the ports, so most
 # scan inputs drive their first flop directly. Each input that meets
-# anything but one buffer gets a buffer of its own at its pin.
+# anything but buffers gets a buffer of its own at its pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 0.5}]
@@ -36,8 +36,13 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} {
     continue
   }
   set box [$bterm getBBox]
