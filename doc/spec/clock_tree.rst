@@ -197,12 +197,45 @@ the dont-use list afresh and repair with BUFx2.
 on an RTL that still misses setup by hundreds of ps can name ``hold``
 alone, since setup repair then runs for hours without closing.
 
+Clock slew and port buffers
+---------------------------
+
+Sign-off allows 60 ps of slew at a clock pin at the typical corner, which
+is about 90 ps at the slow one, since the cells' output slews grow by a
+factor of about 1.5 from the typical to the slow corner. The builder's leaf
+clusters of up to 20 registers meet this where their registers lie close
+together, but on run 18's tree 229 clock pins saw more than 60 ps at the
+typical corner (worst 202 ps), most of them behind BUFx12f leaf buffers
+whose clusters are stretched across a channel. Before routing,
+``flow/global_route.tcl`` therefore splits every clock buffer whose sinks
+see more than 80 ps at the slow corner with the platform's clock wire. The
+sinks are cut at the median across the longer side of their bounding box,
+the buffer keeps one half and moves to its centre, and a copy of the buffer
+on the same input net takes the other half at its centre. This repeats up
+to three times. A clock gate whose sinks still see more than 80 ps, which
+on run 18 included the SRAM gates at their 25 fF clock pins, is resized to
+ICGx8DC_ASAP7_75t_L, the strongest gate of the library. Hold is repaired
+again after these changes, which move the arrival of the affected
+registers by a few ps. On run 18's tree, measured at the typical corner
+with placement parasitics (``flow/clock_slew.tcl``), 176 splits left 5
+pins over 60 ps, the worst at 82 ps.
+
+The scan chains are stitched after ORFS has buffered the ports, so the
+scan inputs drive their first flops directly, and sign-off wants a buffer
+at each port. The same script puts a BUFx2 at the pin of every input that
+still meets a cell other than a buffer or a hold cell. Hold repair has by
+then put hold cells on most scan inputs, and on run 18 one input
+(scan_in[12]) was left to buffer.
+
 Routing and finishing
 ---------------------
 
-Global routing uses M2 to M7 with the platform's 0.25 capacity adjustment
-and repairs design rules and timing on its parasitics. Congestion and
-timing are judged at this stage. Filler and decap cells are placed before
+Global routing uses M2 to M7 with the layer adjustments of
+``flow/global_route.tcl``, which also repairs design rules on placement
+parasitics before routing. Repair after global routing is skipped
+(``SKIP_INCREMENTAL_REPAIR``), because on a route that keeps some overflow
+its incremental update stops the stage. Congestion and timing are judged at
+this stage. Filler and decap cells are placed before
 detailed routing (``flow/fill.tcl``), because decap cells placed after
 routing can stand too close to the wires. ASAP7 has no antenna rules, so
 antenna repair finds nothing. The final report reads the extracted
