@@ -11,7 +11,7 @@ fail() {
 for file in "$FINAL_NETLIST" "$FINAL_ODB" "$SPEF" "$SDC" "$BENCH"; do
   [ -f "$file" ] || fail "cannot read '$file'"
 done
-for tool in verilator yosys openroad python3; do
+for tool in verilator make yosys openroad python3; do
   command -v $tool >/dev/null || fail "$tool is not installed"
 done
 rm -rf "$work"
@@ -44,18 +44,35 @@ done > "$work/physical.v"
 
 srams=$(sram_models "$work/srams") || fail "cannot copy the kit's SRAM models"
 
-# testbench on the final netlist, with a counter on every net
-python3 "$here/power_activity.py" bind "$FINAL_NETLIST" "$work/binds.sv" "$work/nets.txt" || fail "cannot read $FINAL_NETLIST"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module modra_dbf_tb \
-  -Mdir "$work/obj" -o sim --build-jobs 4 "$BENCH" "$FINAL_NETLIST" "$work/cells.v" "$work/gates.v" \
-  "$work/physical.v" $srams "$here/power_counter.sv" "$work/binds.sv" \
+# testbench on the final netlist, with every net of the netlist traced
+{
+  echo '`verilator_config'
+  for file in "$work/cells.v" "$work/gates.v" "$work/physical.v" $srams "$here/power_window.sv"; do
+    echo "tracing_off -file \"$file\""
+  done
+} > "$work/trace.vlt"
+verilator --main --exe --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+  --top-module modra_dbf_tb -Mdir "$work/obj" -o sim "$work/trace.vlt" "$BENCH" "$FINAL_NETLIST" \
+  "$work/cells.v" "$work/gates.v" "$work/physical.v" $srams "$here/power_window.sv" \
   > "$work/build.log" 2>&1 || fail "verilator stops, see $work/build.log"
+
+# the files that hold coroutines are compiled without optimization, because
+# gcc takes over ten minutes to optimize the testbench's main process, a
+# single coroutine of about 110,000 lines
+coroutines=$(cd "$work/obj" && grep -l '^VlCoroutine ' -- *.cpp | sed 's/\.cpp$/.o/' | tr '\n' ' ')
+[ -n "$coroutines" ] || fail "no testbench process in $work/obj"
+printf '%s: OPT_FAST = -O0\n%s: VK_PCH_I_FAST = -include Vmodra_dbf_tb__pch.h\n' "$coroutines" "$coroutines" \
+  > "$work/obj/coroutines.mk"
+make -C "$work/obj" -f Vmodra_dbf_tb.mk -f coroutines.mk -j 4 >> "$work/build.log" 2>&1 \
+  || fail "the testbench does not compile, see $work/build.log"
 
 grep -E '^set_(load|driving_cell|drive|input_transition) ' "$SDC" > "$work/ports.sdc"
 [ -s "$work/ports.sdc" ] || fail "$SDC sets no port load or driver"
 
-# each test runs once whole, which must pass and gives the window, then
-# again with the counters on in that window
+# each test runs once whole, which must pass and gives the window. The
+# trace opens 0.2 ns after the edge of core_clk at the start of the window,
+# when the zero-delay logic has settled, and runs once over the window and
+# once over its first 0.1 ns, which gives the values at the opening
 run() {
   timeout 3600 "$work/obj/sim" "$@"
 }
@@ -70,12 +87,16 @@ for test in workload quarter idle; do
   to=$(sed -n "s/^FIGURE ${prefix}_to_ns \([0-9]*\)$/\1/p" "$log")
   [ -n "$from" ] && [ -n "$to" ] && [ "$to" -gt "$from" ] || fail "$test prints no window ${prefix}_from_ns to ${prefix}_to_ns"
 
-  counts=$work/$test.counts
-  rm -f "$counts"
-  run +test=$test +count_file="$counts" +count_from_ns="$from" +count_to_ns="$to" > "$work/$test.count.log" 2>&1 \
-    || fail "the counted run of $test fails, see $work/$test.count.log"
-  python3 "$here/power_activity.py" saif "$FINAL_NETLIST" "$work/nets.txt" "$counts" "$from" "$to" "$work/$test.saif" \
-    || fail "no activity for $test"
+  for part in start window; do
+    saif=$work/$test.$part.saif
+    until=$to.2
+    [ $part = start ] && until=$from.3
+    rm -f "$saif"
+    run +test=$test +saif_file="$saif" +saif_from_ns="$from.2" +saif_to_ns="$until" > "$work/$test.$part.log" 2>&1 \
+      || fail "the traced run of $test fails, see $work/$test.$part.log"
+  done
+  python3 "$here/power_activity.py" saif "$FINAL_NETLIST" "$work/$test.start.saif" "$work/$test.window.saif" \
+    "$from" "$to" "$work/$test.saif" || fail "no activity for $test"
 
   TEST=$test SAIF=$work/$test.saif PORTS_SDC=$work/ports.sdc \
     openroad -no_init -exit -threads 4 "$here/power_ratios.tcl" > "$work/$test.power.log" 2>&1
