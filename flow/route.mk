@@ -39,4 +39,5 @@ export DETAILED_ROUTE_END_ITERATION ?= 15
 export PRE_DETAIL_ROUTE_TCL = $(MODRA_FLOW)/fill.tcl
 
 # final
+export PRE_FINAL_REPORT_TCL = $(MODRA_FLOW)/net_names.tcl
 export POST_FINAL_REPORT_TCL = $(MODRA_FLOW)/final_timing.tcl
