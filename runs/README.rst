@@ -183,3 +183,21 @@ figure comes from ORFS's design area.
      - not taken
      - not run
      - 20,461 at synthesis
+   * - 18
+     - 6267fb5, flow of 93c740a
+     - clock tree
+     - -1.1
+     - -0.0
+     - met
+     - not run
+     - not run
+     - not taken
+   * - 18
+     - 6267fb5, flow of 93c740a
+     - detailed route, three iterations, and the whole sign-off
+     - -225 at global route
+     - -429.1 at global route
+     - -6.6 at global route
+     - 212
+     - 26,013 router violations
+     - 52,885 with taps and SRAMs (56.4% of the core)

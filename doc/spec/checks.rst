@@ -264,8 +264,9 @@ as a miss. ``make -f scripts/checks.mk checks-bad`` runs all of them.
 Status
 ------
 
-The flow has not yet written a routed database of the design. The checks
-have run on its floorplan and on trial runs as far as the clock tree.
+The checks last ran on run 18, the RTL of commit 6267fb5 taken to a routed
+database with 26,013 router violations left after three detailed-route
+iterations.
 
 .. list-table::
    :header-rows: 1
@@ -275,48 +276,50 @@ have run on its floorplan and on trial runs as far as the clock tree.
      - Last run on
      - Result
    * - ``four-state-sim``
-     - the flow's synthesis of the design (184,930 cells, 26,528 flops)
+     - the flow's synthesis of run 18 (157,651 cells, 27,647 flops)
      - pass
    * - ``four-state-sim-rtl``
-     - the RTL of commit 8a3ac9f
+     - the RTL of commit 6267fb5
      - pass
    * - ``scan-shift``
-     - the flow's placed netlist of the design (``3_place.odb``)
-     - 15 chains of 1,755 or 1,756 flops on core_clk and 195 on axi_clk,
-       every bit back, pass
+     - the final netlist of run 18 (``6_final.v``)
+     - 15 chains of 1,829 or 1,830 flops on core_clk and 195 on axi_clk,
+       27,643 flops, every bit back, pass
    * - ``utilization``
-     - the floorplan of run 18 (``2_floorplan.odb``, RTL of 6267fb5), and
-       the final database of run 12 (RTL of 62ec21d, first outline)
-     - starting 53.0% (49,677 of 93,779 um2), pass; run 12 started at
-       55.3% on the first outline and ended at 59.9%
+     - the floorplan and final database of run 18
+     - starting 53.0% (49,677 of 93,779 um2), pass; final 56.4%
+       (52,885 um2)
    * - ``slvt-share``
-     - the final database of run 12 (``6_final.odb``, after two detailed-route
-       iterations)
-     - 9.3% (18,735 of 201,262 cells), pass
+     - the final database of run 18
+     - 6.8% (11,913 of 175,679 cells), pass
    * - ``gated-flops``
      - the same database
-     - 27,071 of 27,076 flops (100.0%), pass
-   * - ``power-ratios``
-     - a trial of the method on the trial synthesis, without parasitics
-       and without a clock tree, so not a sign-off figure
-     - full load 15.15 mW, 4K120 5.47 mW (36.1%), idle 0.40 mW (2.6%)
-       in standard cells, every pin annotated
+     - 27,642 of 27,647 flops (100.0%), pass
    * - ``port-clock-skew``
-     - a clock-tree trial of the design, with parasitics estimated from
-       placement, so not a sign-off figure
-     - core_clk 624 ps mean insertion at slow, 228 of 539 port registers
-       beyond 50 ps (worst 185 ps), 4 registers unclocked, miss. axi_clk
-       213 ps, 5 ps at worst, pass
+     - the same database with its extracted parasitics
+     - core_clk at the slow corner 583 ps mean insertion, 28 of 498 port
+       registers beyond 50 ps (worst u_input.column_free[3] at 64 ps
+       early), miss; core_clk at the fast corner 44 ps at worst, pass;
+       axi_clk 11 ps at worst, pass
+   * - ``power-ratios``
+     - the final netlist of run 18
+     - not measured, because Verilator 5.046 stops with an internal error
+       (V3Localize, AstVarRef not under function) while it builds the
+       testbench on this netlist with SAIF tracing, and with
+       ``-fno-localize`` it stops with an internal fault; the same script
+       built and ran on a floorplan netlist of 166,534 cells
 
-At this size the scan shift takes about 20 minutes in Icarus. The power
+The scan shift took 17 minutes on run 18's final netlist. The power
 ratios took 10 minutes to build the testbench on a floorplan netlist of
 166,534 cells in Verilator (3.1 GB) and 7 more to run the three tests and
 compute their power.
 
-The final utilization, the port clock skew and the power ratios need a
-routed database. Every check has also run on a small block with the same
-ports, taken through the same flow to a routed database outside the
-repository. Every ``-bad`` target has run there and reported its miss. The
-bad cases of the four-state simulation, utilization, SLVT share and gated
-flops have also been reported as misses on the design's own netlist and
-databases.
+Every check has also run on a small block with the same ports, taken
+through the same flow to a routed database outside the repository. Every
+``-bad`` target has run there and reported its miss. The bad cases of the
+four-state simulation, utilization, SLVT share and gated flops have also
+been reported as misses on the design's own netlist and databases. The
+power ratios' bad case opens only the coarse gates since commit a26b554,
+because opening every gate stopped the testbench on the design's netlist
+before any power was measured, and in that form it has run on a floorplan
+netlist only.

@@ -1,0 +1,150 @@
+Second full pass
+================
+
+Run 18 takes the RTL of commit 6267fb5 from synthesis to GDS on the
+outline of commit 3bb6ace, with the flow of commit 106847d, and runs the
+whole sign-off on it. Every stage ran alone on the machine with 8 threads
+up to the clock tree and 14 from global routing on, except that a CI run
+and a helper's simulations shared the placement and clock tree stages.
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   PASS utilization  starting 53.0% (49677 of 93779 um2) in 2_floorplan.odb, target 53% within 1 point
+   tns max -305.47
+   wns max -76.96
+   u_schedule.unit_count -> is_chroma_slot                                       4    -77.0
+
+Placement missed by 77 ps on four endpoints, where an OAI21x1 and a NOR2x1
+drive 9 and 15 fF of wire at 143 and 184 ps of slew. Run 17 placed the same
+netlist on the larger core with no failing endpoint. Setup repair after
+the tree resized those gates.
+
+.. code-block:: text
+
+   [INFO FLW-0943] Scan chains reordered by leaf clock net: 22217 hops between leaves before, 4687 after.
+   [INFO RSZ-0032] Inserted 2084 hold buffers.
+   core_clk   slow        27450     471.2      531.1     590.1        118.9
+   core_clk   fast        27450     305.1      341.2     384.2         79.1
+   slow  setup worst     -1.1 ps  total       -0.0 ns  failing endpoints 5
+   slow  hold worst     12.7 ps  total        0.0 ns  failing endpoints 0
+   fast  hold worst      9.2 ps  total        0.0 ns  failing endpoints 0
+
+The clock tree stage took 19 minutes and left setup 1.1 ps short on five
+endpoints and hold met at both corners, with the clock wires estimated on
+M5 as ``flow/cts.tcl`` sets them.
+
+Global route
+------------
+
+Measured on the tree's database at the typical corner with the platform's
+clock wire (``flow/clock_slew.tcl``), 229 of 28,227 clock pins saw more
+than 60 ps of slew, up to 202 ps, nearly all behind BUFx12f leaf buffers.
+Commit 07d7f77 splits such buffers and resizes clock gates before global
+routing, and then repairs hold again. In run 18 the stage split 101 clock
+nets, resized 13 gates, found 4,260 hold endpoints (worst -167 ps, TNS
+-157 ns) and inserted 1,552 hold buffers in 16 minutes. The route itself
+left 212 overflows, a tenth of run 16's:
+
+.. code-block:: text
+
+   M4             1861477        672037           36.10%             2 /  0 / 123
+   M6             2039613        634774           31.12%             1 /  0 / 61
+   Total         11998546       3914926           32.63%             7 /  3 / 212
+   [INFO GRT-0018] Total wirelength: 2631299 um
+   core_clk   slow        27450     496.4      562.9     670.7        174.4
+   slow  setup worst   -224.9 ps  total     -429.1 ns  failing endpoints 6919
+   fast  hold worst     -6.6 ps  total       -0.0 ns  failing endpoints 9
+
+Setup fell from -1 ps after the tree to -225 ps. The worst groups start at
+the input unit's beat registers (beat_comp to the context's luma source
+registers, 2,579 endpoints with placement parasitics). In the worst path
+an HB4xp67 hold cell of the global route stage sits right behind
+beat_comp[1] and takes 228 ps, and the launching register is clocked 74 ps
+after the capturing one:
+
+.. code-block:: text
+
+     1    2.5   16.1   56.5  469.8 ^ _278932_/GCLK (ICGx4_ASAP7_75t_L)
+                25.8    6.8  640.2 ^ beat_comp[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     5   10.6  189.3  228.1  971.4 v hold52279/Y (HB4xp67_ASAP7_75t_R)
+                17.9    1.5 1566.3 ^ u_context.luma_source[7349]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -155.0   slack (VIOLATED)
+
+The global route stage's hook estimates the clock wires with the platform's
+51 ohm/um, while the tree was built and repaired with M5's 19 ohm/um. With
+that estimate the tree's registers spread further, hold repair saw
+thousands of misses that the tree stage had not, and its cells went onto
+nets that also carry setup-critical paths. The spread of 174 ps at global
+route shows that routed clock wires are closer to the platform's estimate
+than to M5's, because nothing keeps the clock nets on M5 and above. The
+next pass should build and repair the tree with one estimate that routing
+then honours (clock nets held to M5 and above, or the tree built with the
+platform's wire), and drop the hold repair of the global route stage or
+hold it to the setup slack.
+
+Detailed route
+--------------
+
+Detailed routing ran alone with 14 threads and
+``DETAILED_ROUTE_END_ITERATION=2``, so that the whole sign-off could follow
+within the day. It took 67 minutes at a peak of 28.6 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Iteration
+     - Router violations
+     - Time (min)
+   * - 0
+     - 99,231
+     - 19
+   * - 1
+     - 27,220
+     - 21
+   * - 2
+     - 26,013
+     - 17
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    783      0    613      0     60      0     35      0
+   EOL                  0   1239      0    730      0    700      0    118      0     21      0      1
+   Metal Spacing      425    516      0   3103      0    653      0     96      0     29      0      1
+   Short                0   1383     87   1132     26   1140     26    164      4     88      2      2
+   eolKeepOut           0   5355      0   2351      0   3426      0    585      0    114      0      3
+
+Nine tenths of what is left lies on M2 to M4 (23,603). Run 12 left
+37,986 after two iterations from 327 overflows. Iteration 2 repeats the
+settings of iteration 1 and gained little; the router's later iterations,
+which rip up more, were not run.
+
+The picture shows the routed design with the router's markers (white),
+which gather in the band between the two SRAM rows and in the context's
+logic east of the bank:
+
+.. image:: 18_routed.png
+   :width: 600
+
+Final database and net names
+----------------------------
+
+The first final stage of run 18 wrote a SPEF in which the timer could not
+read 101 clock nets:
+
+.. code-block:: text
+
+   [WARNING STA-1652] /var/cache/modra_dbf/run18/checks/6_final.spef line 632917, pin clkbuf_4_10_0__148969__split:73 not found.
+
+The clock splits of commit 07d7f77 gave each copy and its output net the
+same name, and SPEF names a net's inner nodes NET:N, so the timer took
+them for pins of the copy and dropped the net's parasitics. The whole
+sign-off, already started on that database, was stopped. Since commit
+93c740a the final stage renames every net that shares an instance's name
+before it writes the database (``flow/net_names.tcl``, 101 nets on run
+18), and the final stage and the GDS were made again from the routed
+database.
