@@ -148,3 +148,54 @@ sign-off, already started on that database, was stopped. Since commit
 before it writes the database (``flow/net_names.tcl``, 101 nets on run
 18), and the final stage and the GDS were made again from the routed
 database.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/modra_dbf.toml --record -j 10`` started on the final
+database and GDS at 14:28 with the configuration of commit 93c740a. The
+checks below had reported when this record was written, after about two
+hours. The DRC, LVS, routing, RTL and goals checks and the record had not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, size, structure, design, bench, coverage, equiv, placement,
+       gatesim, mutants, power, crossings, parasitics, corners, grid,
+       exceptions, constrained, sdc
+     - pass
+     - gatesim 24 of 24 on the synthesized and final netlists
+   * - ir, macros
+     - pass but for their old pending rows, now removed
+     - static drop with each rail fed over its 40 M7 pins
+   * - slack
+     - 32 of 36
+     - setup -335 ps at the slow corner in func mode (9,939 of 58,246
+       endpoints), worst beat_comp[1] to u_context.luma_source; in_ready
+       -5.2 ps; hold -8.8 ps at the fast corner in both modes (8
+       endpoints); the typical corner meets setup
+   * - clocks
+     - 11 of 16
+     - core_clk port registers up to 115 ps from the mean at the slow
+       corner (34 of 527), 102 ps typical (10), 95 ps fast (3); clock pin
+       slew at the typical corner up to 109 ps (375 of 27,647 pins)
+   * - electrical
+     - 1 of 13
+     - 757 pins over the slew limit at the slow corner, worst a scan
+       enable pin at 0.476 ns against 0.32 ns; one output at 24.3 fF
+       against 23.04 fF; every port now has its buffer
+
+Against run 12, hold went from -100 ps to -8.8 ps, the pins over the slew
+limit from 1,455 to 757, and the clock pins over 60 ps at the typical
+corner from 1,780 to 375. Setup is 36 ps worse, because of the hold cells
+that the global route stage put on setup-critical nets.
+
+The project's own checks on the same database are listed in the
+specification's chapter on checks: scan shift, utilization (53.0% to
+56.4%), SLVT share (6.8%) and gated flops (100.0%) pass, the port clock
+skew misses at slow core_clk (28 registers), and the power ratios could
+not run, because Verilator stops with an internal error on this netlist.
