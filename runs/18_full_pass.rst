@@ -2,7 +2,7 @@ Second full pass
 ================
 
 Run 18 takes the RTL of commit 6267fb5 from synthesis to GDS on the
-outline of commit 3bb6ace, with the flow of commit 106847d, and runs the
+outline of commit 3bb6ace, with the flow of commit 106847d (93c740a from the final stage on), and runs the
 whole sign-off on it. Every stage ran alone on the machine with 8 threads
 up to the clock tree and 14 from global routing on, except that a CI run
 and a helper's simulations shared the placement and clock tree stages.
