@@ -3,9 +3,10 @@ Second full pass
 
 Run 18 takes the RTL of commit 6267fb5 from synthesis to GDS on the
 outline of commit 3bb6ace, with the flow of commit 106847d (93c740a from the final stage on), and runs the
-whole sign-off on it. Every stage ran alone on the machine with 8 threads
-up to the clock tree and 14 from global routing on, except that a CI run
-and a helper's simulations shared the placement and clock tree stages.
+whole sign-off on it. Stages ran with 8 threads up to the clock tree and
+14 from global routing on. A CI run shared the placement and clock tree
+stages, simulations of the power check ran beside them until early in
+detailed routing, and the project's own checks ran beside the sign-off.
 
 Placement and clock tree
 ------------------------
