@@ -1,4 +1,9 @@
-module dbf_edge_params (
+// CHROMA selects the chroma tables at elaboration. A port held at a constant
+// would leave a register without reset that loads a constant, which the
+// layout's register-level equivalence check cannot pair with the RTL.
+module dbf_edge_params #(
+  parameter bit CHROMA = 1'b0
+) (
   input  logic       clk,
   input  logic       enable,
   input  logic [1:0] bs,
@@ -6,7 +11,6 @@ module dbf_edge_params (
   input  logic [6:0] qp_q,
   input  logic [3:0] beta_offset,
   input  logic [3:0] tc_offset,
-  input  logic       chroma,
   input  logic [4:0] chroma_qp_offset,
   output logic [8:0] beta,
   output logic [6:0] tc,
@@ -21,7 +25,6 @@ module dbf_edge_params (
   logic [6:0] held_qp_q;
   logic [3:0] held_beta_offset;
   logic [3:0] held_tc_offset;
-  logic       held_chroma;
   logic [4:0] held_chroma_qp_offset;
 
   always_ff @(posedge clk) begin
@@ -31,9 +34,22 @@ module dbf_edge_params (
       held_qp_q <= qp_q;
       held_beta_offset <= beta_offset;
       held_tc_offset <= tc_offset;
-      held_chroma <= chroma;
-      held_chroma_qp_offset <= chroma_qp_offset;
     end
+  end
+
+  // only the chroma instance holds its QP offset
+  if (CHROMA) begin : g_chroma_offset
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        held_chroma_qp_offset <= chroma_qp_offset;
+      end
+    end
+  end else begin : g_luma_offset
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0] unused_chroma_qp_offset;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign unused_chroma_qp_offset = chroma_qp_offset;
+    assign held_chroma_qp_offset = 5'd0;
   end
 
   logic signed [9:0] qp_p_wide;
@@ -149,7 +165,7 @@ module dbf_edge_params (
   logic signed [7:0] tc_index;
   logic [4:0]        tc_prime;
 
-  assign tc_index = held_chroma ? chroma_tc_index : luma_tc_index;
+  assign tc_index = CHROMA ? chroma_tc_index : luma_tc_index;
 
   always_comb begin
     if (tc_index > 8'sd53) begin
@@ -182,6 +198,6 @@ module dbf_edge_params (
   // outputs, 10-bit scaling by 4
   assign beta = {beta_prime, 2'b00};
   assign tc = {tc_prime, 2'b00};
-  assign filter_on = held_chroma ? held_bs[1] : (held_bs != 2'd0);
+  assign filter_on = CHROMA ? held_bs[1] : (held_bs != 2'd0);
 
 endmodule

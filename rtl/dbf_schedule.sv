@@ -718,7 +718,7 @@ module dbf_schedule (
   end
 
   // edge parameters, registered into RD
-  dbf_edge_params u_luma_params (
+  dbf_edge_params #(.CHROMA(1'b0)) u_luma_params (
     .clk             (gated_clk),
     .enable          (issue[0] & issue_active[0]),
     .bs              (issue_bs[0]),
@@ -726,7 +726,6 @@ module dbf_schedule (
     .qp_q            (issue_qp_q[0]),
     .beta_offset     (issue_offsets[0][7:4]),
     .tc_offset       (issue_offsets[0][3:0]),
-    .chroma          (1'b0),
     .chroma_qp_offset(5'd0),
     .beta            (rd_luma_beta),
     .tc              (rd_luma_tc),
@@ -735,7 +734,7 @@ module dbf_schedule (
 
   // chroma has no beta
   /* verilator lint_off PINCONNECTEMPTY */
-  dbf_edge_params u_chroma_params (
+  dbf_edge_params #(.CHROMA(1'b1)) u_chroma_params (
     .clk             (gated_clk),
     .enable          (issue[1] & issue_active[1]),
     .bs              (issue_bs[1]),
@@ -743,7 +742,6 @@ module dbf_schedule (
     .qp_q            (issue_qp_q[1]),
     .beta_offset     (issue_offsets[1][7:4]),
     .tc_offset       (issue_offsets[1][3:0]),
-    .chroma          (1'b1),
     .chroma_qp_offset(head_cr[1] ? cr_qp_offset : cb_qp_offset),
     .beta            (),
     .tc              (rd_chroma_tc),

@@ -40,7 +40,16 @@ module filter_tb;
   logic [6:0] sweep_tc;
   logic       sweep_on;
 
-  dbf_edge_params u_sweep_params (
+  // the unit takes luma or chroma at elaboration, so the sweep drives one
+  // instance of each and reads the one that its held flag names
+  logic [8:0] sweep_luma_beta;
+  logic [6:0] sweep_luma_tc;
+  logic       sweep_luma_on;
+  logic [6:0] sweep_chroma_tc;
+  logic       sweep_chroma_on;
+  logic       sweep_chroma_held = 1'b0;
+
+  dbf_edge_params #(.CHROMA(1'b0)) u_sweep_luma_params (
     .clk             (clk),
     .enable          (sweep_enable),
     .bs              (sweep_bs),
@@ -48,13 +57,38 @@ module filter_tb;
     .qp_q            (sweep_qp_q),
     .beta_offset     (sweep_beta_offset),
     .tc_offset       (sweep_tc_offset),
-    .chroma          (sweep_chroma),
     .chroma_qp_offset(sweep_chroma_qp_offset),
-    .beta            (sweep_beta),
-    .tc              (sweep_tc),
-    .filter_on       (sweep_on)
+    .beta            (sweep_luma_beta),
+    .tc              (sweep_luma_tc),
+    .filter_on       (sweep_luma_on)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  dbf_edge_params #(.CHROMA(1'b1)) u_sweep_chroma_params (
+    .clk             (clk),
+    .enable          (sweep_enable),
+    .bs              (sweep_bs),
+    .qp_p            (sweep_qp_p),
+    .qp_q            (sweep_qp_q),
+    .beta_offset     (sweep_beta_offset),
+    .tc_offset       (sweep_tc_offset),
+    .chroma_qp_offset(sweep_chroma_qp_offset),
+    .beta            (),
+    .tc              (sweep_chroma_tc),
+    .filter_on       (sweep_chroma_on)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always @(posedge clk) begin
+    if (sweep_enable) begin
+      sweep_chroma_held <= sweep_chroma;
+    end
+  end
+
+  // chroma has no beta, so the sweep reads beta from the luma instance
+  assign sweep_beta = sweep_luma_beta;
+  assign sweep_tc = sweep_chroma_held ? sweep_chroma_tc : sweep_luma_tc;
+  assign sweep_on = sweep_chroma_held ? sweep_chroma_on : sweep_luma_on;
   // luma path, parameters one cycle ahead of the samples as in the front end
   logic                 luma_params_enable = 1'b0;
   logic [23:0]          luma_params;
@@ -70,7 +104,7 @@ module filter_tb;
   logic [159:0]         luma_p_out;
   logic [159:0]         luma_q_out;
 
-  dbf_edge_params u_luma_params (
+  dbf_edge_params #(.CHROMA(1'b0)) u_luma_params (
     .clk             (clk),
     .enable          (luma_params_enable),
     .bs              (luma_params[1:0]),
@@ -78,7 +112,6 @@ module filter_tb;
     .qp_q            (luma_params[15:9]),
     .beta_offset     (luma_params[19:16]),
     .tc_offset       (luma_params[23:20]),
-    .chroma          (1'b0),
     .chroma_qp_offset(5'd0),
     .beta            (luma_beta),
     .tc              (luma_tc),
@@ -119,7 +152,7 @@ module filter_tb;
   logic [79:0]          chroma_p_out;
   logic [79:0]          chroma_q_out;
 
-  dbf_edge_params u_chroma_params (
+  dbf_edge_params #(.CHROMA(1'b1)) u_chroma_params (
     .clk             (clk),
     .enable          (chroma_params_enable),
     .bs              (chroma_params[1:0]),
@@ -127,7 +160,6 @@ module filter_tb;
     .qp_q            (chroma_params[15:9]),
     .beta_offset     (chroma_params[19:16]),
     .tc_offset       (chroma_params[23:20]),
-    .chroma          (1'b1),
     .chroma_qp_offset(chroma_params[28:24]),
     .beta            (chroma_beta),
     .tc              (chroma_tc),
