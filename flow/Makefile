@@ -73,8 +73,13 @@ ECO_RUN = ECO_FROM=base $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STE
 eco-repair:
 	$(call ECO_RUN,flow/eco.tcl,eco_1_repair)
 
+# three incremental attempts, the later ones with the wires taken up around
+# each pin that had no access point, then one with every wire taken up
+ECO_ROUTE_RADIUS ?= 10
 eco-route:
-	$(call ECO_RUN,flow/eco_route.tcl,eco_2_route)
+	mkdir -p $(ECO_RESULTS)
+	$(ROOT)/flow/eco_route.sh $(ECO_RESULTS)/eco_2_route.out $(ECO_RESULTS)/eco_2_pins.txt -- \
+	  env ECO_ROUTE_RADIUS=$(ECO_ROUTE_RADIUS) $(call ECO_RUN,flow/eco_route.tcl,eco_2_route)
 
 eco-final:
 	$(ECO_ORFS) do-6_report do-gds
@@ -86,7 +91,8 @@ eco:
 	$(MAKE) -f $(ROOT)/flow/Makefile eco-final
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
-    $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_figures.tcl $(ROOT)/flow/eco_route.tcl
+    $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_figures.tcl $(ROOT)/flow/eco_route.tcl \
+    $(ROOT)/flow/eco_route.sh
 	$(MAKE) -f $(ROOT)/flow/Makefile eco
 
 # every stage from the sources, as far as stale results need, then the ECO

@@ -132,6 +132,11 @@ foreach inst [$block getInsts] {
     incr index
   }
 }
-global_connect
-detailed_placement
 puts "Copied $clones clock gates for registers beyond an SRAM."
+
+# scan enable trees again
+# A copy's SE pin joins its gate's scan_en or test_mode net wherever that
+# runs, which left the copies' SE pins at up to 0.40 ns of slew in run 19.
+# The planned trees are built again with the copies among their sinks.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+detailed_placement

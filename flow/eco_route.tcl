@@ -1,9 +1,76 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_1_repair.odb eco_1_repair.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # fillers before routing, as in the main flow
 source [file join [file dirname [info script]] fill.tcl]
+
+# In an incremental route the router finds access points only for the pins
+# of nets without wires. When a worker rips up an untouched net near an
+# ECO change, a pin of that net has none, and the route stops with
+# DRT-1231. flow/eco_route.sh then names the pin here (ECO_ROUTE_PINS), and
+# the wires of every net within ECO_ROUTE_RADIUS of its cell are taken up,
+# so that their pins get access points. ECO_ROUTE_ALL takes up every signal
+# wire and keeps the guides, which routes the whole block again.
+proc eco_take_up {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 962 "Net [$net getName] has wires but no guides, so it cannot be routed again."
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+set taken 0
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    incr taken [eco_take_up $net]
+  }
+  puts "eco route: every signal wire taken up ($taken nets)"
+} elseif {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]} {
+  set radius [ord::microns_to_dbu $::env(ECO_ROUTE_RADIUS)]
+  set boxes {}
+  set fh [open $::env(ECO_ROUTE_PINS)]
+  foreach pin [split [string trim [read $fh]] "\n"] {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 963 "ECO route: no cell $name for pin $pin."
+    }
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] - $radius}] [expr {[$b yMin] - $radius}] \
+                        [expr {[$b xMax] + $radius}] [expr {[$b yMax] + $radius}]]
+  }
+  close $fh
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    incr taken [eco_take_up $net]
+  }
+  puts "eco route: wires taken up around [llength $boxes] pins without access: $taken nets"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log \

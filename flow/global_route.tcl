@@ -33,9 +33,7 @@ if {$::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
 }
 
 # design rules before routing
-# Hold repair ends the clock tree stage and can leave a slew miss behind,
-# and repair after global routing is skipped. Hold is not repaired here,
-# because in run 18 it put 1,552 cells on setup-critical nets.
+# Hold repair ends the clock tree stage and can leave a slew miss behind.
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -253,6 +253,10 @@ puts "Buffered $added input ports."
 # half goes to the buffer nearer to it, placed at the half's centre. The
 # splits are made here, ahead of repair, so that hold repair sees the tree
 # that is routed.
+# A leaf net whose sinks spread over more than 50 um is split as well, whatever
+# its estimate. In run 19 a leaf of six beat registers spread over 108 by
+# 44 um passed under the M5 estimate and reached 266 ps of slew at the
+# typical corner after routing, 166 ps later than the tree had placed it.
 proc clock_buffer_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -287,6 +291,24 @@ proc worst_sink_slew {net} {
     }
   }
   return $worst
+}
+
+# spread of a leaf net's sinks, zero above the leaves
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
 proc split_clock_net {block buffer net} {
@@ -326,13 +348,15 @@ proc split_clock_net {block buffer net} {
 }
 
 set ::clock_slew_limit 70.0
+set span_limit [expr {50 * $dbu}]
 set split 0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   set count 0
   foreach pair [clock_buffer_nets $block] {
     lassign $pair buffer net
-    if {[llength [$net getITerms]] > 2 && [worst_sink_slew $net] > $::clock_slew_limit} {
+    if {[llength [$net getITerms]] > 2 && ([worst_sink_slew $net] > $::clock_slew_limit || \
+        [sink_span $net] > $span_limit)} {
       split_clock_net $block $buffer $net
       incr count
     }
@@ -343,7 +367,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 global_connect
-puts "Split $split clock nets over $::clock_slew_limit ps of slew."
+puts "Split $split clock nets over $::clock_slew_limit ps of slew or 50 um of spread."
 
 # gate sizes by slew
 # The SRAM clock pin is 25 fF, and the ICGx5 of commit ba86805 gave it up to

@@ -11,16 +11,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MODRA_SDC_FILE = $(MODRA_ROOT)/constraints/func.sdc
 
 # timing repair, both corners
-# While the RTL misses setup by hundreds of ps, setup repair after the tree
-# works on the worst fifth of the failing endpoints only, where it gains the
-# most, and the rest is left to the RTL.
 export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT ?= 20
+export TNS_END_PERCENT ?= 100
 export MODRA_CTS_REPAIR ?= setup hold
 
 # global route
-# Repair after global routing is skipped while setup is missed by far, since
-# it then leaves the detailed router unable to finish (DRT-9419).
+# The stock repair after global routing updates the route incrementally,
+# which stops on a route with overflow left (GRT-0116). Repair runs in the
+# stage's last hook instead, which routes the block again after it.
 export SKIP_INCREMENTAL_REPAIR ?= 1
 # The kit has no antenna rules. Antenna repair on a route that kept some
 # overflow also drops the route, and the stage then stops (EST-0005).
@@ -30,7 +28,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route.tcl
 # Each extra iteration against overflow takes about 8 minutes at this size,
 # so after five the detailed router is left to settle what remains.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/clock_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route_repair.tcl
 
 # detailed route
 # The first full pass must end within a working day, so the router stops

@@ -1,0 +1,30 @@
+#!/bin/sh
+# ECO route with recovery from DRT-1231 (a pin without access point).
+# usage: eco_route.sh LOG PINS -- make command...
+# Attempt 1 routes incrementally. After a DRT-1231 the pin goes into PINS and
+# the next attempt takes up the wires around every listed pin. The last
+# attempt takes up every signal wire and keeps the guides. Any other failure
+# stops at once.
+log=$1; pins=$2; shift 3
+rm -f "$pins"
+attempt=1
+while :; do
+  echo "eco route attempt $attempt"
+  if [ "$attempt" -ge 4 ]; then
+    ECO_ROUTE_ALL=1 "$@" > "$log.$attempt" 2>&1
+  else
+    ECO_ROUTE_PINS="$pins" "$@" > "$log.$attempt" 2>&1
+  fi
+  rc=$?
+  tail -n 5 "$log.$attempt"
+  [ $rc -eq 0 ] && exit 0
+  pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log.$attempt" | head -n 1)
+  if [ -z "$pin" ] || [ "$attempt" -ge 4 ]; then
+    echo "eco route failed on attempt $attempt (see $log.$attempt)"
+    exit 1
+  fi
+  # the log escapes brackets in names as the database stores them
+  echo "eco route: DRT-1231 at $pin"
+  echo "$pin" >> "$pins"
+  attempt=$((attempt + 1))
+done
