@@ -57,12 +57,9 @@ Edge parameters
      - 4 each
      - slice_beta_offset_div2 and slice_tc_offset_div2 of the Q block, two's
        complement
-   * - ``chroma``
-     - 1
-     - 0 for luma, 1 for chroma, registered with the other inputs
    * - ``chroma_qp_offset``
      - 5
-     - cQpPicOffset of the component, two's complement
+     - cQpPicOffset of the component, two's complement, unused for luma
    * - ``beta``
      - 9
      - beta' times 4, from the registered inputs
@@ -73,8 +70,13 @@ Edge parameters
      - 1
      - luma ``bs != 0``, chroma ``bs >= 2``, from the registered inputs
 
-The outputs follow the inputs taken at the last edge with ``enable`` high, a
-cycle later, and hold while ``enable`` is low. The module has no reset. The
+The parameter ``CHROMA`` selects the chroma tables (1) or the luma tables
+(0). It is a parameter rather than a port because each instance serves one
+component, and a port held at a constant would leave a register without
+reset that loads a constant, which the register-level equivalence check
+cannot pair with the RTL. The outputs follow the inputs taken at the last
+edge with ``enable`` high, a cycle later, and hold while ``enable`` is low.
+The module has no reset. The
 register sits at the inputs because the front end selects the side data
 through a multiplexer, while the filters take beta and tC straight into
 their S1 registers, so the tables have the whole RD cycle. Every
@@ -375,8 +377,9 @@ Unit testbench
 
 ``tb/unit/run_filter.sh`` builds ``tb/unit/filter_tb.sv`` with Verilator
 (``--binary --timing``) and runs it. The bench drives both edge-parameter
-modules one cycle ahead of their filters, as the front end does, and a third
-``dbf_edge_params`` alone. It checks every output against vectors in
+modules one cycle ahead of their filters, as the front end does, and a luma
+and a chroma ``dbf_edge_params`` alone, reading the one that the swept
+vector names. It checks every output against vectors in
 ``tests/cases/unit_filter/``, which ``tb/unit/gen_filter_vectors.py`` writes
 from its own H.265 reference with a fixed seed. The bench also runs on
 Icarus (``iverilog -g2012``) with the same files.

@@ -358,10 +358,12 @@ than a parent's net (beat_block[0] became u_input.beat_block[0]). State
 machines keep the RTL's encoding (``-nofsm``), and flops are kept from
 merging, since merged flops with the same input left the check without a
 partner. On run 18's RTL the check then passed every item on the
-synthesized netlist except six register points, which come from a flop
-without reset that is loaded with a constant (held_chroma of the schedule
-unit's chroma parameters), against 15,174 before. The cost was 2.2% more
-cells (161,160), 1.1% more cell area and three times the synthesis time. It runs at the slow corner (``CORNER = WC``).
+synthesized netlist except six register points, which came from a flop
+without reset that was loaded with a constant (held_chroma of the schedule
+unit's edge parameters), against 15,174 before. The edge-parameter unit
+now takes luma or chroma as a parameter, so that flop is gone. The cost
+was 2.2% more cells (161,160), 1.1% more cell area and three times the
+synthesis time. Synthesis runs at the slow corner (``CORNER = WC``).
 
 Ahead of flop mapping, ``clockgate`` puts every group of four or more
 flops that share a clock and an enable behind an ICGx1_ASAP7_75t_L, below
