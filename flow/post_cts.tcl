@@ -253,10 +253,12 @@ puts "Buffered $added input ports."
 # half goes to the buffer nearer to it, placed at the half's centre. The
 # splits are made here, ahead of repair, so that hold repair sees the tree
 # that is routed.
-# A leaf net whose sinks spread over more than 50 um is split as well, whatever
-# its estimate. In run 19 a leaf of six beat registers spread over 108 by
-# 44 um passed under the M5 estimate and reached 266 ps of slew at the
-# typical corner after routing, 166 ps later than the tree had placed it.
+# A leaf net whose sinks lie around an SRAM, or spread over more than
+# 80 um, is split as well, whatever its estimate. The router takes such a
+# net around or over the SRAM, which the estimate does not see. In run 19 a
+# leaf of six beat registers on both sides of two line-buffer SRAMs was
+# routed at 218 um for a 152 um box, reached 266 ps of slew at the typical
+# corner and landed 110 ps later than the tree had placed it.
 proc clock_buffer_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -293,8 +295,16 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
-# spread of a leaf net's sinks, zero above the leaves
-proc sink_span {net} {
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# leaf net around an SRAM or longer than the limit
+proc long_leaf {net macro_boxes limit} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
@@ -307,8 +317,20 @@ proc sink_span {net} {
       lappend ys $y
     }
   }
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {max($x1 - $x0, $y1 - $y0) > $limit} {
+    return 1
+  }
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc split_clock_net {block buffer net} {
@@ -348,7 +370,7 @@ proc split_clock_net {block buffer net} {
 }
 
 set ::clock_slew_limit 70.0
-set span_limit [expr {50 * $dbu}]
+set span_limit [expr {80 * $dbu}]
 set split 0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
@@ -356,7 +378,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach pair [clock_buffer_nets $block] {
     lassign $pair buffer net
     if {[llength [$net getITerms]] > 2 && ([worst_sink_slew $net] > $::clock_slew_limit || \
-        [sink_span $net] > $span_limit)} {
+        [long_leaf $net $macro_boxes $span_limit])} {
       split_clock_net $block $buffer $net
       incr count
     }
@@ -367,7 +389,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 global_connect
-puts "Split $split clock nets over $::clock_slew_limit ps of slew or 50 um of spread."
+puts "Split $split clock nets over $::clock_slew_limit ps of slew, around an SRAM or over 80 um long."
 
 # gate sizes by slew
 # The SRAM clock pin is 25 fF, and the ICGx5 of commit ba86805 gave it up to
