@@ -112,7 +112,8 @@ checks: check-floorplan
 	done
 
 check-floorplan:
-	ODB_FILE=$(STAGE_ODB) $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan)
+	ODB_FILE=$(STAGE_ODB) UTILIZATION_ODB=$(RESULTS)/2_floorplan.odb \
+	  $(call ORFS_RUN,scripts/check_floorplan.tcl,check_floorplan)
 
 # The bad case must fail, and for the planted reasons.
 check-floorplan-bad:

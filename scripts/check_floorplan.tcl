@@ -40,11 +40,23 @@ set core_uy [um [$core yMax]]
 
 # starting utilization
 # The scan flops are swapped in by the floorplan stage, so the cells, taps
-# and SRAM outlines of the checked database count, and fill does not.
+# and SRAM outlines of its database count, and fill does not. Placement
+# then adds the scan enable trees and timing buffers, so a placed database
+# is judged with the floorplan's (UTILIZATION_ODB) where one is given.
 set utilization_target 53.0
 set utilization_tolerance 1.0
+set utilization_block $block
+if {[info exists ::env(UTILIZATION_ODB)]} {
+  set utilization_db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $utilization_db $::env(UTILIZATION_ODB)} message]} {
+    puts "MISS design: cannot read $::env(UTILIZATION_ODB): $message"
+    puts "check_floorplan: 0 passed, 1 failed"
+    exit 1
+  }
+  set utilization_block [[$utilization_db getChip] getBlock]
+}
 set used_area 0.0
-foreach inst [$block getInsts] {
+foreach inst [$utilization_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE_SPACER"} {
     set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
