@@ -5,6 +5,20 @@ set block [ord::get_db_block]
 # on M5, which would make the builder insert far too many buffers.
 set_wire_rc -clock -layer M5
 
+# legalization after the tree
+# The builder can leave a delay buffer over the bank, beyond the placer's
+# reach of 500 sites from any free row (DPL-0036 on delaybuf_268_core_clk
+# in run 20, on the core's north edge between two line-buffer SRAMs). A
+# legalization that fails in this stage is tried again with a reach of
+# 2,000 sites and 200 rows.
+rename ::detailed_placement ::modra_detailed_placement
+proc ::detailed_placement {args} {
+  if {[catch {::modra_detailed_placement {*}$args} message]} {
+    utl::warn FLW 921 "Legalization failed ($message), tried again with a longer reach."
+    ::modra_detailed_placement -max_displacement {2000 200} {*}$args
+  }
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
