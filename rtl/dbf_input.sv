@@ -1,7 +1,6 @@
 module dbf_input (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
 
   // picture configuration
   input  logic         picture_start,
@@ -34,6 +33,7 @@ module dbf_input (
 
   // registered beat
   output logic         beat_valid,
+  output logic         context_beat_valid,
   output logic [159:0] beat_data,
   output logic [1:0]   beat_bs_v,
   output logic [1:0]   beat_bs_h,
@@ -64,8 +64,6 @@ module dbf_input (
 
   output logic         front_done
 );
-
-  logic gated_clk;
 
   // position of the next beat
   logic [6:0] column;
@@ -301,7 +299,7 @@ module dbf_input (
                                (column_step == width_ctus_minus1) & (unit_column_step == ((comp_step == 2'd0) ? 2'd3 : 2'd1)),
                                (comp_step != 2'd0) & step_rows8[0] & step_last_unit_row);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     next_valid <= !(last_ctu & last_comp & last_unit_row & last_unit_column);
     next_chroma <= comp_step != 2'd0;
     next_column_zero <= unit_column_step == 2'd0;
@@ -383,7 +381,7 @@ module dbf_input (
                                          : !pause_here);
 
   // position and counters
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       picture_open <= 1'b0;
@@ -460,12 +458,12 @@ module dbf_input (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     tiles_floor <= (tiles_open == 5'd0) ? 6'd0 : 6'({tiles_open - 5'd1, 2'b00});
   end
 
   // rows of 8 in the current CTU row
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (picture_start) begin
       rows8_left <= height_rows8_minus1 + 10'd1;
       rows8 <= (height_rows8_minus1 < 10'd8) ? 4'(height_rows8_minus1 + 10'd1) : 4'd8;
@@ -476,7 +474,7 @@ module dbf_input (
   end
 
   // column and chroma row releases
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n | picture_start) begin
       column_free <= 4'b1111;
       rows_free <= 1'b1;
@@ -505,7 +503,7 @@ module dbf_input (
   logic       previous_last_column;
   logic       previous_writes;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n | picture_start) begin
       pending_boundary <= 1'b0;
       boundary_started <= 1'b0;
@@ -551,40 +549,26 @@ module dbf_input (
   assign lb_read_column = column;
   assign lb_read_last_column = last_column;
 
-  // coarse clock gate
-  // in_valid opens the gate directly, so that a beat after a quiet spell
-  // between CTUs is taken in its own cycle
-  logic gate_enable;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_enable <= 1'b1;
-    end else begin
-      gate_enable <= picture_start | beat_valid | held_program_done | (backlog != 6'd0)
-                   | (picture_open & !(pending_boundary & boundary_done)) | (front_busy & !picture_open);
-    end
-  end
-
-  dbf_clock_gate u_clock_gate (
-    .clk        (clk),
-    .enable     (gate_enable | in_valid | beat_valid | held_program_done | picture_start | !rst_n),
-    .test_enable(test_mode),
-    .gated_clk  (gated_clk)
-  );
-
   // input register
-  always_ff @(posedge gated_clk) begin
+  // The unit has no coarse clock gate, because a beat after a quiet spell
+  // must be taken in the cycle in_valid rises, and a gate opened from the
+  // port missed its gating check by 360 ps behind the tree's insertion
+  // delay. The context takes its own copy of beat_valid, so that neither
+  // copy's net spans the core.
+  always_ff @(posedge clk) begin
     if (!rst_n | picture_start) begin
       beat_valid <= 1'b0;
+      context_beat_valid <= 1'b0;
     end else begin
       beat_valid <= accepting;
+      context_beat_valid <= accepting;
     end
   end
 
   // the input register loads whenever in_ready is high, so that in_valid
   // drives only beat_valid and the counters; every reader qualifies the
   // register with beat_valid
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (in_ready) begin
       beat_data <= in_data;
       beat_bs_v <= in_bs_v;

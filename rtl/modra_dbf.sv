@@ -76,6 +76,7 @@ module modra_dbf (
 
   // input stage
   logic         beat_valid;
+  logic         context_beat_valid;
   logic [159:0] beat_data;
   logic [1:0]   beat_bs_v;
   logic [1:0]   beat_bs_h;
@@ -304,7 +305,6 @@ module modra_dbf (
   dbf_input u_input (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
-    .test_mode             (test_mode),
     .picture_start         (picture_start),
     .width_ctus_minus1     (width_ctus_minus1),
     .height_rows8_minus1   (height_rows8_minus1),
@@ -329,6 +329,7 @@ module modra_dbf (
     .flush_idle            (flush_idle),
     .tile_taken            (tile_taken),
     .beat_valid            (beat_valid),
+    .context_beat_valid    (context_beat_valid),
     .beat_data             (beat_data),
     .beat_bs_v             (beat_bs_v),
     .beat_bs_h             (beat_bs_h),
@@ -428,7 +429,7 @@ module modra_dbf (
     .picture_start      (picture_start),
     .schedule_idle      (schedule_idle),
     .collect_idle       (collect_idle),
-    .beat_valid         (beat_valid),
+    .beat_valid         (context_beat_valid),
     .beat_data          (beat_data),
     .beat_comp          (beat_comp),
     .beat_column        (beat_column),

@@ -49,6 +49,7 @@ module front_tb;
   assign in_beta_offset = beat_line[178:175];
 
   logic         beat_valid;
+  logic         context_beat_valid;
   logic [159:0] beat_data;
   logic [1:0]   beat_bs_v;
   logic [1:0]   beat_bs_h;
@@ -142,7 +143,6 @@ module front_tb;
   dbf_input u_input (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .test_mode             (test_mode),
     .picture_start         (picture_start),
     .width_ctus_minus1     (width_ctus_minus1),
     .height_rows8_minus1   (height_rows8_minus1),
@@ -167,6 +167,7 @@ module front_tb;
     .flush_idle            (flush_idle),
     .tile_taken            (tile_taken),
     .beat_valid            (beat_valid),
+    .context_beat_valid    (context_beat_valid),
     .beat_data             (beat_data),
     .beat_bs_v             (beat_bs_v),
     .beat_bs_h             (beat_bs_h),
@@ -266,7 +267,7 @@ module front_tb;
     .picture_start      (picture_start),
     .schedule_idle      (schedule_idle),
     .collect_idle       (collect_idle),
-    .beat_valid         (beat_valid),
+    .beat_valid         (context_beat_valid),
     .beat_data          (beat_data),
     .beat_comp          (beat_comp),
     .beat_column        (beat_column),
