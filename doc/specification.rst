@@ -309,6 +309,16 @@ the design review or a failing test.
        ``front_busy``
      - run 18's power ratios: 4K120 at 56.0% of full load against 40%,
        with these gates open in the three empty slots of each CTU
+   * - 49dbaeb
+     - edge parameters take luma or chroma as a parameter
+     - the rtl check on the synthesized netlist: six register points behind
+       a register without reset that loads a constant (held_chroma)
+   * - fb609c2
+     - ``dbf_input`` without a coarse gate, and a copy of ``beat_valid``
+       for the context
+     - run 20's tree stage: the input gate, opened from ``in_valid``,
+       missed its gating check by 363 ps, and ``beat_valid`` into 2,832
+       context registers missed by up to 95.7 ps at placement
 
 Chapters
 --------

@@ -211,7 +211,15 @@ slow corner with the M5 wire estimate. The sinks are cut at the median
 across the longer side of their bounding box, the buffer keeps one half
 and moves to its centre, and a copy of the buffer on the same input net
 takes the other half at its centre. This repeats up to three times. A
-clock gate whose sinks still see more than 70 ps, such as an SRAM gate at
+leaf net whose registers lie around an SRAM, or spread over more than
+80 um, is split in the same way whatever its estimate. The router takes
+such a net around or over the SRAM, which the estimate does not see. In
+run 19 the latest leaf held six beat registers on both sides of two
+line-buffer SRAMs. It was routed at 218 um for a 152 um box, reached 266 ps
+of slew at the typical corner and landed 110 ps later than the tree had
+placed it, which alone made 64 ps of the 255 ps spread of core_clk
+arrivals after extraction. On run 19's tree 248 leaf nets met the rule.
+A clock gate whose sinks still see more than 70 ps, such as an SRAM gate at
 its 25 fF clock pin, is resized to ICGx8DC_ASAP7_75t_L, the strongest gate
 of the library. Run on run 18's tree database, the step split 62 nets and
 resized 6 gates.
@@ -258,10 +266,15 @@ is nearly the same. Run 18 estimated them here with the platform's clock
 wire, and the spread of core_clk register arrivals at the slow corner grew
 from 119 ps after the tree to 174 ps. Holding clock nets to M5 to M7, as
 run 19 first did, left them only M6 to cross the bank, and global routing
-then kept 1,473 overflows on M6. No hold repair runs at this stage. Repair after global routing is skipped
-(``SKIP_INCREMENTAL_REPAIR``), because on a route that keeps some overflow
-its incremental update stops the stage. Congestion and timing are judged at
-this stage. Filler and decap cells are placed before
+then kept 1,473 overflows on M6. The stock repair after global routing is
+skipped (``SKIP_INCREMENTAL_REPAIR``), because on a route that keeps some
+overflow its incremental update stops the stage. Instead
+``flow/global_route_repair.tcl``, the stage's last hook, repairs design
+rules, setup and then hold on the global route's parasitics, legalizes
+and routes the whole block again, so that the detailed router follows
+guides that include the new cells. Run 19 skipped this repair and handed
+the detailed router a design at -152 ps. Congestion and timing are judged
+at this stage. Filler and decap cells are placed before
 detailed routing (``flow/fill.tcl``), because decap cells placed after
 routing can stand too close to the wires. ASAP7 has no antenna rules, so
 antenna repair finds nothing. The final report reads the extracted

@@ -723,9 +723,10 @@ added between the front end and the compressor would break it.
 Clock gating
 ------------
 
-Each module has its own coarse gate (``dbf_clock_gate``), and the SRAMs of
-the line buffer and the tile store have theirs in their wrappers, enabled
-by the access. A gate is open while its module has work in flight, so
+Each module but ``dbf_input`` has its own coarse gate (``dbf_clock_gate``),
+and the SRAMs of the line buffer and the tile store have theirs in their
+wrappers, enabled by the access. A gate is open while its module has work
+in flight, so
 between the CTUs of a stream that leaves slots empty every front-end gate
 is closed. Each enable is the OR of the direct terms below, which can bring
 work to a closed module, and of a flop on the ungated clock that registers
@@ -739,12 +740,6 @@ gates are open while ``rst_n`` is low.
    * - Gate
      - Direct terms
      - Registered terms
-   * - ``dbf_input``
-     - ``in_valid``, ``beat_valid``, ``held_program_done``,
-       ``picture_start``
-     - ``beat_valid``, ``held_program_done``, ``picture_start``, a backlog
-       forecast above zero, a CTU from its first beat until its boundary is
-       done, the end of a picture until ``front_done`` rises
    * - ``dbf_schedule``
      - ``beat_valid``, ``lb_qp_load``, ``picture_start``
      - ``beat_valid``, ``schedule_idle`` low
@@ -764,11 +759,16 @@ gates are open while ``rst_n`` is low.
      - ``picture_start``
      - ``schedule_idle`` or ``collect_idle`` low
 
-``in_valid`` reaches the input gate directly, as the AXI valid inputs reach
-the gate of ``dbf_regs``, so that a beat offered to a closed front end is
-taken in the cycle it arrives. The input register then loads only while
-the gate is open, which is harmless because every reader qualifies it with
-``beat_valid``. Flush records, port claims and releases reach the tile
+``dbf_input`` runs on the ungated core clock, with only the fine gates
+that synthesis puts on its register enables, so that a beat offered after a
+quiet spell is taken in the cycle it arrives. A coarse gate opened from
+``in_valid`` cannot meet its gating check, because the port's input delay
+of 400 ps comes on top of the gate's early clock. Run 20 missed it by
+363 ps after the tree was built. The input register loads while
+``in_ready`` is high, which is harmless because every reader qualifies it
+with ``beat_valid``. The context reads its own copy of ``beat_valid``
+(``context_beat_valid``), so that neither copy's net spans the core. Flush
+records, port claims and releases reach the tile
 store and the collector only while the schedule or the collector is busy,
 which is why the registered idle flags open those gates in time.
 
