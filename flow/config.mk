@@ -8,7 +8,8 @@ export DESIGN_NICKNAME = modra_dbf
 export PLATFORM = asap7
 
 # sources and constraints
-export VERILOG_FILES ?= $(addprefix $(MODRA_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MODRA_ROOT)/design.json"))["files"]))'))
+MODRA_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MODRA_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(MODRA_ROOT)/,$(MODRA_RTL_FILES))
 export SDC_FILE = $(MODRA_ROOT)/constraints/func.sdc
 export MODRA_SCAN_FREE = 1
 
