@@ -3,15 +3,18 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 
-.PHONY: ci bench flow-ci flow-early early floorplan-check cases model-test signoff handoff clean
+.PHONY: ci bench flow-ci flow-place flow-checks flow-early early floorplan-check cases \
+  model-test signoff handoff clean
 
 # continuous integration
-# The bench and the flow share nothing, so they run side by side.
+# The bench and the flow share nothing, so they run side by side. The
+# early run and the flow's own checks only read the placed database, so
+# they run side by side too.
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target bench flow-early
 
-flow-early: flow-ci
-	$(MAKE) --no-print-directory early
+flow-early: flow-place
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early flow-checks
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -19,8 +22,16 @@ bench:
 # CI judges constraints, macros, supplies and the floorplan rules, not
 # placement quality, so its global placement skips the timing-driven and
 # routability-driven passes that take most of the stage's time
+CI_PLACE_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
 flow-ci:
-	$(FLOW) ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(FLOW) ci $(CI_PLACE_ARGS)
+
+flow-place:
+	$(FLOW) global-place $(CI_PLACE_ARGS)
+
+flow-checks:
+	$(FLOW) ci-checks
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early

@@ -18,8 +18,9 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place ci place timing checks check-floorplan \
-  check-floorplan-bad image early clean cts global-route detailed-route final gds all \
+.PHONY: synth floorplan global-place ci ci-checks place timing checks check-floorplan \
+  check-stage-func check-stage-shift check-floorplan-bad image early clean cts \
+  global-route detailed-route final gds all \
   eco eco-repair eco-route eco-final
 
 synth:
@@ -32,8 +33,13 @@ global-place:
 	$(ORFS) 3_3_place_gp
 
 ci: global-place
-	$(MAKE) -f $(ROOT)/flow/Makefile checks STAGE_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
-	$(MAKE) -f $(ROOT)/flow/Makefile check-floorplan-bad
+	$(MAKE) -f $(ROOT)/flow/Makefile ci-checks
+
+# Each check is an OpenROAD session of its own that only reads the placed
+# database, so they run side by side.
+ci-checks:
+	$(MAKE) -f $(ROOT)/flow/Makefile -j 4 checks check-floorplan-bad \
+	  STAGE_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
 
 place: global-place
 	$(ORFS) place
@@ -104,12 +110,12 @@ all:
 STAGE_ODB ?= $(RESULTS)/3_place.odb
 CHECK_LEGAL ?= 1
 
-checks: check-floorplan
-	for mode in func shift; do \
-	  ODB_FILE=$(STAGE_ODB) CHECK_MODE=$$mode CHECK_LEGAL=$(CHECK_LEGAL) $(call ORFS_RUN,flow/check_stage.tcl,check_stage_$$mode) || exit 1; \
-	  ! awk '/^sdc .* begin/ {inside = 1} /^sdc .* end/ {inside = 0} inside && /WARNING|ERROR/' \
-	    $(LOGS)/check_stage_$$mode.log | grep . || exit 1; \
-	done
+checks: check-floorplan check-stage-func check-stage-shift
+
+check-stage-func check-stage-shift: check-stage-%:
+	ODB_FILE=$(STAGE_ODB) CHECK_MODE=$* CHECK_LEGAL=$(CHECK_LEGAL) $(call ORFS_RUN,flow/check_stage.tcl,check_stage_$*)
+	! awk '/^sdc .* begin/ {inside = 1} /^sdc .* end/ {inside = 0} inside && /WARNING|ERROR/' \
+	  $(LOGS)/check_stage_$*.log | grep .
 
 check-floorplan:
 	ODB_FILE=$(STAGE_ODB) UTILIZATION_ODB=$(RESULTS)/2_floorplan.odb \

@@ -434,8 +434,10 @@ stages after it.
    * - ``global-place``
      - through global placement and scan stitching
    * - ``ci``
-     - ``global-place``, then ``checks`` on its database and
-       ``check-floorplan-bad``
+     - ``global-place``, then ``ci-checks``
+   * - ``ci-checks``
+     - ``checks`` and ``check-floorplan-bad`` on the database of global
+       placement, side by side
    * - ``place``
      - through detailed placement, then ``timing`` and ``checks``
    * - ``timing``
@@ -444,9 +446,10 @@ stages after it.
    * - ``image``
      - a small picture of the placed cells and macros
    * - ``checks``
-     - ``check-floorplan``, then both SDCs read as sign-off reads them:
-       unconstrained endpoints, unclocked registers, names that match
-       nothing, illegal macros and unconnected supplies
+     - ``check-floorplan``, ``check-stage-func`` and ``check-stage-shift``.
+       The last two read one mode's SDC each as sign-off reads it and look
+       for unconstrained endpoints, unclocked registers, names that match
+       nothing, illegal macros and unconnected supplies.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the placed database
    * - ``check-floorplan-bad``
