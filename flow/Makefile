@@ -18,18 +18,23 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place ci ci-checks place timing checks check-floorplan \
+.PHONY: netlist synth floorplan global-place ci ci-checks place timing checks check-floorplan \
   check-stage-func check-stage-shift check-floorplan-bad image early clean cts \
   global-route detailed-route final gds all \
   eco eco-repair eco-route eco-final
 
-synth:
+# Yosys runs on jemalloc, which takes about a tenth off synthesis at this
+# size and gives the same netlist as the C library's allocator.
+netlist:
+	LD_PRELOAD=libjemalloc.so.2 $(ORFS) $(RESULTS)/1_2_yosys.v
+
+synth: netlist
 	$(ORFS) synth
 
-floorplan:
+floorplan: netlist
 	$(ORFS) floorplan
 
-global-place:
+global-place: netlist
 	$(ORFS) 3_3_place_gp
 
 ci: global-place
@@ -103,7 +108,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESU
 
 # every stage from the sources, as far as stale results need, then the ECO
 # if the final database changed
-all:
+all: netlist
 	$(ORFS) finish
 	$(MAKE) -f $(ROOT)/flow/Makefile $(ECO_RESULTS)/6_final.gds
 

@@ -427,8 +427,10 @@ stages after it.
 
    * - Target
      - Work
+   * - ``netlist``
+     - the synthesized netlist, with Yosys run on jemalloc
    * - ``synth``
-     - synthesis
+     - synthesis, through the database that the floorplan starts from
    * - ``floorplan``
      - floorplan, pins, macros, scan swap, taps and power grid
    * - ``global-place``
