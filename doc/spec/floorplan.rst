@@ -467,11 +467,18 @@ take 24,213 of the 64,507 um2 outside the SRAMs at global placement
 (37.5%), and about 41% once the tree and repair have added theirs. At 0.55
 they sat in one block east of the bank, which left the north-east and
 south-east of the core nearly empty, and the router's markers gathered in
-that block. On this machine, with 8 threads, synthesis takes 10 to 14
+that block. On this machine, with 8 threads, synthesis takes 15 to 16
 minutes, the floorplan about 2, global placement 16 to 30 depending on the
-load, and the rest of placement 5. A run of ``ci`` from a clean clone took
-35 minutes (synthesis 9.5, floorplan 2.5, global placement 16.5, checks
-6), which is beyond the 20 minutes that CI aims at.
+load, and the rest of placement 5.
+
+CI (``make ci``) from a clean clone of e96f00f took 26 minutes: synthesis
+16.3, floorplan and global placement without timing-driven passes 5.7, the
+flow's checks one after another 1.9 and the early run 2.2. About 2 minutes
+of it went to starting ORFS makes. With those makes started in under a
+second, the checks beside the early run and Yosys on jemalloc, the estimate
+for an idle machine is 21.5 minutes, of which synthesis is 15. CI therefore
+still misses the 20 minutes that it aims at, because synthesis alone takes
+three quarters of it and must give the same netlist as the full pass.
 
 OpenSTA passes no clock edge through an ICG whose SE is held at 1. In shift
 mode every gated register therefore reads as unclocked in OpenROAD, and
