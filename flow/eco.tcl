@@ -41,6 +41,70 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing_helper -hold
+
+# hold misses that repair left
+# repair_timing -hold gives up on an endpoint (RSZ-0064) where every cell
+# it could add on the path would cost more setup than the path has. Each
+# miss is listed with its setup slack and the kind of its start point, and
+# one that has the setup slack to spare gets a delay cell at its own pin,
+# where it delays no other endpoint.
+proc eco_hold_misses {} {
+  set misses [dict create]
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+        -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
+        set start [get_property $path startpoint]
+        dict set misses $pin [list $slack [get_full_name $start]]
+      }
+    }
+  }
+  return $misses
+}
+
+proc eco_start_kind {name} {
+  if {[llength [get_ports -quiet $name]]} {
+    return port
+  }
+  set cell [get_cells -of_objects [get_pins $name]]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return sram
+  }
+  return register
+}
+
+set hold_delay_cell HB4xp67_ASAP7_75t_R
+for {set round 0} {$round < 3} {incr round} {
+  set misses [eco_hold_misses]
+  set mended 0
+  dict for {pin data} $misses {
+    lassign $data slack start
+    set kind [eco_start_kind $start]
+    if {[llength [get_ports -quiet $pin]]} {
+      puts [format "eco hold miss round %d: %-60s hold %6.1f ps  output port  from %s %s" \
+        $round $pin $slack $kind $start]
+      continue
+    }
+    set setup [get_property [get_pins $pin] slack_max]
+    puts [format "eco hold miss round %d: %-60s hold %6.1f ps  setup %8.1f ps  from %s %s" \
+      $round $pin $slack $setup $kind $start]
+    if {$setup > 2 * abs($slack) + 20.0} {
+      set cell [get_cells -of_objects [get_pins $pin]]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_delay -net_name eco_hold_delay_net
+      incr mended
+    }
+  }
+  puts "eco hold misses round $round: [dict size $misses] endpoints, $mended delay cells added"
+  if {!$mended} {
+    break
+  }
+}
+
 rename design_is_routed {}
 rename eco_design_is_routed design_is_routed
 

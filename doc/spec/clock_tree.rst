@@ -408,6 +408,24 @@ The fillers and decap cells go back before detailed routing, as in the main
 flow. The detailed router runs for at most ``DETAILED_ROUTE_END_ITERATION``
 iterations, and the stage stops if a net is left unrouted (FLW-0961).
 
+In an incremental route the router finds access points only for the pins
+of nets without wires. When a worker rips up an untouched net near a
+change, a pin of that net has none, and the route stops (DRT-1231).
+``flow/eco_route.sh`` therefore runs the route up to four times. After a
+DRT-1231 the pin is added to ``eco_2_pins.txt``, and the next attempt takes
+up the wires of every net within ``ECO_ROUTE_RADIUS`` (10 um) of each listed
+pin's cell, so that their pins get access points. The fourth attempt takes
+up every signal wire and keeps the guides. A net that has wires but no
+guides stops the stage (FLW-0962), and any other failure stops it at once.
+
+Before the hold misses are routed they are listed. ``repair_timing -hold``
+gives up on an endpoint (RSZ-0064) where every cell it could add on the
+path would cost more setup than the path has. Each endpoint that still
+misses hold at either corner is printed with its setup slack and the kind
+of its start point (port, SRAM or register), and one whose setup slack
+exceeds twice the miss plus 20 ps gets an HB4xp67 delay cell at its own
+pin, where it delays no other endpoint. This repeats up to three times.
+
 Each stage prints its figures on lines that begin with ``eco``: the worst
 and total setup slack and the failing endpoints at the slow corner, the
 worst hold slack at both corners, the slew and capacitance violators of
@@ -485,6 +503,8 @@ fast corner (41 endpoints) and -47.4 ps at the slow one (16), with
 placement estimates on the 2,302 changed nets. Its route, with 8 threads,
 finished pin access in 7 minutes and stopped 90% into the first iteration
 on a pin that had lost its access point (DRT-1231, the SE pin of a scan
-flop whose net the repair had not changed). Destroying the wires of the
-nets of such pins before the route, and routing again, is the next step,
-and has not been tried.
+flop whose net the repair had not changed). With ``flow/eco_route.sh`` and
+6 threads, the first attempt stopped there again after 12 minutes, and the
+second took up the wires of 2,294 nets within 10 um of that flop and
+routed the block to no violation in 33 minutes, through 24,826, 1,305, 683
+and 11 violations after its first four iterations, at a peak of 25.0 GB.
