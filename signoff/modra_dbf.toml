@@ -97,6 +97,13 @@ name = "*_rst_n"
 driver = "BUFx2_ASAP7_75t_L"
 
 
+# the clock gate monitor is bound into the kit's gate cell, which the
+# design's own bench may not do
+[[extra_bench]]
+top = "modra_dbf_tb"
+files = ["tb/modra_dbf_tb.sv", "tb/clock_gate_monitor.sv"]
+plusargs = ["+test=idle", "+test=quarter"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -269,6 +269,33 @@ On the corrected RTL every case of both lists passes. The longest tile
 latency in a stall case is 458 cycles (``reset:80:60:9``), and the slowest
 case takes 2,172 cycles a CTU.
 
+Clock gate monitor
+~~~~~~~~~~~~~~~~~~
+
+A clock gate is open only while its module has work in flight, so every
+gate of the design must be closed while no picture runs and no register
+access is in flight. The monitor in ``tb/clock_gate_monitor.sv`` is bound
+into every instance of the kit's gate cell (``ICGx2_ASAP7_75t_L``) and fails
+the run at the first rising edge of a gated clock while the testbench marks
+the design at rest. Two spans are marked: the 10,000 cycles of ``idle`` and
+the rest of the ``quarter`` window, from 100 cycles after the picture's
+DONE has been cleared. A run in which the monitor sees no cycle at rest
+fails as well.
+
+The design's own testbench may not reach inside the design, so the monitor
+is built with ``tb/modra_dbf_tb.sv`` as a second bench of the same top,
+listed under ``[[extra_bench]]`` in the sign-off configuration with the
+``idle`` and ``quarter`` runs. The coverage and mutant checks run it beside
+the twelve runs, and a release judges the mutants by the design's own bench
+alone. On the RTL all 23 gates stay closed over the 10,000 cycles of
+``idle`` and the 3,140 cycles of ``quarter``. With ``picture_active`` stuck
+at 1 in the enable of ``dbf_config``, the gate opens whenever ``front_done``
+is high, and ``idle`` fails in its first cycle at rest::
+
+  ERROR idle: clock gate open with no picture running and no register access
+  (modra_dbf_tb.dut.u_config.u_clock_gate.u_gate.monitor) (picture natural,
+  core cycle 159, 158.5 ns)
+
 Coverage
 ~~~~~~~~
 
