@@ -472,6 +472,12 @@ an output.
      - Every action that applies loads its own edge select, and the edge
        data is read only while a held tile is emitted.
 
+The default draw on the present RTL also holds ``picture_active`` at 1 in
+the gate enable of ``dbf_config``. It changes no output, and only the
+``idle`` run of the clock gate monitor catches it. The default draw
+therefore catches 29 of 30 and 18 of 20 with the monitor, and 28 of 30 and
+18 of 20 with the design's own bench alone, which is the count at a release.
+
 One survivor of seed 2 is open: bit 42 stuck at 0 in the accumulated
 select of ``luma_p_block`` in the context. It was not caught by any
 picture with or without stalls, and no argument for its equivalence has
