@@ -237,3 +237,39 @@ figure comes from ORFS's design area.
      - 64
      - 0 router violations
      - not taken
+   * - 19
+     - 6267fb5, flow of e7828c8, ECO repair of e34032e, ECO route of cbf59a3
+     - ECO route (second attempt after DRT-1231) and final stage
+     - -143.5
+     - -43.4
+     - -38.8
+     - 64
+     - 0 router violations
+     - not taken
+   * - 20
+     - 49dbaeb, flow of 1b2ced5
+     - clock tree, stopped in setup repair
+     - -231.8 at placement, -363.3 after the tree before repair
+     - -133.0 at placement
+     - not taken
+     - not run
+     - not run
+     - 47,532 at synthesis
+   * - 21
+     - fb609c2
+     - detailed placement
+     - -81.6
+     - -10.1
+     - not taken
+     - not taken
+     - not run
+     - 47,545 at synthesis
+   * - 21
+     - fb609c2
+     - clock tree
+     - -49.1
+     - -7.5
+     - -8.4
+     - not run
+     - not run
+     - not taken
