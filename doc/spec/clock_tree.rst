@@ -508,3 +508,14 @@ flop whose net the repair had not changed). With ``flow/eco_route.sh`` and
 second took up the wires of 2,294 nets within 10 um of that flop and
 routed the block to no violation in 33 minutes, through 24,826, 1,305, 683
 and 11 violations after its first four iterations, at a peak of 25.0 GB.
+The final stage then read setup -143.5 ps at the slow corner (1,015
+endpoints, -43.4 ns) and hold -38.8 ps at the fast corner (43 endpoints),
+against the repair's estimate of +0.1 ps. About 127 ps of that gap comes
+from the 2,302 nets that the repair changed. Once the SPEF is read,
+``est::estimate_parasitic_net`` gives them no wire parasitics in this
+OpenROAD version, so the repair timed them as wires of zero length. All 20
+worst endpoints after the ECO run from beat_block[2] into the context's
+luma_source registers, and every one had failed before it. One pin swap on
+a routed net of that path added 60 ps of wire delay. Nets rerouted around
+the DRT-1231 pin cost about 10 ps, and the clock arrivals moved by about
+1 ps.
