@@ -399,11 +399,19 @@ The same step builds the trees of scan_en and test_mode
 buffers placed for slew alone, and on run 18 the deepest branches, with
 hold cells added on top, missed the slew limit at 757 pins. The buffers
 behind each port's input buffer are removed, the sinks are split in halves
-across the longer side of their box until no group holds more than 40, and
-each group gets a BUFx4f at its centre. The buffers are grouped again in
-the same way, at most six to a BUFx8, until six or fewer are left on the
-port's net. On run 18's placement this gave scan_en 1,364 buffers in five
-levels for 28,149 sinks, in place of 828 repair buffers. Sign-off holds
+across the longer side of their box until no group holds more than 40 or
+spans more than 60 um, and each group gets a BUFx4f at its centre. The
+buffers are grouped again in the same way, at most six to a BUFx8, with the
+span limit doubled at each level, until six or fewer are left on the
+port's net. The span limit serves test_mode, whose 40 or so sinks lie all
+over the core: two groups of them gave 0.6 ns of slew at the slow corner.
+On run 18's placement this gave scan_en 1,364 buffers in five levels for
+28,149 sinks, in place of 828 repair buffers. The tree stage builds both
+trees again once it has copied the clock gates whose registers lie on both
+sides of an SRAM, because a copy's SE pin otherwise joins its gate's net
+wherever that runs (0.40 ns of slew on run 19). On run 21 that gave
+scan_en 1,371 buffers for 28,257 sinks and test_mode 33 buffers in three
+levels for 39 sinks. Sign-off holds
 both ports by case analysis in every mode, so no path it times starts at
 them. The flow leaves them free for the shift paths and sets a false path
 from both once the tree is built, so that hold repair puts no cells on

@@ -1,0 +1,75 @@
+Run 21: fourth pass
+===================
+
+Run 21 took the RTL of commit fb609c2 through the flow of the same commit:
+synthesis that keeps the RTL's register names, the input unit on the
+ungated clock, setup repair on every failing endpoint after the tree,
+repair on the global route's parasitics, the scan enable trees rebuilt
+after the gate copies, and the leaf clock nets around an SRAM split. Every
+stage ran with 8 threads, detailed routing with 12. Run 20, the same flow
+on the RTL before fb609c2, stopped in the tree stage
+(``runs/20_tree_stop.rst``).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 162,039 cells and 47,545 um2. The rtl check passed all 7
+items on the synthesized netlist. The floorplan's starting utilization was
+53.5%. Placement ended at -81.6 ps and -10.1 ns, against -231.8 ps and
+-133.0 ns in run 20. The beat_valid paths into the context are gone from
+the list, and the select path that run 20 had at -231.8 ps is at -59.9 ps::
+
+   failing endpoints by start and end register (count, worst slack in ps)
+     u_input.beat_comp -> u_context.luma_unit                                    211    -81.6
+     u_tile_collect.head_lane -> u_tile_collect.act_select                       112    -75.7
+     u_edge_store.flush_count -> u_edge_store.flush_port_select                   24    -66.0
+     u_tile_collect.act_select -> u_tile_collect.tile_samples                     14    -59.9
+
+Tree
+----
+
+The stage made 86 gate copies and rebuilt the scan_en tree (1,371 buffers
+in 5 levels) and the test_mode tree (33 buffers in 3 levels) with the
+copies among their sinks. It split 742 clock nets, by slew or because
+their registers lay around an SRAM or over 80 um. Setup repair on all
+8,795 failing endpoints began at -335.7 ps, the worst at a fine gate
+copy's enable, and stopped at -51.5 ps with 541 left. Hold repair added
+4,982 cells. The stage took 32 minutes.
+
+Of the 603 port registers, 199 lay more than 50 ps from their clock's mean
+arrival before the port step and 74 after it. All 74 hang behind a copy of
+the input unit's beat gate, 51 to 61 ps late at the slow corner.
+
+Global route
+------------
+
+Before its repair the global route read setup -94.5 ps (826 endpoints)
+and hold -29.6 ps at the fast corner. Repair took setup to +0.2 ps on the
+first route's parasitics and added 409 hold cells. Routed again after
+legalization, the block read -102.3 ps, but on 258 endpoints and -2.1 ns
+in all, against -151.7 ps, 1,274 endpoints and -39.5 ns in run 19 at the
+same point, where no repair ran.
+Overflow fell from 35 to 20, on M4 and M6.
+
+Clock arrivals
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - core_clk at the slow corner (ps)
+     - Run 19 mean
+     - Run 19 spread
+     - Run 21 mean
+     - Run 21 spread
+   * - after the tree
+     - 570
+     - 152
+     - 634
+     - 133
+   * - global route
+     - 579
+     - 221
+     - 643
+     - 145
