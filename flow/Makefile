@@ -79,7 +79,7 @@ ECO_TNS_END_PERCENT ?= 100
 ECO_HOLD_MARGIN ?= 5
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN = ECO_FROM=base $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) \
-  TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+  TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SKIP_PIN_SWAP=1
 
 eco-repair:
 	$(call ECO_RUN,flow/eco.tcl,eco_1_repair)

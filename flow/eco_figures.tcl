@@ -6,6 +6,17 @@ proc eco_worst_slack {paths} {
   return $worst
 }
 
+# worst and total setup slack at the slow corner
+proc eco_setup_slack {} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [eco_worst_slack [find_timing_paths -path_delay max -scenes slow -group_path_count 1]]
+  return [list $worst $total]
+}
+
 # slack and design rule violators
 proc eco_figures {stage} {
   foreach {scene delay} {slow max slow min fast min} {

@@ -370,39 +370,74 @@ the ECO's GDS.
 Repair
 ~~~~~~
 
-The SPEF is read once for each corner. The parasitics source is then set to
-placement without a new estimate, so the nets that the repair changes get
-Steiner estimates and every other net keeps its extracted values. The
-repair runs in this order:
+The SPEF is read once for each corner, and the parasitics source is set to
+placement without a new estimate, so that every untouched net keeps its
+extracted values. The repair runs in two passes. The first runs in this
+order:
 
 #. design rules at both corners (``repair_design``),
 #. setup at the slow corner on every failing endpoint
-   (``ECO_TNS_END_PERCENT``, 100),
+   (``ECO_TNS_END_PERCENT``, 100), without pin swaps,
 #. hold at both corners with a margin of 5 ps (``ECO_HOLD_MARGIN``), with
    the HB delay cells freed as after the clock tree. Hold repair inserts
    no cell that would make a setup path fail.
+
+The new and resized cells are then legalized and the changed nets are
+globally routed. The nets whose pins changed, which are the new nets and
+those that gained or lost pins, are then given parasitics from that route
+as described below. The second pass repeats setup and hold repair on these
+parasitics, and its changes are legalized, routed and estimated in the
+same way.
+
+The second pass is needed because the repair times the nets it rewires on
+Steiner estimates, which ignore the SRAMs, congestion and the resistance of
+the routed layers and vias. On run 19 the repair reported +0.1 ps of setup,
+the same netlist timed -7.4 ps with its Steiner estimates read as SPEF, and
+the route and extraction gave -143.5 ps.
+
+The estimated nets are given parasitics through a SPEF for each corner
+(``eco_slow.spef`` and ``eco_fast.spef``), which is read in place of the
+extraction. It contains the extraction without the estimated nets,
+followed by the global route estimate of each estimated net, or by its
+Steiner estimate where the global route estimate has none. Both estimates
+are written by ``estimate_parasitics -spef_file``. A net on a resized cell
+whose pins stayed keeps its extraction, because its new route follows the
+same guides and the global route estimate runs optimistic against the
+extraction. Reading only the estimated nets with ``read_spef -increment``
+over the extraction is avoided, because it gives wrong timing in this
+OpenROAD. The stage stops if more than 1% of the estimated nets with two
+or more pins have no wire capacitance after the read (FLW-0964), or if the
+worst and total setup slack are the same as before it (FLW-0965).
+
+Pin swaps are left out of setup repair (``SKIP_PIN_SWAP``), because a swap
+moves a path to another pin of a routed net, whose new route can cost more
+than the swap gains. On run 19 the swap at ``_258508_`` took the wire delay
+of net46298 on the worst path from 58.5 to 119.0 ps.
 
 Note that ``repair_timing`` takes a design whose nets all have wires for a
 routed one and then buffers along global routes rebuilt from the guides,
 which miss pins (RSZ-0074). It is therefore shown the design as unrouted,
 and it buffers and estimates along Steiner trees like ``repair_design``.
+For the same reason the parasitics source stays placement during the
+repair. With the global routing source ``repair_design`` stops at once
+(RSZ-0074) on run 19's database.
 Buffer removal is left out of setup repair, because the global router
 cannot merge two nets that have wires and no global route (GRT-0703).
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The incremental global route is opened before the repair, so that the
+The incremental global route is opened before each pass, so that the
 router records every net that the repair and the legalization touch. After
-the repair the fillers are removed, every unchanged cell is locked, and
-detailed placement moves only the new and resized cells. The locked cells
-are set back to PLACED afterwards. The incremental route then routes the
-changed nets, with the overflow of the main route allowed, since otherwise
-it would take up the wires of untouched nets in the congested areas and
-stop (GRT-0232).
+the first pass the fillers are removed. After each pass every cell that is
+neither new nor resized is locked, detailed placement moves only the new
+and resized cells, and the locked cells are set back to PLACED. The
+incremental route then routes the changed nets, with the overflow of the
+main route allowed, since otherwise it would take up the wires of untouched
+nets in the congested areas and stop (GRT-0232).
 It also takes up the wires of the nets it reroutes. Any changed net that
-still has wires loses them, and the stage stops if a changed net with two
-or more pins is left without guides (FLW-0960).
+still has wires after the second pass loses them, and the stage stops if a
+changed net with two or more pins is left without guides (FLW-0960).
 
 The fillers and decap cells go back before detailed routing, as in the main
 flow. The detailed router runs for at most ``DETAILED_ROUTE_END_ITERATION``
@@ -430,10 +465,13 @@ Each stage prints its figures on lines that begin with ``eco``: the worst
 and total setup slack and the failing endpoints at the slow corner, the
 worst hold slack at both corners, the slew and capacitance violators of
 both corners, the cells added, resized and removed, the changed nets, and
-the router violations after the ECO route. The slack after the repair rests
-on the extraction for unchanged nets and on Steiner estimates for the
-changed ones. The extracted slack after the ECO is printed by the final
-report (``flow/final_timing.tcl``).
+the router violations after the ECO route. The repair prints them before
+it starts (``before``), after each pass on the parasitics it worked with
+(``repair1``, ``repair2``), after the estimates of the first pass
+(``routed1``) and after those of the second (``after``). The ``after``
+figures rest on the extraction for untouched nets and on the estimates
+for changed ones. The extracted slack after the ECO is printed by the
+final report (``flow/final_timing.tcl``).
 
 ECO figures
 ~~~~~~~~~~~
@@ -508,14 +546,116 @@ flop whose net the repair had not changed). With ``flow/eco_route.sh`` and
 second took up the wires of 2,294 nets within 10 um of that flop and
 routed the block to no violation in 33 minutes, through 24,826, 1,305, 683
 and 11 violations after its first four iterations, at a peak of 25.0 GB.
-The final stage then read setup -143.5 ps at the slow corner (1,015
-endpoints, -43.4 ns) and hold -38.8 ps at the fast corner (43 endpoints),
-against the repair's estimate of +0.1 ps. About 127 ps of that gap comes
-from the 2,302 nets that the repair changed. Once the SPEF is read,
-``est::estimate_parasitic_net`` gives them no wire parasitics in this
-OpenROAD version, so the repair timed them as wires of zero length. All 20
-worst endpoints after the ECO run from beat_block[2] into the context's
-luma_source registers, and every one had failed before it. One pin swap on
-a routed net of that path added 60 ps of wire delay. Nets rerouted around
-the DRT-1231 pin cost about 10 ps, and the clock arrivals moved by about
-1 ps.
+The final report on that route gave -143.5 ps of setup at the slow corner
+on 1,015 endpoints (-43.4 ns), and -46.9 ps and -38.8 ps of hold at the
+slow and fast corners.
+
+The estimates were compared with that extraction on the ECO's own netlist
+of run 19. In each row of the table below the untouched nets carry the
+extraction of the final stage and the 2,302 changed nets the parasitics
+named, with the global route estimate taken from the ECO's guides. The
+1,457 changed nets whose pins stayed are on resized cells, and the other
+845 are new or gained or lost pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Run 19 ECO netlist, changed nets
+     - Setup worst (ps)
+     - Setup total (ns)
+     - Failing endpoints
+   * - no wire
+     - -6.4
+     - -0.02
+     - 5
+   * - Steiner estimate
+     - -7.4
+     - -0.03
+     - 6
+   * - global route estimate
+     - -111.2
+     - -30.0
+     - 608
+   * - extraction where the pins stayed, global route estimate for the rest
+     - -135.2
+     - -29.7
+     - 714
+   * - extraction after the ECO route (every net)
+     - -143.5
+     - -43.4
+     - 1,015
+
+The last estimate, which the repair now uses, came within 8.3 ps of the
+extracted worst slack. The global route estimate runs optimistic on
+routed nets of this block. With every net on it, the final stage's
+database timed -151.7 ps (-39.5 ns, 1,274 endpoints) against -216.8 ps
+(-125.2 ns, 3,183 endpoints) extracted, and the ECO netlist -106.8 ps
+(-25.2 ns, 567 endpoints). The same global route estimates of the changed
+nets read with ``read_spef -increment`` over the extraction gave -3.2 ps of
+setup and -171.5 ps of hold at the slow corner, against -111.2 ps and
+-47.4 ps when read in one file. ``est::estimate_parasitic_net`` after
+``read_spef`` changed ``report_net`` but not the timing, even after a full
+update, and it crashed (signal 11) when no estimate had been made before.
+
+The repair in two passes, with pin swaps left out, was run on run 19's
+final database with 4 threads and took 23 minutes. It added 498 cells,
+resized 782 and changed 2,677 nets, of which 930 gained or lost pins and
+were estimated. On the estimates the first pass left -83.2 ps of setup
+and the second -64.1 ps on 308 endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Run 19, figure
+     - Before
+     - ``repair1``
+     - ``routed1``
+     - ``repair2``
+     - ``after``
+   * - setup, worst at slow (ps)
+     - -216.8
+     - 0.2
+     - -83.2
+     - 0.0
+     - -64.1
+   * - setup, total at slow (ns)
+     - -125.2
+     - 0.0
+     - -7.73
+     - 0.0
+     - -3.16
+   * - setup, failing endpoints at slow
+     - 3,183
+     - 0
+     - 537
+     - 0
+     - 308
+   * - hold, worst at slow (ps)
+     - -47.4
+     - 9.8
+     - 9.8
+     - 9.8
+     - 9.8
+   * - hold, worst at fast (ps)
+     - -80.9
+     - 0.3
+     - 0.3
+     - 0.3
+     - -2.1
+   * - slew violators, both corners
+     - 382
+     - 3
+     - 3
+     - 3
+     - 3
+
+The route and final report were not run on this repair, so its extracted
+slack is not known.
+All 20 worst endpoints after that ECO ran from beat_block[2] into the
+context's luma_source registers, and every one had failed before it. A pin
+swap on a routed net of that path added 60 ps of wire delay, which is why
+the ECO's setup repair swaps no pins. Nets rerouted around the DRT-1231
+pin cost about 10 ps, and the clock arrivals moved by about 1 ps.
+
