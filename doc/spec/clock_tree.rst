@@ -550,6 +550,12 @@ The final report on that route gave -143.5 ps of setup at the slow corner
 on 1,015 endpoints (-43.4 ns), and -46.9 ps and -38.8 ps of hold at the
 slow and fast corners.
 
+All 20 worst endpoints after that ECO ran from beat_block[2] into the
+context's luma_source registers, and every one had failed before it. A pin
+swap on a routed net of that path added 60 ps of wire delay, which is why
+the ECO's setup repair swaps no pins. Nets rerouted around the DRT-1231
+pin cost about 10 ps, and the clock arrivals moved by about 1 ps.
+
 The estimates were compared with that extraction on the ECO's own netlist
 of run 19. In each row of the table below the untouched nets carry the
 extraction of the final stage and the 2,302 changed nets the parasitics
@@ -653,9 +659,4 @@ and the second -64.1 ps on 308 endpoints.
 
 The route and final report were not run on this repair, so its extracted
 slack is not known.
-All 20 worst endpoints after that ECO ran from beat_block[2] into the
-context's luma_source registers, and every one had failed before it. A pin
-swap on a routed net of that path added 60 ps of wire delay, which is why
-the ECO's setup repair swaps no pins. Nets rerouted around the DRT-1231
-pin cost about 10 ps, and the clock arrivals moved by about 1 ps.
 
