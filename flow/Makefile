@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: netlist synth floorplan global-place ci ci-checks place timing checks check-floorplan \
-  check-stage-func check-stage-shift check-floorplan-bad image early clean cts \
+  check-stage-func check-stage-shift check-floorplan-bad image routed-image early clean cts \
   global-route detailed-route final gds all \
   eco eco-repair eco-route eco-final
 
@@ -140,6 +140,11 @@ image:
 	ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(WORK)/3_place_full.png QT_QPA_PLATFORM=offscreen \
 	  $(call ORFS_RUN,flow/save_image.tcl,image)
 	convert $(WORK)/3_place_full.png -colors 16 PNG8:$(WORK)/3_place.png
+
+# the final report's routing picture, reduced the same way
+REPORTS := $(WORK)/reports/asap7/modra_dbf/base
+routed-image:
+	convert $(REPORTS)/final_routing.webp.png -resize 900x -colors 32 PNG8:$(WORK)/6_routed.png
 
 early:
 	cd $(ROOT) && signoff run signoff/modra_dbf.toml --early $(STAGE_ODB) --out $(WORK)/early
