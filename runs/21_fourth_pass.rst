@@ -73,3 +73,68 @@ Clock arrivals
      - 221
      - 643
      - 145
+   * - final stage, extracted
+     - 605
+     - 255
+     - 673
+     - 198
+
+The tree now holds the spread to 133 ps, and global routing adds 12 ps
+where run 19's added 69. Extraction still adds 53 ps to the spread and
+30 ps to the mean, which is where the remaining setup and hold misses of
+the final stage come from.
+
+Detailed route
+--------------
+
+The detailed router ended with no violation after six iterations in 59
+minutes, at a peak of 27.4 GB with 12 threads: 77,045, 13,942, 10,836, 176,
+1 and 0 violations. Run 19 had needed eight iterations and 69 minutes.
+
+.. image:: 21_routed.png
+   :width: 600
+
+Final stage
+-----------
+
+.. code-block:: text
+
+   slow  setup worst   -155.0 ps  total     -111.7 ns  failing endpoints 4058
+   slow  hold worst      9.7 ps  total        0.0 ns  failing endpoints 0
+   fast  setup worst    149.9 ps  total        0.0 ns  failing endpoints 0
+   fast  hold worst    -42.5 ps  total       -0.6 ns  failing endpoints 126
+
+Global routing had estimated -102.3 ps and -2.1 ns. The global route
+estimate runs optimistic on this block, as it did on run 19 (-151.7 ps
+against -216.8 ps extracted), and the setup repair at global routing
+therefore stopped short of what extraction asks for. The ECO on this
+database has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 19
+     - Run 21
+   * - setup after the tree (ps, endpoints)
+     - -29.2 (77)
+     - -49.1 (547)
+   * - setup at global routing, after its repair (ps, endpoints)
+     - -151.7 (1,274), no repair
+     - -102.3 (258)
+   * - global route overflow
+     - 64
+     - 20
+   * - detailed route iterations, minutes
+     - 8, 69
+     - 6, 59
+   * - setup at the final stage (ps, endpoints, ns)
+     - -216.8 (3,183, -125.2)
+     - -155.0 (4,058, -111.7)
+   * - hold at the final stage, fast corner (ps, endpoints)
+     - -80.9 (198)
+     - -42.5 (126)
+   * - core_clk spread after extraction (ps)
+     - 255
+     - 198
