@@ -138,3 +138,35 @@ database has not been run.
    * - core_clk spread after extraction (ps)
      - 255
      - 198
+
+Checks on the final stage's database
+------------------------------------
+
+Sign-off ran its slack, electrical and rtl groups on the final stage's
+database (``-D layout=base``), with 6 jobs, in 33 minutes.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.15496 ns (at least 0), u_tile_collect.act_select[119]$_SDFFE_PP0P_/QN to u_tile_collect.tile_samples[313]$_DFF_P_/D; 4044 of 58367 endpoints miss, by 111.4 ns in all
+   fail hold/func/FF: -0.042462 ns (at least 0), u_input.comp[1]$_SDFFE_PP0P_/QN to u_input.beat_comp[1]$_DFF_P_/D; 129 of 58365 endpoints miss, by 0.6368 ns in all
+   fail slew/func/SS: 322 pins over; worst place50086/A 0.5643 ns (at most 0.32), _185947_/B2 0.5635 ns (at most 0.32)
+
+The rtl check passed all its items on the routed netlist, so its pending
+row was removed. None of the slew pins is a gate copy's SE pin, which
+reached 0.40 ns in run 19. Of the project's own scripts, scan shift (16
+chains, 27,672 flops), the four-state simulations, starting utilization
+(53.5%), SLVT share (7.0%) and gated flops (99.6%) pass. Port clock skew
+misses::
+
+   MISS port_clock_skew/slow/core_clk  499 port registers, worst u_input.beat_data[158]$_DFF_P_/CLK at 774 ps, 101 ps from the mean 673 ps, 279 over the limit of 50 ps
+   MISS port_clock_skew/fast/core_clk  499 port registers, worst u_input.beat_data[158]$_DFF_P_/CLK at 527 ps, 82 ps from the mean 445 ps, 182 over the limit of 50 ps
+
+All of them hang behind a copy of the input unit's beat gate. The tree
+stage had placed them 51 to 61 ps late at the slow corner, beyond what its
+port step could correct with two moves of the gate up the tree, and
+extraction made them later still. Splitting the leaf nets around the bank
+removed run 19's 108 um leaf, but not the lateness of the branch above it.
+
+Not run on this database: the clocks, routing, DRC and LVS groups and the
+whole sign-off with its record, and the ECO. The clocks group and the power
+ratios were still running when this record was written.
