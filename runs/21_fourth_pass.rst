@@ -167,6 +167,22 @@ port step could correct with two moves of the gate up the tree, and
 extraction made them later still. Splitting the leaf nets around the bank
 removed run 19's 108 um leaf, but not the lateness of the branch above it.
 
-Not run on this database: the clocks, routing, DRC and LVS groups and the
-whole sign-off with its record, and the ECO. The clocks group and the power
-ratios were still running when this record was written.
+The power ratios pass on the routed netlist with extracted parasitics at
+the typical corner, with the testbench's activity:
+
+.. code-block:: text
+
+   workload    20.418 mW standard cells     3.079 mW SRAMs (estimate)  100.0% of pins annotated  13463 to 29464 ns
+   quarter      7.921 mW standard cells     1.736 mW SRAMs (estimate)  100.0% of pins annotated  51 to 64052 ns
+   idle         2.814 mW standard cells     1.289 mW SRAMs (estimate)  100.0% of pins annotated  158 to 10158 ns
+   PASS power_ratios/idle  idle at 13.8% of full load, limit 15%
+   PASS power_ratios/quarter  4K120 at 38.8% of full load, limit 40%
+
+4K120 fell from run 19's 56.9% to 38.8%, because the coarse gates now
+close in the empty slots. Idle rose from 10.6% to 13.8%, within 1.2 points
+of its limit, because the input unit now runs on the ungated clock and its
+fine gates' clock input toggles at rest.
+
+Not run on this database: the clocks, routing, DRC and LVS groups, the
+whole sign-off with its record, and the ECO. The clocks group was still
+running when this record was written.
