@@ -180,8 +180,9 @@ the typical corner, with the testbench's activity:
 
 4K120 fell from run 19's 56.9% to 38.8%, because the coarse gates now
 close in the empty slots. Idle rose from 10.6% to 13.8%, within 1.2 points
-of its limit, because the input unit now runs on the ungated clock and its
-fine gates' clock input toggles at rest.
+of its limit. The input unit's tree now toggles at rest, since the unit
+runs on the ungated clock, which is the likely cause. Its share was not
+measured separately.
 
 Not run on this database: the clocks, routing, DRC and LVS groups, the
 whole sign-off with its record, and the ECO. The clocks group was still
