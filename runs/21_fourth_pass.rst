@@ -184,6 +184,14 @@ of its limit. The input unit's tree now toggles at rest, since the unit
 runs on the ungated clock, which is the likely cause. Its share was not
 measured separately.
 
-Not run on this database: the clocks, routing, DRC and LVS groups, the
-whole sign-off with its record, and the ECO. The clocks group was still
-running when this record was written.
+The clocks group (66 minutes with 3 jobs) misses on port skew and clock
+pin slew::
+
+   fail port_skew/func/SS/core_clk: 0.10103 ns (at most 0.05), u_input.beat_data[158]$_DFF_P_/CLK at 0.7739, mean 0.6729; 285 of 529 port registers over
+   fail slew/func/TT: 91.438 ps (at most 60), u_context.luma_above[2][54]$_DFF_P_/CLK; 231 of 27676 pins over
+
+The worst clock pin slew fell from run 19's 266 ps to 91.4 ps, and the
+pins over the limit from 294 to 231.
+
+Not run on this database: the routing, DRC and LVS groups, the whole
+sign-off with its record, and the ECO.
