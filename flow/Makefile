@@ -3,7 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK ?= $(ROOT)/build/flow
 RESULTS := $(WORK)/results/asap7/modra_dbf/base
 LOGS := $(WORK)/logs/asap7/modra_dbf/base
+# Thread counts are pinned, so that a run repeats exactly: the stages up to
+# global route at 8, detailed route and every stage after it, the ECO too,
+# at 12 (run 21's counts).
 THREADS ?= 8
+DRT_THREADS ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -62,13 +66,13 @@ global-route:
 	$(ORFS) do-grt
 
 detailed-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(DRT_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
-	$(ORFS) do-finish
+	$(ORFS) NUM_CORES=$(DRT_THREADS) do-finish
 
 gds:
-	$(ORFS) do-gds
+	$(ORFS) NUM_CORES=$(DRT_THREADS) do-gds
 
 # timing ECO on the routed database, in a variant of its own
 # Its results take the place of the final ones (6_1_fill.odb and its SDC),
@@ -77,7 +81,7 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(WORK)/results/asap7/modra_dbf/$(ECO_VARIANT)
 ECO_TNS_END_PERCENT ?= 100
 ECO_HOLD_MARGIN ?= 5
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) NUM_CORES=$(DRT_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN = ECO_FROM=base $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) \
   TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SKIP_PIN_SWAP=1
 
@@ -102,14 +106,15 @@ eco:
 	$(MAKE) -f $(ROOT)/flow/Makefile eco-final
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef \
-    $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_figures.tcl $(ROOT)/flow/eco_route.tcl \
-    $(ROOT)/flow/eco_route.sh
+    $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_clock.tcl $(ROOT)/flow/eco_figures.tcl \
+    $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_route.sh
 	$(MAKE) -f $(ROOT)/flow/Makefile eco
 
 # every stage from the sources, as far as stale results need, then the ECO
 # if the final database changed
 all: netlist
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(DRT_THREADS) finish
 	$(MAKE) -f $(ROOT)/flow/Makefile $(ECO_RESULTS)/6_final.gds
 
 STAGE_ODB ?= $(RESULTS)/3_place.odb

@@ -340,6 +340,7 @@ proc eco_write_spef {estimates merged names} {
 # The router's callbacks record every net that repair and legalization
 # touch, so the incremental update is opened before the first change.
 global_route -start_incremental
+source [file join [file dirname [info script]] eco_clock.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 eco_repair_timing
@@ -353,6 +354,7 @@ eco_figures repair1
 eco_global_route
 eco_estimate $rewired
 eco_figures routed1
+eco_clock_figures routed1
 
 # second pass, on the estimates of the first
 global_route -start_incremental
@@ -363,6 +365,7 @@ eco_figures repair2
 eco_global_route
 eco_estimate $rewired
 eco_figures after
+eco_clock_figures after
 
 # The update takes up the wires of the nets it reroutes. A changed net that
 # still has wires loses them here, and one left without guides stops the
