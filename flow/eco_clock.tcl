@@ -273,12 +273,15 @@ proc eco_clock_split {block buffer net} {
   set sorted [lsort -integer -index $axis $sinks]
   set second [lrange $sorted [expr {[llength $sorted] / 2}] end]
   set name [$buffer getName]_eco_split
-  while {[$block findInst $name] ne "NULL"} {
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
     append name _1
   }
   set copy [odb::dbInst_create $block [$buffer getMaster] $name]
   [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block $name]
+
+  # A net named like an instance breaks SPEF reading: its internal nodes
+  # (net:index) are taken for that instance's pins (STA-1652).
+  set copy_net [odb::dbNet_create $block ${name}_net]
   $copy_net setSigType CLOCK
   [$copy findITerm Y] connect $copy_net
   set sum_x 0
