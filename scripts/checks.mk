@@ -12,7 +12,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD := openroad -no_init -exit -threads 4
 BAD := $(CHECKS_DIR)/bad
 
-CHECKS := four-state-sim four-state-sim-rtl scan-shift utilization slvt-share gated-flops port-clock-skew power-ratios
+CHECKS := four-state-sim four-state-sim-rtl scan-shift utilization slvt-share gated-flops port-clock-skew power-ratios \
+  power-units
 
 .PHONY: checks checks-bad four-state-sim-rtl $(CHECKS) $(CHECKS:%=%-bad)
 
@@ -122,3 +123,21 @@ power-ratios-bad: $(FINAL_SPEF)
 	  SDC=$(CHECKS_SDC) BENCH=$(CHECKS_BENCH) sh scripts/power_ratios.sh > $(BAD)/power_ratios.log
 	cat $(BAD)/power_ratios.log
 	grep -q '^MISS power_ratios/idle ' $(BAD)/power_ratios.log
+
+# power by unit, from the activity files of power-ratios
+POWER_DIR := $(CHECKS_DIR)/power
+
+power-units: $(FINAL_SPEF)
+	status=0; \
+	for test in workload quarter idle; do \
+	  TEST=$$test SAIF=$(POWER_DIR)/$$test.saif PORTS_SDC=$(POWER_DIR)/ports.sdc POWER_TXT=$(POWER_DIR)/power.txt \
+	    FINAL_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) WORK=$(POWER_DIR) $(OPENROAD) scripts/power_units.tcl || status=1; \
+	done; \
+	exit $$status
+
+power-units-bad: $(FINAL_SPEF)
+	mkdir -p $(BAD)
+	INPUT_ODB=$(FINAL_ODB) OUTPUT_ODB=$(BAD)/no_input.odb $(OPENROAD) tests/cases/checks/power_units_no_input.tcl
+	! TEST=idle SAIF=$(POWER_DIR)/idle.saif PORTS_SDC=$(POWER_DIR)/ports.sdc POWER_TXT=$(POWER_DIR)/power.txt \
+	  FINAL_ODB=$(BAD)/no_input.odb SPEF=$(FINAL_SPEF) WORK=$(BAD) $(OPENROAD) scripts/power_units.tcl > $(BAD)/power_units.log
+	grep '^FAIL power_units/idle  the rows sum to ' $(BAD)/power_units.log

@@ -48,6 +48,10 @@ and fails if any of them fails.
      - ``scripts/power_ratios.sh``
      - ``6_final.v``, ``6_final.odb``, parasitics, SDC, testbench
      - idle 15%, 4K120 40% of full load
+   * - ``power-units``
+     - ``scripts/power_units.tcl``
+     - ``6_final.odb``, parasitics, the activity of ``power-ratios``
+     - none, a breakdown whose rows must add up to the ratios' figures
 
 The flow's results are read from ``build/flow/results/asap7/modra_dbf/base``
 and every script writes under ``build/checks``. Make variables of the same
@@ -264,6 +268,23 @@ the SRAMs). The units' coarse clock gates are open for 48% of the quarter
 window against 55% at full load, though the quarter test sends a CTU in
 only one slot of four, which is where the 4K120 miss comes from.
 
+Power by unit
+-------------
+
+``scripts/power_units.tcl`` reads the SAIF files, port constraints and
+figures that ``power-ratios`` wrote and splits each run's standard-cell
+power by unit, the unit being the prefix of the register and SRAM names
+(``u_input``, ``u_context``). The clock network is traced from the clock
+ports to every register and SRAM clock pin, and a clock cell whose loads
+lie in more than one unit is counted as the shared trunk. A register's
+clock pin power is read from OpenSTA's power debug output and counted
+with the clock. Every other cell is given to the unit of the registers,
+SRAMs and clock gates that its output reaches through the fewest cells,
+by majority, and a cell that reaches none of them to the unit of its
+drivers. The script fails if a clock pin is not reached, a line of the
+debug output cannot be read, or the rows differ from report_power or from
+the ratios' figure by more than 1 uW.
+
 Failure cases
 -------------
 
@@ -304,6 +325,10 @@ as a miss. ``make -f scripts/checks.mk checks-bad`` runs all of them.
        gate high (the fine gates stand in for register enables, and opening
        them stops the testbench)
      - idle ratio
+   * - ``power-units-bad``
+     - ``power_units_no_input.tcl`` removes every register of the input
+       unit from the database
+     - rows that do not add up to the idle figure
 
 Status
 ------
