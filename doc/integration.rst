@@ -294,6 +294,12 @@ warning or error. ``handoff-check-bad`` must fail on a truncated Liberty
 model, a missing LEF, an SDC that names a port the block lacks, a LEF with
 a smaller outline and a netlist with an open supply pin.
 
+On run 23's routed ECO database ``make handoff`` built every view above
+and each read-back passed: the GDS in KLayout, the LEF with the three
+models under the small top, the physical netlist, the functional SDC at
+the slow and fast corners and the shift SDC at the typical corner in
+OpenSTA. ``handoff-check-bad`` was not run on it.
+
 Timing models
 -------------
 
@@ -324,36 +330,101 @@ mode arcs (scan_en and test_mode have none).
 Power figures
 -------------
 
-The power figures are standard-cell power of the final netlist with its
-extracted parasitics at the typical corner, each taken over a window of a
-testbench run, with the toggles of every net counted in that window
-(``scripts/power_ratios.sh``). The figures below are from run 18 (RTL of
-commit 6267fb5). SRAM power comes from the SRAMs' abstract Liberty views
-and is an estimate (full load 3.070 mW, 4K120 1.733 mW, idle 1.289 mW).
+The power figures are standard-cell power of the routed ECO netlist of run
+23 (RTL of commit fb609c2) with parasitics extracted from its layout, at
+the typical corner, each taken over a window of a testbench run, with the
+toggles of every net counted in that window (``scripts/power_ratios.sh``,
+``make -f scripts/checks.mk power-ratios``). Every pin of the netlist was
+annotated with the window's activity (100.0% of pins in all three runs).
+SRAM power comes from the SRAMs' abstract Liberty views and is an
+estimate (full load 3.079 mW, 4K120 1.736 mW, idle 1.289 mW).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 44 26 16
 
    * - Load
-     - Activity
+     - Activity and window
      - Target
      - Figure
    * - full load
-     - workload run, one CTU of natural content per 1,000-cycle slot
-       (``full_load_from_ns`` to ``full_load_to_ns``)
+     - ``workload`` run, one CTU of natural content per 1,000-cycle slot,
+       13,463 to 29,464 ns
      - reference
-     - 21.763 mW
+     - 20.674 mW
    * - 4K120
-     - quarter run, one slot in four busy (``quarter_from_ns`` to
-       ``quarter_to_ns``)
+     - ``quarter`` run, one slot in four busy, 51 to 64,052 ns
      - at most 40% of full load
-     - 12.194 mW, 56.0%, miss
+     - 8.121 mW, 39.3%
    * - idle
-     - idle run, clocks running and no picture (``idle_from_ns`` to
-       ``idle_to_ns``)
+     - ``idle`` run, clocks running and no picture, 158 to 10,158 ns
      - at most 15% of full load
-     - 2.088 mW, 9.6%
+     - 2.956 mW, 14.3%
+
+Both ratios pass, with 0.7 points of margin at 4K120 and at idle. Run 21's
+final stage, before the ECO, read 20.418, 7.921 and 2.814 mW (38.8% and
+13.8%): the ECO's clock step and repair cells added 0.142 mW at idle.
 
 A 3,840 x 2,160 picture has 60 x 34 CTUs, so 4K120 brings 244,800 CTUs a
 second, one slot in four of the 8K load.
+
+Idle power by unit
+~~~~~~~~~~~~~~~~~~
+
+``scripts/power_units.tcl`` (``make -f scripts/checks.mk power-units``)
+divides each figure by unit, with the same activity, parasitics and
+corner. A clock buffer or gate belongs to the unit of the registers and
+SRAMs that it clocks, and the buffers that clock more than one unit form
+the shared clock trunk. At idle, run 23:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Clock (mW)
+     - Total (mW)
+     - Share of idle
+   * - shared clock trunk
+     - 1.418
+     - 1.418
+     - 47.9%
+   * - u_input
+     - 0.417
+     - 0.423
+     - 14.3%
+   * - u_context
+     - 0.198
+     - 0.375
+     - 12.7%
+   * - u_line_buffer
+     - 0.230
+     - 0.246
+     - 8.3%
+   * - u_edge_store
+     - 0.079
+     - 0.171
+     - 5.8%
+   * - u_config
+     - 0.075
+     - 0.076
+     - 2.6%
+   * - the nine other units and the top level
+     - 0.170
+     - 0.246
+     - 8.3%
+   * - all standard cells
+     - 2.589
+     - 2.956
+     - 100.0%
+
+The clock network takes 2.589 of the 2.956 mW at idle (88%), and the
+shared trunk, which runs whatever the gates do, takes half of it. It
+draws about the same at full load (1.469 mW). The input unit, which runs
+on the ungated clock since commit fb609c2, is the largest single unit at
+idle: 0.417 mW of clock, of which 0.127 mW on its registers' clock pins.
+Its clock tree drew 0.094 mW more than on run 21 (0.290 against
+0.196 mW), where the ECO's clock step put 47 of its 90 delay buffers on
+the input unit's port registers. Idle power is therefore set by the clock
+trunk and the input unit's ungated tree together, not by the input unit
+alone.
