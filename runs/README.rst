@@ -273,3 +273,31 @@ figure comes from ORFS's design area.
      - not run
      - not run
      - not taken
+   * - 21
+     - fb609c2
+     - detailed route (six iterations) and final stage
+     - -155.0 final, -102.3 at global route
+     - -111.7 final
+     - -42.5 final
+     - 20
+     - 0 router violations
+     - not taken
+   * - 22
+     - fb609c2, ECO of e1cab9b on run 21
+     - ECO repair (two rounds), ECO route, final stage
+     - -65.7 final, -47.1 after the ECO repair (estimate)
+     - -6.8 final
+     - -7.9 final
+     - 20 at the main route
+     - 0 router violations
+     - not taken
+   * - 23
+     - fb609c2, flow and ECO of ba01440 (equal to run 22's), rebuilt
+       from synthesis on a new machine
+     - every stage to the ECO's final stage and GDS
+     - -65.7 at sign-off
+     - -6.79 at sign-off
+     - -7.9 at sign-off
+     - 20 at the main route
+     - 0 router violations; sign-off drc passes on 203 of 1,012 windows
+     - not taken

@@ -333,9 +333,10 @@ as a miss. ``make -f scripts/checks.mk checks-bad`` runs all of them.
 Status
 ------
 
-The checks last ran on run 18, the RTL of commit 6267fb5 taken to a routed
-database with 26,013 router violations left after three detailed-route
-iterations.
+The checks last ran on run 23: the RTL of commit fb609c2 taken from
+synthesis through the timing ECO to a routed database with no router
+violation, run with ``make -f scripts/checks.mk checks`` and ``FINAL_ODB``
+and ``FINAL_NETLIST`` set to the ECO's results. Every target passed.
 
 .. list-table::
    :header-rows: 1
@@ -345,40 +346,37 @@ iterations.
      - Last run on
      - Result
    * - ``four-state-sim``
-     - the flow's synthesis of run 18 (157,651 cells, 27,647 flops)
+     - the flow's synthesis of run 23
      - pass
    * - ``four-state-sim-rtl``
-     - the RTL of commit 6267fb5
+     - the RTL of commit fb609c2
      - pass
    * - ``scan-shift``
-     - the final netlist of run 18 (``6_final.v``)
-     - 15 chains of 1,829 or 1,830 flops on core_clk and 195 on axi_clk,
-       27,643 flops, every bit back, pass
+     - the ECO's final netlist of run 23
+     - 16 chains, 27,672 flops, every bit back, pass
    * - ``utilization``
-     - the floorplan and final database of run 18
-     - starting 53.0% (49,677 of 93,779 um2), pass; final 56.4%
-       (52,885 um2)
+     - the floorplan of run 23
+     - starting 53.5% (50,137 of 93,779 um2), pass
    * - ``slvt-share``
-     - the final database of run 18
-     - 6.8% (11,913 of 175,679 cells), pass
+     - the ECO's final database of run 23
+     - 7.5% (13,690 of 181,330 cells), pass
    * - ``gated-flops``
      - the same database
-     - 27,642 of 27,647 flops (100.0%), pass
+     - 27,566 of 27,676 flops (99.6%), pass
    * - ``port-clock-skew``
      - the same database with its extracted parasitics
-     - core_clk at the slow corner 583 ps mean insertion, 28 of 498 port
-       registers beyond 50 ps (worst u_input.column_free[3] at 64 ps
-       early), miss; core_clk at the fast corner 44 ps at worst, pass;
-       axi_clk 11 ps at worst, pass
+     - core_clk 42 ps at worst at the slow corner (mean 674 ps) and 44 ps
+       at the fast corner, 0 of 499 port registers beyond 50 ps; axi_clk
+       9 ps and 8 ps at worst; pass
    * - ``power-ratios``
-     - the final netlist of run 18 with its extracted parasitics
-     - idle 9.6% of full load, pass; 4K120 56.0%, miss (figures under
-       Power ratios)
+     - the ECO's final netlist of run 23 with its extracted parasitics
+     - idle 14.3% of full load, 4K120 39.3%, pass (figures in the
+       integration notes, Power figures)
+   * - ``power-units``
+     - the same netlist and activity
+     - each load's rows add up to its figure, pass
 
-The scan shift took 17 minutes on run 18's final netlist. The power
-ratios took 10 minutes to build the testbench on the same netlist in
-Verilator (3.5 GB) and 15 more to run the three tests and compute their
-power.
+The bad cases were not run on run 23's databases.
 
 Every check has also run on a small block with the same ports, taken
 through the same flow to a routed database outside the repository. Every
