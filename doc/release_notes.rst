@@ -112,9 +112,10 @@ Known weaknesses
 * The design's idle power is 14.3% of full load against 15%, with 0.7
   points of margin; the clock network is 88% of it (integration notes,
   Idle power by unit).
-* CI of commit f73a95f took 20.9 minutes against the 20 minutes aimed at;
-  synthesis takes 15 of them on one core. Later landings' CI times were
-  not measured here.
+* CI of the release commit took 23.6 minutes (1,415 s, from a clean
+  clone with an empty HOME, on an otherwise idle machine) against the 20
+  minutes aimed at; CI of commit f73a95f took 20.9. Its parts were not
+  timed one by one; on f73a95f synthesis took 15 minutes on one core.
 * ASAP7 has no device-level LVS deck: the sign-off lvs check traces the
   GDS's metal and vias to the cells' pins, and the SRAMs are black boxes
   taken as their LEF pins. The DRC deck ran on 203 of the die's 1,012
