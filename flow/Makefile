@@ -77,7 +77,8 @@ gds:
 # timing ECO on the routed database, in a variant of its own
 # Its results take the place of the final ones (6_1_fill.odb and its SDC),
 # so that the stock final report and GDS stages run on them.
-ECO_VARIANT := eco
+ECO_VARIANT ?= eco
+ECO_FROM ?= base
 ECO_RESULTS := $(WORK)/results/asap7/modra_dbf/$(ECO_VARIANT)
 ECO_TNS_END_PERCENT ?= 100
 ECO_HOLD_MARGIN ?= 5
@@ -88,7 +89,7 @@ ECO_SI_HOLD_MARGIN ?= 15
 ECO_ROUND_GAIN ?= 10
 ECO_ROUND_LIMIT ?= 5
 ECO_ORFS = $(ORFS) NUM_CORES=$(DRT_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_RUN = ECO_FROM=base $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) \
+ECO_RUN = ECO_FROM=$(ECO_FROM) $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) \
   TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SKIP_PIN_SWAP=1 \
   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SI_HOLD_MARGIN=$(ECO_SI_HOLD_MARGIN) \
   ECO_ROUND_GAIN=$(ECO_ROUND_GAIN) ECO_ROUND_LIMIT=$(ECO_ROUND_LIMIT)

@@ -1,20 +1,23 @@
 source [file join [file dirname [info script]] eco_figures.tcl]
 
 # repair on the global route
-# Run 19 reached the detailed router 150 ps short of setup, with repair
-# after the tree done on placement estimates only. Setup and then hold are
-# repaired here on the global route's parasitics, and the block is routed
-# again from scratch, because an incremental update on a route that keeps
-# some overflow stops the stage (GRT-0116). The detailed router reads the
-# guides from the database, so the second route is the one it follows.
-# Each repair times the nets it makes on Steiner estimates, and run 21's
-# repair read +0.2 ps where the route after it gave -102.3 ps. The repair
-# therefore runs in rounds, each on the route of the round before, until a
-# round gains less than 10 ps of worst setup slack or three have run.
+# An incremental update on a route that keeps some overflow stops the stage
+# (GRT-0116), so a repair here must be followed by a route of the whole
+# block from scratch, and that route moves nets that the repair never
+# touched. Run 21's single repair read +0.2 ps on its own estimates and
+# -102.3 ps on the new route. In run 27 the first round took the total from
+# -4.9 to -1.1 ns but the worst path from -64.7 to -83.5 ps, and in run 28
+# the second round ended at -172.6 ps, with the latest clock arrival moved
+# from 565 to 670 ps by clock nets routed around congestion. Setup and hold
+# are therefore repaired in the ECO on extracted parasitics, whose route is
+# incremental, and the rounds here are off unless MODRA_GRT_REPAIR_ROUNDS
+# asks for them. Each round repairs setup 20 ps beyond zero, and they go on
+# while a round gains 10 ps of worst slack or a quarter of the total.
 estimate_parasitics -global_routing
 eco_figures grt
-lassign [eco_setup_slack] previous
-for {set round 1} {$round <= 3} {incr round} {
+set ::env(SETUP_SLACK_MARGIN) 20
+lassign [eco_setup_slack] previous previous_total
+for {set round 1} {$round <= $::env(MODRA_GRT_REPAIR_ROUNDS)} {incr round} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design_helper
   repair_timing_helper -setup
@@ -28,12 +31,14 @@ for {set round 1} {$round <= 3} {incr round} {
     {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   eco_figures repaired$round
-  lassign [eco_setup_slack] worst
-  puts [format "global route repair round %d: setup slow worst %.1f to %.1f ps" $round $previous $worst]
-  if {$worst - $previous < 10.0} {
+  lassign [eco_setup_slack] worst total
+  puts [format "global route repair round %d: setup slow worst %.1f to %.1f ps, total %.3f to %.3f ns" \
+    $round $previous $worst [expr {$previous_total / 1000.0}] [expr {$total / 1000.0}]]
+  if {$worst - $previous < 10.0 && $total - $previous_total < 0.25 * abs($previous_total)} {
     break
   }
   set previous $worst
+  set previous_total $total
 }
 
 source [file join [file dirname [info script]] clock_report.tcl]

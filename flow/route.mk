@@ -17,8 +17,10 @@ export MODRA_CTS_REPAIR ?= setup hold
 
 # global route
 # The stock repair after global routing updates the route incrementally,
-# which stops on a route with overflow left (GRT-0116). Repair runs in the
-# stage's last hook instead, which routes the block again after it.
+# which stops on a route with overflow left (GRT-0116). The stage's last
+# hook can repair and route the block again in rounds, but a route from
+# scratch moves the untouched nets too (runs 27 and 28), so the rounds are
+# off and timing is repaired in the ECO.
 export SKIP_INCREMENTAL_REPAIR ?= 1
 # The kit has no antenna rules. Antenna repair on a route that kept some
 # overflow also drops the route, and the stage then stops (EST-0005).
@@ -29,6 +31,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route.tcl
 # so after five the detailed router is left to settle what remains.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(MODRA_FLOW)/global_route_repair.tcl
+export MODRA_GRT_REPAIR_ROUNDS ?= 0
 
 # detailed route
 # The first full pass must end within a working day, so the router stops
