@@ -376,6 +376,14 @@ proc eco_write_spef {estimates merged names} {
 # The router's callbacks record every net that repair and legalization
 # touch, so each round's incremental update is opened before its first
 # change.
+#
+# Fillers are taken out before the first change. Taken out after the
+# repair, as in release 1.0, they all stayed in run 30, which added the
+# scan input delay cells, and legalization then failed on 1,227 cells
+# (DPL-0036). Why the command left them there was not found.
+remove_fillers
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set eco_round_gain $::env(ECO_ROUND_GAIN)
 set eco_round_limit $::env(ECO_ROUND_LIMIT)
 lassign [eco_setup_slack] previous
@@ -388,11 +396,6 @@ for {set round 1} {$round <= $eco_round_limit} {incr round} {
     repair_design_helper
   }
   eco_repair_timing
-  if {$round == 1} {
-    remove_fillers
-    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  }
   lassign [eco_changes] changed rewired
   eco_legalize
   eco_figures repair$round

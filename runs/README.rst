@@ -342,3 +342,24 @@ figure comes from ORFS's design area.
      - 28 at the first global route, 57 after the repair
      - not run
      - not taken
+   * - 28
+     - 0819f47, run 27's tree, repair rounds judged on the total too and
+       repairing 20 ps beyond zero
+     - global route (two repair rounds)
+     - -64.7 at global route before repair, -85.1 after one round, -172.6
+       after two
+     - -4.9, -1.5, -3.5
+     - -16.2, -50.6, -44.0
+     - 28 at the first global route, 24 after the second round
+     - not run
+     - not taken
+   * - 29
+     - 0819f47, run 26's placement, gates on the ungated clock split by
+       span as well
+     - global route (stopped in the first repair round)
+     - -15.6 after the tree, -76.1 at global route
+     - -0.1 after the tree, -3.6 at global route
+     - -0.9 after the tree, -38.6 at global route
+     - 61 at the first global route
+     - not run
+     - not taken
