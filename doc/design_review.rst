@@ -232,22 +232,27 @@ trial or stand-in netlist, or not at all.
      - serious
      - fine gates over 40 registers and coarse gates over 64 sinks split
        by location
-     - trees of runs 26 and 27 (``runs/24_retiming.rst``)
-     - open: run 27 at 486.5 ps mean and 138.4 ps spread at the slow
-       corner after the tree, 494.7 and 198.7 ps at global route, against
-       500 and 120
+     - trees of runs 26 and 27 (``runs/24_retiming.rst``), run 30
+       extracted (``runs/28_route_noise.rst``)
+     - open: run 27's tree at 486.5 ps mean and 138.4 ps spread at the
+       slow corner after the tree, 494.7 and 198.7 ps at global route, and
+       498.3 and 181.3 ps extracted (run 30), against 500 and 120. The
+       late tail is the line buffer's branches across the bank and the
+       input unit's ungated beat gate.
    * - F3
      - Repair at global routing and in the ECO judged the nets it had made
        on estimates that the next estimate or the extraction took 40 to 87
        ps back (runs 21 and 22).
      - serious
-     - repair in rounds at global routing and in the ECO until one gains
-       less than 10 ps, ECO setup repair 20 ps above zero
-     - runs 26 and 27 at global routing: rounds gained 21.5 and 11.9 ps,
-       then lost 53.3 ps (run 26) and 18.8 ps (run 27), because each round
-       routes the block again and the loop keeps the last route
-     - open: the rounds must keep the best route; the ECO rounds not yet
-       run
+     - no repair at global routing, whose route after a repair starts
+       from scratch; ECO rounds on the extraction until one gains less
+       than 10 ps, ECO setup repair 20 ps above zero
+     - runs 26 to 28 at global routing: rounds gained 21.5 and 11.9 ps,
+       then lost 53.3 ps (run 26); in run 28 they went from -64.7 to
+       -85.1 and -172.6 ps, because each route moves nets that the repair
+       did not touch (``runs/28_route_noise.rst``)
+     - open: global-route rounds off (commit 280ff44); the ECO rounds are
+       being run on run 30
    * - F4
      - The flow's BUFx2 port buffer gave s_axi_rdata[20] 0.338 ns of slew
        into the 10 fF port load (release 1.0's sign-off).

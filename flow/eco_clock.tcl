@@ -407,7 +407,7 @@ proc eco_clock_delay {iterm} {
 
 set delayed_gates 0
 set delayed_registers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set pass 0} {$pass < 3} {incr pass} {
   set eco_clock_offsets [eco_clock_offsets $eco_clock_names]
   set added 0
   dict for {gate names} [eco_clock_by_gate $eco_clock_offsets] {
