@@ -184,3 +184,38 @@ The final stage's report, on the extraction, against release 1.0's runs::
 The mean arrival meets the target of 500 ps on the extraction. The spread
 does not: it is 181.3 ps against 120 ps, set by the same tails as at global
 route. The routing picture is ``runs/30_routed.png``.
+
+Run 30's ECO
+------------
+
+The ECO rounds of commit 08f7f8c ran here on a routed database for the
+first time, and stopped twice before their route:
+
+* The first attempt legalized with every filler still in place and failed
+  on 1,227 cells (DPL-0036). ``remove_fillers`` ran after the repair, as in
+  release 1.0, and left all 280,512 fillers. Run alone on the same
+  database it removes them, and why it did not in the ECO was not found.
+  The fillers now come out before the first change (commit acd4459).
+* The second attempt ran its first round and stopped in the second with
+  EST-0104 (inconsistent parasitics state) in ``repair_design``. The clock
+  step, sourced at global scope, had reset the round counter to 0, so the
+  second round ran the clock step and the design repair again, which only
+  the first round may do. The counter is renamed (commit cc71147).
+
+The first round of the second attempt, on the extraction and then on
+global route estimates of the nets it changed::
+
+   eco before   setup slow worst   -140.0 ps  total    -38.856 ns  failing endpoints 1236
+   eco before   hold  fast worst    -19.2 ps  total     -0.648 ns  failing endpoints 148
+   eco before   slew violators 641  capacitance violators 0  (both corners)
+   eco scan inputs within 15 ps of hold: 1659, a delay cell each
+   eco repair0  setup slow worst     20.1 ps  total      0.000 ns  failing endpoints 0
+   eco routed0  setup slow worst    -51.5 ps  total     -1.860 ns  failing endpoints 119
+   eco routed0  hold  fast worst    -10.6 ps  total     -0.018 ns  failing endpoints 3
+   eco clock routed0  port registers 633, 106 beyond 30 ps, 2 beyond 50 ps, worst +55.0 ps at u_input.beat_data\[140\]$_DFF_P_
+
+The repair reached its 20 ps margin on its own estimates, and the global
+route estimates of the 4,309 rewired nets took 71.6 ps of it back, so the
+margin calibrated on run 23 (18.6 ps) is far short of this round's gap.
+A third attempt with both fixes was started; what it reached before this
+record was written is below.
