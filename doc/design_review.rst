@@ -253,8 +253,9 @@ trial or stand-in netlist, or not at all.
        did not touch (``runs/28_route_noise.rst``)
      - open: global-route rounds off (commit 280ff44). Run 30's first ECO
        round repaired to +20.1 ps and read -51.5 ps on the global route
-       estimates of its nets, so a margin of 20 ps does not cover the gap;
-       the later rounds and the extraction after them are not yet run.
+       estimates of its nets, its second -50.5 ps, so a margin of 20 ps
+       does not cover the gap; the ECO's route and extraction are not
+       yet run.
    * - F4
      - The flow's BUFx2 port buffer gave s_axi_rdata[20] 0.338 ns of slew
        into the 10 fF port load (release 1.0's sign-off).

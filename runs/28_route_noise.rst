@@ -217,5 +217,20 @@ global route estimates of the nets it changed::
 The repair reached its 20 ps margin on its own estimates, and the global
 route estimates of the 4,309 rewired nets took 71.6 ps of it back, so the
 margin calibrated on run 23 (18.6 ps) is far short of this round's gap.
-A third attempt with both fixes was started; what it reached before this
-record was written is below.
+The third attempt, with both fixes, repeated that first round figure for
+figure and ran a second::
+
+   eco repair2  setup slow worst     20.0 ps  total      0.000 ns  failing endpoints 0
+   eco routed2  setup slow worst    -50.5 ps  total     -0.827 ns  failing endpoints 52
+   eco routed2  hold  slow worst      8.0 ps  total      0.000 ns  failing endpoints 0
+   eco routed2  hold  fast worst      0.9 ps  total      0.000 ns  failing endpoints 0
+   eco routed2  slew violators 22  capacitance violators 0  (both corners)
+   eco round 2: setup slow worst -51.5 to -50.5 ps, gain 0.9 ps
+
+The second round halved the failing endpoints and the total but gained
+0.9 ps of worst slack, so the rounds stopped there. Each round again lost
+about 70 ps between its own estimates and the global route estimates of
+the 4,300 nets that it rewired, and which paths carry that gap was not
+read. The ECO's route, its extraction and the sign-off on its database
+were still to run when this record was written, so no extracted figure
+after the ECO is given here.

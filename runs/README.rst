@@ -366,14 +366,14 @@ figure comes from ORFS's design area.
    * - 30
      - 0819f47, run 27's tree, global route without repair rounds
        (280ff44), ECO of cc71147
-     - detailed route and final stage; ECO rounds (the first two attempts
-       stopped before their route)
-     - -64.7 at global route, -140.0 extracted, -51.5 after the first ECO
-       round on estimates
-     - -4.9 at global route, -38.9 extracted, -1.9 after the first ECO
-       round
-     - -16.2 at global route, -19.2 extracted, -10.6 after the first ECO
-       round
+     - detailed route and final stage; two ECO rounds, their route not
+       finished (the first two attempts stopped before their route)
+     - -64.7 at global route, -140.0 extracted, -51.5 and -50.5 after the
+       ECO rounds on estimates
+     - -4.9 at global route, -38.9 extracted, -1.9 and -0.8 after the ECO
+       rounds
+     - -16.2 at global route, -19.2 extracted, -10.6 and +0.9 after the
+       ECO rounds
      - 28
      - 0 (router, eighth iteration)
      - 29,706 after the final stage
