@@ -1,5 +1,191 @@
-Modra-DBF 1.0 release notes
-===========================
+Modra-DBF release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 takes the RTL of commit 0819f47 (ten RTL changes after release
+1.0, below) through the flow of commit 02ae856 to a routed ECO database,
+run 30, and is released as the commit that adds this section. Run 30's
+stages ran as separate flow targets (``runs/28_route_noise.rst``,
+``runs/30_signoff.rst``): synthesis and placement of run 26, run 27's
+clock tree, a global route without repair rounds, detailed routing, the
+final stage, and the ECO with two repair rounds and its route. Every
+script and setting that made them is that of the release commit. A pass
+from a clean checkout with ``make signoff`` was not run for this release.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+**Release 1.1 is not signed off.** The whole sign-off with ``--record``
+on run 30's ECO database ended SIGNOFF OPEN: 25 checks passed. Slack,
+clocks and electrical are open, each on a row of ``signoff/pending`` with
+its figure and cause. ``signoff run --release``, which fails on any open item, is run on this
+commit, and its verdict is kept in ``runs/30_release.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Row
+     - Figure and cause
+     - Run
+   * - ``modra_dbf:slack``
+     - setup -72.8 ps at the slow corner in func mode (115 of 62,408
+       endpoints, 2.51 ns in all), worst
+       ``u_schedule.slot_pointer[1][0]`` to
+       ``u_schedule.stage_record[1][44]``, whose launch clock arrives
+       166.5 ps after its capture clock; hold -1.9 ps at the fast corner
+       in both modes (3 endpoints), worst ``in_data[87]`` to
+       ``u_input.beat_data[87]``. Limited by the clock tree's spread and
+       by the repair's Steiner estimates (below).
+     - whole sign-off of run 30
+   * - ``modra_dbf:clocks``
+     - 2 of 528 core_clk port registers beyond 50 ps of the mean arrival
+       at the slow corner (1 typical, 1 fast), worst
+       ``u_input.beat_data[140]`` 55.8 ps late; clock pin slew at the
+       typical corner over 60 ps at one pin, ``u_input.beat_data[158]``
+       at 92.8 ps.
+     - whole sign-off of run 30
+   * - ``modra_dbf:electrical``
+     - 33 pins over the 0.32 ns slew limit at the slow corner (29
+       typical, 33 fast), worst the enable pins of the context's fine
+       clock gate ``_278874_`` and its copies at 0.386 ns, six gates
+       spread over the context on one repair buffer. The ECO's design
+       repair judged Steiner estimates and left 22 on them.
+     - whole sign-off of run 30
+
+Against release 1.0 (run 23), setup went from -65.7 ps on 452 endpoints
+(6.79 ns) to -72.8 ps on 115 (2.51 ns), hold from -7.9 ps on 12 endpoints
+to -1.9 ps on 3, the port registers beyond 50 ps from 6 to 2, the clock
+pins over 60 ps from 33 to 1, and the slew misses from 7 to 33.
+
+Changes
+~~~~~~~
+
+Each RTL change keeps every cycle count, passes the released testbench
+unchanged and is listed with its reason in the specification's RTL change
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 83f79f8
+     - the context's luma block and chroma quarter write selects
+       registered one-hot in the input unit with the beat
+     - beat_comp into luma_unit missed by 81.6 ps on 211 endpoints at
+       placement (run 21)
+   * - de91fa3
+     - the line buffer's store word as four one-hot copies
+     - 23.6 ps missed into store_register (run 24's placement)
+   * - 5015707
+     - the luma RD selects and write hits as four copies
+     - 35.2 ps missed into s1_q (run 24)
+   * - 3e65702
+     - the tile store's flush head, lane and current action registered
+       from the queue's next pointers
+     - flush_count into flush_port_select missed by 66.0 ps (run 24)
+   * - 1684e48
+     - the tile store keeps the CTU after the flushed one
+     - program_ctu into flush_port_select at -0.7 ps (run 24)
+   * - 8ed2b35
+     - a head register for each tile collector lane, with the first
+       action's port selects
+     - head_lane into act_select missed by 75.7 ps (run 24)
+   * - b11d172
+     - the tile port select as sixteen copies, one for each 40-bit slice
+     - act_select into tile_samples, release 1.0's worst path (65.7 ps)
+   * - 539d5c9
+     - held and context tiles joined into tile_samples by one AND-OR
+     - the same path, whose 2:1 multiplexer has no single cell in the kit
+   * - a51889c
+     - empty tile collector lanes load their head register in every cycle
+     - the head register's load enable on the same path
+   * - 0819f47
+     - the edge port select as a registered 9-bit one-hot
+     - tile_samples 161.7 ps short on 30 endpoints at placement (run 25)
+
+In the flow: setup repair after detailed placement (run 26 placed at
+-4.4 ps against -81.6 ps), fine gates over 40 registers and coarse gates
+over 64 sinks split by location (core_clk mean arrival 497.5 ps extracted
+against 672.9 ps, and 3,296 hold buffers at the tree against 4,982), no
+repair rounds at global routing, ECO repair rounds until a round gains less
+than 10 ps with a delay cell at every scan input within 15 ps of hold,
+BUFx4f port buffers, and a port register set for the tree's port step and
+the ECO's clock step that includes the scan ports' registers, as
+sign-off's does.
+
+What limits setup
+~~~~~~~~~~~~~~~~~
+
+* The tree's spread. core_clk arrives at 497.5 ps on average at the slow
+  corner, within the 500 ps aimed at, but spread over 180.1 ps against
+  120 ps. The worst path launches 166.5 ps after it captures, through two
+  branches of the schedule's gate, while its data path takes 875 ps. The
+  late tail is the line buffer's branches across the bank and the input
+  unit's beat gate on the ungated clock (``runs/28_route_noise.rst``).
+* The repair's estimates. Each ECO round repaired to 20 ps above zero on
+  Steiner estimates of its own nets and read about 70 ps less on their
+  global route estimates. On 2,361 rewired nets the extraction has a
+  median 1.19 times the Steiner wire capacitance and 1.66 times its
+  resistance, and 1.03 and 0.91 times the global route estimate's
+  (``runs/30_signoff.rst``). The extraction read 22.3 ps below the
+  rounds' last estimate.
+
+Power
+~~~~~
+
+Standard-cell power of run 30's routed ECO netlist, extracted, at the
+typical corner, over the testbench windows of the integration notes
+(Power figures): 29.577 mW at full load, 10.311 mW at 4K120 (34.9%) and
+2.962 mW at idle (10.0%). Both ratios pass. Idle power is the same as in
+release 1.0 (2.956 mW); full load rose from 20.674 mW, mostly in the
+clock tree (17.814 mW at full load), so the ratios gained margin from the
+larger full-load figure, not from a lower idle one. SRAM power is an
+estimate.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Setup misses by 72.8 ps at the slow corner on 115 endpoints, and hold
+  by 1.9 ps at the fast corner on 3 input-port endpoints. The block does
+  not meet 1.0 GHz at the slow corner as released.
+* 33 pins miss the slew limit at the slow corner by up to 66 ps.
+* The RTL run of the project's four-state check (``four-state-sim-rtl``)
+  fails: Icarus Verilog 13 stops on the edge store's member selects of a
+  function's result (retiming commits 3e65702 and 1684e48) and on the
+  input unit's variable array indices in a constant expression. The
+  netlist run of the same check passes on run 30's synthesis.
+* A pass from a clean checkout with ``make signoff`` was not run for this
+  release, and run 30's figures come from stages run one by one.
+* The timing models, the IR analysis, the SRAM estimates, the missing
+  device-level LVS deck and the DRC sample of 203 windows stand as in
+  release 1.0 (below).
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check on this release's RTL catches 28 of 30 mutants
+over all modules and 18 of 20 in control logic, with 90.0% in both by the
+design's own bench alone, which binds at a release (bars 85% and 70%), in
+the whole sign-off of run 30. Its survivors:
+
+* 1: bit 1 of the edge store's flush queue read at ``flush_read + 1``
+  stuck at 1, in ``lane_leave``. ``tb/unit/run_flush_queue.sh`` proves it
+  unobservable.
+* 11: ``slope_wide[0]`` inverted in line 3 of the chroma filter, proved
+  equivalent with Yosys (the specification's test plan, Mutant check).
+* 100: the reset value of ``program_comp`` bit 1 in the edge store, with
+  an argument and no proof (test plan).
+* 104: ``u_tile_collect.act[0]`` stuck at 1, with an argument from the
+  stalled runs and no proof (test plan).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 14fc174, tagged ``v1.0``. It delivers the RTL of commit
 fb609c2 (the input unit on the ungated clock, the last of nine changes
@@ -9,7 +195,7 @@ commit e1cab9b, as run 23 rebuilt them from synthesis with
 reproduce every figure below from a clean checkout of the release commit.
 
 Sign-off state
---------------
+~~~~~~~~~~~~~~
 
 **Release 1.0 is not signed off.** The whole sign-off with ``--record``
 on run 23's routed ECO database ended SIGNOFF FAIL: 24 checks passed,
@@ -55,7 +241,7 @@ figure, its cause and the run that the figure comes from.
      - whole sign-off of run 23
 
 What limits setup
------------------
+~~~~~~~~~~~~~~~~~
 
 Run 21's record named three causes of its -155.0 ps at the final stage.
 
@@ -85,7 +271,7 @@ Run 21's record named three causes of its -155.0 ps at the final stage.
   that extraction adds.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Setup misses by 65.7 ps at the slow corner on 452 endpoints, and hold
   by 7.9 ps at the fast corner on 12 scan-input endpoints
@@ -122,7 +308,7 @@ Known weaknesses
   windows.
 
 Surviving mutants
------------------
+~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check on this release's RTL catches 29 of 30 mutants
 over all modules and 18 of 20 in control logic, and 28 of 30 and 18 of 20
@@ -146,7 +332,7 @@ without stalls catches it, and no argument for its equivalence has been
 made.
 
 Figures
--------
+~~~~~~~
 
 The README's table gives every target of the specification with its
 figure and the run that made it. Run 23's record (``runs/22_eco.rst``)

@@ -11,17 +11,17 @@ modra_dbf,bench_tall_tile_latency,28
 modra_dbf,bench_tile_latency,28
 modra_dbf,bench_wide_ctu_cycles,663
 modra_dbf,bench_wide_tile_latency,28
-modra_dbf,cell_area_um2,27086.8
+modra_dbf,cell_area_um2,29959.3
 modra_dbf,core_area_um2,93778.6
 modra_dbf,die_area_um2,96605.9
 modra_dbf,die_aspect,1.9902
 modra_dbf,excepted_endpoints,8
 modra_dbf,exceptions,8
-modra_dbf,hold_slack_ns,-0.007903
+modra_dbf,hold_slack_ns,-0.001889
 modra_dbf,max_delays_ns,1
 modra_dbf,period_ns,1
-modra_dbf,power_mw,52.7534
-modra_dbf,setup_slack_ns,-0.065686
-modra_dbf,synth_cells,162029
-modra_dbf,timed_endpoints,117430
-modra_dbf,wire_length_um,2.63114e+06
+modra_dbf,power_mw,61.64
+modra_dbf,setup_slack_ns,-0.072815
+modra_dbf,synth_cells,157702
+modra_dbf,timed_endpoints,125512
+modra_dbf,wire_length_um,2.67997e+06
