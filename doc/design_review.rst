@@ -6,7 +6,7 @@ fault was kept only where a worked case shows it. Entries DR1 to DR11 come
 from the first reading. Entries R2-1 to R2-5 come from a second reading and
 were checked against the specification as it then stood. Each fix has been
 taken into the plan. Entries F1 to F7 are faults that the runs and the
-sign-off of release 1.0 showed in the implementation.
+sign-off of releases 1.0 and 1.1 showed in the implementation.
 
 The covering runs are described in the test plan. All eleven testbench runs
 pass on the RTL, and so do the register and back-end unit benches in
@@ -222,8 +222,11 @@ trial or stand-in netlist, or not at all.
        registers, select copies by slice, an AND-OR in place of a 2:1
        multiplexer, and setup repair after detailed placement
      - runs 24 to 26 (``runs/24_retiming.rst``)
-     - placed -4.4 ps in run 26, none of the four groups failing; routed
-       figures not yet taken
+     - open: placed -4.4 ps in run 26 with none of the four groups
+       failing, but at run 30's sign-off ``act_select`` into
+       ``tile_samples`` fails again on 46 of the 115 endpoints (worst
+       -56.0 ps) and ``flush_port_select`` into ``tile_samples`` on 6
+       (-35.1 ps), on a tree whose spread is 180.1 ps
    * - F2
      - core_clk reached its registers through 19 cells and 634 ps at the
        slow corner, spread over 133 ps (run 21). The context's 160-bit
@@ -235,10 +238,11 @@ trial or stand-in netlist, or not at all.
      - trees of runs 26 and 27 (``runs/24_retiming.rst``), run 30
        extracted (``runs/28_route_noise.rst``)
      - open: run 27's tree at 486.5 ps mean and 138.4 ps spread at the
-       slow corner after the tree, 494.7 and 198.7 ps at global route, and
-       498.3 and 181.3 ps extracted (run 30), against 500 and 120. The
-       late tail is the line buffer's branches across the bank and the
-       input unit's ungated beat gate.
+       slow corner after the tree, 494.7 and 198.7 ps at global route,
+       498.3 and 181.3 ps extracted (run 30), and 497.5 and 180.1 ps after
+       the ECO, against 500 and 120. The late tail is the line buffer's
+       branches across the bank and the input unit's ungated beat gate.
+       The worst path at sign-off loses 166.5 ps to it.
    * - F3
      - Repair at global routing and in the ECO judged the nets it had made
        on estimates that the next estimate or the extraction took 40 to 87
@@ -253,16 +257,21 @@ trial or stand-in netlist, or not at all.
        did not touch (``runs/28_route_noise.rst``)
      - open: global-route rounds off (commit 280ff44). Run 30's first ECO
        round repaired to +20.1 ps and read -51.5 ps on the global route
-       estimates of its nets, its second -50.5 ps, so a margin of 20 ps
-       does not cover the gap; the ECO's route and extraction are not
-       yet run.
+       estimates of its nets, its second -50.5 ps, and the extraction
+       after the ECO route -72.8 ps. On the rewired nets the extraction
+       has 1.66 times the Steiner estimate's resistance and 1.19 times
+       its capacitance, and is close to the global route estimate
+       (``runs/30_signoff.rst``). Repair with the Steiner estimate scaled
+       to match diverged (trial ``ecoc``, stopped).
    * - F4
      - The flow's BUFx2 port buffer gave s_axi_rdata[20] 0.338 ns of slew
        into the 10 fF port load (release 1.0's sign-off).
      - minor
      - BUFx4f port buffers
-     - the sign-off electrical check on the next routed run
-     - open, not yet run
+     - the sign-off electrical check on run 30
+     - closed for the ports: no port buffer among the 33 slew misses of
+       run 30, which are clock gate enables and logic inputs
+       (``modra_dbf:electrical``)
    * - F5
      - The tree's port step and the ECO's clock step counted 499 core_clk
        port registers, sign-off 529, and the 6 registers that sign-off
@@ -272,8 +281,11 @@ trial or stand-in netlist, or not at all.
      - scan_in and scan_out paths included, chains ordered before the port
        step
      - 529 registers counted on run 24's placement; the sign-off clocks
-       check on the next routed run
-     - open for the sign-off figure
+       check on run 30
+     - open: 2 of 528 port registers over 50 ps at sign-off, the worst
+       (``u_input.beat_data[140]``, 55.8 ps) one that the ECO's clock step
+       saw and left at +55.0 ps on its estimates (release 1.0: 6, all
+       outside the step's set)
    * - F6
      - The project's port clock skew script measured what the sign-off
        clocks check measures, over the smaller set, and passed where

@@ -294,11 +294,12 @@ warning or error. ``handoff-check-bad`` must fail on a truncated Liberty
 model, a missing LEF, an SDC that names a port the block lacks, a LEF with
 a smaller outline and a netlist with an open supply pin.
 
-On run 23's routed ECO database ``make handoff`` built every view above
-and each read-back passed: the GDS in KLayout, the LEF with the three
-models under the small top, the physical netlist, the functional SDC at
-the slow and fast corners and the shift SDC at the typical corner in
-OpenSTA. ``handoff-check-bad`` was not run on it.
+On run 30's routed ECO database (release 1.1) ``make handoff`` built every
+view above and each read-back passed: the GDS in KLayout, the LEF with the
+three models under the small top, the physical netlist, the functional SDC
+at the slow and fast corners and the shift SDC at the typical corner in
+OpenSTA. ``handoff-check-bad`` failed on each of its five bad views, as it
+must.
 
 Timing models
 -------------
@@ -331,13 +332,13 @@ Power figures
 -------------
 
 The power figures are standard-cell power of the routed ECO netlist of run
-23 (RTL of commit fb609c2) with parasitics extracted from its layout, at
+30 (RTL of commit 0819f47, release 1.1) with parasitics extracted from its layout, at
 the typical corner, each taken over a window of a testbench run, with the
 toggles of every net counted in that window (``scripts/power_ratios.sh``,
 ``make -f scripts/checks.mk power-ratios``). Every pin of the netlist was
 annotated with the window's activity (100.0% of pins in all three runs).
 SRAM power comes from the SRAMs' abstract Liberty views and is an
-estimate (full load 3.079 mW, 4K120 1.736 mW, idle 1.289 mW).
+estimate (full load 3.063 mW, 4K120 1.732 mW, idle 1.289 mW).
 
 .. list-table::
    :header-rows: 1
@@ -351,19 +352,22 @@ estimate (full load 3.079 mW, 4K120 1.736 mW, idle 1.289 mW).
      - ``workload`` run, one CTU of natural content per 1,000-cycle slot,
        13,463 to 29,464 ns
      - reference
-     - 20.674 mW
+     - 29.577 mW
    * - 4K120
      - ``quarter`` run, one slot in four busy, 51 to 64,052 ns
      - at most 40% of full load
-     - 8.121 mW, 39.3%
+     - 10.311 mW, 34.9%
    * - idle
      - ``idle`` run, clocks running and no picture, 158 to 10,158 ns
      - at most 15% of full load
-     - 2.956 mW, 14.3%
+     - 2.962 mW, 10.0%
 
-Both ratios pass, with 0.7 points of margin at 4K120 and at idle. Run 21's
-final stage, before the ECO, read 20.418, 7.921 and 2.814 mW (38.8% and
-13.8%): the ECO's clock step and repair cells added 0.142 mW at idle.
+Both ratios pass, with 5.1 points of margin at 4K120 and 5.0 at idle.
+Release 1.0 (run 23) read 20.674, 8.121 and 2.956 mW (39.3% and 14.3%).
+Idle power is unchanged, and full load grew by 8.9 mW, most of it in the
+clock tree (17.814 mW at full load, against 20.391 mW of clock network in
+all), whose large gates are now split into copies near their registers.
+The ratios gained their margin from that larger full-load figure.
 
 A 3,840 x 2,160 picture has 60 x 34 CTUs, so 4K120 brings 244,800 CTUs a
 second, one slot in four of the 8K load.
@@ -375,7 +379,7 @@ Idle power by unit
 divides each figure by unit, with the same activity, parasitics and
 corner. A clock buffer or gate belongs to the unit of the registers and
 SRAMs that it clocks, and the buffers that clock more than one unit form
-the shared clock trunk. At idle, run 23:
+the shared clock trunk. At idle, run 30:
 
 .. list-table::
    :header-rows: 1
@@ -386,45 +390,44 @@ the shared clock trunk. At idle, run 23:
      - Total (mW)
      - Share of idle
    * - shared clock trunk
-     - 1.418
-     - 1.418
-     - 47.9%
-   * - u_input
-     - 0.417
-     - 0.423
-     - 14.3%
+     - 1.472
+     - 1.472
+     - 49.7%
    * - u_context
-     - 0.198
-     - 0.375
-     - 12.7%
-   * - u_line_buffer
-     - 0.230
-     - 0.246
-     - 8.3%
+     - 0.434
+     - 0.606
+     - 20.5%
+   * - u_input
+     - 0.321
+     - 0.325
+     - 11.0%
    * - u_edge_store
-     - 0.079
-     - 0.171
-     - 5.8%
-   * - u_config
-     - 0.075
      - 0.076
-     - 2.6%
+     - 0.131
+     - 4.4%
+   * - u_line_buffer
+     - 0.089
+     - 0.109
+     - 3.7%
+   * - u_header
+     - 0.064
+     - 0.066
+     - 2.2%
    * - the nine other units and the top level
-     - 0.170
-     - 0.246
-     - 8.3%
+     - 0.181
+     - 0.253
+     - 8.5%
    * - all standard cells
-     - 2.589
-     - 2.956
+     - 2.635
+     - 2.962
      - 100.0%
 
-The clock network takes 2.589 of the 2.956 mW at idle (88%), and the
-shared trunk, which runs whatever the gates do, takes half of it. It
-draws about the same at full load (1.469 mW). The input unit, which runs
-on the ungated clock since commit fb609c2, is the largest single unit at
-idle: 0.417 mW of clock, of which 0.127 mW on its registers' clock pins.
-Its clock tree drew 0.094 mW more than on run 21 (0.290 against
-0.196 mW), where the ECO's clock step put 47 of its 90 delay buffers on
-the input unit's port registers. Idle power is therefore set by the clock
-trunk and the input unit's ungated tree together, not by the input unit
-alone.
+The clock network takes 2.635 of the 2.962 mW at idle (89%), and the
+shared trunk, which runs whatever the gates do, takes half of it. The
+context's clock draws 0.434 mW at idle, against 0.198 mW on run 23. Its
+large gates are now split into copies by location, each with a buffered
+branch from the coarse gate, which is the likely cause; the figure was not
+broken down further. The input unit, on the ungated clock, draws 0.321
+mW of clock, 0.127 mW of it on its registers' clock pins. Idle power is
+therefore set by the clock trunk, the context's gate copies and the input
+unit's ungated tree.

@@ -112,7 +112,7 @@ table.
 In the flow: setup repair after detailed placement (run 26 placed at
 -4.4 ps against -81.6 ps), fine gates over 40 registers and coarse gates
 over 64 sinks split by location (core_clk mean arrival 497.5 ps extracted
-against 672.9 ps, and 3,296 hold buffers at the tree against 4,982), no
+against 674 ps in release 1.0, and 3,296 hold buffers at the tree against 4,982), no
 repair rounds at global routing, ECO repair rounds until a round gains less
 than 10 ps with a delay cell at every scan input within 15 ps of hold,
 BUFx4f port buffers, and a port register set for the tree's port step and
@@ -128,6 +128,14 @@ What limits setup
   branches of the schedule's gate, while its data path takes 875 ps. The
   late tail is the line buffer's branches across the bank and the input
   unit's beat gate on the ungated clock (``runs/28_route_noise.rst``).
+* The failing endpoints by group. Of the 115, 46 are
+  ``u_tile_collect.act_select`` into ``tile_samples`` (worst -56.0 ps),
+  17 the context's ``wr_luma_q_map`` into ``tile_samples`` (-53.1 ps),
+  18 the line buffer's load registers into ``u_context.luma_above``
+  (-22.0 ps), 8 the worst path's own group and 6
+  ``flush_port_select`` into ``tile_samples`` (-35.1 ps). Two of release
+  1.0's four placed groups therefore fail again once routed, by less than
+  the tree's spread.
 * The repair's estimates. Each ECO round repaired to 20 ps above zero on
   Steiner estimates of its own nets and read about 70 ps less on their
   global route estimates. On 2,361 rewired nets the extraction has a

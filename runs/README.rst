@@ -366,14 +366,14 @@ figure comes from ORFS's design area.
    * - 30
      - 0819f47, run 27's tree, global route without repair rounds
        (280ff44), ECO of cc71147
-     - detailed route and final stage; two ECO rounds, their route not
-       finished (the first two attempts stopped before their route)
+     - ECO route, final stage and whole sign-off (SIGNOFF OPEN, 25
+       checks passed); ``30_signoff.rst``
      - -64.7 at global route, -140.0 extracted, -51.5 and -50.5 after the
-       ECO rounds on estimates
+       ECO rounds on estimates, -72.8 extracted after the ECO
      - -4.9 at global route, -38.9 extracted, -1.9 and -0.8 after the ECO
-       rounds
+       rounds, -2.5 extracted after the ECO
      - -16.2 at global route, -19.2 extracted, -10.6 and +0.9 after the
-       ECO rounds
+       ECO rounds, -1.9 at sign-off after the ECO
      - 28
-     - 0 (router, eighth iteration)
-     - 29,706 after the final stage
+     - 0 (router, eighth iteration; ECO route, second attempt)
+     - 29,706 after the final stage, 29,959 after the ECO
