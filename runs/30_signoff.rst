@@ -109,6 +109,32 @@ of reconvergence credit, is twice the miss, so the miss is the tree's
 spread and not the data path (875 ps of cells and wire). The tree's spread
 is 180.1 ps at the slow corner against the target of 120 ps.
 
+Top of the tree
+---------------
+
+The core_clk arrivals at the top of the tree were read on the ECO's
+extraction at the slow corner (input pin arrival of each buffer)::
+
+   core_clk_root54479     BUFx16f  (323.7,   2.7)   in    8.0 ps
+   wire54476              BUFx12f  (316.3,  39.1)   in   37.1 ps
+   wire54475              BUFx12f  (280.6,  80.5)   in   73.5 ps
+   clkbuf_0_core_clk      BUFx16f  (220.5, 105.3)   in  113.6 ps   net to level 1 spans 238.5 um
+   clkbuf_1_1_0_core_clk  BUFx12f  (255.6, 105.3)   in  160.3 ps
+   clkbuf_1_0_0_..._split BUFx12f  (152.6, 112.6)   in  198.4 ps
+   clkbuf_1_0_0_core_clk  BUFx12f  ( 62.2, 150.4)   in  232.3 ps
+
+The clock port lies on the south edge at the centre of the logic region
+east of the bank (``flow/pins.tcl``), 100 um east of the core's centre,
+where the builder put the tree's root. Reaching the root takes 113.6 ps of
+the 497.5 ps mean.
+The root then drives its three first-level buffers over one unbuffered net,
+so the western branch, which clocks the line-buffer bank and the input band,
+starts 72.0 ps after the eastern one, before any balancing, and the builder,
+which estimated the net with M5's resistance, padded the other branches.
+A tree whose first levels are buffered along their length, with its root
+nearer the port or the port nearer the root, is what the next try at the
+spread should test; it was not run.
+
 Whole sign-off
 --------------
 
