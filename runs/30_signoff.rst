@@ -131,9 +131,31 @@ The root then drives its three first-level buffers over one unbuffered net,
 so the western branch, which clocks the line-buffer bank and the input band,
 starts 72.0 ps after the eastern one, before any balancing, and the builder,
 which estimated the net with M5's resistance, padded the other branches.
-A tree whose first levels are buffered along their length, with its root
-nearer the port or the port nearer the root, is what the next try at the
-spread should test; it was not run.
+One trial of the first point was run at the tree stage (variant ``t7``,
+run 26's placement, run 27's scripts with ``-distance_between_buffers 80``
+added to the builder's arguments). It was worse and was not kept, and its
+global route was stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the tree, slow corner
+     - Run 27
+     - Trial t7
+   * - core_clk mean, spread (ps)
+     - 486.5, 138.4
+     - 465.0, 179.0
+   * - setup (ps, endpoints)
+     - -5.7, 22
+     - -25.1, 234
+   * - hold buffers
+     - 3,296
+     - 5,659
+
+Buffers every 80 um shortened the mean by 21.5 ps but widened the spread by
+40.6 ps. A root placed nearer the port, or the port nearer the root, and
+buffers on the first-level net alone, are still to be tried.
 
 Whole sign-off
 --------------
