@@ -6,7 +6,8 @@ Release 1.1
 
 Release 1.1 takes the RTL of commit 0819f47 (ten RTL changes after release
 1.0, below) through the flow of commit 02ae856 to a routed ECO database,
-run 30, and is released as the commit that adds this section. Run 30's
+run 30. The release commit is 6c52afc, which added this section; the
+commits after it add the release run's verdict and records only. Run 30's
 stages ran as separate flow targets (``runs/28_route_noise.rst``,
 ``runs/30_signoff.rst``): synthesis and placement of run 26, run 27's
 clock tree, a global route without repair rounds, detailed routing, the
@@ -20,8 +21,11 @@ Sign-off state
 **Release 1.1 is not signed off.** The whole sign-off with ``--record``
 on run 30's ECO database ended SIGNOFF OPEN: 25 checks passed. Slack,
 clocks and electrical are open, each on a row of ``signoff/pending`` with
-its figure and cause. ``signoff run --release``, which fails on any open item, is run on this
-commit, and its verdict is kept in ``runs/30_release.txt``.
+its figure and cause. ``signoff run --release``, which fails on any open item, ran on the release
+commit, 6c52afc, from 18:37 to 20:35 on the same database and ended SIGNOFF
+FAIL: 26 checks passed, record among them (28 of 28 figures within their
+bounds of ``runs/signoff.csv``), and slack, clocks and electrical failed
+with the figures below. Its verdict is kept in ``runs/30_release.txt``.
 
 .. list-table::
    :header-rows: 1

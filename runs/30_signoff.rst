@@ -278,6 +278,16 @@ larger full-load figure. By unit at idle, the shared trunk takes 1.472 mW
 
 The routed picture is ``runs/30_eco_routed.png``.
 
+Release run
+-----------
+
+``signoff run signoff/modra_dbf.toml --release -j 8`` ran on the release
+commit 6c52afc, which carries this record's figures in ``runs/signoff.csv``,
+from 18:37 to 20:35, on the same database. It ended SIGNOFF FAIL: 26 checks
+passed, the record check among them with 28 of 28 figures, and slack,
+clocks and electrical failed with the figures above, since a release run
+takes no pending row. The verdict is kept in ``runs/30_release.txt``.
+
 Not run
 -------
 

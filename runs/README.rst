@@ -367,7 +367,8 @@ figure comes from ORFS's design area.
      - 0819f47, run 27's tree, global route without repair rounds
        (280ff44), ECO of cc71147
      - ECO route, final stage and whole sign-off (SIGNOFF OPEN, 25
-       checks passed); ``30_signoff.rst``
+       checks passed), release run on 6c52afc (SIGNOFF FAIL on slack,
+       clocks and electrical); ``30_signoff.rst``
      - -64.7 at global route, -140.0 extracted, -51.5 and -50.5 after the
        ECO rounds on estimates, -72.8 extracted after the ECO
      - -4.9 at global route, -38.9 extracted, -1.9 and -0.8 after the ECO
