@@ -174,6 +174,8 @@ Known weaknesses
   netlist run of the same check passes on run 30's synthesis.
 * A pass from a clean checkout with ``make signoff`` was not run for this
   release, and run 30's figures come from stages run one by one.
+* CI of commit 97edcaa took 25.6 minutes on an otherwise idle machine,
+  against the 20 minutes aimed at.
 * The timing models, the IR analysis, the SRAM estimates, the missing
   device-level LVS deck and the DRC sample of 203 windows stand as in
   release 1.0 (below).
