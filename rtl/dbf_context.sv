@@ -558,15 +558,25 @@ module dbf_context (
 
   logic [39:0] chroma_quarter [4];
 
+  // icarus 13 rejects a bit select behind a variable index into a packed
+  // array, so the rows of these packed arrays are read into variables first
   always_comb begin
+    logic [1:0]  p_hit;
+    logic [1:0]  q_hit;
+    logic [50:0] p_select;
+    logic [50:0] q_select;
     for (int k = 0; k < 4; k++) begin
-      luma_p_block[40 * k +: 40] = ({40{luma_p_write_hit[k][0]}} & wr_luma_p[40 * k +: 40])
-                                 | ({40{luma_p_write_hit[k][1]}} & wr_luma_q[40 * k +: 40]);
-      luma_q_block[40 * k +: 40] = ({40{luma_q_write_hit[k][0]}} & wr_luma_p[40 * k +: 40])
-                                 | ({40{luma_q_write_hit[k][1]}} & wr_luma_q[40 * k +: 40]);
+      p_hit = luma_p_write_hit[k];
+      q_hit = luma_q_write_hit[k];
+      p_select = luma_p_select[k];
+      q_select = luma_q_select[k];
+      luma_p_block[40 * k +: 40] = ({40{p_hit[0]}} & wr_luma_p[40 * k +: 40])
+                                 | ({40{p_hit[1]}} & wr_luma_q[40 * k +: 40]);
+      luma_q_block[40 * k +: 40] = ({40{q_hit[0]}} & wr_luma_p[40 * k +: 40])
+                                 | ({40{q_hit[1]}} & wr_luma_q[40 * k +: 40]);
       for (int i = 0; i < 51; i++) begin
-        luma_p_block[40 * k +: 40] = luma_p_block[40 * k +: 40] | ({40{luma_p_select[k][i]}} & luma_source[i][40 * k +: 40]);
-        luma_q_block[40 * k +: 40] = luma_q_block[40 * k +: 40] | ({40{luma_q_select[k][i]}} & luma_source[i][40 * k +: 40]);
+        luma_p_block[40 * k +: 40] = luma_p_block[40 * k +: 40] | ({40{p_select[i]}} & luma_source[i][40 * k +: 40]);
+        luma_q_block[40 * k +: 40] = luma_q_block[40 * k +: 40] | ({40{q_select[i]}} & luma_source[i][40 * k +: 40]);
       end
     end
   end
@@ -613,15 +623,17 @@ module dbf_context (
 
   // luma registers
   always_ff @(posedge gated_clk) begin
-    logic lower_copy [4];
+    logic       lower_copy [4];
+    logic [7:0] block_selects;
     for (int c = 0; c < 4; c++) begin
       lower_copy[c] = (copy_is(0, COPY_LOWER) & (copy_argument[0] == 2'(c)))
                     | (copy_is(1, COPY_LOWER) & (copy_argument[1] == 2'(c)));
     end
 
     for (int c = 0; c < 4; c++) begin
+      block_selects = beat_luma_block[c];
       for (int b = 0; b < 8; b++) begin
-        if (beat_valid & beat_luma_block[c][b]) begin
+        if (beat_valid & block_selects[b]) begin
           luma_unit[c][b] <= beat_data;
         end else if (wr_luma_p_map[luma_unit_id(2'(c), 3'(b))] | wr_luma_q_map[luma_unit_id(2'(c), 3'(b))]) begin
           luma_unit[c][b] <= (b / 2 % 2 == 1) ? luma_bus_odd : luma_bus_even;
@@ -713,9 +725,11 @@ module dbf_context (
 
   // chroma registers
   always_ff @(posedge gated_clk) begin
+    logic [7:0] quarter_selects;
     for (int t = 0; t < 4; t++) begin
+      quarter_selects = beat_chroma_quarters[t / 2];
       for (int q = 0; q < 16; q++) begin
-        if (beat_valid & beat_chroma_quarters[t / 2][q / 2]) begin
+        if (beat_valid & quarter_selects[q / 2]) begin
           chroma_rows[t][q] <= beat_quarter[2 * (t % 2) + (q % 2)];
         end else if (chroma_written(7'(16 * t + q))) begin
           chroma_rows[t][q] <= (t % 2 == 0) ? ((q % 2 == 0) ? chroma_bus_a_even : chroma_bus_a_odd)

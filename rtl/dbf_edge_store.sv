@@ -341,6 +341,7 @@ module dbf_edge_store (
   logic        flush_push [2];
   record_t     flush_incoming [2];
   flush_step_t flush_head;
+  record_t     flush_head_record;
   logic [12:0] flush_head_ctu;
   logic        flush_head_valid;
   logic        flush_head_lane;
@@ -351,7 +352,11 @@ module dbf_edge_store (
   assign flush_incoming[0] = luma_flush;
   assign flush_incoming[1] = chroma_flush;
   assign flush_head_valid = (flush_count[0] != 3'd0) | (flush_count[1] != 3'd0);
-  assign flush_head_ctu = flush_queue[flush_head_lane][flush_read[flush_head_lane]].ctu;
+
+  // icarus 13 aborts on a member select of an element of a two-dimensional
+  // array, so the head record is taken whole and its field read after
+  assign flush_head_record = flush_queue[flush_head_lane][flush_read[flush_head_lane]];
+  assign flush_head_ctu = flush_head_record.ctu;
 
   // the head record and its lane are registered from the next pointers, so
   // that the action decode starts at flops and not behind the queue's mux.
@@ -515,10 +520,14 @@ module dbf_edge_store (
     return a;
   endfunction
 
+  // icarus 13 does not accept a member select of a function result, so the
+  // action is taken into a variable first
   function automatic logic [6:0] flush_applies(input flush_step_t r);
-    logic [6:0] mask;
+    logic [6:0]    mask;
+    flush_action_t a;
     for (int s = 0; s < 7; s++) begin
-      mask[s] = flush_action_of(r, s).applies;
+      a = flush_action_of(r, s);
+      mask[s] = a.applies;
     end
     return mask;
   endfunction
@@ -547,11 +556,13 @@ module dbf_edge_store (
 
   // port select of a one-hot step, source 0 when the step is a copy or none
   function automatic logic [17:0] flush_select_at(input flush_step_t r, input logic [6:0] step);
-    logic [17:0] select;
+    logic [17:0]   select;
+    flush_action_t a;
     select = (step == 7'd0) ? 18'd1 : 18'd0;
     for (int s = 0; s < 7; s++) begin
       if (step[s]) begin
-        select = select | (18'd1 << flush_action_of(r, s).source);
+        a = flush_action_of(r, s);
+        select = select | (18'd1 << a.source);
       end
     end
     return select;
@@ -566,6 +577,7 @@ module dbf_edge_store (
   logic [6:0]    flush_remaining;
   logic [6:0]    flush_following_onehot;
   flush_action_t flush_current;
+  flush_action_t flush_following;
   logic          following_chroma;
   logic [2:0]    flush_current_step;
   logic          flush_current_valid;
@@ -575,7 +587,8 @@ module dbf_edge_store (
   assign flush_last_action = flush_remaining == 7'd0;
   assign flush_following_onehot = lowest_step(flush_remaining);
   assign flush_current = flush_action_at(flush_head, flush_current_onehot);
-  assign following_chroma = flush_action_at(flush_head, flush_following_onehot).chroma;
+  assign flush_following = flush_action_at(flush_head, flush_following_onehot);
+  assign following_chroma = flush_following.chroma;
 
   always_comb begin
     flush_current_step = 3'd0;

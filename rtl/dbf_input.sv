@@ -598,17 +598,23 @@ module dbf_input (
   // one-hot selects, decoded here from the position counters in the cycle
   // the beat is registered. Decoded in the context from the encoded fields,
   // they left the block registers' enables 80 ps short at placement.
+  // Icarus 13 rejects a bit select behind a variable index into a packed
+  // array, so each row is built in a variable and written whole.
   always_ff @(posedge clk) begin
+    logic [7:0] blocks;
+    logic [7:0] quarters;
     if (in_ready) begin
       for (int c = 0; c < 4; c++) begin
         for (int b = 0; b < 8; b++) begin
-          beat_luma_block[c][b] <= (comp == 2'd0) & (unit_column == 2'(c)) & (block == 3'(b));
+          blocks[b] = (comp == 2'd0) & (unit_column == 2'(c)) & (block == 3'(b));
         end
+        beat_luma_block[c] <= blocks;
       end
       for (int p = 0; p < 2; p++) begin
         for (int g = 0; g < 8; g++) begin
-          beat_chroma_quarters[p][g] <= (comp != 2'd0) & (block[0] == 1'(p)) & ({unit_column[0], block[2:1]} == 3'(g));
+          quarters[g] = (comp != 2'd0) & (block[0] == 1'(p)) & ({unit_column[0], block[2:1]} == 3'(g));
         end
+        beat_chroma_quarters[p] <= quarters;
       end
     end
   end
