@@ -1,6 +1,18 @@
 Modra-DBF release notes
 =======================
 
+Changes after release 1.1
+-------------------------
+
+Commit 6e228c5 rewrites the selects that Icarus Verilog 13 rejected in the
+edge store, the input unit and the context (the specification's RTL change
+table), so the RTL run of the four-state check compiles and passes. Yosys
+proved each changed module equivalent to its release 1.1 version. The
+released testbench, coverage and mutant checks pass on it, with the same
+four surviving mutants. Its synthesis is not the same netlist, though:
+157,408 cells against 157,712 for release 1.1's RTL, so a flow run from
+this commit on does not repeat run 30's figures.
+
 Release 1.1
 -----------
 

@@ -366,6 +366,14 @@ the design review or a failing test.
        over its nine sources
      - placement of run 25: edge_select into tile_samples missed by
        161.7 ps (30 endpoints), the select decoded in the context
+   * - 6e228c5
+     - rows of packed arrays selected by a loop index, members of function
+       results and members of two-dimensional array elements read through
+       variables in the edge store, the input unit and the context, with no
+       change of logic (each module proved equivalent to its previous
+       version by Yosys)
+     - the four-state check on the RTL: Icarus Verilog 13 stopped on these
+       selects (release 1.1's known weaknesses)
 
 Chapters
 --------

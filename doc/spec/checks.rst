@@ -99,7 +99,9 @@ cycles after both resets are released together. Any sample that is X or Z
 is a miss, and the first one of each output is printed.
 
 The RTL run is part of ``checks``. Icarus 13 cannot select a member of a
-function's result, so the RTL takes such a result into a variable first.
+function's result or of an element of a two-dimensional array, and cannot
+select a bit of a packed array row that a loop index picks. The RTL takes
+such a value into a variable first.
 
 Cells come from the kit's RVT models in ``platforms/asap7/verilog/stdcell``.
 LVT and SLVT copies are made under ``build/checks`` by renaming. The SRAM
@@ -345,7 +347,7 @@ and ``FINAL_NETLIST`` set to the ECO's results. Every target passed.
      - the flow's synthesis of run 23
      - pass
    * - ``four-state-sim-rtl``
-     - the RTL of commit fb609c2
+     - the RTL of commit 6e228c5
      - pass
    * - ``scan-shift``
      - the ECO's final netlist of run 23
