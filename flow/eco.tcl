@@ -372,7 +372,9 @@ proc eco_write_spef {estimates merged names} {
 # on, each on the estimates of the one before, until one gains less than
 # ECO_ROUND_GAIN ps of worst setup slack at the slow corner. Repair aims
 # SETUP_SLACK_MARGIN above zero (Makefile), the 18.6 ps by which run 23's
-# last estimate was above its extraction.
+# last estimate was above its extraction. From the second round on, the
+# registers that still capture failing paths get their clocks delayed
+# first where their other paths allow it (eco_clock.tcl, step 3).
 # The router's callbacks record every net that repair and legalization
 # touch, so each round's incremental update is opened before its first
 # change.
@@ -394,6 +396,8 @@ for {set round 1} {$round <= $eco_round_limit} {incr round} {
     source [file join [file dirname [info script]] eco_clock.tcl]
     set_dont_use $::env(DONT_USE_CELLS)
     repair_design_helper
+  } else {
+    eco_skew_capture $::env(SETUP_SLACK_MARGIN)
   }
   eco_repair_timing
   lassign [eco_changes] changed rewired

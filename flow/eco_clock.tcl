@@ -21,6 +21,7 @@
 #    buffer at its clock pin, and a port register that is still early gets
 #    a delay buffer at its own clock pin. Sizing in step 1 moves arrivals
 #    too, so it comes first.
+# 3. Capture clocks, from the second round on (below).
 source /opt/signoff/sdc.tcl
 
 set eco_clock_window 30.0
@@ -437,6 +438,114 @@ set eco_clock_offsets [eco_clock_offsets $eco_clock_names]
 eco_clock_summary moved $eco_clock_offsets
 puts "eco clock: $raised gates up their branch, $delayed_gates gate and $delayed_registers register delay buffers"
 
+
+# 3. capture clocks of failing setup paths
+# Run 30's worst path, u_schedule.slot_pointer[1][0] to stage_record[1][44],
+# captured 166.5 ps before it launched, and its ECO rounds stopped at the
+# same paths. From the second round on (eco.tcl), a register that captures
+# a failing setup path at the slow corner gets delay buffers at its clock
+# pin, one at a time, while its paths out keep eco_skew_out_margin of setup
+# and its paths in keep eco_skew_hold_margin of hold. A buffer that breaks
+# either, or gains nothing, is taken out again. Port registers, SRAMs and
+# clock gates are left to the steps above.
+set eco_skew_out_margin 10.0
+set eco_skew_hold_margin 5.0
+set eco_skew_limit 4
+
+proc eco_skew_slack {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc eco_skew_inputs {name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# takes a delay buffer out and joins its load to its input net
+proc eco_skew_remove {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc eco_skew_capture {target} {
+  set registers [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [$inst findITerm CLK] eq "NULL" || [dict exists $::eco_clock_names $name]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $registers $name] || $slack < [dict get $registers $name]} {
+      dict set registers $name $slack
+    }
+  }
+
+  set order {}
+  dict for {name slack} $registers {
+    lappend order [list $name $slack]
+  }
+  set delayed 0
+  set buffers 0
+  foreach entry [lsort -real -index 1 $order] {
+    set name [lindex $entry 0]
+    set clock_pin [[$::eco_clock_block findInst $name] findITerm CLK]
+    set inputs [eco_skew_inputs $name]
+    set slack_in [eco_skew_slack max -scenes slow -to $inputs]
+    set slack_out [eco_skew_slack max -from [get_pins $name/CLK]]
+    set hold_in [eco_skew_slack min -to $inputs]
+    set start [list $slack_in $slack_out $hold_in]
+    set added 0
+    while {$slack_in < $target && $added < $::eco_skew_limit} {
+      eco_clock_delay $clock_pin
+      set buffer [eco_clock_driver [$clock_pin getNet]]
+      set next_in [eco_skew_slack max -scenes slow -to $inputs]
+      set next_out [eco_skew_slack max -from [get_pins $name/CLK]]
+      set next_hold [eco_skew_slack min -to $inputs]
+      if {$next_out < $::eco_skew_out_margin || $next_hold < min($::eco_skew_hold_margin, $hold_in)
+          || $next_in <= $slack_in} {
+        eco_skew_remove $buffer
+        break
+      }
+      incr added
+      lassign [list $next_in $next_out $next_hold] slack_in slack_out hold_in
+    }
+    if {$added} {
+      incr delayed
+      incr buffers $added
+    }
+    puts [format "eco skew %-55s %d buffers  in %7.1f to %7.1f  out %7.1f to %7.1f  hold %6.1f to %6.1f ps" \
+      $name $added [lindex $start 0] $slack_in [lindex $start 1] $slack_out [lindex $start 2] $hold_in]
+  }
+  puts "eco skew: [dict size $registers] registers capture failing setup paths,\
+    $delayed delayed with $buffers buffers"
+}
 
 # for the stage figures after the estimates
 proc eco_clock_figures {stage} {
