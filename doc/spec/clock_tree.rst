@@ -415,7 +415,20 @@ hold at either corner (``ECO_SI_HOLD_MARGIN``) gets an HB4xp67 delay cell
 at its SI pin, which delays only the shift path into that flop. Run 23's
 12 hold misses at sign-off were such pins, which the ECO's estimates had
 read at or above its 5 ps margin. The rounds, the margin and the scan input
-cells have not yet run on a routed database.
+cells first ran on run 30's routed database.
+
+Each round after the first starts with a clock step at the registers that
+still capture failing setup paths at the slow corner. Such a register gets
+a BUFx2 at its clock pin, then another, up to four, while its own paths
+out keep 10 ps of setup and its data inputs keep 5 ps of hold at both
+corners (or lose none where they had less). A buffer that breaks either
+limit, or does not improve the register's setup slack, is taken out
+again. Port registers are left to the port clock step, because sign-off
+holds them within 50 ps of the mean arrival. The delay serves only where
+the launch is late against the capture, as on run 30's worst path
+(166.5 ps), and costs the register's paths out what it gives its paths
+in. This step has run only on run 31's databases outside the ECO
+(``runs/31_clean_pass.rst``), not yet inside a routed ECO.
 
 Rounds are needed because the repair times the nets it rewires on
 Steiner estimates, which ignore the SRAMs, congestion and the resistance of
