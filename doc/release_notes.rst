@@ -13,6 +13,18 @@ four surviving mutants. Its synthesis is not the same netlist, though:
 157,408 cells against 157,712 for release 1.1's RTL, so a flow run from
 this commit on does not repeat run 30's figures.
 
+Commit 92f715a adds a step to the ECO's rounds after the first: registers
+that still capture failing setup paths get delay buffers at their clock
+pins where their paths out and their hold allow it (the specification's
+Timing ECO chapter). It has run alone on run 31's databases and not yet
+inside a routed ECO.
+
+Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
+RTL and flow are those of the release commit, with ``make -f flow/Makefile
+all``. Every figure it reached, from synthesis to the final stage's
+extraction, equals run 30's (``runs/31_clean_pass.rst``). Its ECO route,
+the ECO's final stage and the whole sign-off were not reached.
+
 Release 1.1
 -----------
 

@@ -378,3 +378,14 @@ figure comes from ORFS's design area.
      - 28
      - 0 (router, eighth iteration; ECO route, second attempt)
      - 29,706 after the final stage, 29,959 after the ECO
+   * - 31
+     - a3faa1d (release 1.1's RTL and flow) from a clean checkout,
+       ``make -f flow/Makefile all``
+     - final stage, ECO rounds (ECO route not reached);
+       ``31_clean_pass.rst``
+     - -4.4 placed, -64.7 at global route, -140.0 extracted
+     - -0.02 placed, -4.9 at global route, -38.9 extracted
+     - -16.2 at global route, -19.2 extracted
+     - 28
+     - 0 (router, eighth iteration)
+     - 29,706 after the final stage
