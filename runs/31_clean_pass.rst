@@ -55,6 +55,12 @@ Stage by stage
    * - standard cells and area after layout, without fill and taps
      - 185,152, 29,706 um2
      - 185,152, 29,706 um2
+   * - ECO round 1 on global route estimates: setup (ps, ns, endpoints)
+     - -51.5, -1.86, 119
+     - -51.5, -1.86, 119
+   * - ECO round 2: setup (ps, ns, endpoints), hold fast (ps)
+     - -50.5, -0.83, 52, +0.9
+     - -50.5, -0.83, 52, +0.9
 
 Stage times on this machine
 ---------------------------
@@ -84,10 +90,36 @@ Stage times on this machine
 
 Every figure that run 31 reached equals run 30's, so the stages that run
 30 took one by one over several variants are what ``make`` gives from a
-clean checkout at a fixed thread count. Detailed routing took 1 h 53 min
+clean checkout at a fixed thread count. The ECO route had started when the
+run was stopped, so its ECO route, the ECO's final stage, the whole
+sign-off, the project's own checks and ``make handoff`` were not run on it. Detailed routing took 1 h 53 min
 here against about an hour on the machine of runs 26 to 30, and the clock
 tree stage 42 minutes against about 25, so the pass to the final stage
-took 4 h 20 min.
+took 4 h 20 min, and the ECO's two rounds 38 minutes more.
+
+Top of the tree
+---------------
+
+The core_clk arrival at the input of each buffer at the top of the tree,
+at the slow corner, with the global route estimate and with the final
+stage's extraction (``6_final.spef``)::
+
+   buffer                              location          global route  extracted (ps)
+   clkbuf_0_core_clk                   (220.5, 105.3)    111.8         114.2
+   clkbuf_1_1_0_core_clk   (east)      (255.6, 105.3)    154.5         161.1
+   clkbuf_1_0_0_core_clk_split         (152.6, 112.6)    182.9         199.1
+   clkbuf_1_0_0_core_clk   (west)      ( 62.2, 150.4)    208.0         232.9
+   clkbuf_2_2_0_core_clk   (east)      (267.9,  68.6)    230.8         239.6
+   clkbuf_2_1_0_core_clk   (west)      ( 62.2, 149.8)    264.4         292.5
+
+The global route estimate puts the western branch 53.5 ps behind the
+eastern one at the first level, and the extraction 71.8 ps. Two levels
+down the western buffer over the line-buffer bank has gained 28.1 ps from
+the estimate to the extraction and the eastern one 8.8 ps. The branches
+that cross the bank, where the SRAMs leave them M5 to M7 and mostly M6,
+route longer than the global route estimates them, and that part of the
+spread appears only once they are routed (181.3 ps extracted against 149.1
+ps at global route).
 
 Capture clocks of failing paths
 -------------------------------
@@ -132,3 +164,14 @@ the tree's split nets, which are named like their buffers, without their
 internal nodes (STA-1652), so this database read -87.5 ps there against
 the -64.7 ps of the global route stage itself. The figures compare the
 step's before and after on the same reading.
+
+The step then ran alone on the final stage's database with its extraction,
+ahead of any repair, worst endpoint first. It was stopped after 563 of the
+registers, because the run ended: 508 of them were delayed, by 33.8 ps of
+setup on average. The worst endpoint, ``tile_samples[6]`` at -140.0 ps,
+took one buffer (to -124.2 ps) with 21.0 ps of hold on its inputs, and run
+30's worst capture, ``stage_record[1][44]``, one buffer with 18.1 ps, so
+the step moves the worst path by about 16 ps only. What bounds it is the
+hold slack of the short paths into the same registers, which a delay at
+their own start points could free. The step inside the ECO's rounds was
+started on the final stage's database as variant ``eco_s``.
