@@ -95,7 +95,7 @@ run was stopped, so its ECO route, the ECO's final stage, the whole
 sign-off, the project's own checks and ``make handoff`` were not run on it. Detailed routing took 1 h 53 min
 here against about an hour on the machine of runs 26 to 30, and the clock
 tree stage 42 minutes against about 25, so the pass to the final stage
-took 4 h 20 min, and the ECO's two rounds 38 minutes more.
+took 4 h 20 min, and the ECO's two rounds about 36 minutes more.
 
 Top of the tree
 ---------------
@@ -116,7 +116,7 @@ The global route estimate puts the western branch 53.5 ps behind the
 eastern one at the first level, and the extraction 71.8 ps. Two levels
 down the western buffer over the line-buffer bank has gained 28.1 ps from
 the estimate to the extraction and the eastern one 8.8 ps. The branches
-that cross the bank, where the SRAMs leave them M5 to M7 and mostly M6,
+that cross the bank, where the SRAMs block M1 to M4,
 route longer than the global route estimates them, and that part of the
 spread appears only once they are routed (181.3 ps extracted against 149.1
 ps at global route).
