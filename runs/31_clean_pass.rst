@@ -93,7 +93,7 @@ Every figure that run 31 reached equals run 30's, so the stages that run
 clean checkout at a fixed thread count. The ECO route had started when the
 run was stopped, so its ECO route, the ECO's final stage, the whole
 sign-off, the project's own checks and ``make handoff`` were not run on it.
-Its routed database is run 30's, so no new layout picture was taken (see
+Its final stage gives run 30's figures, so no new layout picture was taken (see
 ``runs/30_routed.png``). Detailed routing took 1 h 53 min
 here against about an hour on the machine of runs 26 to 30, and the clock
 tree stage 42 minutes against about 25, so the pass to the final stage
