@@ -39,13 +39,13 @@ order. Inside a CTU the luma blocks come first, then the Cb blocks, then the Cr
 blocks. Each component is sent in units of 16x8 samples (4x2 blocks), in
 raster order of the units inside the CTU:
 
-========== ================ ================ =========================
-component  units across     unit rows        blocks a unit
-========== ================ ================ =========================
-luma       4                ``rows8``        8
-Cb         2                ``ceil(rows8/2)`` 8, or 4 in a cut unit row
-Cr         2                ``ceil(rows8/2)`` 8, or 4 in a cut unit row
-========== ================ ================ =========================
+========== ================ ================== =========================
+component  units across     unit rows          blocks a unit
+========== ================ ================== =========================
+luma       4                ``rows8``          8
+Cb         2                ``ceil(rows8/2)``  8, or 4 in a cut unit row
+Cr         2                ``ceil(rows8/2)``  8, or 4 in a cut unit row
+========== ================ ================== =========================
 
 The eight blocks of a unit arrive column by column. Block ``k`` (0 to 7) of a
 unit lies in block column ``k >> 1`` and block row ``k & 1`` of the unit, so the
@@ -140,13 +140,13 @@ Tiles
 
 The filtered picture is cut into tiles of 64 samples:
 
-========== ============= ==================== ====================
-component  tile size     tiles a CTU          tile index ``t``
-========== ============= ==================== ====================
-luma       16 x 4        64 (4 across, 16 down)  ``4 * k + i`` (row ``k``, column ``i``)
-Cb         32 x 2        16 (1 across, 16 down)  ``64 + k``
-Cr         32 x 2        16 (1 across, 16 down)  ``80 + k``
-========== ============= ==================== ====================
+========== ============= ======================== ==========================================
+component  tile size     tiles a CTU              tile index ``t``
+========== ============= ======================== ==========================================
+luma       16 x 4        64 (4 across, 16 down)   ``4 * k + i`` (row ``k``, column ``i``)
+Cb         32 x 2        16 (1 across, 16 down)   ``64 + k``
+Cr         32 x 2        16 (1 across, 16 down)   ``80 + k``
+========== ============= ======================== ==========================================
 
 A tile belongs to the CTU that contains it. Only tiles inside the picture are
 written. Samples of a tile are numbered in raster order inside the tile:
@@ -223,12 +223,12 @@ Addresses
 The write address counts 32-byte sectors. Every tile owns a slot of three
 sectors, and every CTU two header sectors:
 
-=================== ==============================================
-sector              ``wr_addr``
-=================== ==============================================
-tile ``t`` of CTU ``n``, sector ``s`` ``TILE_BASE + 3 * (96 * n + t) + s``
-header sector ``h`` of CTU ``n``  ``HEADER_BASE + 2 * n + h``
-=================== ==============================================
+====================================== ==============================================
+sector                                 ``wr_addr``
+====================================== ==============================================
+tile ``t`` of CTU ``n``, sector ``s``  ``TILE_BASE + 3 * (96 * n + t) + s``
+header sector ``h`` of CTU ``n``       ``HEADER_BASE + 2 * n + h``
+====================================== ==============================================
 
 Sums wrap at 2^32. Each sector of a picture is written exactly once. The
 order of writes is not specified, except that the sectors of one tile are
