@@ -16,8 +16,9 @@ this commit on does not repeat run 30's figures.
 Commit 92f715a adds a step to the ECO's rounds after the first: registers
 that still capture failing setup paths get delay buffers at their clock
 pins where their paths out and their hold allow it (the specification's
-Timing ECO chapter). It has run alone on run 31's databases and not yet
-inside a routed ECO.
+Timing ECO chapter). On run 31's final stage the second round ended at
+-34.7 ps on 17 endpoints on global route estimates, against -50.5 ps on 52
+without it. It has not yet been routed and extracted.
 
 Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
 RTL and flow are those of the release commit, with ``make -f flow/Makefile

@@ -175,5 +175,30 @@ took one buffer (to -124.2 ps) with 21.0 ps of hold on its inputs, and run
 30's worst capture, ``stage_record[1][44]``, one buffer with 18.1 ps, so
 the step moves the worst path by about 16 ps only. What bounds it is the
 hold slack of the short paths into the same registers, which a delay at
-their own start points could free. The step inside the ECO's rounds was
-started on the final stage's database as variant ``eco_s``.
+their own start points could free. Inside the ECO's rounds (variant ``eco_s``, commit 92f715a, on run 31's
+final stage) the first round equals run 31's, and the step in the second
+round delayed 110 of the 113 registers that still failed, with 198
+buffers (28.8 ps of setup each on average). The second round's figures, on
+global route estimates of its nets, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the second round
+     - run 31 (no step)
+     - ``eco_s`` (step)
+   * - setup (ps, ns, endpoints)
+     - -50.5, -0.83, 52
+     - -34.7, -0.24, 17
+   * - hold, fast (ps)
+     - +0.9
+     - +0.9
+   * - port registers beyond 50 ps, clock leaf nets over 55 ps
+     - 2, 3
+     - 2, 3
+
+The round gained 16.8 ps against 0.9 ps without the step, so a third round
+was running when the session's runs were stopped. Its ECO route and
+extraction have not been run, and run 30's extraction read 22.3 ps below
+its last estimate.

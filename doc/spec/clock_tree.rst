@@ -427,8 +427,10 @@ again. Port registers are left to the port clock step, because sign-off
 holds them within 50 ps of the mean arrival. The delay serves only where
 the launch is late against the capture, as on run 30's worst path
 (166.5 ps), and costs the register's paths out what it gives its paths
-in. This step has run only on run 31's databases outside the ECO
-(``runs/31_clean_pass.rst``), not yet inside a routed ECO.
+in. On run 31's final stage the second round ended at -34.7 ps on global
+route estimates with the step, against -50.5 ps without it
+(``runs/31_clean_pass.rst``). The step has not yet been routed and
+extracted.
 
 Rounds are needed because the repair times the nets it rewires on
 Steiner estimates, which ignore the SRAMs, congestion and the resistance of
