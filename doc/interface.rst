@@ -195,10 +195,11 @@ Input stream
 A beat is transferred at a rising edge of ``core_clk`` at which ``in_valid``
 and ``in_ready`` are both high. Once ``in_valid`` is high, it must stay high,
 and every input of the stream must stay unchanged, until the beat has been
-transferred. The source may leave ``in_valid`` low between beats for any
-number of cycles. The order of the beats and the meaning of their fields are
-given in the specification (section Input stream), where a full CTU takes
-384 beats and a CTU of a cut bottom row takes fewer.
+transferred or the ``core_clk`` domain enters reset. The source may leave
+``in_valid`` low between beats for any number of cycles. The order of the
+beats and the meaning of their fields are given in the specification
+(section Input stream), where a full CTU takes 384 beats and a CTU of a cut
+bottom row takes fewer.
 
 ``in_ready`` is low in the following cases, and a beat that is offered then
 simply waits:
@@ -359,13 +360,15 @@ Starting a picture
 
 The driver writes PICTURE_SIZE, CHROMA_QP_OFFSET, TILE_BASE and HEADER_BASE,
 clears IRQ_STATUS.DONE if it is set and writes CONTROL with START = 1. BUSY
-reads 1 from the edge at which the START write takes effect. The
-``core_clk`` domain takes the start one ``core_clk`` cycle later and then
-admits the picture's beats. When the last sector of the picture has been
+reads 1 from the edge at which the START write takes effect. A read sampled
+at that edge returns BUSY = 0. The ``core_clk`` domain takes the start one
+``core_clk`` cycle later and then admits the picture's beats, and the
+picture's first beat can be transferred two ``core_clk`` edges after the take
+at the earliest. When the last sector of the picture has been
 transferred, the done event sets DONE, and BUSY returns to 0 one
 ``core_clk`` cycle after that. Unless the ``core_clk`` domain is reset, a
-read therefore never returns BUSY = 0 and DONE = 0 between a START and the
-clearing of DONE. The next START can be written as soon as BUSY is 0.
+read sampled after the edge at which a START takes effect therefore never
+returns BUSY = 0 and DONE = 0 until DONE is cleared. The next START can be written as soon as BUSY is 0.
 
 Interrupt
 ---------
@@ -416,7 +419,7 @@ Edges below are rising edges of ``axi_clk`` unless they are named otherwise.
    * - START written while the ``core_clk`` domain is in reset
      - OKAY, and BUSY reads 1. The start is held and is taken at the first
        ``core_clk`` edge after the core reset ends, with the registers as
-       they are at that edge.
+       they are before that edge.
    * - ``in_valid`` high while ``in_ready`` is low
      - The source holds the beat, and it is transferred at the first
        ``core_clk`` edge with ``in_ready`` high.

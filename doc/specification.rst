@@ -238,7 +238,7 @@ Picture completion
 ~~~~~~~~~~~~~~~~~~
 
 A picture is done when its last input beat has been accepted and its last
-write beat (the last header sector) has been accepted by the fabric. The done
+write beat has been accepted by the fabric. The done
 event then sets the interrupt status.
 
 Tile latency
