@@ -4,7 +4,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 
 .PHONY: ci bench flow-ci flow-place flow-checks flow-early early floorplan-check cases \
-  model-test signoff handoff clean
+  model-test throughput signoff handoff clean
 
 # continuous integration
 # The bench and the flow share nothing, so they run side by side. The
@@ -42,6 +42,10 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# steady CTU time at full rate, from pictures of four to six CTU rows
+throughput:
+	tb/run_throughput.sh
 
 # whole sign-off and the project's own checks, after every flow stage that
 # is out of date, from synthesis to GDS

@@ -8,7 +8,7 @@ were checked against the specification as it then stood. Each fix has been
 taken into the plan. Entries F1 to F7 are faults that the runs and the
 sign-off of releases 1.0 and 1.1 showed in the implementation.
 
-The covering runs are described in the test plan. All eleven testbench runs
+The covering runs are described in the test plan. All twelve testbench runs
 pass on the RTL, and so do the register and back-end unit benches in
 ``tb/unit``. The status column says where a covering check has run only on a
 trial or stand-in netlist, or not at all.
@@ -43,7 +43,7 @@ trial or stand-in netlist, or not at all.
      - serious
      - 16 lanes, which gives 576 cycles.
      - wide run, wide_ctu_cycles figure
-     - passed (wide_ctu_cycles 654)
+     - passed (wide_ctu_cycles, figure in the test plan, section Runs)
    * - DR3
      - At 7,680 wide, CTU (c,r) keeps tiles open until CTU (c+1,r+1) runs,
        and that CTU already merges its own headers, so 122 CTUs are live. A

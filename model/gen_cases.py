@@ -429,10 +429,19 @@ def build(name):
                                dict(cb_qp_offset=6, cr_qp_offset=-1,
                                     tile_base=0x00400000, header_base=0x003FFF00),
                                qp_base=36, intra=0.4)
+    if name in STEADY_PICTURES:
+        columns, rows = (int(count) for count in name[len("steady"):].split("x"))
+        return natural_picture(11, 64 * columns, 64 * rows, [(0, 1, 0), (45, -1, 1)],
+                               dict(cb_qp_offset=1, cr_qp_offset=-1,
+                                    tile_base=0x10000000, header_base=0x0F000000))
     raise ValueError(f"no picture named {name}")
 
 
 PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall", "pair"]
+
+# CTU columns x CTU rows, written by tb/run_throughput.sh and not kept under
+# tests/cases
+STEADY_PICTURES = ["steady30x4", "steady30x5", "steady15x4", "steady15x5"]
 
 
 def summary(name, picture, result, seconds):

@@ -104,28 +104,34 @@ so the resources are loaded differently in the two phases.
      - tile store: 32 held chroma tiles read and 32 written, five words
        each
      - 320
-   * - steady CTU
+   * - steady CTU, measured
      - 384
-     - both phases, with pipeline fill
-     - about 580
-   * - last CTU of a row
-     - 384
-     - compressor, 144 tiles
-     - about 600
+     - both phases, with pipeline fill and admission
+     - 895
+   * - last CTU of a row and first CTU of the next, measured
+     - 768
+     - compressor, 144 tiles, then a CTU with no held tiles
+     - 1,381
 
 In the luma phase every unit finishes two luma tiles on average, so the
 compressor takes 8 cycles for every 8 beats and has no spare cycle. In the
 chroma phase the tile store sets the pace and the compressor is busy for
 about 128 of the 320 cycles. Admission by in_ready holds the input back
-wherever a resource falls behind, so a steady CTU leaves about 420 cycles of
-its slot unused and the last CTU of a row about 400.
+wherever a resource falls behind, so the two phases overlap less than their
+limits (576 cycles together) suggest. The measured rows of the table are
+from ``make throughput`` on the RTL of commit 2e5ebc6, at full rate over natural
+content. A row of 30 CTUs takes 26,441 cycles and a row of 15 takes 13,016,
+so a row of n CTUs takes 895 n - 409 cycles. A steady CTU takes 895 cycles
+and leaves 105 cycles (10.5%) of its slot unused. The last CTU of a row and
+the first of the next take 1,381 cycles together, 409 fewer than two steady
+CTUs.
 
 The testbench measures the CTU time as ``ctu_cycles`` over the natural
 picture and as ``wide_ctu_cycles`` over a 7,680 x 96 picture, whose rows end
 at 7,680. Both figures include the drain at the picture end and the slower
-last unit row, so a short picture reads above the steady figure. The
-testbench measures 825 cycles a CTU over the natural picture and 654 over the
-7,680 x 96 picture.
+last unit row, and a picture of few CTU rows or with a cut bottom row reads
+below the steady figure. The measured figures are in the test plan (section
+Runs).
 
 Tile latency
 ------------
