@@ -41,7 +41,7 @@
       "+test=partial",
       "+test=strength",
       "+test=stalls +cases=natural:35:30:1,natural:35:30:26,natural:35:30:62,natural:35:30:209,natural:35:30:261,natural:30:30:3,natural:60:30:14,natural:80:30:15,reset:80:30:21,reset:80:60:9",
-      "+test=stalls +cases=natural:35:30:2,strength:80:30:24,strength:30:30:6,strength:60:30:5,strength:50:30:9,partial:30:30:8,partial:60:30:10,partial:80:30:11,partial:80:60:12",
+      "+test=stalls +cases=natural:35:30:2,strength:80:30:24,strength:30:30:6,strength:60:30:5,strength:50:30:9,partial:30:30:8,partial:60:30:10,partial:80:30:11,partial:80:60:12,noise:0:0:1",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",

@@ -396,6 +396,21 @@ def tall_picture():
     return picture
 
 
+def noise_picture(seed):
+    """Uniform noise, so most tiles are stored raw, in two CTU columns and two CTU rows with
+    the bottom row cut to two rows of 8."""
+    width, height = 128, 80
+    rng = np.random.default_rng(seed)
+    planes = [rng.integers(0, dbf.MAX_SAMPLE + 1, (height, width))]
+    planes += [rng.integers(0, dbf.MAX_SAMPLE + 1, (height // 2, width // 2)) for _ in range(2)]
+    bs_v, bs_h = (rng.choice(3, size=(height // 4, width // 4), p=[0.4, 0.3, 0.3]) for _ in range(2))
+    qp8 = np.clip(30 + rng.integers(-4, 5, (height // 8, width // 8)), -12, 51)
+    beta, tc = slice_maps(height, width, [(0, 1, -1), (2, -2, 2)])
+    return dbf.make_picture(*planes, bs_v, bs_h, qp8, beta, tc,
+                            cb_qp_offset=-1, cr_qp_offset=2,
+                            tile_base=0x00200000, header_base=0x001FF000)
+
+
 def build(name):
     if name == "natural":
         return natural_picture(1, 512, 128, [(0, 2, 1), (11, -1, -2)],
@@ -429,10 +444,13 @@ def build(name):
                                dict(cb_qp_offset=6, cr_qp_offset=-1,
                                     tile_base=0x00400000, header_base=0x003FFF00),
                                qp_base=36, intra=0.4)
+    if name == "noise":
+        return noise_picture(11)
     raise ValueError(f"no picture named {name}")
 
 
-PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall", "pair"]
+PICTURES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "tall", "pair",
+            "noise"]
 
 
 def summary(name, picture, result, seconds):

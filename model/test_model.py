@@ -12,7 +12,7 @@ import case_files
 import dbf_model as dbf
 import gen_cases
 
-CASES = ["natural", "wide", "full", "partial", "strength", "small", "reset"]
+CASES = ["natural", "wide", "full", "partial", "strength", "small", "reset", "noise"]
 
 
 # scalar reference, written line by line from H.265 section 8.7.2
@@ -448,7 +448,7 @@ class Cases(unittest.TestCase):
 
     def test_generator_matches_files(self):
         with tempfile.TemporaryDirectory() as folder:
-            for name in ("strength", "partial"):
+            for name in ("strength", "partial", "noise"):
                 picture = gen_cases.build(name)
                 case_files.write_case(os.path.join(folder, name), picture, dbf.run(picture))
                 for file in ("sizes.hex", "config.hex", "beats.hex", "writes.hex", "tiles.hex"):
