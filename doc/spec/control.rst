@@ -286,7 +286,7 @@ Unit testbench
 ``tb/unit/regs_tb.sv`` tests ``dbf_regs`` and ``dbf_config`` with both reset
 synchronizers, with a stand-in for the front end's ``front_done`` that
 ``picture_start`` clears one cycle late, as the front end does. It runs in
-about 2 us of simulated time and ends with ``BENCH PASS``:
+about 2.5 us of simulated time, and a passing run ends with ``BENCH PASS``:
 
 .. code-block:: sh
 
@@ -307,12 +307,16 @@ back end that stays busy after ``front_done``, DONE_ENABLE and the W1C clear,
 a clear falling before, on and after the edge of a done event, an AXI reset
 with BUSY surviving it, an AXI reset in mid-transaction with the done event
 inside it and a write offered through it, a core reset abandoning a picture,
-a START held through a core reset and released on both phases, and both
-resets together. A monitor fails the run if any AXI ready or valid output,
-or ``irq``, is high while the AXI domain is in reset.
+a START held through a core reset and released on both phases, both
+resets together, and a core reset whose edge 3 is an ``axi_clk`` edge with
+a START, a STATUS read or a done event at that edge, or a START taken just
+before it (test plan, section Register unit bench). A monitor fails the run
+if any AXI ready or valid output, or ``irq``, is high while the AXI domain
+is in reset.
 
-The same bench passes on Icarus Verilog 13 (``iverilog -g2012``). It was seen
-to fail on each of these altered copies: a wrong ID expectation, a clear of
-DONE that wins over the done event, ``s_axi_awready`` not gated by the reset,
-a done condition without the ``picture_start`` term, a width limit of 120, a
-BUSY without the pending start, and a write held back by a pending read.
+The same bench gives the same results on Icarus Verilog 13
+(``iverilog -g2012``). It was seen to fail on each of these altered copies:
+a wrong ID expectation, a clear of DONE that wins over the done event,
+``s_axi_awready`` not gated by the reset, a done condition without the
+``picture_start`` term, a width limit of 120, a BUSY without the pending
+start, and a write held back by a pending read.

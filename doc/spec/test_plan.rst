@@ -73,6 +73,12 @@ Pictures
    * - pair
      - 128 x 16
      - natural content in two CTUs side by side, with one raw tile
+   * - noise
+     - 128 x 80
+     - uniform noise, so all 240 tiles are stored raw, in two CTU columns
+       and two CTU rows with a bottom row of two rows of 8. Strength 0 on
+       40% of the edges, QpY 26 to 34 by 8x8, two slices. Sent back to back,
+       it keeps the write port busy while the CTUs of the last row close.
 
 The flat tiles of ``tall`` are built group by group from the mapped
 residuals that each group must hold, and the strengths around them are 0,
@@ -133,9 +139,11 @@ while the picture is sent.
        of the cycles and also falls for 10 to 80 cycles at a time, starting
        in 2% of the cycles. A gap of 1 to 4 cycles, or of 10 to 40 in one
        gap of ten, follows the case's share of the beats on ``in_valid``.
-       The design must hold ``wr_*`` stable while stalled.
-     - DR7
-     - passed
+       The design must hold ``wr_*`` stable while stalled. A case with
+       no stalls and no gaps is held to the tile latency bound of 28
+       cycles.
+     - DR7, R2-4
+     - first passed, second fails at ``noise:0:0:1``
    * - ``core_reset``
      - core reset alone while beats are accepted and writes are under way.
        ``in_ready`` and ``wr_valid`` stay low and no handshake occurs during
@@ -189,8 +197,11 @@ The three power windows give the activity for the power figures at full
 load, at 4K120 and at idle.
 
 The runs are made by ``make bench``, which calls the sign-off command's
-design and bench checks. All twelve runs pass on the RTL in 12 s together,
-of which the two stall runs take 4.1 s and 1.6 s, and print these figures:
+design and bench checks. On the RTL of 2e5ebc6 (``signoff run
+signoff/modra_dbf.toml --only design,bench -j 4``) eleven runs pass and the
+second stall run fails at its last case (see below). Run one after another
+from that check's build, the twelve take 7.2 s together, of which the two
+stall runs take 2.4 s and 1.6 s. They print these figures:
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +257,8 @@ stands in the list. The two runs hold these cases:
    * - second
      - ``natural:35:30:2``, ``strength:80:30:24``, ``strength:30:30:6``,
        ``strength:60:30:5``, ``strength:50:30:9``, ``partial:30:30:8``,
-       ``partial:60:30:10``, ``partial:80:30:11``, ``partial:80:60:12``
+       ``partial:60:30:10``, ``partial:80:30:11``, ``partial:80:60:12``,
+       ``noise:0:0:1``
 
 Eleven of the cases failed on the RTL before the tile store was corrected.
 Sector 0 of the last Cb tile (index 79) of a bottom-row CTU held the body
@@ -265,9 +277,19 @@ and the second at ``strength:80:30:24``::
   ERROR stalls: watchdog: no beat taken and no sector written for 20000 cycles
   (2688 of 3072 beats, 1002 of 1261 writes) (picture strength, core cycle 54531, 54531.2 ns)
 
-On the corrected RTL every case of both lists passes. The longest tile
-latency in a stall case is 458 cycles (``reset:80:60:9``), and the slowest
-case takes 2,172 cycles a CTU.
+On the corrected RTL every case of both lists passes except
+``noise:0:0:1``. The longest tile latency in a stall case is 458 cycles
+(``reset:80:60:9``), and the slowest case takes 2,172 cycles a CTU.
+
+The case ``noise:0:0:1`` fails on the RTL of 2e5ebc6. A tile of the last
+CTU is written 31 cycles after its completing beat::
+
+  picture noise: 1780 cycles from first beat to last write, 445 a CTU, longest tile latency 31
+  ERROR stalls: tile latency 31 cycles, over the bound of 28 (picture noise, core cycle 98081, 98081.2 ns)
+
+The picture's seed is 11, and seeds 1 to 20 of the same generator all give
+31 cycles on that RTL. The case can be run alone with ``+test=stalls
++cases=noise:0:0:1``.
 
 Clock gate monitor
 ~~~~~~~~~~~~~~~~~~
@@ -507,8 +529,48 @@ select of ``luma_p_block`` in the context. It was not caught by any
 picture with or without stalls, and no argument for its equivalence has
 been made.
 
-The two unit benches were run with the commands given in the control and
-back-end sections and ended with ``BENCH PASS``, and the flush queue proof
+The back-end unit bench was run with the command given in the back-end
+section and ended with ``BENCH PASS``, and the flush queue proof
 (``tb/unit/run_flush_queue.sh``) ended with ``DONE (PASS)``. The results of
 the checks on netlists are those that the sign-off scripts section reports.
 None of them has run on a routed database of the design yet.
+
+Register unit bench
+~~~~~~~~~~~~~~~~~~~
+
+The register unit bench and its command are described in the control
+section (Unit testbench). Four of its cases place the fall of
+``core_rst_n`` so that edge 3, the first edge at which the core domain is
+in reset, is an ``axi_clk`` edge. Their checks record a miss and go on, and
+the run fails at its end if any of them missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Checks
+     - Result on the RTL of 2e5ebc6
+   * - START takes effect at edge 1 and is taken at edge 2
+     - BUSY reads 0 during the reset, and no second picture is started
+       after it
+     - passed
+   * - START transferred at edge 1 with a picture running, so that it takes
+       effect at edge 3
+     - OKAY, BUSY reads 1 during the reset, ``picture_start`` at the first
+       ``core_clk`` edge out of reset, one picture, and the core's copy
+       taken from the registers
+     - fails: SLVERR, BUSY 0, no picture
+   * - STATUS read transferred at edge 1 with a picture running, sampled at
+       edge 3
+     - BUSY = 0
+     - fails: BUSY = 1
+   * - done event reaching the register side at edge 3, with
+       ``done_request`` raised at edge 1 and, in a second run of the case,
+       at edge 2
+     - ``irq`` stays low, the event is not taken, and DONE reads 0
+     - fails: ``irq`` high and DONE 1 in both
+
+On the RTL of 2e5ebc6 every other case passes, and the run ends with
+``BENCH FAIL: 12 checks missed`` on Verilator 5.046 and on Icarus Verilog
+13.
