@@ -37,9 +37,11 @@ module dbf_config (
   logic picture_active;
   logic start_take;
   logic picture_done;
+  logic busy_flag;
+  logic done_flag;
 
   // coarse clock gate
-  assign clock_enable = !rst_n | start_request | start_acknowledge | done_request | (picture_active & front_done);
+  assign clock_enable = !rst_n | start_request | start_acknowledge | done_flag | (picture_active & front_done);
 
   dbf_clock_gate u_clock_gate (
     .clk        (clk),
@@ -59,8 +61,8 @@ module dbf_config (
       start_acknowledge <= 1'b0;
       picture_start <= 1'b0;
       picture_active <= 1'b0;
-      busy <= 1'b0;
-      done_request <= 1'b0;
+      busy_flag <= 1'b0;
+      done_flag <= 1'b0;
     end else begin
       start_acknowledge <= start_request;
       picture_start <= start_take;
@@ -72,18 +74,25 @@ module dbf_config (
       end
 
       if (start_take) begin
-        busy <= 1'b1;
+        busy_flag <= 1'b1;
       end else if (done_acknowledge) begin
-        busy <= 1'b0;
+        busy_flag <= 1'b0;
       end
 
       if (picture_done) begin
-        done_request <= 1'b1;
+        done_flag <= 1'b1;
       end else if (done_acknowledge) begin
-        done_request <= 1'b0;
+        done_flag <= 1'b0;
       end
     end
   end
+
+  // The flops reset one edge after the domain enters reset, so the
+  // axi_clk domain would still see the abandoned picture at that edge.
+  // Both are masked with the reset like the stream ports. start_acknowledge
+  // is not, because it must lower a start taken just before the reset.
+  assign busy = busy_flag & rst_n;
+  assign done_request = done_flag & rst_n;
 
   // picture copy
   always_ff @(posedge gated_clk) begin

@@ -164,7 +164,9 @@ module dbf_regs (
   assign write_mapped = (write_address <= HEADER_BASE_ADDRESS) & (write_address[1:0] == 2'd0);
   assign write_read_only = (write_address == ID_ADDRESS) | (write_address == STATUS_ADDRESS);
   assign start_written = (write_address == CONTROL_ADDRESS) & write_strobe[0] & write_data[0];
-  assign busy_status = core_busy | start_request;
+  // An acknowledged request counts only through core_busy. A start taken
+  // just before a core reset then leaves BUSY at the edge the reset acts.
+  assign busy_status = core_busy | (start_request & !start_acknowledge);
   assign start_refused = start_written & busy_status;
 
   always_comb begin
