@@ -52,6 +52,11 @@ reset ``rst_n`` is used in three ways:
 * every clock gate is enabled while ``rst_n`` is low, so that the synchronous
   resets reach flops whose gate would otherwise be closed.
 
+The ``busy`` and ``done_request`` outputs of ``dbf_config`` are masked with
+``rst_n`` like a valid output. At the edge at which the core's synchronous
+resets act, ``dbf_regs`` therefore sees no picture, although ``busy_flag``
+and ``done_flag`` still hold their old values.
+
 Datapath flops have no reset. The resets of the control logic are listed
 below. A core reset leaves the registers alone, and an AXI reset leaves the
 core's copy of the configuration and its BUSY flag alone.
@@ -73,7 +78,7 @@ core's copy of the configuration and its BUSY flag alone.
      - idle
      - AXI reset
    * - ``start_acknowledge``, ``picture_start``, ``picture_active``,
-       ``busy``, ``done_request``
+       ``busy_flag``, ``done_flag``
      - 0
      - core reset
    * - copy of the configuration
@@ -107,17 +112,19 @@ Picture configuration
 
 ``dbf_config`` takes a start when it sees ``start_request`` high and its own
 ``start_acknowledge`` low. At that edge it copies the six configuration
-fields from the registers and sets ``picture_active`` and ``busy``, and in the
-next cycle ``picture_start`` is high for one cycle. The copy stays stable
-until the next start, which cannot be taken before the picture is done.
+fields from the registers and sets ``picture_active`` and ``busy_flag``, and
+in the next cycle ``picture_start`` is high for one cycle. The copy stays
+stable until the next start, which cannot be taken before the picture is
+done.
 
 The picture is done when ``picture_active`` is high, ``front_done`` and
 ``back_idle`` are both high and ``picture_start`` is low. The last term is
 needed because ``front_done`` still shows the previous picture in the cycle
 in which ``picture_start`` is high, and is cleared only at the edge that ends
-it. At the done edge ``picture_active`` falls and ``done_request`` rises.
-``busy`` stays high until the ``axi_clk`` domain has taken the done event,
-and it falls together with ``done_request``.
+it. At the done edge ``picture_active`` falls and ``done_flag`` rises.
+``busy_flag`` stays high until the ``axi_clk`` domain has taken the done
+event, and it falls together with ``done_flag``. The outputs ``busy`` and
+``done_request`` are these two flags while the domain is out of reset.
 
 Clock crossing
 --------------
@@ -191,6 +198,11 @@ commits.
      - no
      - ``start_acknowledge`` falls
 
+STATUS.BUSY is ``busy`` OR a ``start_request`` that ``start_acknowledge``
+has not yet answered. From edge 1 the start is carried by ``busy`` alone,
+so a core reset that acts at edge 2 clears BUSY at that edge although the
+request is still high.
+
 The done event is raised at whichever ``core_clk`` edge the picture ends on,
 so both phases occur. Edges are counted from the edge at which
 ``done_request`` rises.
@@ -223,8 +235,11 @@ needs a new START. START is refused until ``busy`` has fallen with
 ``done_acknowledge``. The start handshake is protected in the same way, since
 its next request also needs ``busy`` to fall first.
 
-Either domain can be reset while the other runs. The synchronous resets keep
-both handshakes consistent.
+Either domain can be reset while the other runs. The synchronous resets and
+the masking of ``busy`` and ``done_request`` keep both handshakes
+consistent. The first edge at which the ``core_clk`` domain is in reset is
+the edge at which its synchronous resets act, and the table gives the state
+that ``dbf_regs`` sees from that edge on.
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +255,20 @@ both handshakes consistent.
    * - start taken, request still high
      - ``start_acknowledge`` resets to 0 while the request is high, and the
        request falls at the same ``axi_clk`` edge, so the start is not
-       taken twice.
+       taken twice. ``start_acknowledge`` is not masked with the reset for
+       this reason.
      - The request resets to 0, and ``start_acknowledge`` follows it.
    * - picture running
-     - Abandoned, ``busy`` resets to 0.
+     - Abandoned, and ``busy`` reads 0. A START that commits at the first
+       edge returns OKAY and is held until the reset ends.
      - Continues on its copy, and ``busy`` stays 1.
    * - done requested, not yet taken
-     - ``done_request`` resets to 0 and the event is dropped.
+     - ``done_request`` reads 0 and the event is dropped, even when the
+       first edge is an ``axi_clk`` edge.
      - ``done_acknowledge`` stays 0, and the event is taken at the first edge
        after the AXI reset ends.
    * - done taken, request still high
-     - ``done_request`` resets to 0 and ``done_acknowledge`` follows it.
+     - ``done_request`` reads 0 and ``done_acknowledge`` follows it.
      - ``done_acknowledge`` resets to 0 while the request falls at the next
        ``core_clk`` edge, before the AXI domain leaves reset.
 
