@@ -374,6 +374,13 @@ the design review or a failing test.
        version by Yosys)
      - the four-state check on the RTL: Icarus Verilog 13 stopped on these
        selects (release 1.1's known weaknesses)
+   * - 038f0ba
+     - ``busy`` and ``done_request`` of ``dbf_config`` masked with the core
+       reset, and a start request counted in STATUS.BUSY only until it is
+       acknowledged
+     - the register unit testbench: at the first edge of a core reset, when
+       it was an ``axi_clk`` edge, a START returned SLVERR and was lost,
+       STATUS.BUSY read 1, and a done event not yet taken set DONE
 
 Chapters
 --------
