@@ -879,6 +879,216 @@ module regs_tb;
     expect_write(IRQ_STATUS_ADDRESS, 32'h1, 4'h1, OKAY);
   endtask
 
+  // core reset at an axi_clk edge
+  // These checks record a miss and go on, so that one run reports the outcome
+  // of every case, and the run fails at its end.
+  int misses = 0;
+
+  task automatic expect_outcome(input logic condition, input string message);
+    if (!condition) begin
+      $display("MISS: %s (at %0t ps)", message, $time);
+      misses++;
+    end
+  endtask
+
+  // core_rst_n falls in the core_clk cycle that ends on an axi_clk edge, so
+  // edges 1 and 3 of the reset are axi_clk edges
+  task automatic fall_core_reset(output int first_edge);
+    wait_core_phase(1'b0);
+    #0.1;
+    core_rst_n = 1'b0;
+    first_edge = axi_edge + 1;
+  endtask
+
+  task automatic watch_reset_edges(input int first_edge);
+    repeat (2) @(posedge core_clk);
+    #0.2;
+    check(!core_reset_n && !axi_clk, "core domain not in reset after edge 2");
+    @(posedge core_clk);
+    #0.1;
+    check(axi_edge == first_edge + 1, "edge 3 of the core reset is not an axi_clk edge");
+  endtask
+
+  task automatic release_core_reset();
+    #0.1;
+    core_rst_n = 1'b1;
+    wait (core_reset_n === 1'b1);
+    next_core_cycle();
+  endtask
+
+  task automatic clear_done();
+    expect_write(IRQ_STATUS_ADDRESS, 32'h1, 4'h1, OKAY);
+    check(!irq, "irq high after DONE was cleared");
+  endtask
+
+  task automatic start_at_reset_edge_test();
+    int          first_edge;
+    int          starts;
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [1:0]  read_response;
+
+    start_picture(32'h0001_0001, 32'h0, 32'h0000_A000, 32'h0000_B000);
+    back_idle = 1'b0;
+    expect_write(TILE_BASE_ADDRESS, 32'h0000_A100, 4'hF, OKAY);
+    starts = picture_starts;
+
+    // START written at edge 1 takes effect at edge 3
+    fall_core_reset(first_edge);
+    fork
+      watch_reset_edges(first_edge);
+      axi_write(CONTROL_ADDRESS, 32'h1, 4'h1, TOGETHER, response);
+    join
+    check(aw_edge == first_edge && w_edge == first_edge, "START not transferred at edge 1");
+    expect_outcome(response == OKAY, $sformatf("START taking effect at edge 3 of a core reset: response %0d, expected OKAY", response));
+    axi_read(STATUS_ADDRESS, data, read_response);
+    expect_outcome(data == 32'h1, $sformatf("STATUS during the core reset after START: 0x%08h, expected BUSY = 1", data));
+    finish_picture();
+    back_idle = 1'b1;
+
+    // the held START is taken at the first edge out of reset
+    release_core_reset();
+    expect_outcome(picture_start === 1'b1, "the START of edge 3 was not taken at the first core_clk edge after the reset");
+    repeat (10) next_core_cycle();
+    expect_outcome(picture_starts == starts + 1, $sformatf("%0d pictures started after the START of edge 3, expected 1", picture_starts - starts));
+    expect_outcome(tile_base == 32'h0000_A100, "core copy after the START of edge 3");
+    if (u_config.picture_active) begin
+      finish_picture();
+      wait_irq(20);
+    end
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+    clear_done();
+  endtask
+
+  task automatic status_at_reset_edge_test();
+    int          first_edge;
+    int          starts;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    start_picture(32'h0002_0000, 32'h0, 32'h0000_C000, 32'h0000_D000);
+    back_idle = 1'b0;
+    starts = picture_starts;
+
+    // read address at edge 1, sampled at edge 3
+    fall_core_reset(first_edge);
+    fork
+      watch_reset_edges(first_edge);
+      axi_read(STATUS_ADDRESS, data, response);
+    join
+    check(ar_edge == first_edge && response == OKAY, "STATUS read address not transferred at edge 1");
+    expect_outcome(data == 32'h0, $sformatf("STATUS sampled at edge 3 of a core reset: 0x%08h, expected BUSY = 0", data));
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+    finish_picture();
+    back_idle = 1'b1;
+
+    release_core_reset();
+    repeat (10) next_core_cycle();
+    check(picture_starts == starts && !irq, "a picture or done event after the abandoned picture");
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+  endtask
+
+  // done_request rises at edge 1 or 2, and the AXI domain would take it at edge 3
+  task automatic done_at_reset_edge_test(input logic rise_at_edge_2);
+    int          first_edge;
+    int          starts;
+    int          requests;
+    int          takes;
+    logic [31:0] data;
+    logic [1:0]  response;
+
+    start_picture(32'h0000_0002, 32'h0, 32'h0000_E000, 32'h0000_F000);
+    back_idle = 1'b0;
+    finish_picture();
+    starts = picture_starts;
+    requests = done_requests;
+    takes = done_takes;
+
+    fall_core_reset(first_edge);
+    if (rise_at_edge_2) begin
+      next_core_cycle();
+    end
+    back_idle = 1'b1;
+    while (axi_edge < first_edge + 1) begin
+      next_core_cycle();
+    end
+    check(!core_reset_n && done_requests == requests + 1 && !done_request,
+          "done_request did not rise before edge 3 of the core reset");
+    expect_outcome(!irq, "irq set at edge 3 of a core reset by a done event that the reset drops");
+    axi_read(IRQ_STATUS_ADDRESS, data, response);
+    expect_outcome(done_takes == takes, "the AXI domain took a done event at edge 3 of a core reset");
+    expect_outcome(data == 32'h0, $sformatf("IRQ_STATUS after a done event dropped by the core reset: 0x%08h, expected DONE = 0", data));
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+
+    release_core_reset();
+    repeat (10) next_core_cycle();
+    check(picture_starts == starts, "a picture started after the core reset");
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+    clear_done();
+    start_picture(32'h0000_0000, 32'h0, 32'h0000_0100, 32'h0000_0200);
+    finish_picture();
+    wait_irq(20);
+    clear_done();
+  endtask
+
+  // START takes effect at edge 1 and the core takes it at edge 2, so
+  // start_acknowledge resets at edge 3 while start_request is still high
+  task automatic start_before_reset_test();
+    int          first_edge;
+    int          starts;
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [1:0]  read_response;
+
+    expect_write(PICTURE_SIZE_ADDRESS, 32'h0001_0000, 4'hF, OKAY);
+    starts = picture_starts;
+    wait_core_phase(1'b1);
+    fork
+      axi_write(CONTROL_ADDRESS, 32'h1, 4'h1, TOGETHER, response);
+      begin
+        @(posedge axi_clk);
+        #0.1;
+        @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+        first_edge = axi_edge + 1;
+        watch_reset_edges(first_edge);
+      end
+    join
+    check(aw_edge + 1 == first_edge && response == OKAY, "START did not take effect at edge 1 of the core reset");
+    check(picture_starts == starts + 1, "START of edge 1 not taken at edge 2");
+    axi_read(STATUS_ADDRESS, data, read_response);
+    expect_outcome(data == 32'h0, $sformatf("STATUS in a core reset after a START taken before it: 0x%08h, expected BUSY = 0", data));
+    finish_picture();
+
+    release_core_reset();
+    repeat (20) next_core_cycle();
+    expect_outcome(picture_starts == starts + 1, $sformatf("a START taken just before the core reset started %0d pictures", picture_starts - starts));
+    if (u_config.picture_active) begin
+      finish_picture();
+      wait_irq(20);
+      clear_done();
+    end
+    expect_read(STATUS_ADDRESS, 32'h0, OKAY);
+    check(!irq, "irq high after the abandoned picture");
+  endtask
+
+  task automatic core_reset_edge_tests();
+    int missed = misses;
+    start_before_reset_test();
+    $display("START taken just before a core reset, taken once: %s", (misses == missed) ? "pass" : "MISS");
+    missed = misses;
+    start_at_reset_edge_test();
+    $display("START taking effect at edge 3 of a core reset: %s", (misses == missed) ? "pass" : "MISS");
+    missed = misses;
+    status_at_reset_edge_test();
+    $display("STATUS sampled at edge 3 of a core reset: %s", (misses == missed) ? "pass" : "MISS");
+    missed = misses;
+    done_at_reset_edge_test(1'b0);
+    done_at_reset_edge_test(1'b1);
+    $display("done event at edge 3 of a core reset, raised at edges 1 and 2: %s", (misses == missed) ? "pass" : "MISS");
+  endtask
+
   initial begin
     repeat (4) next_axi_cycle();
     core_rst_n = 1'b1;
@@ -906,10 +1116,15 @@ module regs_tb;
     $display("core reset alone, both phases: pass");
     both_resets_test();
     $display("both resets: pass");
+    core_reset_edge_tests();
 
     $display("pictures started %0d, done events %0d", picture_starts, done_takes);
-    $display("BENCH PASS");
-    $finish;
+    if (misses != 0) begin
+      fail($sformatf("%0d checks missed", misses));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule
