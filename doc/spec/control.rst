@@ -304,7 +304,8 @@ Unit testbench
 ``tb/unit/regs_tb.sv`` tests ``dbf_regs`` and ``dbf_config`` with both reset
 synchronizers, with a stand-in for the front end's ``front_done`` that
 ``picture_start`` clears one cycle late, as the front end does. It runs in
-about 2 us of simulated time and ends with ``BENCH PASS``:
+about 2.5 us of simulated time and ends with ``BENCH PASS`` when every check
+passes:
 
 .. code-block:: sh
 
@@ -329,7 +330,16 @@ a START held through a core reset and released on both phases, and both
 resets together. A monitor fails the run if any AXI ready or valid output,
 or ``irq``, is high while the AXI domain is in reset.
 
-The same bench passes on Icarus Verilog 13 (``iverilog -g2012``). It was seen
+Four cases place edge 3 of a core reset, the first edge at which the core
+domain is in reset, on an ``axi_clk`` edge. A START that takes effect at
+edge 3 must return OKAY, read BUSY = 1 and be taken at the first edge out of
+reset. A STATUS read sampled at edge 3 must return BUSY = 0, and a done
+event raised at edge 1 or edge 2 must be dropped. A START taken at edge 2
+must not be taken again after the reset. These cases print each missed
+check and fail the run at its end, so one run reports all of them.
+
+The bench also runs on Icarus Verilog 13 (``iverilog -g2012``), with the
+same outcome as on Verilator. It was seen
 to fail on each of these altered copies: a wrong ID expectation, a clear of
 DONE that wins over the done event, ``s_axi_awready`` not gated by the reset,
 a done condition without the ``picture_start`` term, a width limit of 120, a
