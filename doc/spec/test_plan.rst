@@ -550,11 +550,11 @@ the run fails at its end if any of them missed.
 
    * - Case
      - Checks
-     - Result on the RTL of 2e5ebc6
+     - Result before the mend (RTL of 2e5ebc6)
    * - START takes effect at edge 1 and is taken at edge 2
-     - BUSY reads 0 during the reset, and no second picture is started
-       after it
-     - passed
+     - a STATUS read sampled at edge 3 and a later one return BUSY = 0,
+       and no second picture is started after the reset
+     - fails: BUSY = 1 at edge 3
    * - START transferred at edge 1 with a picture running, so that it takes
        effect at edge 3
      - OKAY, BUSY reads 1 during the reset, ``picture_start`` at the first
@@ -565,12 +565,13 @@ the run fails at its end if any of them missed.
        edge 3
      - BUSY = 0
      - fails: BUSY = 1
-   * - done event reaching the register side at edge 3, with
-       ``done_request`` raised at edge 1 and, in a second run of the case,
-       at edge 2
+   * - done condition met before edge 1 or, in a second run of the case,
+       before edge 2, so that the event reaches the register side at edge 3
      - ``irq`` stays low, the event is not taken, and DONE reads 0
      - fails: ``irq`` high and DONE 1 in both
 
 On the RTL of 2e5ebc6 every other case passes, and the run ends with
-``BENCH FAIL: 12 checks missed`` on Verilator 5.046 and on Icarus Verilog
-13.
+``BENCH FAIL: 13 checks missed`` on Verilator 5.046. With BUSY and the done
+request masked by the core's reset but STATUS.BUSY still counting an
+acknowledged start request, only the first case fails. On the mended RTL
+(commit 038f0ba) every case passes and the run ends with ``BENCH PASS``.

@@ -215,6 +215,7 @@ module regs_tb;
   int picture_starts = 0;
   int done_requests = 0;
   int done_takes = 0;
+  int done_events = 0;
   logic picture_start_seen = 1'b0;
   logic done_request_seen = 1'b0;
   logic done_acknowledge_seen = 1'b0;
@@ -230,6 +231,10 @@ module regs_tb;
 
     if (done_request && !done_request_seen) begin
       done_requests++;
+    end
+
+    if (u_config.picture_done) begin
+      done_events++;
     end
 
     if (done_acknowledge && !done_acknowledge_seen) begin
@@ -992,7 +997,7 @@ module regs_tb;
   task automatic done_at_reset_edge_test(input logic rise_at_edge_2);
     int          first_edge;
     int          starts;
-    int          requests;
+    int          events;
     int          takes;
     logic [31:0] data;
     logic [1:0]  response;
@@ -1001,7 +1006,7 @@ module regs_tb;
     back_idle = 1'b0;
     finish_picture();
     starts = picture_starts;
-    requests = done_requests;
+    events = done_events;
     takes = done_takes;
 
     fall_core_reset(first_edge);
@@ -1012,8 +1017,8 @@ module regs_tb;
     while (axi_edge < first_edge + 1) begin
       next_core_cycle();
     end
-    check(!core_reset_n && done_requests == requests + 1 && !done_request,
-          "done_request did not rise before edge 3 of the core reset");
+    check(!core_reset_n && done_events == events + 1 && !done_request,
+          "the done condition was not met once before edge 3 of the core reset");
     expect_outcome(!irq, "irq set at edge 3 of a core reset by a done event that the reset drops");
     axi_read(IRQ_STATUS_ADDRESS, data, response);
     expect_outcome(done_takes == takes, "the AXI domain took a done event at edge 3 of a core reset");
@@ -1039,6 +1044,8 @@ module regs_tb;
     logic [1:0]  response;
     logic [31:0] data;
     logic [1:0]  read_response;
+    logic [31:0] edge_data;
+    logic [1:0]  edge_response;
 
     expect_write(PICTURE_SIZE_ADDRESS, 32'h0001_0000, 4'hF, OKAY);
     starts = picture_starts;
@@ -1054,9 +1061,18 @@ module regs_tb;
         first_edge = axi_edge + 1;
         watch_reset_edges(first_edge);
       end
+
+      // read address at edge 1, sampled at edge 3
+      begin
+        @(posedge axi_clk);
+        #0.1;
+        axi_read(STATUS_ADDRESS, edge_data, edge_response);
+      end
     join
     check(aw_edge + 1 == first_edge && response == OKAY, "START did not take effect at edge 1 of the core reset");
     check(picture_starts == starts + 1, "START of edge 1 not taken at edge 2");
+    check(ar_edge == first_edge && edge_response == OKAY, "STATUS read address not transferred at edge 1");
+    expect_outcome(edge_data == 32'h0, $sformatf("STATUS sampled at edge 3 after a START taken at edge 2: 0x%08h, expected BUSY = 0", edge_data));
     axi_read(STATUS_ADDRESS, data, read_response);
     expect_outcome(data == 32'h0, $sformatf("STATUS in a core reset after a START taken before it: 0x%08h, expected BUSY = 0", data));
     finish_picture();
