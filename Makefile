@@ -3,7 +3,7 @@ PYTHON ?= python3
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 
-.PHONY: ci bench flow-ci flow-place flow-checks flow-early early floorplan-check cases \
+.PHONY: ci bench regs-bench flow-ci flow-place flow-checks flow-early early floorplan-check cases \
   model-test throughput signoff handoff clean
 
 # continuous integration
@@ -11,7 +11,11 @@ PLACED_ODB := build/flow/results/asap7/modra_dbf/base/3_3_place_gp.odb
 # early run and the flow's own checks only read the placed database, so
 # they run side by side too.
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target bench flow-early
+	$(MAKE) --no-print-directory -j 2 --output-sync=target bench regs-bench flow-early
+
+# register unit bench
+regs-bench:
+	tb/unit/run_regs.sh
 
 flow-early: flow-place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early flow-checks

@@ -305,14 +305,8 @@ Unit testbench
 synchronizers, with a stand-in for the front end's ``front_done`` that
 ``picture_start`` clears one cycle late, as the front end does. It runs in
 about 2.5 us of simulated time and ends with ``BENCH PASS`` when every check
-passes:
-
-.. code-block:: sh
-
-   verilator --binary --timing --timescale 1ns/1ps --top-module regs_tb \
-       -Mdir build/top/regs_tb tb/unit/regs_tb.sv rtl/dbf_clock_gate.sv \
-       rtl/dbf_reset_sync.sv rtl/dbf_regs.sv rtl/dbf_config.sv
-   build/top/regs_tb/Vregs_tb
+passes. ``tb/unit/run_regs.sh`` (``make regs-bench``, part of ``make ci``)
+builds it with Verilator, runs it and fails on any miss.
 
 It checks the reset value of every register, whole-word and byte-strobed
 writes with read-back, the width and height limits, reserved bits, SLVERR for
