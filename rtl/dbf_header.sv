@@ -26,16 +26,12 @@ module dbf_header (
   localparam int SLOTS = 122;
   localparam int DEPTH = 4;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     MERGE_WAIT,
+    DUMP_HOLD,
     MERGE_WRITE,
-    CLEAR_OTHER,
-    DUMP_READ0,
-    DUMP_WAIT0,
-    DUMP_SEND0,
-    DUMP_WAIT1,
-    DUMP_SEND1
+    CLEAR_OTHER
   } state_t;
 
   logic         gated_clk;
@@ -52,7 +48,8 @@ module dbf_header (
 
   logic [SLOTS-1:0] slot_written;
   logic         fresh;
-  logic [255:0] read_word;
+  logic         own_chroma;
+  logic [127:0] read_fields;
 
   logic         memory_enable;
   logic         memory_write;
@@ -60,10 +57,20 @@ module dbf_header (
   logic [255:0] memory_write_data;
   logic [255:0] memory_read_data;
 
+  logic         dump_valid;
+  logic         dump_second;
+  logic [127:0] dump_sector;
+  logic [63:0]  dump_chroma;
+  logic [12:0]  dump_ctu;
+  logic         spare_valid;
+  logic [127:0] spare_luma;
+  logic [63:0]  spare_chroma;
+  logic [12:0]  spare_ctu;
+
   // clock gate
   logic busy;
 
-  assign busy = (count != 3'd0) | (state != IDLE);
+  assign busy = (count != 3'd0) | (state != IDLE) | dump_valid;
 
   dbf_clock_gate u_clock_gate (
     .clk        (clk),
@@ -126,7 +133,18 @@ module dbf_header (
   end
 
   // sequencer
+  // a closing merge reads the slot's other word while its own word is
+  // registered, and both words go to the dump buffer as the merge writes.
+  // It waits in DUMP_HOLD while the spare entry is taken, judged from the
+  // flag alone, so that header_sector_take stays off the memory enable.
   state_t next_state;
+  logic   dump_room;
+  logic   dump_push;
+  logic   dump_pop;
+
+  assign dump_pop = dump_valid & dump_second & header_sector_take;
+  assign dump_room = !spare_valid;
+  assign dump_push = (state == MERGE_WRITE) & head_closes_ctu;
 
   always_comb begin
     next_state = state;
@@ -138,45 +156,28 @@ module dbf_header (
         end
       end
       MERGE_WAIT: begin
-        next_state = MERGE_WRITE;
+        if (head_closes_ctu & !dump_room) begin
+          next_state = DUMP_HOLD;
+        end else begin
+          next_state = MERGE_WRITE;
+        end
+      end
+      DUMP_HOLD: begin
+        if (dump_room) begin
+          next_state = MERGE_WRITE;
+        end
       end
       MERGE_WRITE: begin
-        if (fresh) begin
+        if (fresh & !head_closes_ctu) begin
           next_state = CLEAR_OTHER;
-        end else if (head_closes_ctu) begin
-          next_state = DUMP_READ0;
         end else begin
           next_state = IDLE;
           pop = 1'b1;
         end
       end
       CLEAR_OTHER: begin
-        if (head_closes_ctu) begin
-          next_state = DUMP_READ0;
-        end else begin
-          next_state = IDLE;
-          pop = 1'b1;
-        end
-      end
-      DUMP_READ0: begin
-        next_state = DUMP_WAIT0;
-      end
-      DUMP_WAIT0: begin
-        next_state = DUMP_SEND0;
-      end
-      DUMP_SEND0: begin
-        if (header_sector_take) begin
-          next_state = DUMP_WAIT1;
-        end
-      end
-      DUMP_WAIT1: begin
-        next_state = DUMP_SEND1;
-      end
-      DUMP_SEND1: begin
-        if (header_sector_take) begin
-          next_state = IDLE;
-          pop = 1'b1;
-        end
+        next_state = IDLE;
+        pop = 1'b1;
       end
       default: begin
         next_state = IDLE;
@@ -196,6 +197,10 @@ module dbf_header (
   // every merge reads the word first, because the first merge of a slot is
   // only known once the flag has been looked up, off the memory's input path.
   // The same path writes the zeros of the other word, with no header inserted.
+  // Only the low two bits of each nibble are kept, since every header is 0
+  // to 3 and a slot's words hold zeros elsewhere from its first merge on.
+  logic [127:0] merged_fields;
+  logic [127:0] other_fields;
   logic [255:0] merged_word;
   logic         insert;
   logic         keep;
@@ -207,8 +212,10 @@ module dbf_header (
     for (int nibble = 0; nibble < 64; nibble++) begin
       logic here;
       here = insert & (head_index[5:0] == 6'(nibble));
-      merged_word[4 * nibble +: 4] = ({4{here}} & {2'd0, head_header})
-                                   | ({4{keep & !here}} & read_word[4 * nibble +: 4]);
+      merged_fields[2 * nibble +: 2] = ({2{here}} & head_header)
+                                     | ({2{keep & !here}} & read_fields[2 * nibble +: 2]);
+      merged_word[4 * nibble +: 4] = {2'd0, merged_fields[2 * nibble +: 2]};
+      other_fields[2 * nibble +: 2] = {2{!fresh}} & memory_read_data[4 * nibble +: 2];
     end
   end
 
@@ -221,6 +228,10 @@ module dbf_header (
       IDLE: begin
         memory_enable = count != 3'd0;
       end
+      MERGE_WAIT, DUMP_HOLD: begin
+        memory_enable = head_closes_ctu & dump_room;
+        memory_address = {head_slot, !head_index[6]};
+      end
       MERGE_WRITE: begin
         memory_enable = 1'b1;
         memory_write = 1'b1;
@@ -229,14 +240,6 @@ module dbf_header (
         memory_enable = 1'b1;
         memory_write = 1'b1;
         memory_address = {head_slot, !head_index[6]};
-      end
-      DUMP_READ0: begin
-        memory_enable = 1'b1;
-        memory_address = {head_slot, 1'b0};
-      end
-      DUMP_SEND0: begin
-        memory_enable = header_sector_take;
-        memory_address = {head_slot, 1'b1};
       end
       default: begin
       end
@@ -254,8 +257,10 @@ module dbf_header (
   );
 
   always_ff @(posedge gated_clk) begin
-    if ((state == MERGE_WAIT) | (state == DUMP_WAIT0) | (state == DUMP_WAIT1)) begin
-      read_word <= memory_read_data;
+    if (state == MERGE_WAIT) begin
+      for (int nibble = 0; nibble < 64; nibble++) begin
+        read_fields[2 * nibble +: 2] <= memory_read_data[4 * nibble +: 2];
+      end
     end
   end
 
@@ -274,6 +279,7 @@ module dbf_header (
   always_ff @(posedge gated_clk) begin
     if (state == MERGE_WAIT) begin
       fresh <= !head_written;
+      own_chroma <= head_index[6];
     end
   end
 
@@ -282,20 +288,79 @@ module dbf_header (
       slot_written <= '0;
     end else if (picture_start) begin
       slot_written <= '0;
+    end else if (dump_push) begin
+      slot_written <= slot_written & ~head_slot_select;
     end else if ((state == MERGE_WRITE) & fresh) begin
       slot_written <= slot_written | head_slot_select;
-    end else if ((state == DUMP_SEND1) & header_sector_take) begin
-      slot_written <= slot_written & ~head_slot_select;
+    end
+  end
+
+  // dump buffer
+  // two written-out CTUs, the one on offer and a spare. The sector on offer
+  // is always dump_sector, and the chroma fields move into it once the luma
+  // sector has been taken, so the writer sees flops only.
+  logic [127:0] push_luma;
+  logic [63:0]  push_chroma;
+  logic         from_spare;
+
+  assign push_luma = own_chroma ? other_fields : merged_fields;
+  assign push_chroma = own_chroma ? merged_fields[63:0] : other_fields[63:0];
+  assign from_spare = dump_pop & spare_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      dump_valid <= 1'b0;
+      dump_second <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (dump_pop) begin
+        dump_valid <= spare_valid | dump_push;
+        dump_second <= 1'b0;
+        spare_valid <= spare_valid & dump_push;
+      end else begin
+        if (dump_valid & header_sector_take) begin
+          dump_second <= 1'b1;
+        end
+        if (dump_push) begin
+          dump_valid <= 1'b1;
+          spare_valid <= dump_valid;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (from_spare) begin
+      dump_sector <= spare_luma;
+      dump_chroma <= spare_chroma;
+      dump_ctu <= spare_ctu;
+    end else if (dump_push & (!dump_valid | dump_pop)) begin
+      dump_sector <= push_luma;
+      dump_chroma <= push_chroma;
+      dump_ctu <= head_ctu;
+    end else if (dump_valid & !dump_second & header_sector_take) begin
+      dump_sector <= {64'd0, dump_chroma};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (dump_push & dump_valid & (!dump_pop | spare_valid)) begin
+      spare_luma <= push_luma;
+      spare_chroma <= push_chroma;
+      spare_ctu <= head_ctu;
     end
   end
 
   // header sectors
-  // bits 255 to 128 of the chroma word are zero from the first merge of its
-  // slot on, so both sectors are sent as read. 2n is even, so sector h is at
-  // HEADER_BASE + {n, h}.
-  assign header_sector_valid = (state == DUMP_SEND0) | (state == DUMP_SEND1);
-  assign header_sector_data = read_word;
-  assign header_sector_address = header_base + {18'd0, head_ctu, state == DUMP_SEND1};
+  // 2n is even, so sector h of CTU n is at HEADER_BASE + {n, h}
+  always_comb begin
+    for (int nibble = 0; nibble < 64; nibble++) begin
+      header_sector_data[4 * nibble +: 4] = {2'd0, dump_sector[2 * nibble +: 2]};
+    end
+  end
+
+  assign header_sector_valid = dump_valid;
+  assign header_sector_address = header_base + {18'd0, dump_ctu, dump_second};
 
   assign header_idle = !busy;
 
