@@ -467,6 +467,7 @@ module back_end_tb;
       run_picture("ring", STALLS, -1);
     end
     run_picture("forms", HEAVY_STALLS, -1);
+    run_picture("closing", HEAVY_STALLS, -1);
 
     // core reset in mid-traffic, then a fresh picture on the same slot
     run_picture("forms", STALLS, 70);

@@ -227,6 +227,12 @@ def main():
                 forms.append((ctu, index, samples))
     write_case("forms", forms, 0xFFFFFF00, 0xFFFFFFFF)
 
+    # CTUs of one raw tile each, so every merge is a slot's first and closes
+    # its CTU, with the closing tile in either word
+    rng = random.Random(20260101)
+    closing = [(ctu, rng.randrange(model.TILES_PER_CTU), noise_tile(rng)) for ctu in range(300, 348)]
+    write_case("closing", closing, 0x00800000, 0x00700000)
+
 
 if __name__ == "__main__":
     main()
