@@ -191,16 +191,24 @@ trial or stand-in netlist, or not at all.
        and two with block (0,1). Their width passes take 20 cycles, and with
        the blocks back to back the last tile writes about 31 cycles after
        its completing beat. The bottom-right luma unit at a row end is
-       similar, with six tiles and about 30 cycles.
+       similar, with six tiles and about 30 cycles. In the picture's last
+       CTU up to four CTUs close within a few tiles, and with raw tiles
+       their header write-outs, which wait for free write cycles, filled
+       the merge queue and held the packer (31 cycles on a 128 x 80 noise
+       picture, RTL before commit 875c8fc).
      - serious
      - In the picture's last unit row in_ready pauses between a unit's
        blocks, so that the later completing beat is accepted later: block
        (0,1) of a chroma unit at a CTU's left edge, and block (3,0) or (3,1)
        of the last unit of a row. The latency table has rows for the
-       bottom-row and bottom-right groups.
-     - workload run, tile_latency over the natural picture, whose second
-       CTU row is the picture bottom
-     - passed (tile_latency 28)
+       bottom-row and bottom-right groups. The header unit takes a CTU's
+       write-out into a dump buffer of two CTUs at its closing merge, so
+       that its merge queue never holds the packer while wr_ready is high.
+     - workload, wide and tall runs, tile_latency (the natural picture's
+       second CTU row is the picture bottom). Back-end unit bench, closing
+       case (a write-out at every merge, backpressure).
+     - passed (tile_latency 28). No case of the testbench has raw tiles in
+       the last CTU row.
    * - R2-5
      - In the plan an AXI reset alone cleared STATUS.BUSY while the core
        finished the old picture. The driver could then start a new picture

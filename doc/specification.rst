@@ -374,6 +374,14 @@ the design review or a failing test.
        version by Yosys)
      - the four-state check on the RTL: Icarus Verilog 13 stopped on these
        selects (release 1.1's known weaknesses)
+   * - 875c8fc
+     - the header unit takes a CTU's write-out into a dump buffer of two
+       CTUs at the closing merge, so merges go on while header sectors wait
+       for the write port (``dbf_header``, 285 flops more)
+     - a failing test: a 128 x 80 noise picture at full rate (top
+       testbench, stalls mode, no stalls or gaps) gave a tile latency of 31
+       cycles at the picture's bottom-right CTU, where the merge queue,
+       full of write-outs, held the packer
 
 Chapters
 --------

@@ -19,7 +19,7 @@ the write stream. It is made of four modules:
        hazards against the writer, header merge request
    * - ``dbf_header``
      - merge queue, header store (one ``fakeram7_256x256``), slot flags,
-       header merge and header sector write-out
+       header merge, dump buffer and header sector write-out
    * - ``dbf_writer``
      - arbitration, output register and skid buffer, ``wr_valid`` gating,
        ``back_idle``
@@ -231,15 +231,14 @@ of 122 slots of two words, words ``2 slot`` and ``2 slot + 1`` (244 of the
 256 words). The slot is ``tile_slot`` from the tile bus. Word 0 holds the 64
 luma headers, header ``t`` at bits ``4t + 3 : 4t``. Word 1 holds the 32
 chroma headers, header ``t`` at bits ``4(t - 64) + 3 : 4(t - 64)``, with bits
-255 to 128 at 0. Each word is the header sector of the same number, so a
-write-out is a plain read.
+255 to 128 at 0. Each word is the header sector of the same number.
 
 A flag per slot, in flops, says whether the slot has been written since it
 was last cleared. The flags are cleared on ``picture_start`` and by reset. A
-slot's flag is cleared again when its second header sector has been taken by
-the writer, so a CTU that reuses the slot 122 CTUs later starts from zeros.
-This matters when that CTU has fewer tiles than the earlier one, as in a
-second CTU row cut short by the picture bottom.
+slot's flag is cleared again by the merge that closes its CTU, so a CTU that
+reuses the slot 122 CTUs later starts from zeros. This matters when that CTU
+has fewer tiles than the earlier one, as in a second CTU row cut short by the
+picture bottom.
 
 Sequencer
 ~~~~~~~~~
@@ -251,7 +250,9 @@ back with one nibble replaced. The flag is looked up while the read data is
 registered, to keep the flag multiplexer off the SRAM input path, so the
 first merge of a slot also starts with a read. It then writes the word with
 only its own header and zeros elsewhere, and clears the other word of the
-slot.
+slot. A merge of the tile that closes its CTU reads the other word while its
+own is registered, and both words go to the dump buffer as the merged word
+is written.
 
 .. list-table::
    :header-rows: 1
@@ -264,48 +265,83 @@ slot.
      - read the word of the queue head
      - MERGE_WAIT if the queue is not empty
    * - MERGE_WAIT
-     - register the read word, look up the flag
-     - MERGE_WRITE
+     - register the read word, look up the flag; for a closing tile, read
+       the other word if the spare entry of the dump buffer is free
+     - DUMP_HOLD if the tile closes its CTU and the spare entry is full,
+       else MERGE_WRITE
+   * - DUMP_HOLD
+     - read the other word once the spare entry is free
+     - MERGE_WRITE when the spare entry is free
    * - MERGE_WRITE
      - write the word with the header inserted, from zeros if the flag was
-       clear, and set the flag
-     - CLEAR_OTHER if the flag was clear, else DUMP_READ0 if the tile
-       closes its CTU, else IDLE
+       clear; for a closing tile, load both words into the dump buffer and
+       clear the flag, otherwise set it
+     - CLEAR_OTHER if the flag was clear and the tile does not close its
+       CTU, else IDLE
    * - CLEAR_OTHER
      - write zeros to the other word
-     - DUMP_READ0 if the tile closes its CTU, else IDLE
-   * - DUMP_READ0
-     - read word 0
-     - DUMP_WAIT0
-   * - DUMP_WAIT0
-     - register the read word
-     - DUMP_SEND0
-   * - DUMP_SEND0
-     - offer header sector 0; when taken, read word 1
-     - DUMP_WAIT1 when taken
-   * - DUMP_WAIT1
-     - register the read word
-     - DUMP_SEND1
-   * - DUMP_SEND1
-     - offer header sector 1; when taken, clear the slot's flag
-     - IDLE when taken
+     - IDLE
 
 A merge takes three cycles, the first merge of a slot four, and the queue
-entry is popped at its last cycle. A tile arrives at most every four cycles,
-so the queue only fills while a write-out waits for the writer. The write-out
-of a CTU follows the merge of its closing tile, which the front end hands
-over last, so the sectors hold all of the CTU's headers. Serving requests in
-order also keeps a slot's write-out ahead of any merge of the CTU that
-reuses it.
+entry is popped at its last cycle. A closing merge also takes three cycles
+unless it waits in DUMP_HOLD. The write-out of a CTU is taken at the merge
+of its closing tile, which the front end hands over last, so the dump buffer
+holds all of the CTU's headers. Serving requests in order also keeps a
+slot's write-out ahead of any merge of the CTU that reuses it. DUMP_HOLD
+judges the spare entry from its flag alone, so ``header_sector_take`` does
+not reach the SRAM enable, at the cost of one cycle in a wait.
 
 Tiles outside the picture are never handed over, so their fields keep the
 zeros of the first merge and are written as header 0. Bits 255 to 128 of
 the chroma word are zero whenever it is written out, because the first merge
 of the slot in the picture writes zeros there and a merge of a chroma tile
-replaces only a nibble below 32. Both header sectors are therefore sent
-exactly as read. Header sector ``h`` of CTU ``n`` is at
-``HEADER_BASE + {n, h}``, added from the queue head while the sector is
-offered, since ``2n`` is even.
+replaces only a nibble below 32. Every header is 0 to 3 and the other bits
+of a written slot are zero, so the read register and the dump buffer keep
+only the low two bits of each nibble, and the sectors carry zeros in the
+high two.
+
+Write-out
+~~~~~~~~~
+
+The dump buffer holds the header fields of two CTUs that wait for the
+writer, the entry on offer and a spare entry. Each holds 128 bits of luma
+fields, 64 bits of chroma fields and the CTU number. Header sector 0 is
+offered from the luma fields. When it is taken the chroma fields move into
+their place and sector 1 is offered, and when that is taken the spare entry
+moves up. The sector data and the address sum therefore start at flops.
+Header sector ``h`` of CTU ``n`` is at ``HEADER_BASE + {n, h}``, since
+``2n`` is even.
+
+The header unit must never hold the packer while ``wr_ready`` is high,
+because the latency of the picture's last unit row has no cycle to spare.
+The packer is held only when the queue is full as it pushes. Requests are
+pushed at least 4 cycles apart, so that needs a request still queued 16
+cycles after its own push. The time a request stays queued is bounded as
+follows:
+
+* The packer pushes at most one request every 4 cycles, one for each
+  chunk 3.
+* With ``wr_ready`` high, a tile's sectors leave on consecutive cycles and
+  the next tile's first sector at least 4 cycles after this tile's first, so
+  tile sectors fill at most 3 of any 4 consecutive cycles. A header sector
+  on offer is therefore taken within 4 cycles, and a dump entry leaves
+  within 8 cycles of being offered.
+* A CTU is closed by the last of its tiles handed over, a Cr tile. During
+  the hand-over of one CTU at most four CTUs close: the CTU above-left, in
+  the picture's last CTU row the left neighbour, in the last CTU column the
+  CTU above, and in the picture's last CTU the CTU itself. The next closing
+  comes after the luma and Cb tiles handed over with the next CTU, at least
+  10 in a picture 8 rows high.
+
+A closing merge waits only while two earlier write-outs are still in the
+buffer. With four closing requests back to back and the buffer empty, the
+third waits at most 2 cycles in DUMP_HOLD and the fourth at most 5, so no
+request stays queued more than 9 cycles after its push. The four entries
+leave within 32 cycles of the first one's load, before the next closing
+request, which comes at least 14 requests (56 cycles) after the first. When
+the packer pushes, at most two earlier requests are therefore queued, and
+``merge_ready`` is high. Under backpressure the write-outs can fill both
+entries and the queue, and the packer then waits for ``merge_ready``.
 
 Writer
 ------
@@ -344,8 +380,8 @@ Idle
 
 ``back_idle`` is high when no tile is offered on the tile bus, the tile
 store and S1 to S3 are empty, no finished tile waits, the merge queue is
-empty, the sequencer is in IDLE, and the output register and the skid buffer
-are empty. A tile offered on the bus counts as work, so ``back_idle`` is low
+empty, the sequencer is in IDLE, the dump buffer is empty, and the output
+register and the skid buffer are empty. A tile offered on the bus counts as work, so ``back_idle`` is low
 in the cycle of the last hand-over.
 
 Latency and rate
@@ -375,7 +411,10 @@ empty and ``wr_ready`` high.
 The back end takes a tile every four cycles and writes its first sector
 exactly 8 cycles after the transfer, which is its share of the tile latency
 of 28 cycles. The sectors of a tile leave on consecutive cycles, so three
-sectors of a raw tile and the first of the next tile never meet.
+sectors of a raw tile and the first of the next tile never meet. Header
+sectors take only cycles that no tile sector wants, and the merge queue
+never holds the packer while ``wr_ready`` is high (section Write-out), so
+the 8 cycles hold whatever the header unit is doing.
 
 Clock gating
 ------------
@@ -397,7 +436,7 @@ gates are on while ``rst_n`` is low.
      - S3 valid, finished tile waiting
    * - ``dbf_header``
      - ``picture_start``, S3 holds a chunk 3, queue not empty, sequencer
-       not in IDLE
+       not in IDLE, dump buffer not empty
    * - ``dbf_writer``
      - tile or header sector offered, output register or skid buffer full
 
@@ -531,6 +570,11 @@ CTUs open at once.
      - code lengths of exactly 64, 68, 252, 256, 260, 508, 512, 516, 640
        and 768 bits, checkerboards of 0 and 1,023, CTUs 8,159, 4,000 and
        8,158, ``TILE_BASE`` 0xFFFFFF00 and ``HEADER_BASE`` 0xFFFFFFFF
+   * - closing
+     - 48
+     - 240
+     - CTUs 300 to 347 of one raw tile each, at a random index, so every
+       merge is the first of its slot and closes its CTU
 
 One run plays the cases in the order below, each started by
 ``picture_start``. Every write beat is looked up by address and compared with
@@ -562,12 +606,16 @@ which only a four-state simulator can show.
      - as small
    * - forms
      - ``wr_ready`` low 60% of the time
+   * - closing
+     - as forms
    * - forms, 70 tiles
      - as small, then a reset of 4 cycles with writes under way
    * - small
      - as small, on the slots left by the reset
 
-The run takes 116,000 cycles (1 second of Verilator) and ends with
+The closing run writes out a CTU at every merge, so the dump buffer fills,
+merges wait in DUMP_HOLD and the full merge queue holds the packer. The run
+takes 116,600 cycles (1 second of Verilator) and ends with
 ``BENCH PASS``. It also passes on Icarus Verilog 13 (``iverilog -g2012``,
 the same files), where the whole run takes about four minutes and
 ``+short`` leaves out both ring runs.
@@ -584,7 +632,7 @@ Results of the Verilator run with ``+seed=1``:
    * - transfer intervals checked at 4 cycles
      - 13,151
    * - cycles with ``wr_valid`` high and ``wr_ready`` low
-     - 15,518
+     - 15,703
    * - errors
      - 0
 
@@ -607,6 +655,11 @@ against altered copies of the RTL and failed on each of these:
   store
 - upper-half nibbles 64 or more past the base left unzeroed, a coarse
   rotation step one nibble long
+
+The first group and the merge queue check were run again on the header unit
+with its dump buffer, and each copy failed. The copy without the merge queue
+check fails only in the closing run, because the other runs no longer fill
+the queue.
 
 Removing the flag clear on ``picture_start`` is not detected and cannot be:
 a finished picture has re-armed every flag it set, and a reset clears them
@@ -684,6 +737,13 @@ ABC with the speed script. Flops are counted as mapped, without scan.
      - 3,369
      - 19,263
      -
+
+The table was made before the dump buffer. Mapped the first way with the
+buffer (commit 875c8fc), ``dbf_header`` has 799 flops in place of 514,
+3,931 cells in place of 2,816 and 518.0 um2 in place of 346.8 um2, both
+versions mapped by the same script (``dfflibmap`` and ``abc -D 1000`` after
+``synth``), whose counts differ from the table's. The dump buffer takes
+413 flops, and the read register gives back 128.
 
 Most of the flops hold samples. A tile is in the store from its transfer
 until the next tile arrives, four cycles later at the earliest, and its

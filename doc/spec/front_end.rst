@@ -554,7 +554,8 @@ groups in turn sets F to the later of F and the group's hand-off cycle, plus
 4 cycles a tile. F never falls below 4 cycles for each tile still queued
 after the first, so a stall on ``tile_ready`` holds the input back. The
 limits are the largest F with which every tile of the unit still reaches its
-first write beat within 28 cycles.
+first write beat within 28 cycles. F has no term for the header unit, which
+never holds the packer while ``wr_ready`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +620,12 @@ Latency
 
 Latency runs from the acceptance of a tile's completing beat to the
 acceptance of its first write beat. The compressor takes a tile 8 cycles
-before its first write beat and a new tile every 4 cycles. The figures below
-count both filter passes and hold with the compressor free when the unit
-starts.
+before its first write beat and a new tile every 4 cycles. The header unit
+adds no cycle to either, because with ``wr_ready`` high its merge queue has
+room whenever the packer pushes, also where up to four CTUs close together
+in the picture's last CTU row (back end, section Write-out). The figures
+below count both filter passes and hold with the compressor free when the
+unit starts.
 
 .. list-table::
    :header-rows: 1

@@ -51,11 +51,12 @@ that a right neighbour would otherwise finish.
      - 240 reads
      - 240
    * - header store
-     - a merge in 3 cycles, a write-out in 5
+     - a merge in 3 cycles, 4 for the first of a slot, a write-out within
+       its closing merge
      - 96 merges, one CTU written out
-     - about 295
+     - about 290
      - 144 merges, two CTUs written out
-     - about 445
+     - about 435
    * - line buffer
      - one word a cycle
      - 16 reads, 16 writes
@@ -139,8 +140,9 @@ Tile latency
 Tile latency and its bound of 28 cycles are defined in the Tile latency
 section of the specification. The figures in this section are derived from
 the plan's step costs. The testbench measures only the worst tile over a
-picture, which is 28 cycles over the natural picture and over the
-7,680 x 96 picture, so the bound is met with no cycle to spare.
+picture, which is 28 cycles over the natural picture, the 7,680 x 96
+picture and the 64 x 1,032 picture, so the bound is met with no cycle to
+spare.
 
 Step costs
 ~~~~~~~~~~
@@ -166,6 +168,8 @@ Step costs
      - 1
    * - first sector packed
      - 2
+   * - hold of the packer by the header unit
+     - 0
    * - write register
      - 1
 
@@ -180,7 +184,12 @@ a tile is handed over at cycle 8 when V0 closes it, at cycle 9 when V1
 closes it and at cycle 12 when H(-4) closes it. In the last CTU of a row the
 flushed segment H12 (columns 12 to 15) reaches RD at cycle 11 and its tiles
 are handed over at cycle 16. The back end then writes a tile's first sector
-8 cycles after it takes the tile, and it takes a tile every 4 cycles.
+8 cycles after it takes the tile, and it takes a tile every 4 cycles. The
+header unit adds no cycle. Its write-outs wait only for write cycles that no
+tile sector wants, and with ``wr_ready`` high its merge queue has room
+whenever the packer pushes, even where four CTUs close within a few tiles in
+the picture's last CTU. The bound is derived in the back-end section
+(Write-out).
 
 Both filter passes are counted. A tile closed by a horizontal segment also
 depends on a vertical segment of the same unit, and the bypass to RD gives
