@@ -381,6 +381,14 @@ the design review or a failing test.
      - the register unit testbench: at the first edge of a core reset, when
        it was an ``axi_clk`` edge, a START returned SLVERR and was lost,
        STATUS.BUSY read 1, and a done event not yet taken set DONE
+   * - 875c8fc
+     - the header unit takes a CTU's write-out into a dump buffer of two
+       CTUs at the closing merge, so merges go on while header sectors wait
+       for the write port (``dbf_header``, 285 flops more)
+     - a failing test: a 128 x 80 noise picture at full rate (top
+       testbench, stalls mode, no stalls or gaps) gave a tile latency of 31
+       cycles at the picture's bottom-right CTU, where the merge queue,
+       full of write-outs, held the packer
 
 Chapters
 --------
