@@ -205,10 +205,10 @@ trial or stand-in netlist, or not at all.
        write-out into a dump buffer of two CTUs at its closing merge, so
        that its merge queue never holds the packer while wr_ready is high.
      - workload, wide and tall runs, tile_latency (the natural picture's
-       second CTU row is the picture bottom). Back-end unit bench, closing
-       case (a write-out at every merge, backpressure).
-     - passed (tile_latency 28). No case of the testbench has raw tiles in
-       the last CTU row.
+       second CTU row is the picture bottom). The second stalls run's noise
+       picture (raw tiles, full rate). Back-end unit bench, closing case (a
+       write-out at every merge, backpressure).
+     - passed (tile_latency 28, and 28 on the noise picture)
    * - R2-5
      - In the plan an AXI reset alone cleared STATUS.BUSY while the core
        finished the old picture. The driver could then start a new picture

@@ -229,7 +229,7 @@ stall runs take 2.4 s and 1.6 s. They print these figures:
      - 28
    * - ``tall_ctu_cycles``
      - tall
-     - 543
+     - 542
      - 1,000
    * - ``tall_tile_latency``
      - tall
