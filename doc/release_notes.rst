@@ -20,6 +20,22 @@ Timing ECO chapter). On run 31's final stage the second round ended at
 -34.7 ps on 17 endpoints on global route estimates, against -50.5 ps on 52
 without it. It has not yet been routed and extracted.
 
+Two faults that tests showed are mended in the RTL, each with a row in the
+specification's RTL change table. Commit 875c8fc gives the header unit a
+dump buffer of two CTUs, filled at a CTU's closing merge, so merges go on
+while its header sectors wait for the write port. Before it, a 128 x 80
+picture of raw tiles at full rate gave a tile latency of 31 cycles in its
+last CTU, where several CTUs close together, their write-outs filled the
+merge queue and the queue held the packer. That picture is now a case of
+the second stalls run and meets 28 cycles. Commit 038f0ba masks the core's
+BUSY and done levels with its reset, and STATUS.BUSY counts a start request
+only until the core acknowledges it. Before it, at the first edge of a core
+reset, when that edge was an ``axi_clk`` edge, a START returned SLVERR and
+was lost, STATUS.BUSY read 1, and a done event not yet taken set DONE. The
+register unit bench now has these cases and runs in CI. Neither change has
+been through the flow and sign-off yet, so release 1.1's layout does not
+contain them.
+
 Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
 RTL and flow are those of the release commit, with ``make -f flow/Makefile
 all``. Every figure it reached, from synthesis to the final stage's
