@@ -120,7 +120,8 @@ chroma phase the tile store sets the pace and the compressor is busy for
 about 128 of the 320 cycles. Admission by in_ready holds the input back
 wherever a resource falls behind, so the two phases overlap less than their
 limits (576 cycles together) suggest. The measured rows of the table are
-from ``make throughput`` on the RTL of commit 2e5ebc6, at full rate over natural
+from ``make throughput`` on the RTL of commit 2fdaa5a (and the same on 2e5ebc6),
+at full rate over natural
 content. A row of 30 CTUs takes 26,441 cycles and a row of 15 takes 13,016,
 so a row of n CTUs takes 895 n - 409 cycles. A steady CTU takes 895 cycles
 and leaves 105 cycles (10.5%) of its slot unused. The last CTU of a row and
