@@ -423,38 +423,58 @@ Mutant check
 ~~~~~~~~~~~~
 
 The sign-off command's mutant check draws its mutants from the RTL as
-Yosys reads it. On the present RTL, the bench before and after the
-``tall`` run and its checks were added catches these counts:
+Yosys reads it. It counts a mutant as caught when a run of the design's own
+bench or of the clock gate monitor fails, and a release counts the design's
+own bench alone. The default draw was run on the RTL of 2fdaa5a (``signoff
+run signoff/modra_dbf.toml --only mutants``). The seed 2 draw was last run
+on the RTL of 62ec21d, before the clock gate monitor existed, and has not
+been repeated on the present RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 16 18 18 20
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - Caught
+     - Design's bench alone
+     - RTL
    * - default, all modules
      - 26 of 30
      - 27
-     - 29
+     - 26
+     - 2fdaa5a
    * - default, control logic
      - 14 of 20
-     - 17
      - 18
+     - 18
+     - 2fdaa5a
    * - seed 2, all modules
      - 26 of 30
-     - 25
      - 27
+     - 27
+     - 62ec21d
    * - seed 2, control logic
      - 14 of 20
      - 18
      - 18
+     - 62ec21d
+
+In the default draw three mutants were proved equivalent and two RAM pin
+mutants were set aside, and these replaced them. The monitor's ``idle``
+run alone catches ``picture_active`` held at 1 in the gate enable of
+``dbf_config``, which changes no output. Five mutants survive: the flush
+queue index, ``slope_wide[0]``, the chroma write hit of quarter 1, the
+``program_comp`` reset value and ``act[0]`` stuck at 1 in the tile
+collector. The last two are in control logic. Bit 0 of the packed action
+register ``act`` is its last field, ``chroma_edges``, so the last survivor
+is the ``act.chroma_edges`` mutant of the table below.
 
 No test is written for the survivors below. Two are proved equivalent,
 one is proved never to reach an output in the order in which the front end
-delivers flush records, and for the others the table gives the argument
-that they cannot change an output.
+delivers flush records, one never meets a bypass match in the order in
+which the chroma lane issues its slots, and for the others the table gives
+the argument that they cannot change an output.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +500,24 @@ that they cannot change an output.
        the luma and Cb steps of CTU 0, and both versions then wait in the
        same state for CTU 0's flush, which cannot come before CTU 0's last
        beat. A picture one CTU wide never leaves column 0.
+   * - bit 0 of the index inverted where ``chroma_quarter[1]`` reads
+       ``chroma_write_hit`` for result quarter 0 in the context, so quarter
+       1 takes the match of quarter 0 (default draw)
+     - Quarter 1 is compared only with result quarter 1, so the bit that
+       the mutant replaces is always 0, and the one it reads instead is set
+       only when the P0 register of the slot in IS is that of the slot
+       leaving S3, which issued four cycles earlier. The lane issues at
+       most one slot a cycle and steps its slot pointer by one at each
+       issue, and a unit has eight slots, or nine where it issues H12. Two
+       slots four cycles apart are therefore one to four slots apart and
+       differ in slot number. Two slots of different numbers never name
+       the same P0 register, except H12 of unit column 0 and H(-4) of unit
+       column 1, and H12 issues only in unit column 1. The match is
+       therefore never set, and quarter 1 reads the same value in both
+       versions. A copy of the RTL that fails on a match of quarter 0 with
+       result quarter 0 at an issue passed all twelve runs of the bench,
+       in which quarter 3 took result quarter 0 in 812 filtered segments
+       and no other quarter matched.
    * - bit 1 of the queue index of the record behind the head
        (``flush_read + 1``) stuck at 1 in ``lane_leave`` of the edge store
        (default draw)
@@ -516,18 +554,10 @@ that they cannot change an output.
      - Every action that applies loads its own edge select, and the edge
        data is read only while a held tile is emitted.
 
-The default draw on the present RTL also holds ``picture_active`` at 1 in
-the gate enable of ``dbf_config``. It changes no output, and only the
-``idle`` run of the clock gate monitor catches it. Since the flush head of
-the edge store is registered, the default draw also holds the flush queue
-survivor above. It therefore catches 28 of 30 and 18 of 20 with the monitor,
-and 27 of 30 and 18 of 20 with the design's own bench alone, which is the
-count at a release.
-
-One survivor of seed 2 is open: bit 42 stuck at 0 in the accumulated
-select of ``luma_p_block`` in the context. It was not caught by any
-picture with or without stalls, and no argument for its equivalence has
-been made.
+One survivor of the seed 2 draw on the RTL of 62ec21d is open: bit 42
+stuck at 0 in the accumulated select of ``luma_p_block`` in the context.
+It was not caught by any picture with or without stalls, and no argument
+for its equivalence has been made.
 
 The back-end unit bench was run with the command given in the back-end
 section and ended with ``BENCH PASS``, and the flush queue proof
