@@ -174,6 +174,10 @@ reaches RD. A matched operand has its register select cleared and the
 write-register select set instead. A chroma quarter is compared only with
 the result quarters whose sets share a register with its own, which are 6
 of the 16 pairs.
+In the order of slots the two P quarters never match the result's P
+quarter of the same number, because slots four cycles apart differ in slot
+number, and two chroma slots of different numbers name the same P register
+only where one of them is H12 of unit column 0, which never issues.
 
 The register numbers that WR writes are kept as write maps, one-hot
 registers with a bit for every register in the set of the operand (one map
@@ -866,3 +870,9 @@ them. A lane never holds two records, and the record behind the head is
 never read from the queue into a valid head. The SRAM is left out of the
 proof and the clock gate is taken as open, which it is while a record is
 queued.
+
+``tb/unit/run_chroma_bypass.sh`` proves by k-induction (SymbiYosys) on
+``dbf_schedule`` alone that two chroma slots issued within four cycles of
+each other in one picture differ in slot number, and that H12 issues only
+in unit column 1. The proof assumes only that a unit starts when its lane
+has space.

@@ -514,10 +514,14 @@ the argument that they cannot change an output.
        the same P0 register, except H12 of unit column 0 and H(-4) of unit
        column 1, and H12 issues only in unit column 1. The match is
        therefore never set, and quarter 1 reads the same value in both
-       versions. A copy of the RTL that fails on a match of quarter 0 with
-       result quarter 0 at an issue passed all twelve runs of the bench,
-       in which quarter 3 took result quarter 0 in 812 filtered segments
-       and no other quarter matched.
+       versions. ``tb/unit/run_chroma_bypass.sh`` proves the two facts of
+       the slot order by k-induction (SymbiYosys, depth 12) on the
+       schedule alone, within one picture. A picture starts only when the
+       previous one is done and no slot is in flight. A copy of the RTL
+       that fails on a match of quarter 0 with result quarter 0 at an
+       issue passed all twelve runs of the bench, in which quarter 3 took
+       result quarter 0 in 812 filtered segments and no other quarter
+       matched.
    * - bit 1 of the queue index of the record behind the head
        (``flush_read + 1``) stuck at 1 in ``lane_leave`` of the edge store
        (default draw)
@@ -561,7 +565,8 @@ for its equivalence has been made.
 
 The back-end unit bench was run with the command given in the back-end
 section and ended with ``BENCH PASS``, and the flush queue proof
-(``tb/unit/run_flush_queue.sh``) ended with ``DONE (PASS)``. The results of
+(``tb/unit/run_flush_queue.sh``) and the chroma bypass proof
+(``tb/unit/run_chroma_bypass.sh``) ended with ``DONE (PASS)``. The results of
 the checks on netlists are those that the sign-off scripts section reports.
 None of them has run on a routed database of the design yet.
 
