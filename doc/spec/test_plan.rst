@@ -426,7 +426,7 @@ The sign-off command's mutant check draws its mutants from the RTL as
 Yosys reads it. It counts a mutant as caught when a run of the design's own
 bench or of the clock gate monitor fails, and a release counts the design's
 own bench alone. The default draw was run on the RTL of 2fdaa5a (``signoff
-run signoff/modra_dbf.toml --only mutants``). The seed 2 draw was last run
+run signoff/modra_dbf.toml --only mutants -j 4``). The seed 2 draw was last run
 on the RTL of 62ec21d, before the clock gate monitor existed, and has not
 been repeated on the present RTL.
 
@@ -460,10 +460,10 @@ been repeated on the present RTL.
      - 18
      - 62ec21d
 
-In the default draw three mutants were proved equivalent and two RAM pin
-mutants were set aside, and these replaced them. The monitor's ``idle``
-run alone catches ``picture_active`` held at 1 in the gate enable of
-``dbf_config``, which changes no output. Five mutants survive: the flush
+In the default draw, three mutants proved equivalent and two set aside (a
+RAM's chip enable and a clock gate's test pin) were replaced. The monitor's
+``idle`` run alone catches ``picture_active`` held at 1 in the gate enable
+of ``dbf_config``, which changes no output. Five mutants survive: the flush
 queue index, ``slope_wide[0]``, the chroma write hit of quarter 1, the
 ``program_comp`` reset value and ``act[0]`` stuck at 1 in the tile
 collector. The last two are in control logic. Bit 0 of the packed action
