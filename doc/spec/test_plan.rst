@@ -425,40 +425,34 @@ Mutant check
 The sign-off command's mutant check draws its mutants from the RTL as
 Yosys reads it. It counts a mutant as caught when a run of the design's own
 bench or of the clock gate monitor fails, and a release counts the design's
-own bench alone. The default draw was run on the RTL of 2fdaa5a (``signoff
-run signoff/modra_dbf.toml --only mutants -j 4``). The seed 2 draw was last run
-on the RTL of 62ec21d, before the clock gate monitor existed, and has not
-been repeated on the present RTL.
+own bench alone. Both draws were run on the RTL of 2fdaa5a (``signoff run
+signoff/modra_dbf.toml --only mutants -j 4``, and the same with ``--seed
+2``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 18 18 20
+   :widths: 34 22 22 22
 
    * - Draw
      - Bar
      - Caught
      - Design's bench alone
-     - RTL
    * - default, all modules
      - 26 of 30
      - 27
      - 26
-     - 2fdaa5a
    * - default, control logic
      - 14 of 20
      - 18
      - 18
-     - 2fdaa5a
    * - seed 2, all modules
      - 26 of 30
-     - 27
-     - 27
-     - 62ec21d
+     - 30
+     - 30
    * - seed 2, control logic
      - 14 of 20
-     - 18
-     - 18
-     - 62ec21d
+     - 19
+     - 19
 
 In the default draw, three mutants proved equivalent and two set aside (a
 RAM's chip enable and a clock gate's test pin) were replaced. The monitor's
@@ -470,7 +464,11 @@ collector. The last two are in control logic. Bit 0 of the packed action
 register ``act`` is its last field, ``chroma_edges``, so the last survivor
 is the ``act.chroma_edges`` mutant of the table below.
 
-No test is written for the survivors below. Two are proved equivalent,
+In the seed 2 draw, three mutants proved equivalent and three set aside were
+replaced, and the one survivor is ``edges_owned`` stuck at 1 in the edge
+store, a control mutant.
+
+No test is written for the survivors below. One is proved equivalent,
 one is proved never to reach an output in the order in which the front end
 delivers flush records, one never meets a bypass match in the order in
 which the chroma lane issues its slots, and for the others the table gives
@@ -489,11 +487,6 @@ the argument that they cannot change an output.
        ``low_margin`` alone, and only bit 13 is read. Yosys proves the
        mutated filter equivalent to the original (``equiv_make`` with the
        mutated net left unpaired, ``equiv_simple``, ``equiv_induct``).
-   * - bit 2 of the partial sum in ``q1_mid_high`` of line 3 of the luma
-       filter stuck at 1 (seed 2)
-     - The clip decision moves only for a sum of 32 times tC/2 plus 24,
-       where the unclipped result already equals tC/2. Proved equivalent
-       in the same way.
    * - reset value of ``program_comp`` bit 1 in the edge store, 2 in place
        of 0 at a picture start (default draw)
      - Programs of CTU column 0 only step their counters. The mutant skips
@@ -544,24 +537,14 @@ the argument that they cannot change an output.
        front-end unit bench (eight pictures, three stall loads, five
        seeds).
    * - ``act.chroma_edges`` stuck at 1 in the tile collector (default
-       draw), ``edges_owned`` stuck at 1 and ``chroma_edges_busy``
-       inverted in the edge store (seed 2)
+       draw) and ``edges_owned`` stuck at 1 in the edge store (seed 2)
      - Each of them changes only when the edge registers are taken to be
-       free. The
-       first edge step of every program also needs a read-ahead buffer
-       (1, or 0 for a first unit row), and that buffer is freed no earlier
-       than the edges, so no program starts sooner. Over 1,890 stalled runs
-       of seven pictures the first mutant failed only where the design
-       itself fails, and over 210 such runs neither did the other two.
-   * - the reset of the collector's action no longer clears its edge
-       select (seed 2)
-     - Every action that applies loads its own edge select, and the edge
-       data is read only while a held tile is emitted.
-
-One survivor of the seed 2 draw on the RTL of 62ec21d is open: bit 42
-stuck at 0 in the accumulated select of ``luma_p_block`` in the context.
-It was not caught by any picture with or without stalls, and no argument
-for its equivalence has been made.
+       free. The first edge step of every program also needs a read-ahead
+       buffer (1, or 0 for a first unit row), and that buffer is freed no
+       earlier than the edges, so no program starts sooner. On the RTL of
+       62ec21d, over 1,890 stalled runs of seven pictures the first mutant
+       failed only where the design itself failed, and over 210 such runs
+       neither did the second.
 
 The back-end unit bench was run with the command given in the back-end
 section and ended with ``BENCH PASS``, and the flush queue proof
