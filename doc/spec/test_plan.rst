@@ -423,8 +423,11 @@ Mutant check
 ~~~~~~~~~~~~
 
 The sign-off command's mutant check draws its mutants from the RTL as
-Yosys reads it. On the present RTL, the bench before and after the
-``tall`` run and its checks were added catches these counts:
+Yosys reads it. It counts a mutant as caught when a run of the design's own
+bench or of the clock gate monitor fails, and a release counts the design's
+own bench alone. Both draws were run on the RTL of 2fdaa5a (``signoff run
+signoff/modra_dbf.toml --only mutants -j 4``, and the same with ``--seed
+2``).
 
 .. list-table::
    :header-rows: 1
@@ -432,29 +435,44 @@ Yosys reads it. On the present RTL, the bench before and after the
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - Caught
+     - Design's bench alone
    * - default, all modules
      - 26 of 30
      - 27
-     - 29
+     - 26
    * - default, control logic
      - 14 of 20
-     - 17
+     - 18
      - 18
    * - seed 2, all modules
      - 26 of 30
-     - 25
-     - 27
+     - 30
+     - 30
    * - seed 2, control logic
      - 14 of 20
-     - 18
-     - 18
+     - 19
+     - 19
 
-No test is written for the survivors below. Two are proved equivalent,
+In the default draw, three mutants proved equivalent and two set aside (a
+RAM's chip enable and a clock gate's test pin) were replaced. The monitor's
+``idle`` run alone catches ``picture_active`` held at 1 in the gate enable
+of ``dbf_config``, which changes no output. Five mutants survive: the flush
+queue index, ``slope_wide[0]``, the chroma write hit of quarter 1, the
+``program_comp`` reset value and ``act[0]`` stuck at 1 in the tile
+collector. The last two are in control logic. Bit 0 of the packed action
+register ``act`` is its last field, ``chroma_edges``, so the last survivor
+is the ``act.chroma_edges`` mutant of the table below.
+
+In the seed 2 draw, three mutants proved equivalent and three set aside were
+replaced, and the one survivor is ``edges_owned`` stuck at 1 in the edge
+store, a control mutant.
+
+No test is written for the survivors below. One is proved equivalent,
 one is proved never to reach an output in the order in which the front end
-delivers flush records, and for the others the table gives the argument
-that they cannot change an output.
+delivers flush records, one never meets a bypass match in the order in
+which the chroma lane issues its slots, and for the others the table gives
+the argument that they cannot change an output.
 
 .. list-table::
    :header-rows: 1
@@ -469,17 +487,34 @@ that they cannot change an output.
        ``low_margin`` alone, and only bit 13 is read. Yosys proves the
        mutated filter equivalent to the original (``equiv_make`` with the
        mutated net left unpaired, ``equiv_simple``, ``equiv_induct``).
-   * - bit 2 of the partial sum in ``q1_mid_high`` of line 3 of the luma
-       filter stuck at 1 (seed 2)
-     - The clip decision moves only for a sum of 32 times tC/2 plus 24,
-       where the unclipped result already equals tC/2. Proved equivalent
-       in the same way.
    * - reset value of ``program_comp`` bit 1 in the edge store, 2 in place
        of 0 at a picture start (default draw)
      - Programs of CTU column 0 only step their counters. The mutant skips
        the luma and Cb steps of CTU 0, and both versions then wait in the
        same state for CTU 0's flush, which cannot come before CTU 0's last
        beat. A picture one CTU wide never leaves column 0.
+   * - bit 0 of the index inverted where ``chroma_quarter[1]`` reads
+       ``chroma_write_hit`` for result quarter 0 in the context, so quarter
+       1 takes the match of quarter 0 (default draw)
+     - Quarter 1 is compared only with result quarter 1, so the bit that
+       the mutant replaces is always 0, and the one it reads instead is set
+       only when the P0 register of the slot in IS is that of the slot
+       leaving S3, which issued four cycles earlier. The lane issues at
+       most one slot a cycle and steps its slot pointer by one at each
+       issue, and a unit has eight slots, or nine where it issues H12. Two
+       slots four cycles apart are therefore one to four slots apart and
+       differ in slot number. Two slots of different numbers never name
+       the same P0 register, except H12 of unit column 0 and H(-4) of unit
+       column 1, and H12 issues only in unit column 1. The match is
+       therefore never set, and quarter 1 reads the same value in both
+       versions. ``tb/unit/run_chroma_bypass.sh`` proves the two facts of
+       the slot order by k-induction (SymbiYosys, depth 12) on the
+       schedule alone, within one picture. A picture starts only when the
+       previous one is done and no slot is in flight. A copy of the RTL
+       that fails on a match of quarter 0 with result quarter 0 at an
+       issue passed all twelve runs of the bench, in which quarter 3 took
+       result quarter 0 in 812 filtered segments and no other quarter
+       matched.
    * - bit 1 of the queue index of the record behind the head
        (``flush_read + 1``) stuck at 1 in ``lane_leave`` of the edge store
        (default draw)
@@ -502,36 +537,19 @@ that they cannot change an output.
        front-end unit bench (eight pictures, three stall loads, five
        seeds).
    * - ``act.chroma_edges`` stuck at 1 in the tile collector (default
-       draw), ``edges_owned`` stuck at 1 and ``chroma_edges_busy``
-       inverted in the edge store (seed 2)
+       draw) and ``edges_owned`` stuck at 1 in the edge store (seed 2)
      - Each of them changes only when the edge registers are taken to be
-       free. The
-       first edge step of every program also needs a read-ahead buffer
-       (1, or 0 for a first unit row), and that buffer is freed no earlier
-       than the edges, so no program starts sooner. Over 1,890 stalled runs
-       of seven pictures the first mutant failed only where the design
-       itself fails, and over 210 such runs neither did the other two.
-   * - the reset of the collector's action no longer clears its edge
-       select (seed 2)
-     - Every action that applies loads its own edge select, and the edge
-       data is read only while a held tile is emitted.
-
-The default draw on the present RTL also holds ``picture_active`` at 1 in
-the gate enable of ``dbf_config``. It changes no output, and only the
-``idle`` run of the clock gate monitor catches it. Since the flush head of
-the edge store is registered, the default draw also holds the flush queue
-survivor above. It therefore catches 28 of 30 and 18 of 20 with the monitor,
-and 27 of 30 and 18 of 20 with the design's own bench alone, which is the
-count at a release.
-
-One survivor of seed 2 is open: bit 42 stuck at 0 in the accumulated
-select of ``luma_p_block`` in the context. It was not caught by any
-picture with or without stalls, and no argument for its equivalence has
-been made.
+       free. The first edge step of every program also needs a read-ahead
+       buffer (1, or 0 for a first unit row), and that buffer is freed no
+       earlier than the edges, so no program starts sooner. On the RTL of
+       62ec21d, over 1,890 stalled runs of seven pictures the first mutant
+       failed only where the design itself failed, and over 210 such runs
+       neither did the second.
 
 The back-end unit bench was run with the command given in the back-end
 section and ended with ``BENCH PASS``, and the flush queue proof
-(``tb/unit/run_flush_queue.sh``) ended with ``DONE (PASS)``. The results of
+(``tb/unit/run_flush_queue.sh``) and the chroma bypass proof
+(``tb/unit/run_chroma_bypass.sh``) ended with ``DONE (PASS)``. The results of
 the checks on netlists are those that the sign-off scripts section reports.
 None of them has run on a routed database of the design yet.
 
