@@ -143,7 +143,7 @@ while the picture is sent.
        no stalls and no gaps is held to the tile latency bound of 28
        cycles.
      - DR7, R2-4
-     - first passed, second fails at ``noise:0:0:1``
+     - passed
    * - ``core_reset``
      - core reset alone while beats are accepted and writes are under way.
        ``in_ready`` and ``wr_valid`` stay low and no handshake occurs during
@@ -277,18 +277,19 @@ and the second at ``strength:80:30:24``::
   ERROR stalls: watchdog: no beat taken and no sector written for 20000 cycles
   (2688 of 3072 beats, 1002 of 1261 writes) (picture strength, core cycle 54531, 54531.2 ns)
 
-On the corrected RTL every case of both lists passes except
-``noise:0:0:1``. The longest tile latency in a stall case is 458 cycles
+On the corrected RTL every case of both lists passes. The longest tile latency in a stall case is 458 cycles
 (``reset:80:60:9``), and the slowest case takes 2,172 cycles a CTU.
 
-The case ``noise:0:0:1`` fails on the RTL of 2e5ebc6. A tile of the last
-CTU is written 31 cycles after its completing beat::
+The case ``noise:0:0:1`` failed on the RTL of 2e5ebc6, before the header
+unit took write-outs into its dump buffer. A tile of the last CTU was
+written 31 cycles after its completing beat::
 
   picture noise: 1780 cycles from first beat to last write, 445 a CTU, longest tile latency 31
   ERROR stalls: tile latency 31 cycles, over the bound of 28 (picture noise, core cycle 98081, 98081.2 ns)
 
-The picture's seed is 11, and seeds 1 to 20 of the same generator all give
-31 cycles on that RTL. The case can be run alone with ``+test=stalls
+The picture's seed is 11, and seeds 1 to 20 of the same generator all gave
+31 cycles on that RTL. On the RTL of 2fdaa5a the case passes at 28 cycles
+(bench check on that commit). It can be run alone with ``+test=stalls
 +cases=noise:0:0:1``.
 
 Clock gate monitor
