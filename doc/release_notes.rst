@@ -32,9 +32,14 @@ BUSY and done levels with its reset, and STATUS.BUSY counts a start request
 only until the core acknowledges it. Before it, at the first edge of a core
 reset, when that edge was an ``axi_clk`` edge, a START returned SLVERR and
 was lost, STATUS.BUSY read 1, and a done event not yet taken set DONE. The
-register unit bench now has these cases and runs in CI. Neither change has
-been through the flow and sign-off yet, so release 1.1's layout does not
-contain them.
+register unit bench now has these cases and runs in CI. Release 1.1's
+layout does not contain them. Runs 32 and 33 took the RTL with both mends
+(commit 2fdaa5a) through the flow to the final stage
+(``runs/32_mended_rtl.rst``): setup there is -204.0 ps on 2,086
+endpoints at the slow
+corner, against -140.0 ps on 1,236 endpoints for release 1.1's RTL at the
+same stage (run 31). The ECO, the whole sign-off and the hand-off views
+have not been run on it.
 
 Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
 RTL and flow are those of the release commit, with ``make -f flow/Makefile

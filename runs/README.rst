@@ -389,3 +389,24 @@ figure comes from ORFS's design area.
      - 28
      - 0 (router, eighth iteration)
      - 29,706 after the final stage
+   * - 32
+     - 2fdaa5a (both mends), flow of 92f715a, ``make -f flow/Makefile
+       all``
+     - final stage, ECO's first round (stopped with the session; build
+       folder lost); ``32_mended_rtl.rst``
+     - -3.0 placed, -102.8 at global route, -204.0 extracted
+     - -0.01 placed, -8.0 at global route, -77.4 extracted
+     - -27.8 at global route, -32.9 extracted
+     - 32
+     - 0 (router, ninth iteration)
+     - 47,675 at synthesis, with the SRAMs
+   * - 33
+     - c49f4f7 (RTL of 2fdaa5a, flow of 92f715a) on another machine,
+       ``make -f flow/Makefile all``
+     - final stage (ECO not finished); ``32_mended_rtl.rst``
+     - -3.0 placed, -102.8 at global route, -204.0 extracted
+     - -0.01 placed, -8.0 at global route, -77.4 extracted
+     - -27.8 at global route, -32.9 extracted
+     - 32
+     - 0 (router, ninth iteration)
+     - 47,675 at synthesis, with the SRAMs
