@@ -38,8 +38,9 @@ layout does not contain them. Runs 32 and 33 took the RTL with both mends
 (``runs/32_mended_rtl.rst``): setup there is -204.0 ps on 2,086
 endpoints at the slow
 corner, against -140.0 ps on 1,236 endpoints for release 1.1's RTL at the
-same stage (run 31). The ECO, the whole sign-off and the hand-off views
-have not been run on it.
+same stage (run 31). The ECO's repair rounds reached -63.2 ps on 31
+endpoints on global route estimates; the ECO route, the whole sign-off and
+the hand-off views have not been run on it.
 
 Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
 RTL and flow are those of the release commit, with ``make -f flow/Makefile

@@ -184,3 +184,33 @@ Stage times on run 33's machine
 From an empty build folder the final stage came 4 h 48 min after the
 start, so on a machine of this speed the ECO and the whole sign-off do not
 fit in the same sitting as the stages before them.
+
+ECO rounds of run 33
+--------------------
+
+The ECO (``flow/eco.tcl`` with the capture clock step of commit 92f715a)
+ran its repair on run 33's final database. Figures at the slow corner on
+the global route estimates of the nets it changed, hold at the fast
+corner (``eco_1_repair`` log):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After
+     - setup (ps, ns, endpoints)
+     - hold fast (ps), slew pins
+   * - the final stage (before the ECO)
+     - -204.0, -77.4, 2,086
+     - -32.9, 827
+   * - round 1 (1,988 cells added, 1,199 resized)
+     - -60.6, -2.60, 201
+     - -1.0, 32
+   * - round 2 (capture clock step: 166 of 168 registers delayed, 287
+       buffers)
+     - -63.2, -0.41, 31
+     - +1.2, 33
+
+The ECO route had just started when the session's runs were stopped, so
+the ECO's extraction, the whole sign-off, the project's own checks and the
+hand-off views were not run on the mended RTL.

@@ -403,10 +403,13 @@ figure comes from ORFS's design area.
    * - 33
      - c49f4f7 (RTL of 2fdaa5a, flow of 92f715a) on another machine,
        ``make -f flow/Makefile all``
-     - final stage (ECO not finished); ``32_mended_rtl.rst``
-     - -3.0 placed, -102.8 at global route, -204.0 extracted
-     - -0.01 placed, -8.0 at global route, -77.4 extracted
-     - -27.8 at global route, -32.9 extracted
+     - final stage, ECO rounds (ECO route not reached); ``32_mended_rtl.rst``
+     - -3.0 placed, -102.8 at global route, -204.0 extracted, -60.6 and
+       -63.2 after the ECO rounds
+     - -0.01 placed, -8.0 at global route, -77.4 extracted, -2.6 and -0.4 after
+       the ECO rounds
+     - -27.8 at global route, -32.9 extracted, -1.0 and +1.2 after the
+       ECO rounds
      - 32
      - 0 (router, ninth iteration)
      - 47,675 at synthesis, with the SRAMs
