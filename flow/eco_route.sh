@@ -4,10 +4,17 @@
 # Attempt 1 routes incrementally. After a DRT-1231 the pin goes into PINS and
 # the next attempt takes up the wires around every listed pin. The last
 # attempt takes up every signal wire and keeps the guides. Any other failure
-# stops at once.
+# stops at once. With ECO_ROUTE_RESUME=1 the pins already listed in PINS
+# are kept, and the first attempt takes up the wires around them, as the
+# attempt after the last failure would have.
 log=$1; pins=$2; shift 3
-rm -f "$pins"
 attempt=1
+if [ "${ECO_ROUTE_RESUME:-0}" = 1 ] && [ -s "$pins" ]; then
+  attempt=$(($(wc -l < "$pins") + 1))
+  echo "eco route: resuming with $(wc -l < "$pins") listed pins"
+else
+  rm -f "$pins"
+fi
 while :; do
   echo "eco route attempt $attempt"
   if [ "$attempt" -ge 4 ]; then
