@@ -234,7 +234,10 @@ trial or stand-in netlist, or not at all.
        failing, but at run 30's sign-off ``act_select`` into
        ``tile_samples`` fails again on 46 of the 115 endpoints (worst
        -56.0 ps) and ``flush_port_select`` into ``tile_samples`` on 6
-       (-35.1 ps), on a tree whose spread is 180.1 ps
+       (-35.1 ps), on a tree whose spread is 180.1 ps. At run 33's
+       sign-off (RTL of commit 2fdaa5a) ``act_select`` fails into
+       ``tile_samples`` on 47 of the 153 endpoints (-53.5 ps) and into
+       the edge store's ``flush_tile`` on 10 (-32.2 ps)
    * - F2
      - core_clk reached its registers through 19 cells and 634 ps at the
        slow corner, spread over 133 ps (run 21). The context's 160-bit
@@ -250,7 +253,9 @@ trial or stand-in netlist, or not at all.
        498.3 and 181.3 ps extracted (run 30), and 497.5 and 180.1 ps after
        the ECO, against 500 and 120. The late tail is the line buffer's
        branches across the bank and the input unit's ungated beat gate.
-       The worst path at sign-off loses 166.5 ps to it.
+       The worst path at sign-off loses 166.5 ps to it. Run 33's tree
+       read 523.7 and 162.1 ps after its ECO, and its worst path at
+       sign-off loses 130.7 ps to it (``runs/33_signoff.rst``).
    * - F3
      - Repair at global routing and in the ECO judged the nets it had made
        on estimates that the next estimate or the extraction took 40 to 87
@@ -270,7 +275,9 @@ trial or stand-in netlist, or not at all.
        has 1.66 times the Steiner estimate's resistance and 1.19 times
        its capacitance, and is close to the global route estimate
        (``runs/30_signoff.rst``). Repair with the Steiner estimate scaled
-       to match diverged (trial ``ecoc``, stopped).
+       to match diverged (trial ``ecoc``, stopped). Run 33's rounds read
+       -63.2 ps on the global route estimates and its extraction -99.6
+       ps.
    * - F4
      - The flow's BUFx2 port buffer gave s_axi_rdata[20] 0.338 ns of slew
        into the 10 fF port load (release 1.0's sign-off).
@@ -278,8 +285,8 @@ trial or stand-in netlist, or not at all.
      - BUFx4f port buffers
      - the sign-off electrical check on run 30
      - closed for the ports: no port buffer among the 33 slew misses of
-       run 30, which are clock gate enables and logic inputs
-       (``modra_dbf:electrical``)
+       run 30, which are clock gate enables and logic inputs, nor among
+       the 94 of run 33 (``modra_dbf:electrical``)
    * - F5
      - The tree's port step and the ECO's clock step counted 499 core_clk
        port registers, sign-off 529, and the 6 registers that sign-off
@@ -290,10 +297,11 @@ trial or stand-in netlist, or not at all.
        step
      - 529 registers counted on run 24's placement; the sign-off clocks
        check on run 30
-     - open: 2 of 528 port registers over 50 ps at sign-off, the worst
-       (``u_input.beat_data[140]``, 55.8 ps) one that the ECO's clock step
-       saw and left at +55.0 ps on its estimates (release 1.0: 6, all
-       outside the step's set)
+     - closed at run 33's sign-off, whose clocks check found no port
+       register beyond 50 ps and no clock pin over its slew limit
+       (``runs/33_signoff.rst``); release 1.1 (run 30) left 2 of 528 over
+       50 ps, the worst ``u_input.beat_data[140]`` at 55.8 ps, and release
+       1.0 left 6
    * - F6
      - The project's port clock skew script measured what the sign-off
        clocks check measures, over the smaller set, and passed where

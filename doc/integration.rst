@@ -294,12 +294,12 @@ warning or error. ``handoff-check-bad`` must fail on a truncated Liberty
 model, a missing LEF, an SDC that names a port the block lacks, a LEF with
 a smaller outline and a netlist with an open supply pin.
 
-On run 30's routed ECO database (release 1.1) ``make handoff`` built every
-view above and each read-back passed: the GDS in KLayout, the LEF with the
-three models under the small top, the physical netlist, the functional SDC
-at the slow and fast corners and the shift SDC at the typical corner in
-OpenSTA. ``handoff-check-bad`` failed on each of its five bad views, as it
-must.
+On run 33's routed ECO database (RTL of commit 2fdaa5a) ``make handoff``
+built every view above and each read-back passed: the GDS in KLayout, the
+LEF with the three models under the small top, the physical netlist, the
+functional SDC at the slow and fast corners and the shift SDC at the
+typical corner in OpenSTA. ``handoff-check-bad`` failed on each of its
+five bad views, for the planted reason, as it must.
 
 Timing models
 -------------
@@ -332,13 +332,13 @@ Power figures
 -------------
 
 The power figures are standard-cell power of the routed ECO netlist of run
-30 (RTL of commit 0819f47, release 1.1) with parasitics extracted from its layout, at
+33 (RTL of commit 2fdaa5a) with parasitics extracted from its layout, at
 the typical corner, each taken over a window of a testbench run, with the
 toggles of every net counted in that window (``scripts/power_ratios.sh``,
 ``make -f scripts/checks.mk power-ratios``). Every pin of the netlist was
 annotated with the window's activity (100.0% of pins in all three runs).
 SRAM power comes from the SRAMs' abstract Liberty views and is an
-estimate (full load 3.063 mW, 4K120 1.732 mW, idle 1.289 mW).
+estimate (full load 3.059 mW, 4K120 1.731 mW, idle 1.289 mW).
 
 .. list-table::
    :header-rows: 1
@@ -350,23 +350,24 @@ estimate (full load 3.063 mW, 4K120 1.732 mW, idle 1.289 mW).
      - Figure
    * - full load
      - ``workload`` run, one CTU of natural content per 1,000-cycle slot,
-       13,463 to 29,464 ns
+       13,457 to 29,458 ns
      - reference
-     - 29.577 mW
+     - 29.306 mW
    * - 4K120
      - ``quarter`` run, one slot in four busy, 51 to 64,052 ns
      - at most 40% of full load
-     - 10.311 mW, 34.9%
+     - 10.246 mW, 35.0%
    * - idle
      - ``idle`` run, clocks running and no picture, 158 to 10,158 ns
      - at most 15% of full load
-     - 2.962 mW, 10.0%
+     - 3.002 mW, 10.2%
 
-Both ratios pass, with 5.1 points of margin at 4K120 and 5.0 at idle.
-Release 1.0 (run 23) read 20.674, 8.121 and 2.956 mW (39.3% and 14.3%).
-Idle power is unchanged, and full load grew by 8.9 mW, most of it in the
-clock tree (17.814 mW at full load, against 20.391 mW of clock network in
-all), whose large gates are now split into copies near their registers.
+Both ratios pass, with 5.0 points of margin at 4K120 and 4.8 at idle.
+Release 1.1 (run 30) read 29.577, 10.311 and 2.962 mW (34.9% and 10.0%),
+and release 1.0 (run 23) 20.674, 8.121 and 2.956 mW (39.3% and 14.3%).
+Since release 1.0 full load grew by about 9 mW, most of it in the clock
+tree (17.451 mW at full load on run 33, against 20.011 mW of clock network
+in all), whose large gates are now split into copies near their registers.
 The ratios gained their margin from that larger full-load figure.
 
 A 3,840 x 2,160 picture has 60 x 34 CTUs, so 4K120 brings 244,800 CTUs a
@@ -379,7 +380,7 @@ Idle power by unit
 divides each figure by unit, with the same activity, parasitics and
 corner. A clock buffer or gate belongs to the unit of the registers and
 SRAMs that it clocks, and the buffers that clock more than one unit form
-the shared clock trunk. At idle, run 30:
+the shared clock trunk. At idle, run 33:
 
 .. list-table::
    :header-rows: 1
@@ -390,44 +391,45 @@ the shared clock trunk. At idle, run 30:
      - Total (mW)
      - Share of idle
    * - shared clock trunk
-     - 1.472
-     - 1.472
-     - 49.7%
+     - 1.314
+     - 1.314
+     - 43.8%
    * - u_context
-     - 0.434
-     - 0.606
-     - 20.5%
+     - 0.667
+     - 0.844
+     - 28.1%
    * - u_input
-     - 0.321
-     - 0.325
+     - 0.327
+     - 0.331
      - 11.0%
    * - u_edge_store
-     - 0.076
-     - 0.131
-     - 4.4%
+     - 0.073
+     - 0.134
+     - 4.5%
    * - u_line_buffer
-     - 0.089
-     - 0.109
-     - 3.7%
+     - 0.076
+     - 0.097
+     - 3.2%
    * - u_header
-     - 0.064
-     - 0.066
-     - 2.2%
+     - 0.035
+     - 0.039
+     - 1.3%
    * - the nine other units and the top level
-     - 0.181
-     - 0.253
-     - 8.5%
+     - 0.173
+     - 0.244
+     - 8.1%
    * - all standard cells
-     - 2.635
-     - 2.962
+     - 2.665
+     - 3.002
      - 100.0%
 
-The clock network takes 2.635 of the 2.962 mW at idle (89%), and the
-shared trunk, which runs whatever the gates do, takes half of it. The
-context's clock draws 0.434 mW at idle, against 0.198 mW on run 23. Its
-large gates are now split into copies by location, each with a buffered
-branch from the coarse gate, which is the likely cause; the figure was not
-broken down further. The input unit, on the ungated clock, draws 0.321
-mW of clock, 0.127 mW of it on its registers' clock pins. Idle power is
+The clock network takes 2.665 of the 3.002 mW at idle (89%), and the
+shared trunk, which runs whatever the gates do, takes 44% of the idle
+figure. The context's clock draws 0.667 mW at idle, against 0.434 mW on run 30 and
+0.198 mW on run 23. Its large gates are split into copies by location,
+each with a buffered branch from the coarse gate, and the tree below them
+differs from run to run. That is the likely cause, but the figure was not
+broken down further. The input unit, on the ungated clock, draws 0.327 mW
+of clock, 0.127 mW of it on its registers' clock pins. Idle power is
 therefore set by the clock trunk, the context's gate copies and the input
 unit's ungated tree.

@@ -18,7 +18,8 @@ that still capture failing setup paths get delay buffers at their clock
 pins where their paths out and their hold allow it (the specification's
 Timing ECO chapter). On run 31's final stage the second round ended at
 -34.7 ps on 17 endpoints on global route estimates, against -50.5 ps on 52
-without it. It has not yet been routed and extracted.
+without it. Run 33 is the first whose ECO with this step was routed and
+extracted.
 
 Two faults that tests showed are mended in the RTL, each with a row in the
 specification's RTL change table. Commit 875c8fc gives the header unit a
@@ -36,11 +37,13 @@ register unit bench now has these cases and runs in CI. Release 1.1's
 layout does not contain them. Runs 32 and 33 took the RTL with both mends
 (commit 2fdaa5a) through the flow to the final stage
 (``runs/32_mended_rtl.rst``): setup there is -204.0 ps on 2,086
-endpoints at the slow
-corner, against -140.0 ps on 1,236 endpoints for release 1.1's RTL at the
-same stage (run 31). The ECO's repair rounds reached -63.2 ps on 31
-endpoints on global route estimates; the ECO route, the whole sign-off and
-the hand-off views have not been run on it.
+endpoints at the slow corner, against -140.0 ps on 1,236 endpoints for
+release 1.1's RTL at the same stage (run 31). Run 33's ECO, routed and
+extracted, left -99.6 ps on 153 endpoints and -0.9 ps of hold on one, and
+the whole sign-off on it ended SIGNOFF FAIL, with slack and electrical open and clocks failing
+only on release 1.1's pending row, now removed (``runs/33_signoff.rst``).
+The project's own checks and ``make handoff`` pass on it. No release has
+been made from it.
 
 Run 31 rebuilt release 1.1 from a clean checkout of commit a3faa1d, whose
 RTL and flow are those of the release commit, with ``make -f flow/Makefile

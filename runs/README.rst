@@ -402,14 +402,17 @@ figure comes from ORFS's design area.
      - 47,675 at synthesis, with the SRAMs
    * - 33
      - c49f4f7 (RTL of 2fdaa5a, flow of 92f715a) on another machine,
-       ``make -f flow/Makefile all``
-     - final stage, ECO rounds (ECO route not reached); ``32_mended_rtl.rst``
+       ``make -f flow/Makefile all``; ECO route and final stage with the
+       flow of 62688c5
+     - ECO route (third attempt), final stage and whole sign-off
+       (SIGNOFF FAIL: 25 passed, slack and
+       electrical open, clocks failed on its stale pending row alone); ``32_mended_rtl.rst``, ``33_signoff.rst``
      - -3.0 placed, -102.8 at global route, -204.0 extracted, -60.6 and
-       -63.2 after the ECO rounds
+       -63.2 after the ECO rounds, -99.6 extracted after the ECO
      - -0.01 placed, -8.0 at global route, -77.4 extracted, -2.6 and -0.4 after
-       the ECO rounds
+       the ECO rounds, -2.3 extracted after the ECO
      - -27.8 at global route, -32.9 extracted, -1.0 and +1.2 after the
-       ECO rounds
+       ECO rounds, -0.9 extracted after the ECO
      - 32
-     - 0 (router, ninth iteration)
-     - 47,675 at synthesis, with the SRAMs
+     - 0 (router, ninth iteration, and the ECO route's seventh)
+     - 47,675 at synthesis, with the SRAMs; 29,857 after the ECO
